@@ -4,7 +4,7 @@ package hse_pkg;
   // SIZING
   localparam int HDR_WINDOW_BYTES = 128;
   localparam int WINDOW_BEATS = (HDR_WINDOW_BYTES + 63) / 64;
-  localparam int GATE_BEATS = HDR_WINDOW_BYTES / 64 + 1;
+  localparam int GATE_BEATS = WINDOW_BEATS + 1;
   localparam int PIPE_TAPS = 9;
 
   // BEAT

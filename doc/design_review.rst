@@ -1,0 +1,214 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it and recomputing its budgets. Rows 1 to 15
+are the findings of that review. Rows 16 to 19 are faults found later in the
+same way, row 20 is the review of the one architecture change since, and rows
+21 and 22 came out of the derivations in the specification. Every fix is
+in the specification or the interface note. Runs named ``+test=NAME`` are
+testbench runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - Header addresses came with the buffer, before the header length was
+       known. The next header of a queue could never be placed right after
+       the last one, so no line was shared, and each completion waited for
+       the timeout.
+     - serious
+     - A header space request leaves the split stage with the header length,
+       and the descriptor source advances each queue's header ring pointer by
+       it.
+     - ``+test=header_packing`` (contiguous headers, line count against the
+       model)
+   * - 2
+     - Completions were released in global order. One packet of a quiet queue
+       held every queue until the timeout, and with 24 records and a
+       1,000-cycle timeout the block fell to 0.024 packets per cycle. A
+       timeout of 0, or a timer that stopped during a stall, deadlocked.
+     - serious
+     - Release in order within each queue only, with each line naming its
+       earliest packet. 64 records. The timer runs during stalls, and the
+       timeout has a minimum of 8.
+     - ``+test=quiet_queue``, ``+test=combiner``
+   * - 3
+     - One line per cycle cannot carry one split packet per cycle. A one-beat
+       packet split at L4 makes 1.84 lines, 1.36 lines per cycle even at the
+       MAC's beat rate, and the plan's 1.33 lines per beat was wrong.
+     - serious
+     - The rate is stated in lines, with a third goal of 0.995 on
+       ``bench_lines_per_cycle``. Packets below the threshold still reach one
+       per cycle. The specification states the limit for split small packets.
+     - ``+test=lines``, ``+test=backpressure``
+   * - 4
+     - The latency budget counted beat 0 only. A split at 104 took 15 cycles,
+       one at 66 into an aligned buffer or at 128 took 16, and a 192-byte
+       window 17.
+     - serious
+     - Window gate, funnel taps chosen by the split point's beat, and a shift
+       amount per candidate ahead of the split stage. 13 cycles for any split
+       point in the window, with the fixed offset limited to the window.
+     - latency script on ``tests/cases/latency_points.json`` (split at 54,
+       104, 128)
+   * - 5
+     - At the MAC's rate a third of beat pairs leave the FIFO two cycles
+       apart, so beat 1 sat two taps behind beat 0 and the parser and funnel
+       read an empty tap.
+     - serious
+     - The window gate reads the window beats back to back, and each funnel
+       lane keeps the previous valid beat in its own register.
+     - ``+test=workload``, ``+test=parser``, ``+test=fifo_ratios``
+   * - 6
+     - ``core_rst_n`` alone in mid-packet flushed the FIFO while rx went on
+       writing, so the packet's tail became a new packet.
+     - serious
+     - ``rx_ingress`` discards up to the next ``tlast`` after a FIFO reset
+       that it did not share (refined in row 18).
+     - ``+test=reset_core``
+   * - 7
+     - ``core_rst_n`` alone with buffer requests in flight let the descriptor
+       source answer them after the reset, so new packets got old buffers.
+       ``cfg_rst_n`` alone lost the B response of an accepted write.
+     - serious
+     - Integration rules make the descriptor source share ``core_rst_n`` and
+       the AXI4-Lite master share ``cfg_rst_n``.
+     - ``+test=reset_core``, ``+test=reset_cfg``, with the partners reset
+       alongside and an access in the first cycle after
+   * - 8
+     - With asynchronous assertion a registered ready stayed high at the edge
+       where the reset first acted, so a transfer counted as done while the
+       logic reset.
+     - serious
+     - Synchronous assertion and deassertion. Every ready and valid is
+       cleared combinationally from the synchronizer's last stage.
+     - assertion in ``+test=reset_rx``, ``+test=reset_core``,
+       ``+test=reset_cfg``, ``+test=reset_all``, ``+test=reset_random``
+   * - 9
+     - In ``shift`` only ``scan_clk`` existed, so the controllers' own flops
+       had a clock pin that was neither clocked nor constant.
+     - serious
+     - The functional clocks are created in every mode and kept off the
+       domain trees by case analysis on the controllers' select pins.
+     - ``signoff run --early``, timing in all three modes
+   * - 10
+     - Metadata for 128 lines (about 10,000 flops and a 128-to-1 mux) was
+       missing from the cell count, and 258 x 161 um gave 51%, not 56%.
+     - serious
+     - Addresses are kept per segment in 32 records. Every unit was recounted
+       and the outline derived from the count, to be recomputed from the
+       first synthesis.
+     - first synthesis cell count, utilization script on the placed design
+   * - 11
+     - The controller's functional path (80 to 105 ps in LVT at SS) plus an
+       LVT tree to the far corner (about 300 ps) exceeded the 350 ps
+       insertion budget.
+     - serious
+     - SLVT controllers and clock buffers, one AND-OR level on the
+       functional path, LVT flops, and a trial tree before RTL freeze.
+     - insertion-delay script on the trial tree and the final layout, both
+       corners
+   * - 12
+     - Gray pointers bounded by the rx period (1.28 ns) while the read
+       pointer steps every 0.941 ns, so two pointer bits could land a core
+       cycle apart.
+     - minor
+     - ``set_max_delay`` of 0.941 ns on every pointer bit in both
+       directions.
+     - sign-off ``sdc`` and ``constrained`` checks, ``+test=fifo_ratios``
+   * - 13
+     - Buffer requests sent from the FIFO output left about eight
+       outstanding, so a 16-cycle response capped 64-byte traffic near 0.5
+       packets per cycle.
+     - minor
+     - Superseded by row 20, which sends requests ahead of the read. The
+       specification states that one packet per cycle needs responses
+       within eight cycles.
+     - ``+test=desc_latency`` at 8 and 16 cycles
+   * - 14
+     - 1,882 ps less 940 ps in and 940 ps out leaves nothing for a path from
+       an AXI4-Lite input to an output.
+     - minor
+     - Every ``s_axil_`` output comes from a flop.
+     - sign-off timing in ``func``
+   * - 15
+     - A ``set_max_delay`` on FIFO data paths matches nothing, because the
+       macro has no arc from write to read, and an unmatched exception
+       fails.
+     - minor
+     - Exceptions name only the pointers, the reset synchronizer inputs and
+       the sideband flops.
+     - sign-off ``exceptions`` check in CI (``--early``)
+   * - 16
+     - A completion was released before all its lines existed. A later packet
+       of a queue whose header still waited for its header space response
+       had no line naming it yet, and a long packet's line count returned to
+       zero between two payload lines.
+     - serious
+     - Release also needs the last payload byte assigned to a counted line,
+       and the last header byte merged into a line that names the packet or
+       an older pending packet of its queue.
+     - ``+test=completion_order``, ``+test=header_latency``,
+       ``+test=long_packets``, and the release rule checked in every run
+   * - 17
+     - Header beats had nowhere to wait while their header space response
+       was outstanding, and the pipeline after the FIFO cannot stall.
+     - serious
+     - An 8-beat header queue in the realigner's header lane, with
+       ``hdr_credit`` holding the next first read. Counted in the size
+       (4,200 flops).
+     - ``+test=header_latency``, ``+test=packets``
+   * - 18
+     - The discard rule of row 6 dropped a good packet when the reset fell
+       between packets, and accepted a tail when the MAC went on after an rx
+       reset in mid-packet.
+     - serious
+     - Discard only if the last accepted beat lacked ``tlast``. An
+       integration rule makes the MAC share ``rx_rst_n`` and restart at a
+       packet's first beat.
+     - ``+test=reset_core`` (reset between packets and in mid-packet),
+       ``+test=reset_rx``
+   * - 19
+     - AXI4-Lite accepted a table command while the core domain was in
+       reset. ``policy`` never acknowledged it, so the write response hung or
+       reported a write that never happened.
+     - serious
+     - SLVERR when the core domain is in reset at the request or before its
+       end, and the entry is then unknown.
+     - ``+test=table_reset``
+   * - 20
+     - Architecture change, the policy lookahead. In the old plan the table
+       read and buffer request ran in cycles 2 to 6 beside the parser, so a
+       buffer response later than that stalled the whole pipeline, or the
+       block lost one packet per cycle. The table is now read and the buffer
+       requested while the packet waits in the FIFO, before its first read.
+     - serious
+     - The risk is that a FIFO reset flushes records whose buffers were already
+       requested. They go down the pipeline as pseudo-beats and return their
+       buffers in completions with status 5. A table write is now seen by
+       packets looked up after it, which the interface note bounds by port
+       events.
+     - ``+test=desc_latency``, ``+test=reset_rx``, ``+test=registers``
+   * - 21
+     - With 8 records, each living from the take to the first read (the
+       response latency plus two cycles), an 8-cycle buffer response gives
+       0.8 packets per cycle, not one.
+     - minor
+     - ``OUTSTANDING_REQUESTS`` is 10 (about 300 flops more).
+     - ``+test=desc_latency`` at 8 cycles
+   * - 22
+     - ``GATE_BEATS`` as window / 64 + 1 is 2 for a 96-byte window, but a
+       split at 96 into a buffer at offset 0 needs bytes of beat 2 for its
+       first line.
+     - minor
+     - ``GATE_BEATS`` is ``WINDOW_BEATS`` + 1, which is the same for windows
+       that are multiples of 64.
+     - ``+test=parser`` with ``tests/cases/parse_window_96.json``, latency
+       script at the chosen window

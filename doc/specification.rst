@@ -1,0 +1,765 @@
+Kithara-HSE specification
+=========================
+
+Kithara-HSE is the receive header-split and stash engine of one 400G NIC
+port. It takes packets from the MAC, finds their headers, and writes each
+packet to host memory in two parts. The header part goes to a per-queue header
+ring, packed with the headers before it into shared 64-byte lines, and the
+payload part goes to a buffer from the descriptor source, placed at that
+buffer's offset within its line. A 128-bit completion tells the host where
+both parts went, and it is released only after every line that carries the
+packet's bytes has left the block.
+
+The block is ``kithara_hse``, closed flat on ASAP7 at 1.0625 GHz (SS,
+0.63 V, 100 C). What is seen at its ports and registers is given in
+*Kithara-HSE interface*, called the interface note below, and the signals
+between units with their cycles in *Unit interfaces*. This note covers how the
+block is built and why.
+
+Function
+--------
+
+A packet passes the units in this order:
+
+- ``rx_ingress`` registers each MAC beat, turns ``tkeep`` into a byte count
+  and writes the beat with its sideband into ``rx_fifo``.
+- ``rx_fifo`` carries the beats from ``rx_clk`` to ``core_clk``. Its read
+  side announces each new packet to ``policy`` ahead of the read (the policy
+  lookahead below), and reads a packet's first beat only when its policy
+  record is complete and its first window beats are present.
+- ``beat_pipe`` holds the last nine beats read. Its taps are the parser's
+  window and the funnels' inputs, so no beat is copied.
+- ``hdr_parser`` finds the ends of L2, L3, L4 and the VXLAN inner L4 in six
+  stages.
+- ``policy`` meets the parser results in the split stage and picks the split
+  point, the payload shift amount and the stash lengths. It sends the header
+  space request from there.
+- ``realigner`` shifts the header lane to the header address's line offset
+  and the payload lane to the payload buffer's offset, each through a
+  two-stage byte funnel.
+- ``wr_combiner`` packs header bytes of one queue into open lines and closes
+  them when full, when the next header does not continue, on a timeout, or
+  on eviction.
+- ``line_buffer`` holds formed lines in macros until the write-request port
+  takes them.
+- ``cpl_tracker`` keeps a record per packet and releases completions in order
+  within each queue once the packet's lines have left.
+- ``cfg_regs`` is the AXI4-Lite register file with indirect access to the
+  policy table.
+
+The split rules, the parser rules and the completion fields are in the
+interface note. The Python reference model in ``model/`` implements them at
+transaction level and is the testbench's reference for memory contents,
+write-request bytes and completions.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - reaches
+   * - ``rx_clk``
+     - 1.280 ns (781.25 MHz)
+     - MAC, asynchronous to all others
+     - ``rx_ingress`` and the FIFO write side, through ``occ_rx``
+   * - ``core_clk``
+     - 0.941176 ns (1.0625 GHz)
+     - host-interface PLL
+     - every core unit and the FIFO read side, through ``occ_core``
+   * - ``cfg_clk``
+     - 1.882353 ns (531.25 MHz)
+     - same PLL, rising edges on every second ``core_clk`` rising edge
+     - ``cfg_regs``, through ``cfg_clock_ctrl``
+   * - ``scan_clk``
+     - 10 ns (100 MHz)
+     - tester, shift only
+     - every scan flop, through the three controllers
+
+``core_clk`` and ``cfg_clk`` are timed together as synchronous clocks, so
+the table handshake and the counters cross between them without
+synchronizers. ``rx_clk`` meets ``core_clk`` only in ``rx_fifo`` and in the
+reset handshake, through Gray pointers and two-flop synchronizers.
+
+Each on-chip clock controller (``occ_rx``, ``occ_core``) has a functional
+branch that is a plain mux path, a pulse branch with one ICG opened by a
+small counter, and a glitch-free switch to ``scan_clk``. After ``scan_en``
+falls in capture, the controller synchronizes it into its own domain and
+opens the pulse gate for exactly two functional cycles, one launch and one
+capture pulse. The switch back to ``scan_clk`` waits for the gate to close.
+``cfg_clock_ctrl`` is the same switch without a pulse branch. The
+controllers' own flops are not scanned.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - domain trees carry
+   * - ``func``
+     - 0
+     - 0
+     - ``rx_clk``, ``core_clk``, ``cfg_clk`` (``scan_clk`` held at 0)
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` to every scan flop
+   * - ``capture``
+     - 1
+     - 0
+     - ``rx_clk`` and ``core_clk`` pulses at their functional periods, with
+       ``cfg_clk`` stopped so that cfg flops hold their shifted values
+
+The three functional clocks are created in every mode, because the
+controllers' own flops run on them in every mode. Case analysis on the
+controllers' select pins keeps a clock off the domain trees where it is not
+selected.
+
+Resets
+------
+
+``rx_rst_n``, ``core_rst_n`` and ``cfg_rst_n`` are active low. Each is
+synchronized into its own domain with synchronous assertion and deassertion,
+because ASAP7 scan flops have no asynchronous reset, and so every clock must
+run while its reset is asserted. The synchronizer's last stage also clears
+every ready and valid output of the domain combinationally, so no port
+completes a transfer in the cycle in which the reset acts. In ``scan_mode``
+the synchronized resets follow the reset ports directly, so that they can be
+controlled.
+
+What each reset does alone:
+
+- ``rx_rst_n`` resets ``rx_ingress`` and, through the FIFO reset handshake,
+  the whole FIFO. The core side ends a packet that it had partly read with a
+  pseudo-beat that carries ``abort``, and the packet completes with status 5
+  (truncated). Each record that ``policy`` holds for a packet that was never
+  read goes down the pipeline as one pseudo-beat and completes with status 5,
+  so that its buffer returns to the host. Responses to buffer requests
+  already sent are still taken. The core domain, its counters and the table
+  are untouched.
+- ``core_rst_n`` resets every core unit, the counters and the whole FIFO.
+  The table macros keep their contents. Every packet in the block is lost
+  without a completion, which is safe only because the descriptor source
+  shares this reset. After the FIFO reset, ``rx_ingress`` discards beats up
+  to the next ``tlast`` if, and only if, the last beat that it accepted
+  lacked ``tlast``. A packet whose last beat was already taken is therefore
+  not followed by a false discard, and a tail is never taken as a packet
+  start.
+- ``cfg_rst_n`` returns the registers to their reset values. The core then
+  uses the reset ``FLUSH_TIMEOUT``. Table contents and counters are kept, and
+  traffic goes on. A table command in flight either completes in full or has
+  no effect, and ``cfg_regs`` starts no new command until ``policy`` has
+  dropped ``tbl_ack`` from the old one.
+
+Each side of the FIFO carries its reset to the other side through a
+synchronizer, and both pointers are held until both sides have seen it. While
+the FIFO is in reset ``s_axis_tready`` is low.
+
+Minimum reset lengths, with every clock running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum
+     - what it must clear
+   * - ``rx_rst_n``
+     - 16 ``rx_clk`` cycles (20.5 ns)
+     - the rx synchronizer, the crossing into ``core_clk`` and the
+       acknowledgement back into ``rx_clk``
+   * - ``core_rst_n``
+     - 16 ``rx_clk`` cycles (20.5 ns, about 22 ``core_clk`` cycles)
+     - the core synchronizer and the same FIFO round trip, which is counted
+       in the slower clock
+   * - ``cfg_rst_n``
+     - 8 ``cfg_clk`` cycles (16 ``core_clk`` cycles)
+     - the cfg synchronizer, the AXI4-Lite state and the four-phase table
+       handshake with ``policy``
+
+The FIFO round trip is two ``rx_clk`` synchronizer stages, two or three
+``core_clk`` stages and two or three ``rx_clk`` stages back, under 8
+``rx_clk`` cycles at the required periods. We take twice that, so that the
+FIFO handshake is complete while the reset is still asserted, whatever the
+phase between the clocks. The synchronous units clear in the first cycle of
+reset, so no pipeline has to drain. ``s_axis_tready`` returns within 16
+``rx_clk`` cycles after the last reset that holds the FIFO is released.
+
+Integration rules:
+
+- The MAC shares ``rx_rst_n`` and restarts with a packet's first beat.
+- The descriptor source shares ``core_rst_n``, so that no response to a
+  request issued before the reset arrives after it.
+- The AXI4-Lite master shares ``cfg_rst_n``, so that no B or R response is
+  lost with the register file.
+- Every clock runs during its reset. ``cfg_clk`` comes from the same PLL as
+  ``core_clk`` with aligned rising edges.
+- In functional use ``scan_mode`` and ``scan_en`` are 0 and ``scan_clk`` is
+  held at 0.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 56 10 10
+
+   * - unit
+     - clock
+     - job
+     - flops
+     - cells (est.)
+   * - ``rx_ingress``
+     - rx
+     - register the beat, ``tkeep`` to a 6-bit byte count, write the FIFO,
+       ``s_axis_tready``, discard after a FIFO reset that rx did not share
+     - 620
+     - 1.5k
+   * - ``rx_fifo``
+     - rx / core
+     - 64 beats in eight 64x64 two-clock macros, 64 x 30-bit sideband in
+       flops, Gray pointers, reset handshake, lookahead walker, window gate
+     - 2,000
+     - 4.5k
+   * - ``beat_pipe``
+     - core
+     - nine beat registers, data and sideband
+     - 4,900
+     - 5.5k
+   * - ``hdr_parser``
+     - core
+     - six stages over the window
+     - 600
+     - 8k
+   * - ``policy``
+     - core
+     - table lookup, ``OUTSTANDING_REQUESTS`` records, descriptor requests,
+       split point, shift amounts, table commands
+     - 2,000
+     - 4.5k
+   * - ``realigner``
+     - core
+     - header and payload funnels with previous-beat registers, 8-beat
+       header queue
+     - 7,600
+     - 13.7k
+   * - ``wr_combiner``
+     - core
+     - eight open header lines, one-cycle byte-valid merge, timeout flush
+     - 5,400
+     - 9k
+   * - ``line_buffer``
+     - core
+     - 128 lines in four 64x256 macros, 32 segment records, egress skid,
+       bypass when empty
+     - 4,700
+     - 6k
+   * - ``cpl_tracker``
+     - core
+     - 64 compact completion records, release in order within each queue
+     - 4,400
+     - 6k
+   * - ``cfg_regs``
+     - cfg
+     - AXI4-Lite slave, registers, indirect table access, counters
+     - 600
+     - 1.5k
+   * - controllers and synchronizers
+     - mixed
+     - ``occ_rx``, ``occ_core``, ``cfg_clock_ctrl``, reset synchronizers
+     - 60
+     - 0.2k
+
+The sum is about 32,900 flops and 60,000 cells, every flop a scan flop.
+Against the plan's count we added the header queue (8 beats of 528 bits,
+4,200 flops) and two more policy records with the split-stage registers
+(1,000 flops). The estimate is now 20% over the 50,000 cells of the
+requirement. ``HDR_WINDOW_BYTES`` sets the parser's byte-extraction muxes and
+is chosen after the first synthesis, between 96 and 192, to bring the total
+nearest 50,000. If the count stays far off with the window at a bound, the
+planned size is corrected, and no logic is padded or cut.
+
+The main rules of each unit that the ports do not show:
+
+- ``rx_fifo`` issues a packet's first read only when its first
+  ``GATE_BEATS`` beats, or its last beat, are in the FIFO, and then reads
+  those beats back to back. ``GATE_BEATS`` is ``WINDOW_BEATS`` + 1, so the
+  parser's window beats and the first payload line's beats are adjacent in
+  ``beat_pipe``. Later beats may come with gaps, and each funnel lane pairs a
+  beat with the previous valid beat held in its own register.
+- The core pipeline never stalls after the FIFO read. All back-pressure acts
+  on the read itself, through registered credits from the line buffer, the
+  header queue and the completion records, each computed for the worst case
+  already in flight.
+- ``wr_combiner`` starts a line's timer when the line is opened, and a later
+  merge does not restart it. The timer runs while the write-request port
+  stalls. ``FLUSH_TIMEOUT`` has a minimum of 8, so a line always closes.
+  When a ninth queue needs a slot, the line opened earliest is closed.
+- A line names the earliest packet whose bytes it carries. ``cpl_tracker``
+  counts, for each record, the lines that name it and have not left the
+  port. A record is released when that count is zero, its last payload byte
+  has been assigned to a counted line, its last header byte has been merged
+  into a line that names it or an older pending packet of its queue, and no
+  older record of its queue is pending. The two byte conditions keep a record
+  from being released while its line count is zero only because its lines
+  do not exist yet.
+- The header space response is consumed by the realigner's header lane in
+  request order. Header beats wait for it in the 8-beat header queue, and
+  ``hdr_credit`` holds the next packet's first read while the queue cannot
+  take that packet's header beats.
+
+Policy lookahead
+----------------
+
+``rx_fifo`` walks its sideband flops ahead of the read pointer. For each
+packet whose first beat has been written, it presents the queue and length to
+``policy``. When ``policy`` takes the announcement, it reads the queue's table
+entry, applies the small-packet rule, and sends the buffer request if the
+packet will use a payload buffer. It keeps up to ``OUTSTANDING_REQUESTS``
+records in arrival order. The packet's first beat is read only when its record
+is complete, and the oldest record then enters the pipeline beside beat 0.
+
+The table is therefore read and the buffer request sent while the packet
+waits in the FIFO, ahead of its first read. This replaces the plan's table
+read and buffer request in cycles 2 to 6, in which a late buffer response
+stalled the whole pipeline. With the lookahead, a late response delays only
+the first read of its packet, and packets already read go on.
+
+A table write and a lookup of the same queue meet at the take. A table
+command takes one table cycle from the lookahead, and a write that completes
+before the take is seen by the packet. A FIFO reset by ``rx_rst_n`` alone
+flushes records whose buffers were already requested. Those come back in
+completions with status 5, so that no buffer is lost.
+
+Rate
+----
+
+Every unit takes one beat (64 bytes) and one packet per core cycle,
+sustained. The MAC delivers at most 781.25 / 1062.5 = 0.735 beats per core
+cycle, so the core side has margin on beats. The write-request port carries
+one line per cycle, and it bounds any traffic that makes more than one line
+per beat or per packet. The block then holds ``s_axis_tready`` low and loses
+nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - traffic
+     - lines
+     - bound
+   * - packets whole to payload at line offset 0
+     - one per beat
+     - one beat per cycle
+   * - 64-byte packets below the threshold, packed into header lines
+     - one per packet
+     - one packet per cycle
+   * - one-beat packets split at L4 (54-byte header, 10-byte payload) into
+       unaligned buffers
+     - 1 + 54/64 = 1.84 per packet
+     - 1 / 1.84 = 0.54 packets per cycle
+   * - the same at the MAC's full beat rate
+     - 0.735 x 1.84 = 1.36 per cycle
+     - the port, at one line per cycle
+
+A split packet makes ``ceil((a + p) / 64)`` payload lines for a payload of
+``p`` bytes at buffer offset ``a``, plus its share of header lines. Split
+small packets therefore cannot reach one packet per cycle, and the
+requirement's "one packet per core cycle" holds for the units and for
+packets below the threshold.
+
+One packet per cycle holds while buffer responses return within eight
+cycles. At one packet per cycle the number of live records equals a
+record's life in cycles, which runs from the take to the first read. That
+life is the response latency plus one cycle before the request (the request
+leaves from a register) and one after the response (``start_allow`` is
+registered). Eight cycles of response latency therefore need 10 records, and
+``OUTSTANDING_REQUESTS`` must be 10. With ``L`` cycles the rate is
+``min(1, OUTSTANDING_REQUESTS / (L + 2))``, which is 0.56 packets per cycle
+at 16 cycles. The header queue covers header space responses of about six
+cycles at one one-beat header per cycle. Longer header latencies lower the
+rate through ``hdr_credit``.
+
+Latency
+-------
+
+Cycle 0 is the cycle in which the FIFO read of a split packet's first beat is
+issued. "Uncontended" means that every ready is high and every response
+arrives in the cycle after its request is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - step
+   * - before 0
+     - table read, threshold test, buffer request and response (lookahead)
+   * - 0 to 1
+     - FIFO macro read, beat 0 valid at the macro output in cycle 1 (beats 1
+       and 2 follow in cycles 1 and 2)
+   * - 2 to 7
+     - parser stages 1 to 6, stage ``s`` from tap ``s`` (beat 0) and tap
+       ``s - 1`` (beat 1)
+   * - 8
+     - split stage, which registers the split point, the selected shift
+       amount and the funnel taps, and sends the header space request
+   * - 9 to 10
+     - payload funnel shifter
+   * - 11
+     - payload line formed
+   * - 12
+     - egress register (line buffer bypassed)
+   * - 13
+     - ``wr_req_valid`` high
+
+The first payload write request comes 13 cycles after the first read, against
+a limit of 15. The split stage takes the funnel's first beat pair from the
+taps that hold the split point's beat (tap 8 for beat 0, 7 for beat 1, 6 for
+beat 2 in cycle 9), so a split point in beat 1 or 2 also gives 13 cycles, and
+the bound for beats 1 and 2 is 13 as well. A split point can lie in beat 2
+only at exactly 128 (with a 128-byte window), where the first payload line
+needs no byte of beat 3. The shift amount for each candidate split point is
+computed as soon as that candidate is known, so the split stage only selects
+one and registers it as one-hot selects per shifter level. Any stage added
+later must be taken from elsewhere, since the margin is 2 cycles.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - size (um)
+     - clocks
+     - notes
+   * - FIFO data
+     - ``fakeregfile_64x64``
+     - 8
+     - 8.36 x 28.0
+     - write ``rx_clk``, read ``core_clk``
+     - 64 bits of the beat each, write mask tied high
+   * - line buffer
+     - ``fakeram7_64x256``
+     - 4
+     - 33.25 x 46.8
+     - ``core_clk``
+     - two banks of 64 lines, each bank two macros side by side for 512 bits
+   * - policy table
+     - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.0
+     - ``core_clk``
+     - queue bit 8 selects the macro
+
+Every macro sits behind its own wrapper. The kit ships no usable simulation
+model for these three, so the project writes behavioural models from the
+Liberty pins, with one cycle of read latency. Their Liberty is a typical-only
+view, so they carry the 10% derate, and any figure that depends on them is an
+estimate. For IR analysis they count 1.5 mW, 3 mW and 2 mW each, 26 mW in
+all.
+
+Floorplan
+---------
+
+The outline follows from the cell area at 56% utilization and an aspect ratio
+of 1.6:1, wider than tall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan count
+     - our recount
+   * - scan flops at 0.3645 um²
+     - 27,700
+     - 32,900
+   * - other cells at 0.09 um²
+     - 26,300
+     - 27,300
+   * - standard-cell area
+     - 12,500 um²
+     - 14,400 um²
+   * - with 20% for tree, hold and repair buffers
+     - 15,000 um²
+     - 17,300 um²
+   * - with 9,500 um² of macros
+     - 24,500 um²
+     - 26,800 um²
+   * - core area at 56%
+     - 43,700 um²
+     - 47,900 um²
+   * - core outline at 1.6:1
+     - 264 x 165 um
+     - 277 x 173 um
+
+Utilization here means standard cells and taps (without fill and decap) plus
+macros over the core area, measured by the project's script on the final
+layout. The outline is recomputed from the first synthesis and fixed at RTL
+freeze. Until then the plan's 264 x 165 um stands for the scripts.
+
+Data flows from west to east in a middle band that is kept free of macros,
+because the FIFO output bus and the combiner-to-egress bus are each 512 bits
+wide. Every fakeram has its pins on one edge on M4 and blocks M1 to M4, so
+each macro faces its pins toward the logic that it exchanges with, none is
+rotated by 90 degrees, and signals cross over macros on M5 and above.
+
+- In the west, the eight FIFO macros in two columns of four (112 um tall), with a
+  pin channel of at least 10 um in front of each column. ``rx_ingress`` sits
+  between the west pins and the FIFO write pins.
+- In the middle, ``beat_pipe`` and ``hdr_parser`` come first, then ``policy`` with the two
+  table macros on the north edge above it, near the descriptor pins.
+- In the east, ``realigner``, ``wr_combiner``, and the four line-buffer macros as
+  two pairs against the north and south edges with pin channels, leaving the
+  middle band for the line bus. Egress and completion registers lie along the
+  east edge.
+- Macros stand against the core edge or at least 14 um from it, so that no
+  short rows lose their taps. Soft blockages keep logic out of macro
+  channels.
+
+Pins by edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layers
+   * - west
+     - ``s_axis_*``, ``rx_clk``, ``rx_rst_n``
+     - 604
+     - M4, M6
+   * - east
+     - ``wr_req_*``, ``cpl_*``
+     - 775
+     - M4, M6
+   * - north
+     - ``desc_*``, ``s_axil_*``, ``core_clk``, ``cfg_clk``, ``core_rst_n``,
+       ``cfg_rst_n``
+     - 296
+     - M5, M7
+   * - south
+     - ``scan_*``
+     - 35
+     - M5, M7
+
+At one pin per fourth track (0.192 um on M4, 0.256 um on M6) an east or west
+edge carries 9.1 pins per um, so the 775 east pins need 85 um and the 604
+west pins 66 um, centred on the middle band of a 165 um edge. Each clock pin
+sits at the middle of its edge. Signal routing uses M1 to M7. The power grid
+uses M1 and M2 rails, M5 and M6 straps over cells and macros, and M8 and M9
+straps for the supply only, with feed points at a 40 um bump pitch given to
+signoff as ``power.sources``. The IR limit is 3% of the supply on each rail.
+
+Clock trees and scan
+--------------------
+
+Each controller is placed by script next to its clock pin. The tree trunk
+runs on M6 and M7 with a non-default rule, and clock wires are estimated at M5
+resistance. The 350 ps insertion budget runs from the pin through the
+controller to the flops. Two AND-OR levels and a pulse gate cost 80 to 105 ps
+at SS in LVT, and an LVT tree to the far corner of ``core_clk`` about 300 ps,
+which together exceed the budget. The controllers and clock buffers are
+therefore SLVT cells named explicitly, the functional path through each
+controller is kept to one AND-OR level, and flops and logic stay LVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the insertion delay
+     - budget
+   * - controller, functional branch, SLVT
+     - 70 ps
+   * - tree from the controller to the farthest core flop (about 300 um), SLVT
+     - 250 ps
+   * - margin
+     - 30 ps
+
+These are estimates, and a trial tree before RTL freeze confirms them. The
+``rx_clk`` domain is small and near its pin, so its tree is far shallower.
+The ``cfg_clk`` tree is built to the ``core_clk`` tree's latency so that skew
+between them stays within 80 ps at both corners. Macro clock pins are hung on
+the register tree after CTS. The SLVT cells of the trees are a few hundred
+against the 28% ceiling (about 14,000 cells).
+
+There are 16 scan chains, balanced within 5% and stitched by placement. A
+chain that changes clock domain does so through a lockup latch. No chain ends
+on a synchronizer's first stage. ASAP7's scan flop has only QN, so chains
+invert. Clock gates are ICGs with their test enable on ``scan_en``.
+
+Constraints and exceptions
+--------------------------
+
+One SDC per mode, built from shared files arranged by clock and interface,
+in ps. Port delays count from the mean clock arrival at the registers
+(``at_mean_arrival``), and the SDC is sourced again after the tree is
+built. Every port is driven by ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF.
+
+Exceptions between domains, each with its reason in the SDC:
+
+- Gray pointers in both directions, reset synchronizer inputs, and the
+  sideband flops that the core side reads (by the read pointer and by the
+  lookahead walker), between ``rx_clk`` and ``core_clk``. These carry
+  ``set_max_delay -ignore_clock_latency`` of 0.941 ns, the shorter period, so
+  that no two pointer bits land a core cycle apart, and ``set_false_path
+  -hold``. The FIFO macros have no arc from write to read, so no exception
+  names them.
+- Nothing between ``core_clk`` and ``cfg_clk``, which are timed as
+  synchronous.
+- Case analysis on ``scan_mode`` and ``scan_en`` in each mode, and on the
+  controllers' select pins.
+
+No multicycle or false path lies inside one clock unless this note proves it
+or the testbench asserts it.
+
+Sizes and margins
+-----------------
+
+Port budgets, counted from the mean clock arrival at the port registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - external delay
+     - left inside, after setup uncertainty
+   * - ``wr_req_*`` outputs
+     - ``core_clk``
+     - 420 ps
+     - 491 ps
+   * - ``desc_*``, ``cpl_*`` outputs
+     - ``core_clk``
+     - 380 ps
+     - 531 ps
+   * - ``wr_req_ready`` input
+     - ``core_clk``
+     - 420 ps
+     - 491 ps, less the flop's setup
+   * - ``desc_*``, ``cpl_ready`` inputs
+     - ``core_clk``
+     - 380 ps
+     - 531 ps, less setup
+   * - ``s_axis_*`` inputs and ``s_axis_tready``
+     - ``rx_clk``
+     - 510 ps
+     - 735 ps
+   * - ``s_axil_*``
+     - ``cfg_clk``
+     - 940 ps
+     - 892 ps
+
+The inputs of the write-request, descriptor and completion ports are the
+project's own figures, and every budget's minimum is 0 ps. In ``shift``
+every port is timed against ``scan_clk`` with 4.0 ns in and out. 491 ps
+leaves no time for a 512-bit stall fan-out, so each ready input drives one
+register stage only (a skid buffer at every valid/ready boundary). An
+AXI4-Lite path from an input to an output would have 1,882 - 940 - 940 - 50
+= -48 ps, so every ``s_axil_`` output comes straight from a flop. Registers
+on port paths must sit within 30 ps of the mean clock arrival, and the skew
+within each domain, ``core_clk`` to ``cfg_clk`` included, is at most 80 ps.
+
+Verification
+------------
+
+The self-checking testbench is written from the interface note. It compares
+host memory, every write request's bytes and every completion against the
+reference model, and checks that a completion follows every byte of its
+packet and that completions of one queue keep their order. The model's
+``--format bench`` output gives the stimulus and expected results of a case
+file as plain records, and ``--check`` reads a trace of port transfers and
+reports every rule it breaks. Runs are named after their plusargs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+   * - ``+test=workload``
+     - mixed traffic at the required clock periods with random gaps, for
+       power activity. It prints no figure.
+   * - ``+test=beats``, ``+test=packets``, ``+test=lines``
+     - saturating runs with ``rx_clk`` faster than ``core_clk`` and every
+       ready high. Each prints its figure for the goal of 0.995.
+   * - ``+test=parser``, ``+test=split_modes``, ``+test=threshold``,
+       ``+test=drops``, ``+test=header_packing``, ``+test=long_packets``
+     - the case files of the same names in ``tests/cases``
+   * - ``+test=quiet_queue``
+     - one queue holds an open header line while others stream
+   * - ``+test=completion_order``
+     - completions whose lines are late, such as a packet behind a header still
+       waiting for its header space response, and long packets whose line
+       count returns to zero in mid-packet
+   * - ``+test=backpressure``
+     - random ready on every port, and ``s_axis_tready`` back-pressure with
+       no loss
+   * - ``+test=desc_latency``
+     - buffer responses at 8 and 16 cycles, printing packets per cycle
+   * - ``+test=header_latency``
+     - slow header space responses against the header queue
+   * - ``+test=combiner``
+     - timeout flush, a flush meeting a merge, and eviction by a ninth queue
+   * - ``+test=registers``
+     - table writes and reads during traffic on the same queues
+   * - ``+test=table_reset``
+     - table commands issued during and in the cycle after a core reset
+   * - ``+test=reset_rx``, ``+test=reset_core``, ``+test=reset_cfg``,
+       ``+test=reset_all``
+     - each reset alone and all together at the minimum length in
+       mid-traffic, with an access in the first cycle after it ends
+   * - ``+test=reset_random``
+     - resets at their minimum length from a random state, placed in each
+       cycle of a transfer between clocks
+   * - ``+test=fifo_ratios``
+     - FIFO traffic at several ``rx_clk`` to ``core_clk`` ratios
+
+Every run asserts that no handshake completes while its domain is in reset.
+The latency script measures, with internal probes and uncontended, the
+packets of ``tests/cases/latency_points.json`` (split points 54, 104 and
+128). The project's own scripts also cover the clock-controller simulation,
+scan shift through every chain, a four-state Icarus run after reset, skew,
+insertion delay, SLVT share, utilization, and the pin and floorplan rules.
+
+Decisions
+---------
+
+Where the plan was silent, we decided as follows. The interface note carries
+the port-visible ones.
+
+- In the parser, IPv4 needs version 4 and IHL of at least 5, and its protocol is
+  ignored when the fragment offset is not 0. IPv6 needs version 6, and its
+  extension headers are not followed. TCP needs a data offset of at least 5.
+  A third VLAN tag ends the parse after L2. VXLAN flags are not checked, and
+  only the outer UDP port is tested.
+- ``beyond`` is set only for a packet longer than the window, since a header
+  cut off by a shorter packet's end is not a window limit. A checked field
+  inside the window is read even when its header runs past it, so a bad
+  field there gives no flag. The flag is reported for every packet, whatever
+  its mode.
+- Only the four ends of L2, L3, L4 and inner L4 are split candidates, as the
+  parser's outputs fix, so mode inner L4 falls back to the outer L4 end.
+- A header response with ``drop`` leaves the payload written in full, because
+  the payload lane does not wait for it. The completion carries the buffer
+  tag, header length 0 and header address 0.
+- A packet whose split point equals its length keeps its buffer, writes no
+  payload line and completes with status 0.
+- A timeout flush that meets a merge into the same line wins, and the header
+  opens a new line. The timer starts when a line opens, and eviction takes the
+  line opened earliest. A shared line takes its steering tag from its earliest
+  packet that asks for a hint.
+- ``TABLE_CMD`` with both bits set acts as a write, and with neither bit
+  answers OKAY at once. ``FLUSH_TIMEOUT`` is limited after the byte merge.
+- ``OUTSTANDING_REQUESTS`` is 10 and ``GATE_BEATS`` is ``WINDOW_BEATS`` + 1,
+  as derived above.
+- A completion is offered no earlier than the cycle after the transfer of its
+  packet's last write request.
+- ``CNT_PACKETS`` counts first beats read, so it does not count records that
+  an rx reset completes without a read.
