@@ -1,0 +1,141 @@
+// MAC stream input stage that turns beats into FIFO writes.
+module rx_ingress
+  import hse_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst,
+
+  // MAC stream
+  input  logic [DATA_W-1:0]    s_axis_tdata,
+  input  logic [KEEP_W-1:0]    s_axis_tkeep,
+  input  logic [LEN_W+QUEUE_W-1:0] s_axis_tuser,
+  input  logic                 s_axis_tlast,
+  input  logic                 s_axis_tvalid,
+  output logic                 s_axis_tready,
+
+  // FIFO write side
+  output logic                 push,
+  output logic [DATA_W-1:0]    push_data,
+  output logic [SIDE_W-1:0]    push_side,
+  input  logic                 full,
+  input  logic                 fifo_reset_rx
+);
+
+  // ENTRY FORMAT
+  // Each held beat keeps the raw tkeep, so the byte count is formed on the
+  // FIFO side of the register and not on the 510 ps input path.
+  localparam int USER_W = LEN_W + QUEUE_W;
+
+  typedef struct packed {
+    logic              last;
+    logic [USER_W-1:0] user;
+    logic [KEEP_W-1:0] keep;
+    logic [DATA_W-1:0] data;
+  } beat_t;
+
+  logic  main_valid;
+  beat_t main_beat;
+  logic  skid_valid;
+  beat_t skid_beat;
+
+  // PACKET STATE
+  logic              in_packet;               // last accepted beat lacked tlast
+  logic              discard;
+  logic [USER_W-1:0] packet_user;
+
+  // ACCEPT
+  logic  accept;
+  logic  keep_beat;
+  beat_t in_beat;
+  logic  drain;
+
+  assign s_axis_tready = !skid_valid && !fifo_reset_rx && !rst;
+  assign accept = s_axis_tvalid && s_axis_tready;
+  assign keep_beat = accept && !discard;
+
+  always_comb begin
+    in_beat.last = s_axis_tlast;
+    in_beat.user = in_packet ? packet_user : s_axis_tuser;
+    in_beat.keep = s_axis_tkeep;
+    in_beat.data = s_axis_tdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && !in_packet)
+      packet_user <= s_axis_tuser;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_packet <= 1'b0;
+      discard <= 1'b0;
+    end else if (fifo_reset_rx) begin
+      discard <= in_packet;
+    end else if (accept) begin
+      in_packet <= !s_axis_tlast;
+      if (s_axis_tlast)
+        discard <= 1'b0;
+    end
+  end
+
+  // SKID PAIR
+  // The FIFO may refuse a push in any cycle while tready is a flop, so a
+  // beat accepted in that cycle waits in the skid register.
+  assign drain = main_valid && !full;
+
+  always_ff @(posedge clk) begin
+    if (rst || fifo_reset_rx) begin
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (!main_valid || drain) begin
+        main_valid <= skid_valid || keep_beat;
+      end
+      if (skid_valid && (!main_valid || drain)) begin
+        skid_valid <= 1'b0;
+      end else if (keep_beat && main_valid && !drain) begin
+        skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!main_valid || drain) begin
+      if (skid_valid)
+        main_beat <= skid_beat;
+      else if (keep_beat)
+        main_beat <= in_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (keep_beat && main_valid && !drain)
+      skid_beat <= in_beat;
+  end
+
+  // BYTE COUNT
+  // tkeep is a thermometer code, so bit b of the count is set wherever the
+  // code ends inside the upper half of a block of 2^(b+1) bytes. A full beat
+  // wraps to 0 without a special case.
+  logic [KEEP_W-1:0] main_keep;
+  logic [5:0]        byte_count;
+
+  assign main_keep = main_beat.keep;
+
+  for (genvar b = 0; b < 6; b++) begin : g_count
+    localparam int BLOCK = 2 << b;
+    logic [KEEP_W/BLOCK-1:0] ends_here;
+
+    for (genvar m = 0; m < KEEP_W / BLOCK; m++) begin : g_block
+      assign ends_here[m] = main_keep[m*BLOCK + BLOCK/2 - 1] && !main_keep[m*BLOCK + BLOCK - 1];
+    end
+
+    assign byte_count[b] = |ends_here;
+  end
+
+  // FIFO WRITE
+  assign push = drain;
+  assign push_data = main_beat.data;
+  assign push_side = {main_beat.last, byte_count, main_beat.user};
+
+endmodule
