@@ -1,0 +1,711 @@
+// Per-packet policy: table lookup, buffer requests and the split record.
+module policy
+  import hse_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    fifo_in_reset,
+
+  // LOOKAHEAD FROM RX_FIFO
+  input  logic                    ahead_valid,
+  input  logic [QUEUE_W-1:0]      ahead_queue,
+  input  logic [LEN_W-1:0]        ahead_len,
+  output logic                    ahead_take,
+
+  // PACKET START
+  output logic                    start_allow,  // registered
+  input  logic                    start_taken,  // cycle 0
+  output logic                    flush_beat,   // to beat_pipe, cycle 1
+
+  // CREDITS
+  input  logic                    line_credit,
+  input  logic                    hdr_credit,
+  input  logic                    cpl_credit,
+
+  // BEAT TAPS
+  input  logic [7:1]              tap_valid,
+  input  logic [7:1]              tap_last,
+  input  logic [7:1]              tap_abort,
+
+  // PARSER
+  output logic [7:0]              len_limit,    // cycle 2
+  output logic                    len_long,     // cycle 2
+  input  logic [7:0]              l2_end,
+  input  logic [7:0]              l3_end,
+  input  logic [7:0]              l4_end,
+  input  logic [7:0]              vx_end,
+  input  logic [7:0]              in_l2_end,
+  input  logic [7:0]              in_l3_end,
+  input  logic [7:0]              in_l4_end,
+  input  logic                    l2_ok,
+  input  logic                    l3_ok,
+  input  logic                    l4_ok,
+  input  logic                    vx_ok,
+  input  logic                    in_l2_ok,
+  input  logic                    in_l3_ok,
+  input  logic                    in_l4_ok,
+  input  logic                    beyond,
+
+  // SPLIT RECORD, cycle 9
+  output logic                    rec_valid,
+  output logic [QUEUE_W-1:0]      rec_queue,
+  output logic [LEN_W-1:0]        rec_len,
+  output logic [1:0]              rec_kind,
+  output logic [7:0]              rec_hdr_len,
+  output logic [63:0]             rec_pay_addr,
+  output logic [15:0]             rec_tag,
+  output logic [5:0]              rec_pay_shift_sel,
+  output logic [1:0]              rec_pay_beat,
+  output logic [7:0]              rec_hdr_stash,
+  output logic [13:0]             rec_pay_stash,
+  output logic [7:0]              rec_steer,
+  output logic                    rec_tph_en,
+  output logic                    rec_beyond,
+  output logic                    rec_abort,
+
+  // BUFFER REQUEST AND RESPONSE
+  output logic                    desc_req_valid,
+  input  logic                    desc_req_ready,
+  output logic [QUEUE_W-1:0]      desc_req_queue,
+  input  logic                    desc_rsp_valid,
+  output logic                    desc_rsp_ready,
+  input  logic [63:0]             desc_rsp_addr,
+  input  logic [15:0]             desc_rsp_tag,
+  input  logic                    desc_rsp_drop,
+
+  // HEADER SPACE REQUEST
+  output logic                    desc_hdr_req_valid,
+  input  logic                    desc_hdr_req_ready,
+  output logic [QUEUE_W-1:0]      desc_hdr_req_queue,
+  output logic [LEN_W-1:0]        desc_hdr_req_len,
+
+  // TABLE COMMAND FROM CFG_REGS
+  input  logic                    tbl_req,
+  input  logic                    tbl_write,
+  input  logic [QUEUE_W-1:0]      tbl_index,
+  input  logic [ENTRY_W-1:0]      tbl_wdata,
+  output logic                    tbl_ack,
+  output logic [ENTRY_W-1:0]      tbl_rdata,
+
+  // COUNTERS
+  output logic [31:0]             cnt_packets,
+  output logic [31:0]             cnt_drop_buffer
+);
+
+  // Sixteen records keep one packet per cycle with responses up to ten
+  // cycles after their request.
+  localparam int RECORDS = 2 * OUTSTANDING_REQUESTS;
+  localparam int SLOT_W = $clog2(RECORDS);
+  localparam int RSP_DEPTH = 4;
+  localparam int RSP_W = $clog2(RSP_DEPTH);
+  localparam int HDR_QUEUE_DEPTH = 16;
+  localparam int HDR_COUNT_W = $clog2(HDR_QUEUE_DEPTH) + 1;
+  localparam logic [7:0] WINDOW = 8'(HDR_WINDOW_BYTES);
+
+  typedef struct packed {
+    logic [QUEUE_W-1:0]  queue_id;
+    logic [LEN_W-1:0]    len;
+    logic [2:0]          mode;
+    logic                tph_en;
+    logic [7:0]          fixed;
+    logic [7:0]          hdr_stash;
+    logic [13:0]         pay_stash;
+    logic [7:0]          steer;
+  } record_t;
+
+  typedef struct packed {
+    record_t             rec;
+    logic                whole;
+    logic                drop;
+    logic                flush;
+    logic [63:0]         addr;
+    logic [15:0]         tag;
+    logic                fixed_nonzero;
+    logic [5:0]          fixed_shift;
+  } flight_t;
+
+  logic                 start;
+  logic                 flush_go;
+
+  // TABLE COMMAND AND ANNOUNCEMENT INTAKE
+  // A table command takes the lookup slot of one announcement.
+  logic                 tbl_busy;
+  logic                 tbl_ack_q;
+  logic                 tbl_start;
+  logic                 room;
+  logic [SLOT_W-1:0]    tail;
+
+  logic                 l1_valid;
+  logic                 l1_cmd;
+  logic                 l1_write;
+  logic [QUEUE_W-1:0]   l1_queue;
+  logic [LEN_W-1:0]     l1_len;
+  logic [SLOT_W-1:0]    l1_slot;
+
+  assign tbl_start = tbl_req & ~tbl_busy & ~rst;
+  assign ahead_take = ahead_valid & room & ~tbl_start & ~fifo_in_reset & ~rst;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l1_valid <= 1'b0;
+      tail <= '0;
+    end else begin
+      l1_valid <= tbl_start | ahead_take;
+      if (ahead_take) begin
+        tail <= tail + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    l1_cmd <= tbl_start;
+    l1_write <= tbl_write;
+    l1_queue <= tbl_start ? tbl_index : ahead_queue;
+    l1_len <= ahead_len;
+    l1_slot <= tail;
+  end
+
+  // TABLE READ
+  logic                 table_we;
+  logic                 ce_low;
+  logic                 ce_high;
+  logic [ENTRY_W-1:0]   rdata_low;
+  logic [ENTRY_W-1:0]   rdata_high;
+
+  assign table_we = l1_cmd & l1_write;
+  assign ce_low = l1_valid & ~l1_queue[8] & ~rst;
+  assign ce_high = l1_valid & l1_queue[8] & ~rst;
+
+  ram_table_256x64 table_low (
+    .clk    (clk),
+    .ce     (ce_low),
+    .we     (table_we),
+    .addr   (l1_queue[7:0]),
+    .wdata  (tbl_wdata),
+    .rdata  (rdata_low)
+  );
+
+  ram_table_256x64 table_high (
+    .clk    (clk),
+    .ce     (ce_high),
+    .we     (table_we),
+    .addr   (l1_queue[7:0]),
+    .wdata  (tbl_wdata),
+    .rdata  (rdata_high)
+  );
+
+  logic                 l2_valid;
+  logic                 l2_cmd;
+  logic                 l2_write;
+  logic                 l2_high;
+  logic [QUEUE_W-1:0]   l2_queue;
+  logic [LEN_W-1:0]     l2_len;
+  logic                 l2_in_window;
+  logic [SLOT_W-1:0]    l2_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l2_valid <= 1'b0;
+    end else begin
+      l2_valid <= l1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    l2_cmd <= l1_cmd;
+    l2_write <= l1_write;
+    l2_high <= l1_queue[8];
+    l2_queue <= l1_queue;
+    l2_len <= l1_len;
+    l2_in_window <= l1_len <= LEN_W'(HDR_WINDOW_BYTES);
+    l2_slot <= l1_slot;
+  end
+
+  // ENTRY DECODE AND SMALL-PACKET TEST
+  logic [ENTRY_W-1:0]   entry;
+  logic [2:0]           entry_mode;
+  logic                 entry_whole;
+  logic                 l2_fill;
+  logic                 req_push;
+  record_t              l2_record;
+
+  assign entry = l2_high ? rdata_high : rdata_low;
+  assign entry_mode = (entry[2:0] > 3'(MODE_FIXED)) ? 3'(MODE_NONE) : entry[2:0];
+  assign entry_whole = l2_in_window & (l2_len[13:8] == '0) & (l2_len[7:0] < entry[19:12]);
+  assign l2_fill = l2_valid & ~l2_cmd;
+  assign req_push = l2_fill & ~entry_whole;
+
+  always_comb begin
+    l2_record.queue_id = l2_queue;
+    l2_record.len = l2_len;
+    l2_record.mode = entry_mode;
+    l2_record.tph_en = entry[3];
+    l2_record.fixed = entry[11:4];
+    l2_record.hdr_stash = entry[27:20];
+    l2_record.pay_stash = entry[41:28];
+    l2_record.steer = entry[49:42];
+  end
+
+  // TABLE COMMAND ACKNOWLEDGE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tbl_busy <= 1'b0;
+      tbl_ack_q <= 1'b0;
+    end else begin
+      if (tbl_start) begin
+        tbl_busy <= 1'b1;
+      end
+      if (l2_valid && l2_cmd) begin
+        tbl_ack_q <= 1'b1;
+      end else if (tbl_ack_q && !tbl_req) begin
+        tbl_ack_q <= 1'b0;
+        tbl_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (l2_valid && l2_cmd && !l2_write) begin
+      tbl_rdata <= entry;
+    end
+  end
+
+  assign tbl_ack = tbl_ack_q & ~rst;
+
+  // BUFFER REQUESTS
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                 req_moved;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  policy_queue #(.WIDTH(QUEUE_W), .DEPTH(RECORDS)) request_queue (
+    .clk        (clk),
+    .rst        (rst),
+    .push       (req_push),
+    .push_data  (l2_queue),
+    .out_valid  (desc_req_valid),
+    .out_ready  (desc_req_ready),
+    .out_data   (desc_req_queue),
+    .moved      (req_moved)
+  );
+
+  // RECORD SLOTS
+  record_t              slots [RECORDS];
+  logic [RECORDS-1:0]   slot_whole;
+  logic [RECORDS-1:0]   filled;
+  logic [SLOT_W-1:0]    head;
+  logic [SLOT_W:0]      used;
+  logic [SLOT_W:0]      used_next;
+  logic [RECORDS-1:0]   filled_next;
+
+  always_ff @(posedge clk) begin
+    if (l2_fill) begin
+      slots[l2_slot] <= l2_record;
+      slot_whole[l2_slot] <= entry_whole;
+    end
+  end
+
+  always_comb begin
+    filled_next = filled;
+    if (l2_fill) begin
+      filled_next[l2_slot] = 1'b1;
+    end
+    if (start) begin
+      filled_next[head] = 1'b0;
+    end
+  end
+
+  assign used_next = used + (SLOT_W + 1)'(ahead_take) - (SLOT_W + 1)'(start);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      filled <= '0;
+      head <= '0;
+      used <= '0;
+      room <= 1'b0;
+    end else begin
+      filled <= filled_next;
+      head <= head + SLOT_W'(start);
+      used <= used_next;
+      room <= used_next < (SLOT_W + 1)'(RECORDS);
+    end
+  end
+
+  // BUFFER RESPONSES
+  // Responses arrive in request order and wait here for their records.
+  logic [63:0]          rsp_addr [RSP_DEPTH];
+  logic [15:0]          rsp_tag [RSP_DEPTH];
+  logic                 rsp_drop [RSP_DEPTH];
+  logic [RSP_W-1:0]     rsp_write_ptr;
+  logic [RSP_W-1:0]     rsp_read_ptr;
+  logic [RSP_W:0]       rsp_count;
+  logic [RSP_W:0]       rsp_count_next;
+  logic                 rsp_ready_q;
+  logic                 rsp_push;
+  logic                 rsp_pop;
+  record_t              head_record;
+  logic                 head_whole;
+  logic                 head_wants_rsp;
+
+  assign head_record = slots[head];
+  assign head_whole = slot_whole[head];
+  assign head_wants_rsp = ~head_whole;
+  assign desc_rsp_ready = rsp_ready_q & ~rst;
+  assign rsp_push = desc_rsp_valid & desc_rsp_ready;
+  assign rsp_pop = start & head_wants_rsp;
+  assign rsp_count_next = rsp_count + (RSP_W + 1)'(rsp_push) - (RSP_W + 1)'(rsp_pop);
+
+  always_ff @(posedge clk) begin
+    if (rsp_push) begin
+      rsp_addr[rsp_write_ptr] <= desc_rsp_addr;
+      rsp_tag[rsp_write_ptr] <= desc_rsp_tag;
+      rsp_drop[rsp_write_ptr] <= desc_rsp_drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsp_write_ptr <= '0;
+      rsp_read_ptr <= '0;
+      rsp_count <= '0;
+      rsp_ready_q <= 1'b0;
+    end else begin
+      rsp_write_ptr <= rsp_write_ptr + RSP_W'(rsp_push);
+      rsp_read_ptr <= rsp_read_ptr + RSP_W'(rsp_pop);
+      rsp_count <= rsp_count_next;
+      rsp_ready_q <= rsp_count_next < (RSP_W + 1)'(RSP_DEPTH);
+    end
+  end
+
+  // FLUSH OF NEVER-READ RECORDS
+  // Records held while the FIFO is reset belong to packets that were lost,
+  // so they leave as flush beats. The first cycle of the FIFO reset is
+  // skipped to keep a flush beat clear of the abort beat from rx_fifo.
+  logic                 reset_seen;
+  logic [SLOT_W:0]      stale;
+  logic [SLOT_W:0]      stale_next;
+
+  assign stale_next = fifo_in_reset ? used_next : stale - (SLOT_W + 1)'(flush_go);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b0;
+      stale <= '0;
+    end else begin
+      reset_seen <= fifo_in_reset;
+      stale <= stale_next;
+    end
+  end
+
+  // START PERMISSION
+  // Both permissions look at the record that will be oldest after this
+  // cycle, so packets can start back to back. The two candidates are
+  // prepared before the late start_taken picks one.
+  logic [SLOT_W-1:0]    second;
+  logic                 second_whole;
+  logic [RSP_W:0]       rsp_count_kept;
+  logic [RSP_W:0]       rsp_count_popped;
+  logic                 head_ready;
+  logic                 second_ready;
+  logic                 head_ready_next;
+  logic                 credit_ok;
+  logic                 hdr_room;
+  logic                 start_allow_q;
+  logic                 flush_allow_q;
+
+  assign second = head + 1'b1;
+
+  always_comb begin
+    second_whole = slot_whole[second];
+    if (l2_fill && l2_slot == second) begin
+      second_whole = entry_whole;
+    end
+  end
+
+  assign rsp_count_kept = rsp_count + (RSP_W + 1)'(rsp_push);
+  assign rsp_count_popped = rsp_count_kept - (RSP_W + 1)'(head_wants_rsp);
+  assign head_ready = filled[head] & (head_whole | (rsp_count_kept != '0));
+  assign second_ready = (filled[second] | (l2_fill & (l2_slot == second))) & (second_whole | (rsp_count_popped != '0));
+  assign head_ready_next = start ? second_ready : head_ready;
+  assign credit_ok = line_credit & hdr_credit & cpl_credit;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_allow_q <= 1'b0;
+      flush_allow_q <= 1'b0;
+    end else begin
+      start_allow_q <= head_ready_next & credit_ok & hdr_room & (stale_next == '0) & ~fifo_in_reset;
+      flush_allow_q <= head_ready_next & credit_ok & hdr_room & (stale_next != '0) & ~(fifo_in_reset & ~reset_seen);
+    end
+  end
+
+  assign start_allow = start_allow_q & ~rst;
+  assign flush_go = flush_allow_q & ~rst;
+  assign start = start_taken | flush_go;
+
+  // PACKETS IN FLIGHT, CYCLES 1 TO 8
+  logic [8:1]           flight_valid;
+  flight_t              launch;
+  flight_t              flight_1;
+  flight_t              flight_2;
+  flight_t              flight_3;
+  flight_t              flight_4;
+  flight_t              flight_5;
+  flight_t              flight_6;
+  flight_t              flight_7;
+  flight_t              flight_8;
+  flight_t              entering_2;
+  flight_t              entering_3;
+  logic [7:0]           limit;
+  logic [7:0]           fixed_offset;
+
+  always_comb begin
+    launch = '0;
+    launch.rec = head_record;
+    launch.whole = head_whole;
+    launch.drop = rsp_drop[rsp_read_ptr] & ~head_whole;
+    launch.flush = flush_go;
+    launch.addr = rsp_addr[rsp_read_ptr];
+    launch.tag = rsp_tag[rsp_read_ptr];
+  end
+
+  // The fixed split point and its shift do not wait for the parser.
+  assign limit = (flight_1.rec.len > LEN_W'(HDR_WINDOW_BYTES)) ? WINDOW : flight_1.rec.len[7:0];
+  assign fixed_offset = (flight_1.rec.fixed < limit) ? flight_1.rec.fixed : limit;
+
+  always_comb begin
+    entering_2 = flight_1;
+    entering_2.rec.fixed = fixed_offset;
+    entering_2.fixed_nonzero = fixed_offset != '0;
+  end
+
+  always_comb begin
+    entering_3 = flight_2;
+    entering_3.fixed_shift = flight_2.addr[5:0] - flight_2.rec.fixed[5:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flight_valid <= '0;
+    end else begin
+      flight_valid <= {flight_valid[7:1], start};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight_1 <= launch;
+    flight_2 <= entering_2;
+    flight_3 <= entering_3;
+    flight_4 <= flight_3;
+    flight_5 <= flight_4;
+    flight_6 <= flight_5;
+    flight_7 <= flight_6;
+    flight_8 <= flight_7;
+  end
+
+  always_ff @(posedge clk) begin
+    len_limit <= limit;
+    len_long <= flight_1.rec.len > LEN_W'(HDR_WINDOW_BYTES);
+  end
+
+  assign flush_beat = flight_valid[1] & flight_1.flush & ~rst;
+
+  // SPLIT STAGE, CYCLE 8
+  flight_t              pkt;
+  logic [7:1]           level_ok;
+  logic [7:1]           level_allowed;
+  logic [7:1]           level_use;
+  logic [7:1]           level_sel;
+  logic [7:1][7:0]      level_end;
+  logic [7:1][5:0]      level_low;
+  logic [5:0]           pay_offset;
+  logic                 mode_fixed;
+  logic [7:0]           split;
+  logic [5:0]           shift;
+  logic                 split_nonzero;
+  logic [1:0]           kind;
+  logic [7:0]           hdr_len;
+  logic                 hdr_push;
+
+  assign pkt = flight_8;
+  assign level_ok = {in_l4_ok, in_l3_ok, in_l2_ok, vx_ok, l4_ok, l3_ok, l2_ok};
+  assign level_end = {in_l4_end, in_l3_end, in_l2_end, vx_end, l4_end, l3_end, l2_end};
+  assign mode_fixed = pkt.rec.mode == 3'(MODE_FIXED);
+
+  always_comb begin
+    case (pkt.rec.mode)
+      3'(MODE_L2): level_allowed = 7'b0000001;
+      3'(MODE_L3): level_allowed = 7'b0000011;
+      3'(MODE_L4): level_allowed = 7'b0000111;
+      3'(MODE_INNER_L4): level_allowed = 7'b1111111;
+      default: level_allowed = 7'b0000000;
+    endcase
+  end
+
+  // Found headers form a chain from L2 inward, so the deepest allowed one
+  // is the split point and the selects are one-hot. The shift for every
+  // candidate is formed beside the selects.
+  assign level_use = level_ok & level_allowed;
+  assign level_sel = level_use & ~{1'b0, level_use[7:2]};
+  assign split_nonzero = (level_sel != '0) | (mode_fixed & pkt.fixed_nonzero);
+
+  assign pay_offset = pkt.addr[5:0];
+  assign level_low = {in_l4_end[5:0], in_l3_end[5:0], in_l2_end[5:0], vx_end[5:0], l4_end[5:0], l3_end[5:0], l2_end[5:0]};
+
+  always_comb begin
+    split = mode_fixed ? pkt.rec.fixed : 8'd0;
+    shift = mode_fixed ? pkt.fixed_shift : 6'd0;
+    for (int k = 1; k <= 7; k++) begin
+      split = split | ({8{level_sel[k]}} & level_end[k]);
+      shift = shift | ({6{level_sel[k]}} & (pay_offset - level_low[k]));
+    end
+    if (!split_nonzero) begin
+      shift = pay_offset;
+    end
+  end
+
+  always_comb begin
+    if (pkt.drop) begin
+      kind = 2'd3;
+    end else if (pkt.whole) begin
+      kind = 2'd1;
+    end else if (split_nonzero && !pkt.flush) begin
+      kind = 2'd0;
+    end else begin
+      kind = 2'd2;
+    end
+  end
+
+  always_comb begin
+    if (pkt.flush || pkt.drop) begin
+      hdr_len = 8'd0;
+    end else if (pkt.whole) begin
+      hdr_len = pkt.rec.len[7:0];
+    end else begin
+      hdr_len = split;
+    end
+  end
+
+  assign hdr_push = flight_valid[8] & ~pkt.flush & ~pkt.drop & (pkt.whole | split_nonzero);
+
+  // FIFO RESET SEEN BEHIND BEAT 0
+  // Beat 0 sits in tap 7. An abort beat ahead of any other last beat ends
+  // this packet.
+  logic [7:1]           tap_end;
+  logic                 abort_seen;
+  logic                 packet_ended;
+
+  assign tap_end = tap_valid & tap_last;
+
+  always_comb begin
+    abort_seen = 1'b0;
+    packet_ended = tap_end[7];
+    for (int j = 6; j >= 1; j--) begin
+      if (tap_end[j] && !packet_ended) begin
+        abort_seen = tap_abort[j];
+      end
+      packet_ended = packet_ended | tap_end[j];
+    end
+  end
+
+  // SPLIT RECORD
+  logic                 rec_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rec_valid_q <= 1'b0;
+    end else begin
+      rec_valid_q <= flight_valid[8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rec_queue <= pkt.rec.queue_id;
+    rec_len <= pkt.rec.len;
+    rec_kind <= kind;
+    rec_hdr_len <= hdr_len;
+    rec_pay_addr <= pkt.addr;
+    rec_tag <= kind[0] ? 16'd0 : pkt.tag;
+    rec_pay_shift_sel <= kind[0] ? 6'd0 : shift;
+    rec_pay_beat <= (kind == 2'd0) ? split[7:6] : 2'd0;
+    rec_hdr_stash <= pkt.rec.hdr_stash;
+    rec_pay_stash <= pkt.rec.pay_stash;
+    rec_steer <= pkt.rec.steer;
+    rec_tph_en <= pkt.rec.tph_en;
+    rec_beyond <= beyond & ~pkt.flush;
+    rec_abort <= pkt.flush | abort_seen;
+  end
+
+  assign rec_valid = rec_valid_q & ~rst;
+
+  // HEADER SPACE REQUESTS
+  // Requests are queued from the split record registers, so the split
+  // stage logic stays off the queue storage. Every started packet holds a
+  // queue entry until its request enters the output stage or the split
+  // stage finds it needs none, so the queue never overflows. Releases are
+  // counted a cycle late to keep the split stage off the path to
+  // start_allow.
+  logic [HDR_COUNT_W-1:0]  hdr_reserved;
+  logic                    hdr_push_q;
+  logic                    hdr_moved;
+  logic                    hdr_skip;
+  logic                    hdr_moved_q;
+  logic                    hdr_skip_q;
+  logic [QUEUE_W+7:0]      hdr_out;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hdr_push_q <= 1'b0;
+    end else begin
+      hdr_push_q <= hdr_push;
+    end
+  end
+
+  policy_queue #(.WIDTH(QUEUE_W + 8), .DEPTH(HDR_QUEUE_DEPTH)) header_queue (
+    .clk        (clk),
+    .rst        (rst),
+    .push       (hdr_push_q),
+    .push_data  ({rec_queue, rec_hdr_len}),
+    .out_valid  (desc_hdr_req_valid),
+    .out_ready  (desc_hdr_req_ready),
+    .out_data   (hdr_out),
+    .moved      (hdr_moved)
+  );
+
+  assign desc_hdr_req_queue = hdr_out[QUEUE_W+7:8];
+  assign desc_hdr_req_len = {6'd0, hdr_out[7:0]};
+  assign hdr_skip = flight_valid[8] & ~hdr_push;
+  assign hdr_room = hdr_reserved < HDR_COUNT_W'(HDR_QUEUE_DEPTH - 1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hdr_reserved <= '0;
+      hdr_moved_q <= 1'b0;
+      hdr_skip_q <= 1'b0;
+    end else begin
+      hdr_reserved <= hdr_reserved + HDR_COUNT_W'(start) - HDR_COUNT_W'(hdr_moved_q) - HDR_COUNT_W'(hdr_skip_q);
+      hdr_moved_q <= hdr_moved;
+      hdr_skip_q <= hdr_skip;
+    end
+  end
+
+  // COUNTERS
+  // Both events are registered before the increment, because start_taken
+  // arrives late in its cycle.
+  logic                 packet_read;
+  logic                 drop_counted;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      packet_read <= 1'b0;
+      drop_counted <= 1'b0;
+      cnt_packets <= '0;
+      cnt_drop_buffer <= '0;
+    end else begin
+      packet_read <= start_taken;
+      drop_counted <= flight_valid[8] & pkt.drop & ~pkt.flush;
+      cnt_packets <= cnt_packets + 32'(packet_read);
+      cnt_drop_buffer <= cnt_drop_buffer + 32'(drop_counted);
+    end
+  end
+
+endmodule

@@ -1,0 +1,84 @@
+// In-order request queue with a registered output stage.
+module policy_queue #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 16                   // power of two
+) (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              push,
+  input  logic [WIDTH-1:0]  push_data,
+  output logic              out_valid,
+  input  logic              out_ready,
+  output logic [WIDTH-1:0]  out_data,
+  output logic              moved            // an entry entered the output stage
+);
+
+  localparam int PTR_W = $clog2(DEPTH);
+
+  logic [WIDTH-1:0]  entries [DEPTH];
+  logic [PTR_W-1:0]  write_ptr;
+  logic [PTR_W-1:0]  read_ptr;
+  logic [PTR_W:0]    count;
+  logic              stage_valid;
+  logic              stage_free;
+  logic              bypass;
+  logic              load;
+  logic              store;
+
+  // OUTPUT STAGE
+  // The ready input only enables the output stage and the read pointer.
+  // A push goes straight to the output stage when the queue is empty and
+  // the stage holds nothing.
+  assign stage_free = ~stage_valid | out_ready;
+  assign bypass = push & (count == '0) & ~stage_valid;
+  assign load = (count != '0) & stage_free;
+  assign moved = bypass | load;
+  assign store = push & ~bypass;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= 1'b0;
+    end else if (moved) begin
+      stage_valid <= 1'b1;
+    end else if (out_ready) begin
+      stage_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bypass) begin
+      out_data <= push_data;
+    end else if (load) begin
+      out_data <= entries[read_ptr];
+    end
+  end
+
+  assign out_valid = stage_valid & ~rst;
+
+  // STORAGE
+  // The entry at the write pointer is free unless the queue is full, so it
+  // is written every cycle. This keeps the late push off the storage
+  // enables.
+  always_ff @(posedge clk) begin
+    if (count != (PTR_W + 1)'(DEPTH)) begin
+      entries[write_ptr] <= push_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
+    end else begin
+      if (store) begin
+        write_ptr <= write_ptr + 1'b1;
+      end
+      if (load) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+      count <= count + (PTR_W + 1)'(store) - (PTR_W + 1)'(load);
+    end
+  end
+
+endmodule
