@@ -1,0 +1,356 @@
+// Completion records, released in order within each queue.
+module cpl_tracker
+  import hse_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+
+  // BEAT PIPE TAPS
+  input  logic [9:1]          tap_valid,
+  input  logic [9:1]          tap_first,
+
+  // SPLIT RECORD
+  input  logic                rec_valid,
+  input  logic [8:0]          rec_queue,
+  input  logic [13:0]         rec_len,
+  input  logic [1:0]          rec_kind,
+  input  logic [7:0]          rec_hdr_len,
+  input  logic [15:0]         rec_tag,
+  input  logic                rec_beyond,
+  input  logic                rec_abort,
+  output logic [5:0]          alloc_record,
+
+  // HEADER RESULT FROM THE REALIGNER
+  input  logic                hdr_result_valid,
+  input  logic [5:0]          hdr_result_record,
+  input  logic [63:0]         hdr_result_addr,
+  input  logic                hdr_result_drop,
+  input  logic                hdr_result_truncated,
+
+  // PAYLOAD LINES FROM THE REALIGNER
+  input  logic                pay_main_valid,
+  input  logic                pay_tail_valid,
+  input  logic [5:0]          pay_record,
+  input  logic                pay_done,
+  input  logic                pay_truncated,
+
+  // HEADER LINE EVENTS FROM THE COMBINER
+  input  logic                hdr_open_valid,
+  input  logic [5:0]          hdr_open_record,
+  input  logic [1:0]          hdr_open_count,
+  input  logic                hdr_merged_valid,
+  input  logic [5:0]          hdr_merged_record,
+
+  // SENT LINES FROM THE LINE BUFFER
+  input  logic                line_sent_valid,
+  input  logic [5:0]          line_sent_record,
+
+  // COMPLETIONS
+  output logic                cpl_valid,
+  input  logic                cpl_ready,
+  output logic [127:0]        cpl_data,
+
+  // FLOW CONTROL AND COUNTER
+  output logic                cpl_credit,
+  output logic [31:0]         cnt_completions
+);
+
+  localparam int RECORDS = CPL_RECORDS;
+  localparam int INVISIBLE_PACKETS = 4;        // starts the credit cannot see yet
+  localparam int FREE_LAG = 1;                 // a record freed in cycle t is allocated from cycle t + 2
+
+  // ==========================================================================
+  // RECORDS
+  // ==========================================================================
+
+  logic [RECORDS-1:0]   used;
+  logic [RECORDS-1:0]   youngest;              // youngest pending record of its queue
+  logic [RECORDS-1:0]   waiting;               // an older record of its queue is pending
+  logic [RECORDS-1:0]   payload_done;
+  logic [RECORDS-1:0]   header_done;
+  logic [5:0]           older [RECORDS];
+  logic [8:0]           lines [RECORDS];
+
+  logic [15:0]          tag [RECORDS];
+  logic [8:0]           queue [RECORDS];
+  logic [13:0]          length [RECORDS];
+  logic [7:0]           header_length [RECORDS];
+  logic [2:0]           status [RECORDS];
+  logic                 beyond [RECORDS];
+  logic [63:0]          header_addr [RECORDS];
+
+  // ==========================================================================
+  // ALLOCATION
+  // ==========================================================================
+
+  logic                 payload_expected;
+  logic                 header_expected;
+  logic [RECORDS-1:0]   same_queue;
+  logic                 older_found;
+  logic [5:0]           older_index;
+  logic [RECORDS-1:0]   candidates;
+  logic [5:0]           next_free;
+  logic [5:0]           alloc_q;
+
+  logic                 grant_fire;
+  logic [5:0]           grant_index;
+
+  assign payload_expected = !rec_abort && (rec_kind == 2'd2 || (rec_kind == 2'd0 && rec_len > {6'd0, rec_hdr_len}));
+  assign header_expected = !rec_abort && (rec_kind == 2'd0 || rec_kind == 2'd1) && rec_hdr_len != 8'd0;
+
+  always_comb begin
+    older_found = 1'b0;
+    older_index = '0;
+    for (int i = 0; i < RECORDS; i++) begin
+      same_queue[i] = used[i] && youngest[i] && queue[i] == rec_queue;
+      if (same_queue[i]) begin
+        older_found = 1'b1;
+        older_index = older_index | 6'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    candidates = ~used;
+    if (rec_valid) begin
+      candidates[alloc_q] = 1'b0;
+    end
+    next_free = alloc_q;
+    for (int i = RECORDS - 1; i >= 0; i--) begin
+      if (candidates[i]) begin
+        next_free = 6'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alloc_q <= '0;
+    end else begin
+      alloc_q <= next_free;
+    end
+  end
+
+  assign alloc_record = alloc_q;
+
+  // ==========================================================================
+  // RELEASE
+  // ==========================================================================
+
+  logic [RECORDS-1:0]   ready;
+  logic [RECORDS-1:0]   ahead;
+  logic [5:0]           pointer;
+  logic                 grant_found;
+  logic                 hold_valid;
+  logic [5:0]           hold_index;
+  logic                 hold_move;
+  logic                 skid_valid;
+
+  always_comb begin
+    for (int i = 0; i < RECORDS; i++) begin
+      ready[i] = used[i] && !waiting[i] && payload_done[i] && header_done[i] && lines[i] == 9'd0
+                 && !(hold_valid && hold_index == 6'(i));
+      ahead[i] = ready[i] && 6'(i) >= pointer;
+    end
+  end
+
+  // Round robin from the pointer, so that no queue can starve another.
+  always_comb begin
+    grant_found = 1'b0;
+    grant_index = '0;
+    for (int i = RECORDS - 1; i >= 0; i--) begin
+      if (ready[i]) begin
+        grant_found = 1'b1;
+        grant_index = 6'(i);
+      end
+    end
+    for (int i = RECORDS - 1; i >= 0; i--) begin
+      if (ahead[i]) begin
+        grant_index = 6'(i);
+      end
+    end
+  end
+
+  assign hold_move = hold_valid && !skid_valid;
+  assign grant_fire = grant_found && (!hold_valid || hold_move);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_valid <= 1'b0;
+      pointer <= '0;
+    end else begin
+      if (grant_fire || hold_move) begin
+        hold_valid <= grant_fire;
+      end
+      if (grant_fire) begin
+        pointer <= grant_index + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_fire) begin
+      hold_index <= grant_index;
+    end
+  end
+
+  // ==========================================================================
+  // RECORD UPDATE
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < RECORDS; i++) begin
+      if (rst) begin
+        used[i] <= 1'b0;
+        youngest[i] <= 1'b0;
+      end else begin
+        // A granted record leaves the queue order at once but stays in use
+        // until its fields have been copied out of the holding stage.
+        if (grant_fire && grant_index == 6'(i)) begin
+          youngest[i] <= 1'b0;
+        end
+        if (hold_move && hold_index == 6'(i)) begin
+          used[i] <= 1'b0;
+        end
+        if (rec_valid && same_queue[i]) begin
+          youngest[i] <= 1'b0;
+        end
+        if (rec_valid && alloc_q == 6'(i)) begin
+          used[i] <= 1'b1;
+          youngest[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < RECORDS; i++) begin
+      if (waiting[i] && grant_fire && older[i] == grant_index) begin
+        waiting[i] <= 1'b0;
+      end
+      if (pay_done && pay_record == 6'(i)) begin
+        payload_done[i] <= 1'b1;
+      end
+      if (pay_done && pay_truncated && pay_record == 6'(i)) begin
+        status[i] <= 3'(STATUS_TRUNCATED);
+      end
+      if (hdr_merged_valid && hdr_merged_record == 6'(i)) begin
+        header_done[i] <= 1'b1;
+      end
+      if (hdr_result_valid && hdr_result_record == 6'(i)) begin
+        header_addr[i] <= hdr_result_addr;
+        if (hdr_result_drop || hdr_result_truncated) begin
+          header_done[i] <= 1'b1;
+          header_length[i] <= '0;
+        end
+        if (hdr_result_truncated) begin
+          status[i] <= 3'(STATUS_TRUNCATED);
+        end else if (hdr_result_drop && status[i] != 3'(STATUS_TRUNCATED)) begin
+          status[i] <= 3'(STATUS_DROP_HEADER);
+        end
+      end
+      lines[i] <= lines[i]
+                  + ((hdr_open_valid && hdr_open_record == 6'(i)) ? {7'd0, hdr_open_count} : 9'd0)
+                  + ((pay_record == 6'(i)) ? {8'd0, pay_main_valid} + {8'd0, pay_tail_valid} : 9'd0)
+                  - {8'd0, line_sent_valid && line_sent_record == 6'(i)};
+
+      // allocation last, so that it wins over stale events
+      if (rec_valid && alloc_q == 6'(i)) begin
+        waiting[i] <= older_found && !(grant_fire && grant_index == older_index);
+        older[i] <= older_index;
+        payload_done[i] <= !payload_expected;
+        header_done[i] <= !header_expected;
+        lines[i] <= '0;
+        tag[i] <= (rec_kind == 2'd1 || rec_kind == 2'd3) ? 16'd0 : rec_tag;
+        queue[i] <= rec_queue;
+        length[i] <= rec_len;
+        header_length[i] <= (rec_kind == 2'd0 || rec_kind == 2'd1) ? rec_hdr_len : 8'd0;
+        status[i] <= rec_abort ? 3'(STATUS_TRUNCATED) : {1'b0, rec_kind};
+        beyond[i] <= rec_beyond;
+        header_addr[i] <= '0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // COMPLETION OUTPUT
+  // ==========================================================================
+
+  logic [127:0]         hold_data;
+  logic                 out_valid;
+  logic [127:0]         out_data;
+  logic [127:0]         skid_data;
+  logic                 out_load;
+  logic                 sent_q;
+  logic [31:0]          completion_count;
+
+  assign hold_data = {header_addr[hold_index], 13'd0, beyond[hold_index], status[hold_index],
+                      header_length[hold_index], length[hold_index], queue[hold_index], tag[hold_index]};
+
+  // cpl_ready reaches the output register and skid enables only.
+  assign out_load = !out_valid || cpl_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (out_load) begin
+        out_valid <= skid_valid || hold_move;
+        skid_valid <= 1'b0;
+      end else if (hold_move) begin
+        skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      out_data <= skid_valid ? skid_data : hold_data;
+    end
+    if (!out_load && hold_move) begin
+      skid_data <= hold_data;
+    end
+  end
+
+  assign cpl_valid = out_valid && !rst;
+  assign cpl_data = out_data;
+
+  // ==========================================================================
+  // COUNTER AND CREDIT
+  // ==========================================================================
+
+  logic [6:0]           free_records;
+  logic [6:0]           free_next;
+  logic [3:0]           starts_seen;
+  logic                 credit_q;
+
+  always_comb begin
+    starts_seen = '0;
+    for (int k = 1; k <= 8; k++) begin
+      starts_seen = starts_seen + {3'd0, tap_valid[k] && tap_first[k]};
+    end
+  end
+
+  assign free_next = free_records - {6'd0, rec_valid} + {6'd0, hold_move};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent_q <= 1'b0;
+      completion_count <= '0;
+      free_records <= 7'(RECORDS);
+      credit_q <= 1'b0;
+    end else begin
+      sent_q <= out_valid && cpl_ready;
+      if (sent_q) begin
+        completion_count <= completion_count + 32'd1;
+      end
+      free_records <= free_next;
+      credit_q <= free_next > {3'd0, starts_seen} + 7'(INVISIBLE_PACKETS + FREE_LAG);
+    end
+  end
+
+  assign cpl_credit = credit_q;
+  assign cnt_completions = completion_count;
+
+endmodule

@@ -1,0 +1,696 @@
+// Byte realigner with a header lane and a payload lane.
+module realigner
+  import hse_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+
+  // BEAT PIPE TAPS
+  input  logic [9:1]          tap_valid,
+  input  logic [9:1]          tap_last,
+  input  logic [9:1][5:0]     tap_nbytes,
+  input  logic [9:1]          tap_abort,
+  input  logic [9:1][511:0]   tap_data,
+
+  // SPLIT RECORD
+  input  logic                rec_valid,
+  input  logic [8:0]          rec_queue,
+  input  logic [13:0]         rec_len,
+  input  logic [1:0]          rec_kind,
+  input  logic [7:0]          rec_hdr_len,
+  input  logic [63:0]         rec_pay_addr,
+  input  logic [5:0]          rec_pay_shift_sel,
+  input  logic [1:0]          rec_pay_beat,
+  input  logic [7:0]          rec_hdr_stash,
+  input  logic [13:0]         rec_pay_stash,
+  input  logic [7:0]          rec_steer,
+  input  logic                rec_tph_en,
+  input  logic                rec_abort,
+  input  logic [5:0]          alloc_record,
+
+  // HEADER SPACE RESPONSE
+  input  logic                desc_hdr_rsp_valid,
+  output logic                desc_hdr_rsp_ready,
+  input  logic [63:0]         desc_hdr_rsp_addr,
+  input  logic                desc_hdr_rsp_drop,
+
+  // HEADER PIECES TO THE COMBINER
+  output logic                hdr_piece_valid,
+  input  logic                hdr_piece_ready,
+  output logic [511:0]        hdr_piece_data,
+  output logic [57:0]         hdr_piece_line,
+  output logic [5:0]          hdr_piece_start,
+  output logic [6:0]          hdr_piece_count,
+  output logic [8:0]          hdr_piece_queue,
+  output logic [5:0]          hdr_piece_record,
+  output logic                hdr_piece_last,
+  output logic [1:0]          hdr_piece_tph,
+  output logic [7:0]          hdr_piece_steer,
+
+  // PAYLOAD LINES
+  output logic                pay_main_valid,
+  output logic [511:0]        pay_main_data,
+  output logic [57:0]         pay_main_addr,
+  output logic [5:0]          pay_main_first,
+  output logic [5:0]          pay_main_last,
+  output logic                pay_main_tph,
+  output logic                pay_tail_valid,
+  output logic [511:0]        pay_tail_data,
+  output logic [57:0]         pay_tail_addr,
+  output logic [5:0]          pay_tail_first,
+  output logic [5:0]          pay_tail_last,
+  output logic                pay_tail_tph,
+  output logic [7:0]          pay_steer,
+  output logic [5:0]          pay_record,
+  output logic                pay_done,
+  output logic                pay_truncated,
+
+  // HEADER RESULT TO THE TRACKER
+  output logic                hdr_result_valid,
+  output logic [5:0]          hdr_result_record,
+  output logic [63:0]         hdr_result_addr,
+  output logic                hdr_result_drop,
+  output logic                hdr_result_truncated,
+
+  // FLOW CONTROL AND COUNTER
+  output logic                hdr_credit,
+  output logic [31:0]         cnt_drop_header
+);
+
+  localparam int PAY_TAPS = GATE_BEATS;        // payload may start in taps 8 down to 9 - PAY_TAPS
+  // About twelve packets and header beats are still on their way when the
+  // credit falls, so both queues keep that many entries spare. The header
+  // lane may then stall for any time without losing a beat.
+  localparam int BEAT_SLOTS = 16;
+  localparam int PACKET_SLOTS = 24;
+  localparam int IN_FLIGHT = 12;
+
+  // ==========================================================================
+  // PAYLOAD LANE, SELECT STAGE (cycle of the split record)
+  // ==========================================================================
+
+  logic                 pay_start;
+  logic [5:0]           start_split;
+  logic                 start_wrap;
+  logic [57:0]          start_line;
+  logic signed [15:0]   start_pos;
+  logic [PAY_TAPS-1:0]  start_watch;
+
+  logic                 lane_active;
+  logic [PAY_TAPS-1:0]  lane_watch;            // bit j watches tap 8 - j
+  logic [5:0]           lane_shift;
+  logic                 lane_first;
+  logic [5:0]           lane_split;
+  logic [57:0]          lane_line;             // line that takes the next beat's upper part
+  logic signed [15:0]   lane_pos;              // payload offset of that line's byte 0
+  logic [5:0]           lane_record;
+  logic [7:0]           lane_steer;
+  logic                 lane_tph_en;
+  logic [13:0]          lane_stash;
+
+  logic [PAY_TAPS-1:0]  watch;
+  logic [PAY_TAPS-1:0]  watch_valid;
+  logic [511:0]         beat;
+  logic                 beat_valid;
+  logic                 beat_last;
+  logic                 beat_abort;
+  logic [5:0]           beat_nbytes;
+  logic                 step;
+  logic [5:0]           shift;
+  logic                 first;
+  logic [57:0]          line;
+  logic [57:0]          line_next;
+  logic signed [15:0]   pos;
+  logic [511:0]         rotate_32;
+  logic [511:0]         rotate_16;
+  logic [511:0]         rotate_8;
+
+  assign pay_start = rec_valid && !rec_abort && (rec_kind == 2'd2 || (rec_kind == 2'd0 && rec_len > {6'd0, rec_hdr_len}));
+  assign start_split = (rec_kind == 2'd2) ? 6'd0 : rec_hdr_len[5:0];
+  assign start_wrap = rec_pay_addr[5:0] < start_split;
+
+  // A buffer offset below the split offset means the first beat's payload
+  // lands wholly in the next line, so the lane starts one line earlier.
+  assign start_line = rec_pay_addr[63:6] - {57'd0, start_wrap};
+  assign start_pos = start_wrap ? -16'sd64 - $signed({10'd0, rec_pay_addr[5:0]}) : -$signed({10'd0, rec_pay_addr[5:0]});
+
+  always_comb begin
+    start_watch = '0;
+    for (int j = 0; j < PAY_TAPS; j++) begin
+      if (rec_pay_beat == 2'(j)) begin
+        start_watch[j] = 1'b1;
+      end
+    end
+  end
+
+  assign watch = pay_start ? start_watch : lane_watch;
+
+  always_comb begin
+    beat = '0;
+    beat_last = 1'b0;
+    beat_abort = 1'b0;
+    beat_nbytes = '0;
+    for (int j = 0; j < PAY_TAPS; j++) begin
+      watch_valid[j] = watch[j] && tap_valid[8 - j];
+      if (watch[j]) begin
+        beat = beat | tap_data[8 - j];
+        beat_last = beat_last | tap_last[8 - j];
+        beat_abort = beat_abort | tap_abort[8 - j];
+        beat_nbytes = beat_nbytes | tap_nbytes[8 - j];
+      end
+    end
+  end
+
+  assign beat_valid = |watch_valid;
+  assign step = (pay_start || lane_active) && beat_valid;
+  assign shift = pay_start ? rec_pay_shift_sel : lane_shift;
+  assign first = pay_start || lane_first;
+  assign line = pay_start ? start_line : lane_line;
+  assign line_next = line + 58'd1;
+  assign pos = pay_start ? start_pos : lane_pos;
+
+  // Rotate toward higher byte numbers, so that source byte b lands on byte (b + shift) mod 64.
+  assign rotate_32 = shift[5] ? {beat[255:0], beat[511:256]} : beat;
+  assign rotate_16 = shift[4] ? {rotate_32[383:0], rotate_32[511:384]} : rotate_32;
+  assign rotate_8 = shift[3] ? {rotate_16[447:0], rotate_16[511:448]} : rotate_16;
+
+  // LANE STATE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_active <= 1'b0;
+    end else if (pay_start) begin
+      lane_active <= !(step && (beat_last || beat_abort));
+    end else if (step && (beat_last || beat_abort)) begin
+      lane_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pay_start) begin
+      lane_watch <= start_watch;
+      lane_shift <= rec_pay_shift_sel;
+      lane_split <= start_split;
+      lane_record <= alloc_record;
+      lane_steer <= rec_steer;
+      lane_tph_en <= rec_tph_en;
+      lane_stash <= rec_pay_stash;
+    end
+    if (pay_start || step) begin
+      lane_first <= first && !step;
+      lane_line <= step ? line_next : line;
+      lane_pos <= step ? pos + 16'sd64 : pos;
+    end
+  end
+
+  // SELECT STAGE REGISTER
+  logic                 s1_valid;
+  logic [511:0]         s1_data;
+  logic [5:0]           s1_shift;
+  logic [5:0]           s1_low;
+  logic [6:0]           s1_count;
+  logic                 s1_last;
+  logic                 s1_abort;
+  logic [57:0]          s1_line;
+  logic [57:0]          s1_line_next;
+  logic signed [15:0]   s1_pos;
+  logic [5:0]           s1_record;
+  logic [7:0]           s1_steer;
+  logic                 s1_tph_en;
+  logic [13:0]          s1_stash;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step) begin
+      s1_data <= rotate_8;
+      s1_shift <= shift;
+      s1_low <= first ? (pay_start ? start_split : lane_split) : 6'd0;
+      s1_count <= beat_abort ? 7'd0 : (beat_nbytes == 6'd0 ? 7'd64 : {1'b0, beat_nbytes});
+      s1_last <= beat_last || beat_abort;
+      s1_abort <= beat_abort;
+      s1_line <= line;
+      s1_line_next <= line_next;
+      s1_pos <= pos;
+      s1_record <= pay_start ? alloc_record : lane_record;
+      s1_steer <= pay_start ? rec_steer : lane_steer;
+      s1_tph_en <= pay_start ? rec_tph_en : lane_tph_en;
+      s1_stash <= pay_start ? rec_pay_stash : lane_stash;
+    end
+  end
+
+  // ==========================================================================
+  // PAYLOAD LANE, LINE STAGE
+  // ==========================================================================
+
+  logic [511:0]         rotate_4;
+  logic [511:0]         rotate_2;
+  logic [511:0]         rotated;
+  logic                 has_bytes;
+  logic [6:0]           low_pos;
+  logic [6:0]           high_pos;
+  logic                 upper_valid;
+  logic [5:0]           upper_first;
+  logic [5:0]           upper_last;
+  logic                 lower_valid;
+  logic [5:0]           lower_first;
+  logic [5:0]           lower_last;
+  logic [63:0]          from_previous;
+  logic [511:0]         merged;
+  logic signed [15:0]   tail_pos;
+
+  logic                 prev_valid;            // lower part of the previous beat is waiting in the tail register
+  logic [5:0]           prev_first;
+  logic [5:0]           prev_last;
+
+  logic                 main_valid_q;
+  logic [511:0]         main_data_q;
+  logic [57:0]          main_addr_q;
+  logic [5:0]           main_first_q;
+  logic [5:0]           main_last_q;
+  logic                 main_tph_q;
+  logic                 tail_valid_q;
+  logic [511:0]         tail_data_q;
+  logic [57:0]          tail_addr_q;
+  logic [5:0]           tail_first_q;
+  logic [5:0]           tail_last_q;
+  logic                 tail_tph_q;
+  logic [7:0]           steer_q;
+  logic [5:0]           record_q;
+  logic                 done_q;
+  logic                 truncated_q;
+
+  assign rotate_4 = s1_shift[2] ? {s1_data[479:0], s1_data[511:480]} : s1_data;
+  assign rotate_2 = s1_shift[1] ? {rotate_4[495:0], rotate_4[511:496]} : rotate_4;
+  assign rotated = s1_shift[0] ? {rotate_2[503:0], rotate_2[511:504]} : rotate_2;
+
+  // BYTE RANGES
+  assign has_bytes = s1_count > {1'b0, s1_low};
+  assign low_pos = {1'b0, s1_low} + {1'b0, s1_shift};
+  assign high_pos = s1_count - 7'd1 + {1'b0, s1_shift};
+  assign upper_valid = has_bytes && !low_pos[6];
+  assign upper_first = low_pos[5:0];
+  assign upper_last = high_pos[6] ? 6'd63 : high_pos[5:0];
+  assign lower_valid = has_bytes && high_pos[6];
+  assign lower_first = low_pos[6] ? low_pos[5:0] : 6'd0;
+  assign lower_last = high_pos[5:0];
+  assign tail_pos = s1_pos + 16'sd64;
+
+  // MERGE WITH THE PREVIOUS BEAT
+  always_comb begin
+    for (int b = 0; b < 64; b++) begin
+      from_previous[b] = 7'(b) < {1'b0, s1_shift};
+      merged[8*b +: 8] = from_previous[b] ? tail_data_q[8*b +: 8] : rotated[8*b +: 8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prev_valid <= 1'b0;
+      main_valid_q <= 1'b0;
+      tail_valid_q <= 1'b0;
+      done_q <= 1'b0;
+    end else begin
+      if (s1_valid) begin
+        prev_valid <= lower_valid && !s1_last;
+      end
+      main_valid_q <= s1_valid && (prev_valid || upper_valid);
+      tail_valid_q <= s1_valid && s1_last && lower_valid;
+      done_q <= s1_valid && s1_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_valid) begin
+      prev_first <= lower_first;
+      prev_last <= lower_last;
+      main_data_q <= merged;
+      main_addr_q <= s1_line;
+      main_first_q <= prev_valid ? prev_first : upper_first;
+      main_last_q <= upper_valid ? upper_last : prev_last;
+      main_tph_q <= s1_tph_en && (s1_pos < 16'sd0 || s1_pos < $signed({2'd0, s1_stash}));
+      tail_data_q <= rotated;
+      tail_addr_q <= s1_line_next;
+      tail_first_q <= lower_first;
+      tail_last_q <= lower_last;
+      tail_tph_q <= s1_tph_en && (tail_pos < 16'sd0 || tail_pos < $signed({2'd0, s1_stash}));
+      steer_q <= s1_steer;
+      record_q <= s1_record;
+      truncated_q <= s1_abort;
+    end
+  end
+
+  assign pay_main_valid = main_valid_q && !rst;
+  assign pay_main_data = main_data_q;
+  assign pay_main_addr = main_addr_q;
+  assign pay_main_first = main_first_q;
+  assign pay_main_last = main_last_q;
+  assign pay_main_tph = main_tph_q;
+  assign pay_tail_valid = tail_valid_q && !rst;
+  assign pay_tail_data = tail_data_q;
+  assign pay_tail_addr = tail_addr_q;
+  assign pay_tail_first = tail_first_q;
+  assign pay_tail_last = tail_last_q;
+  assign pay_tail_tph = tail_tph_q;
+  assign pay_steer = steer_q;
+  assign pay_record = record_q;
+  assign pay_done = done_q && !rst;
+  assign pay_truncated = truncated_q;
+
+  // ==========================================================================
+  // HEADER LANE, QUEUES
+  // ==========================================================================
+
+  logic                 hdr_expected;
+  logic [2:0]           hdr_beats;
+  logic                 hdr_truncated;
+  logic                 hdr_room;
+  logic                 hdr_keep;
+
+  logic [511:0]         beat_slot [BEAT_SLOTS];
+  logic [4:0]           beat_write;
+  logic [4:0]           beat_read;
+  logic [4:0]           beat_written;          // pushed and not yet taken
+  logic [4:0]           beat_count;            // taken up, including beats still to push
+  logic [4:0]           beat_pop;
+  logic                 beat_push;
+  logic [1:0]           push_left;
+
+  logic [5:0]           packet_record [PACKET_SLOTS];
+  logic [8:0]           packet_queue [PACKET_SLOTS];
+  logic [7:0]           packet_len [PACKET_SLOTS];
+  logic [2:0]           packet_beats [PACKET_SLOTS];
+  logic                 packet_tph_en [PACKET_SLOTS];
+  logic [7:0]           packet_stash [PACKET_SLOTS];
+  logic [7:0]           packet_steer [PACKET_SLOTS];
+  logic                 packet_dropped [PACKET_SLOTS];  // no room for its beats
+  logic                 packet_truncated [PACKET_SLOTS];
+  logic [4:0]           packet_write;
+  logic [4:0]           packet_read;
+  logic [4:0]           packet_count;
+  logic                 packet_pop;
+
+  logic [63:0]          response_addr [2];
+  logic                 response_drop [2];
+  logic                 response_write;
+  logic                 response_read;
+  logic [1:0]           response_count;
+  logic                 response_take;
+  logic                 response_push;
+
+  assign hdr_expected = rec_valid && !rec_abort && (rec_kind == 2'd0 || rec_kind == 2'd1) && rec_hdr_len != 8'd0;
+  assign hdr_beats = {1'b0, rec_hdr_len[7:6]} + {2'd0, rec_hdr_len[5:0] != 6'd0};
+  assign hdr_room = {2'd0, hdr_beats} <= 5'(BEAT_SLOTS) - beat_count;
+  assign hdr_keep = hdr_room && !hdr_truncated;
+
+  always_comb begin
+    hdr_truncated = 1'b0;
+    for (int b = 0; b < WINDOW_BEATS; b++) begin
+      if (3'(b) < hdr_beats && !(tap_valid[8 - b] && !tap_abort[8 - b])) begin
+        hdr_truncated = 1'b1;
+      end
+    end
+  end
+
+  // BEAT QUEUE
+  // Header beats are adjacent, so beat m of a header reaches tap 8 in the m-th
+  // cycle after the split record and every slot loads from tap 8 alone.
+  assign beat_push = (hdr_expected && hdr_keep) || push_left != 2'd0;
+  assign beat_written = beat_write - beat_read;
+
+  always_ff @(posedge clk) begin
+    if (beat_push) begin
+      beat_slot[beat_write[3:0]] <= tap_data[8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push_left <= '0;
+      beat_write <= '0;
+      beat_read <= '0;
+      beat_count <= '0;
+    end else begin
+      if (hdr_expected && hdr_keep) begin
+        push_left <= 2'(hdr_beats - 3'd1);
+      end else if (push_left != 2'd0) begin
+        push_left <= push_left - 2'd1;
+      end
+      if (beat_push) begin
+        beat_write <= beat_write + 5'd1;
+      end
+      beat_read <= beat_read + beat_pop;
+      beat_count <= beat_count + ((hdr_expected && hdr_keep) ? {2'd0, hdr_beats} : 5'd0) - beat_pop;
+    end
+  end
+
+  // PACKET QUEUE
+  always_ff @(posedge clk) begin
+    if (hdr_expected) begin
+      packet_record[packet_write] <= alloc_record;
+      packet_queue[packet_write] <= rec_queue;
+      packet_len[packet_write] <= rec_hdr_len;
+      packet_beats[packet_write] <= hdr_keep ? hdr_beats : 3'd0;
+      packet_tph_en[packet_write] <= rec_tph_en;
+      packet_stash[packet_write] <= rec_hdr_stash;
+      packet_steer[packet_write] <= rec_steer;
+      packet_dropped[packet_write] <= !hdr_room && !hdr_truncated;
+      packet_truncated[packet_write] <= hdr_truncated;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      packet_write <= '0;
+      packet_read <= '0;
+      packet_count <= '0;
+    end else begin
+      if (hdr_expected) begin
+        packet_write <= (packet_write == 5'(PACKET_SLOTS - 1)) ? 5'd0 : packet_write + 5'd1;
+      end
+      if (packet_pop) begin
+        packet_read <= (packet_read == 5'(PACKET_SLOTS - 1)) ? 5'd0 : packet_read + 5'd1;
+      end
+      packet_count <= packet_count + {4'd0, hdr_expected} - {4'd0, packet_pop};
+    end
+  end
+
+  // RESPONSE QUEUE
+  assign desc_hdr_rsp_ready = response_count != 2'd2 && !rst;
+  assign response_push = desc_hdr_rsp_valid && desc_hdr_rsp_ready;
+
+  always_ff @(posedge clk) begin
+    if (response_push) begin
+      response_addr[response_write] <= desc_hdr_rsp_addr;
+      response_drop[response_write] <= desc_hdr_rsp_drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      response_write <= 1'b0;
+      response_read <= 1'b0;
+      response_count <= '0;
+    end else begin
+      if (response_push) begin
+        response_write <= !response_write;
+      end
+      if (response_take) begin
+        response_read <= !response_read;
+      end
+      response_count <= response_count + {1'b0, response_push} - {1'b0, response_take};
+    end
+  end
+
+  // ==========================================================================
+  // HEADER LANE, ISSUE AND ROTATION
+  // ==========================================================================
+
+  logic                 head_valid;
+  logic [1:0]           head_beat;              // next beat of the head packet
+  logic [63:0]          head_addr;
+  logic                 head_discard;
+  logic                 head_last_beat;
+  logic [63:0]          piece_addr;
+  logic [6:0]           piece_count;
+  logic [7:0]           piece_offset;
+  logic                 issue;
+  logic                 discard;
+
+  logic                 h1_valid;
+  logic [511:0]         h1_data;
+  logic [57:0]          h1_line;
+  logic [5:0]           h1_start;
+  logic [6:0]           h1_count;
+  logic [8:0]           h1_queue;
+  logic [5:0]           h1_record;
+  logic                 h1_last;
+  logic [1:0]           h1_tph;
+  logic [7:0]           h1_steer;
+  logic                 h1_move;
+
+  logic                 h2_valid;
+  logic [511:0]         h2_data;
+  logic [57:0]          h2_line;
+  logic [5:0]           h2_start;
+  logic [6:0]           h2_count;
+  logic [8:0]           h2_queue;
+  logic [5:0]           h2_record;
+  logic                 h2_last;
+  logic [1:0]           h2_tph;
+  logic [7:0]           h2_steer;
+
+  logic [511:0]         head_data;
+  logic [511:0]         head_32;
+  logic [511:0]         head_16;
+  logic [511:0]         head_8;
+  logic [511:0]         h1_4;
+  logic [511:0]         h1_2;
+  logic [511:0]         h1_1;
+
+  logic                 result_valid_q;
+  logic [5:0]           result_record_q;
+  logic [63:0]          result_addr_q;
+  logic                 result_drop_q;
+  logic                 result_truncated_q;
+  logic [31:0]          drop_count;
+  logic                 credit_q;
+
+  assign head_valid = packet_count != 5'd0;
+  assign head_discard = packet_dropped[packet_read] || packet_truncated[packet_read] || response_drop[response_read];
+  assign head_last_beat = {1'b0, head_beat} == packet_beats[packet_read] - 3'd1;
+  assign piece_addr = (head_beat == 2'd0) ? response_addr[response_read] : head_addr;
+  assign piece_offset = {head_beat, 6'd0};
+  assign piece_count = head_last_beat ? 7'(packet_len[packet_read] - piece_offset) : 7'd64;
+
+  assign h1_move = h1_valid && (!h2_valid || hdr_piece_ready);
+  // The response queue head belongs to the head packet only before its first beat issues.
+  assign discard = head_valid && head_beat == 2'd0 && response_count != 2'd0 && head_discard
+                   && beat_written >= {2'd0, packet_beats[packet_read]};
+  assign issue = head_valid && (head_beat != 2'd0 || (response_count != 2'd0 && !head_discard))
+                 && beat_written != 5'd0 && (!h1_valid || h1_move);
+  assign response_take = discard || (issue && head_beat == 2'd0);
+  assign packet_pop = discard || (issue && head_last_beat);
+  assign beat_pop = discard ? {2'd0, packet_beats[packet_read]} : {4'd0, issue};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_beat <= '0;
+    end else if (issue) begin
+      head_beat <= head_last_beat ? 2'd0 : head_beat + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue && head_beat == 2'd0) begin
+      head_addr <= response_addr[response_read];
+    end
+  end
+
+  // ROTATE BY THE HEADER ADDRESS
+  assign head_data = beat_slot[beat_read[3:0]];
+  assign head_32 = piece_addr[5] ? {head_data[255:0], head_data[511:256]} : head_data;
+  assign head_16 = piece_addr[4] ? {head_32[383:0], head_32[511:384]} : head_32;
+  assign head_8 = piece_addr[3] ? {head_16[447:0], head_16[511:448]} : head_16;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      h1_valid <= 1'b0;
+    end else if (issue || h1_move) begin
+      h1_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      h1_data <= head_8;
+      h1_line <= piece_addr[63:6] + {56'd0, head_beat};
+      h1_start <= piece_addr[5:0];
+      h1_count <= piece_count;
+      h1_queue <= packet_queue[packet_read];
+      h1_record <= packet_record[packet_read];
+      h1_last <= head_last_beat;
+      h1_tph[0] <= packet_tph_en[packet_read] && piece_offset < packet_stash[packet_read];
+      h1_tph[1] <= packet_tph_en[packet_read] && (piece_offset + 8'd64 - {2'd0, piece_addr[5:0]}) < packet_stash[packet_read];
+      h1_steer <= packet_steer[packet_read];
+    end
+  end
+
+  assign h1_4 = h1_start[2] ? {h1_data[479:0], h1_data[511:480]} : h1_data;
+  assign h1_2 = h1_start[1] ? {h1_4[495:0], h1_4[511:496]} : h1_4;
+  assign h1_1 = h1_start[0] ? {h1_2[503:0], h1_2[511:504]} : h1_2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      h2_valid <= 1'b0;
+    end else if (h1_move || hdr_piece_ready) begin
+      h2_valid <= h1_move;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (h1_move) begin
+      h2_data <= h1_1;
+      h2_line <= h1_line;
+      h2_start <= h1_start;
+      h2_count <= h1_count;
+      h2_queue <= h1_queue;
+      h2_record <= h1_record;
+      h2_last <= h1_last;
+      h2_tph <= h1_tph;
+      h2_steer <= h1_steer;
+    end
+  end
+
+  assign hdr_piece_valid = h2_valid && !rst;
+  assign hdr_piece_data = h2_data;
+  assign hdr_piece_line = h2_line;
+  assign hdr_piece_start = h2_start;
+  assign hdr_piece_count = h2_count;
+  assign hdr_piece_queue = h2_queue;
+  assign hdr_piece_record = h2_record;
+  assign hdr_piece_last = h2_last;
+  assign hdr_piece_tph = h2_tph;
+  assign hdr_piece_steer = h2_steer;
+
+  // ==========================================================================
+  // HEADER RESULT, COUNTER AND CREDIT
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_valid_q <= 1'b0;
+      drop_count <= '0;
+      credit_q <= 1'b0;
+    end else begin
+      result_valid_q <= response_take;
+      if (response_take && (response_drop[response_read] || packet_dropped[packet_read])) begin
+        drop_count <= drop_count + 32'd1;
+      end
+      credit_q <= packet_count <= 5'(PACKET_SLOTS - IN_FLIGHT) && beat_count <= 5'(BEAT_SLOTS - IN_FLIGHT);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (response_take) begin
+      result_record_q <= packet_record[packet_read];
+      result_addr_q <= discard ? 64'd0 : response_addr[response_read];
+      result_drop_q <= response_drop[response_read] || packet_dropped[packet_read];
+      result_truncated_q <= packet_truncated[packet_read];
+    end
+  end
+
+  assign hdr_result_valid = result_valid_q && !rst;
+  assign hdr_result_record = result_record_q;
+  assign hdr_result_addr = result_addr_q;
+  assign hdr_result_drop = result_drop_q;
+  assign hdr_result_truncated = result_truncated_q;
+  assign hdr_credit = credit_q;
+  assign cnt_drop_header = drop_count;
+
+endmodule

@@ -1,0 +1,316 @@
+// Write combiner for header lines shared by the packets of one queue.
+module wr_combiner
+  import hse_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+  input  logic [15:0]         flush_timeout,
+
+  // HEADER PIECES FROM THE REALIGNER
+  input  logic                hdr_piece_valid,
+  output logic                hdr_piece_ready,
+  input  logic [511:0]        hdr_piece_data,
+  input  logic [57:0]         hdr_piece_line,
+  input  logic [5:0]          hdr_piece_start,
+  input  logic [6:0]          hdr_piece_count,
+  input  logic [8:0]          hdr_piece_queue,
+  input  logic [5:0]          hdr_piece_record,
+  input  logic                hdr_piece_last,
+  input  logic [1:0]          hdr_piece_tph,
+  input  logic [7:0]          hdr_piece_steer,
+
+  // CLOSED HEADER LINES TO THE LINE BUFFER
+  output logic                hdr_line_valid,
+  input  logic                hdr_line_ready,
+  output logic [511:0]        hdr_line_data,
+  output logic [57:0]         hdr_line_addr,
+  output logic [5:0]          hdr_line_first,
+  output logic [5:0]          hdr_line_last,
+  output logic                hdr_line_tph,
+  output logic [7:0]          hdr_line_steer,
+  output logic [5:0]          hdr_line_record,
+
+  // LINE EVENTS TO THE TRACKER
+  output logic                hdr_open_valid,
+  output logic [5:0]          hdr_open_record,
+  output logic [1:0]          hdr_open_count,
+  output logic                hdr_merged_valid,
+  output logic [5:0]          hdr_merged_record
+);
+
+  localparam int SLOTS = 8;
+
+  typedef enum logic [1:0] {
+    SLOT_FREE,
+    SLOT_OPEN,
+    SLOT_CLOSED
+  } slot_state_t;
+
+  // ==========================================================================
+  // OPEN LINES
+  // ==========================================================================
+
+  slot_state_t          state [SLOTS];
+  logic [511:0]         data [SLOTS];
+  logic [5:0]           first [SLOTS];
+  logic [6:0]           next [SLOTS];          // first free byte, 64 when the line is full
+  logic [57:0]          line [SLOTS];
+  logic [8:0]           queue [SLOTS];
+  logic [15:0]          age [SLOTS];
+  logic                 tph [SLOTS];
+  logic [7:0]           steer [SLOTS];
+  logic [5:0]           record [SLOTS];        // earliest packet with bytes in the line
+
+  logic [3:0]           free_q;
+  logic [2:0]           victim_q;
+  logic [2:0]           output_pointer;
+  logic [3:0]           spare_q;               // free slots plus closed slots
+
+  // ==========================================================================
+  // PIECE MATCH
+  // ==========================================================================
+
+  logic                 accept;
+  logic [6:0]           piece_end;
+  logic                 spans;
+  logic [6:0]           first_end;
+  logic [57:0]          second_line;
+  logic [SLOTS-1:0]     same_queue;
+  logic [SLOTS-1:0]     continues;
+  logic [SLOTS-1:0]     free;
+  logic [SLOTS-1:0]     first_free;
+  logic [SLOTS-1:0]     second_free;
+  logic                 need_first;
+  logic                 need_second;
+  logic [SLOTS-1:0]     open_first;
+  logic [SLOTS-1:0]     open_second;
+  logic [SLOTS-1:0]     stop;                  // the queue moved on, so its line closes
+  logic [63:0]          piece_mask;
+
+  assign accept = hdr_piece_valid && hdr_piece_ready;
+  assign piece_end = {1'b0, hdr_piece_start} + hdr_piece_count;
+  assign spans = piece_end > 7'd64;
+  assign first_end = spans ? 7'd64 : piece_end;
+  assign second_line = hdr_piece_line + 58'd1;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      same_queue[i] = state[i] == SLOT_OPEN && queue[i] == hdr_piece_queue;
+      continues[i] = same_queue[i] && line[i] == hdr_piece_line && next[i] == {1'b0, hdr_piece_start};
+      free[i] = state[i] == SLOT_FREE;
+    end
+  end
+
+  assign need_first = !(|continues);
+  assign need_second = spans;
+  assign stop = same_queue & ~continues;
+
+  // TWO LOWEST FREE SLOTS
+  always_comb begin
+    first_free = '0;
+    second_free = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (free[i]) begin
+        second_free = first_free;
+        first_free = '0;
+        first_free[i] = 1'b1;
+      end
+    end
+  end
+
+  assign open_first = need_first ? first_free : '0;
+  assign open_second = need_second ? (need_first ? second_free : first_free) : '0;
+
+  always_comb begin
+    for (int b = 0; b < 64; b++) begin
+      piece_mask[b] = 7'(b) >= {1'b0, hdr_piece_start} && 7'(b) < first_end;
+    end
+  end
+
+  // ==========================================================================
+  // SLOT UPDATE
+  // ==========================================================================
+
+  logic [SLOTS-1:0]     timed_out;
+  logic [SLOTS-1:0]     evict;
+  logic [SLOTS-1:0]     closed;
+  logic [SLOTS-1:0]     leave;
+  logic [2:0]           output_slot;
+  logic                 output_found;
+  slot_state_t          state_next [SLOTS];
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      timed_out[i] = state[i] == SLOT_OPEN && age[i] >= flush_timeout;
+      evict[i] = 1'b0;
+      closed[i] = state[i] == SLOT_CLOSED;
+    end
+
+    // Close the oldest line early while pieces keep coming, so that a new
+    // queue finds two free slots without waiting for the eviction to drain.
+    if (hdr_piece_valid && spare_q < 4'd3 && queue[victim_q] != hdr_piece_queue) begin
+      evict[victim_q] = 1'b1;
+    end
+  end
+
+  // ROUND-ROBIN OUTPUT
+  always_comb begin
+    output_slot = output_pointer;
+    output_found = 1'b0;
+    for (int k = SLOTS - 1; k >= 0; k--) begin
+      if (closed[3'(output_pointer + 3'(k))]) begin
+        output_slot = 3'(output_pointer + 3'(k));
+        output_found = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      leave[i] = output_found && hdr_line_ready && output_slot == 3'(i);
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      state_next[i] = state[i];
+      if (state[i] == SLOT_OPEN && (timed_out[i] || evict[i])) begin
+        state_next[i] = SLOT_CLOSED;
+      end
+      if (leave[i]) begin
+        state_next[i] = SLOT_FREE;
+      end
+      if (accept) begin
+        if (stop[i]) begin
+          state_next[i] = SLOT_CLOSED;
+        end
+        if (continues[i] && first_end == 7'd64) begin
+          state_next[i] = SLOT_CLOSED;
+        end
+        if (open_first[i]) begin
+          state_next[i] = (first_end == 7'd64) ? SLOT_CLOSED : SLOT_OPEN;
+        end
+        if (open_second[i]) begin
+          state_next[i] = SLOT_OPEN;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (rst) begin
+        state[i] <= SLOT_FREE;
+      end else begin
+        state[i] <= state_next[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (state[i] == SLOT_OPEN && age[i] != 16'hffff) begin
+        age[i] <= age[i] + 16'd1;
+      end
+      if (accept && continues[i]) begin
+        for (int b = 0; b < 64; b++) begin
+          if (piece_mask[b]) begin
+            data[i][8*b +: 8] <= hdr_piece_data[8*b +: 8];
+          end
+        end
+        next[i] <= first_end;
+        tph[i] <= tph[i] || hdr_piece_tph[0];
+      end
+      if (accept && open_first[i]) begin
+        data[i] <= hdr_piece_data;
+        first[i] <= hdr_piece_start;
+        next[i] <= first_end;
+        line[i] <= hdr_piece_line;
+        queue[i] <= hdr_piece_queue;
+        age[i] <= '0;
+        tph[i] <= hdr_piece_tph[0];
+        steer[i] <= hdr_piece_steer;
+        record[i] <= hdr_piece_record;
+      end
+      if (accept && open_second[i]) begin
+        data[i] <= hdr_piece_data;
+        first[i] <= '0;
+        next[i] <= piece_end - 7'd64;
+        line[i] <= second_line;
+        queue[i] <= hdr_piece_queue;
+        age[i] <= '0;
+        tph[i] <= hdr_piece_tph[1];
+        steer[i] <= hdr_piece_steer;
+        record[i] <= hdr_piece_record;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // READY, VICTIM AND OUTPUT POINTER
+  // ==========================================================================
+
+  logic [3:0]           free_next;
+  logic [3:0]           spare_next;
+  logic [2:0]           oldest;
+
+  always_comb begin
+    free_next = '0;
+    spare_next = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      free_next = free_next + {3'd0, state_next[i] == SLOT_FREE};
+      spare_next = spare_next + {3'd0, state_next[i] != SLOT_OPEN};
+    end
+  end
+
+  // The victim is one cycle stale, which only matters if it has closed meanwhile.
+  always_comb begin
+    oldest = victim_q;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (state[i] == SLOT_OPEN && (state[oldest] != SLOT_OPEN || age[i] > age[oldest])) begin
+        oldest = 3'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_q <= '0;
+      spare_q <= '0;
+      output_pointer <= '0;
+    end else begin
+      free_q <= free_next;
+      spare_q <= spare_next;
+      if (output_found && hdr_line_ready) begin
+        output_pointer <= output_slot + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    victim_q <= oldest;
+  end
+
+  // ==========================================================================
+  // OUTPUTS
+  // ==========================================================================
+
+  // A piece needs at most one slot, or two when it spans a line end.
+  assign hdr_piece_ready = (free_q >= 4'd2 || (free_q == 4'd1 && !spans)) && !rst;
+
+  assign hdr_line_valid = output_found && !rst;
+  assign hdr_line_data = data[output_slot];
+  assign hdr_line_addr = line[output_slot];
+  assign hdr_line_first = first[output_slot];
+  assign hdr_line_last = 6'(next[output_slot] - 7'd1);
+  assign hdr_line_tph = tph[output_slot];
+  assign hdr_line_steer = steer[output_slot];
+  assign hdr_line_record = record[output_slot];
+
+  assign hdr_open_valid = accept && (need_first || need_second) && !rst;
+  assign hdr_open_record = hdr_piece_record;
+  assign hdr_open_count = {1'b0, need_first} + {1'b0, need_second};
+  assign hdr_merged_valid = accept && hdr_piece_last && !rst;
+  assign hdr_merged_record = hdr_piece_record;
+
+endmodule
