@@ -1,0 +1,87 @@
+DESIGN = kithara_hse
+BUILD_DIR ?= build/$(DESIGN)
+NUM_CORES ?= 8
+RESULTS = $(BUILD_DIR)/results/asap7/$(DESIGN)/base
+REPORTS = $(BUILD_DIR)/reports/asap7/$(DESIGN)/base
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+
+# The RTL list is design.json's, less the macro models.
+VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("models/")))')
+CONSTRAINTS = $(wildcard constraints/*.sdc)
+
+# The platform overwrites DONT_USE_CELLS, so the whole list goes on the
+# command line. DFFHQx4 and DFFLQx4 have no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+
+# Stages after synthesis run the flow's steps without its own dependency
+# checks, so that a step never rebuilds an earlier stage behind the scan
+# swap. The dependencies below take their place.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(BUILD_DIR)) \
+	NUM_CORES=$(NUM_CORES) \
+	VERILOG_FILES='$(VERILOG_FILES)' \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: all synth floorplan global_place place cts route finish \
+	early timing check-floorplan ci signoff clean
+
+all: finish
+
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+global_place: $(RESULTS)/3_3_place_gp.odb
+place: $(RESULTS)/3_place.odb
+
+# SYNTHESIS
+# A change of the synthesis settings in flow/config.mk needs 'make clean'.
+$(RESULTS)/1_synth.odb: $(VERILOG_FILES) $(CONSTRAINTS)
+	$(ORFS) synth
+
+# FLOORPLAN
+# Scan flops replace the plain ones between the floorplan and macro placement.
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/config.mk flow/pins.tcl \
+		flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/supply_check.tcl
+	$(ORFS) do-2_1_floorplan
+	ODB=$(RESULTS)/2_1_floorplan.odb openroad -exit -no_splash flow/scan_swap.tcl
+	$(ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
+		do-2_floorplan do-2_floorplan.sdc
+
+# PLACEMENT
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/placed_check.tcl
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# LATER STAGES
+cts: place
+	$(ORFS) do-cts
+
+route: cts
+	$(ORFS) do-route
+
+finish: route
+	$(ORFS) do-finish
+
+# CHECKS ON THE PLACED DESIGN
+early: global_place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb
+
+timing: global_place
+	for mode in func shift capture; do \
+		ODB=$(RESULTS)/3_3_place_gp.odb MODE=$$mode openroad -exit -no_splash \
+			-threads $(NUM_CORES) flow/timing.tcl > $(REPORTS)/timing_$$mode.rpt || exit 1; \
+	done
+
+check-floorplan: global_place
+	ODB=$(RESULTS)/3_3_place_gp.odb openroad -exit -no_splash checks/floorplan/check.tcl
+
+# CI runs the flow through global placement and the checks on its result.
+ci: global_place check-floorplan early
+
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,38 @@
+source constraints/lookup.sdc
+source constraints/clocks.sdc
+
+# TEST CONTROLS
+# At-speed capture: scan_mode stays high and scan_en low, so each clock
+# controller lets exactly two functional pulses through its pulse gate.
+set_case_analysis 1 [matching get_ports scan_mode]
+# Scan enable low: flops capture their functional inputs.
+set_case_analysis 0 [matching get_ports scan_en]
+# The tester clock is held low through the capture pulses.
+set_case_analysis 0 [matching get_ports scan_clk]
+# Scan inputs are not read while scan_en is low, and the tester holds them.
+set_case_analysis 0 [matching get_ports scan_in*]
+# scan_mode has been high for longer than the select synchronizer of each
+# controller takes, so every functional select has fallen. The cfg switch
+# then passes neither clock, since its scan branch also needs scan_en, and
+# the register file holds its shifted state.
+set_case_analysis 0 [matching get_pins {u_occ_core.u_clock_out/A2 u_occ_rx.u_clock_out/A2 u_cfg_clock_ctrl.u_clock_out/A2}]
+
+source constraints/boundary.sdc
+source constraints/interfaces.sdc
+
+# RESETS
+# In test mode each reset port drives its domain directly, past the
+# synchronizer. The tester holds the resets steady from the last shift
+# cycle to the end of the capture pulses, so each is bounded by the 4 ns
+# that shift gives every port, after an input delay that gives it an
+# arrival.
+set_input_delay 0 -clock rx_clk [matching get_ports rx_rst_n]
+set_input_delay 0 -clock core_clk [matching get_ports core_rst_n]
+set_input_delay 0 -clock cfg_clk [matching get_ports cfg_rst_n]
+# Held by the tester through capture.
+set_max_delay -ignore_clock_latency 4000 -from [get_ports {rx_rst_n core_rst_n cfg_rst_n}]
+# Held by the tester through capture, so no hold check.
+set_false_path -hold -from [get_ports {rx_rst_n core_rst_n cfg_rst_n}]
+
+source constraints/crossings.sdc
+source constraints/derates.sdc

@@ -1,0 +1,38 @@
+source constraints/lookup.sdc
+source constraints/clocks.sdc
+
+# TEST CONTROLS
+# Functional mode: scan_mode low selects the functional clock in every
+# controller and keeps each reset behind its synchronizer.
+set_case_analysis 0 [matching get_ports scan_mode]
+# Scan enables of the scan flops and clock gates are off.
+set_case_analysis 0 [matching get_ports scan_en]
+# The tester clock is held low outside shift.
+set_case_analysis 0 [matching get_ports scan_clk]
+# Scan inputs are tied low outside test.
+set_case_analysis 0 [matching get_ports scan_in*]
+# The pulse gates of the clock controllers open only in capture, since
+# their enable needs scan_mode.
+set_case_analysis 0 [matching get_pins {u_occ_core.u_clock_out/C u_occ_rx.u_clock_out/C}]
+
+source constraints/boundary.sdc
+source constraints/interfaces.sdc
+
+# RESETS
+# Each reset port feeds only the first stage of its domain's synchronizer.
+# The input delay gives it an arrival, and a maximum delay of one period of
+# that domain then takes the place of the clocked check.
+set_input_delay 0 -clock rx_clk [matching get_ports rx_rst_n]
+set_input_delay 0 -clock core_clk [matching get_ports core_rst_n]
+set_input_delay 0 -clock cfg_clk [matching get_ports cfg_rst_n]
+# Asynchronous, resynchronized in the rx domain.
+set_max_delay -ignore_clock_latency 1280 -from [get_ports rx_rst_n]
+# Asynchronous, resynchronized in the core domain.
+set_max_delay -ignore_clock_latency 941 -from [get_ports core_rst_n]
+# Asynchronous, resynchronized in the cfg domain.
+set_max_delay -ignore_clock_latency 1882 -from [get_ports cfg_rst_n]
+# Asynchronous inputs, so no hold check.
+set_false_path -hold -from [get_ports {rx_rst_n core_rst_n cfg_rst_n}]
+
+source constraints/crossings.sdc
+source constraints/derates.sdc
