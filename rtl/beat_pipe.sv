@@ -30,7 +30,7 @@ module beat_pipe
   logic [9:1]              abort_q;
   logic [9:1][5:0]         nbytes_q;
   logic [9:1][1:0]         index_q;
-  logic [9:1][DATA_W-1:0]  data_q;
+  logic [9:1][DATA_W-1:0]  data_q;              // odd taps inverted
 
   logic                    in_valid;
   logic                    in_first;
@@ -72,10 +72,13 @@ module beat_pipe
     abort_q[1] <= in_abort;
     nbytes_q[1] <= in_nbytes;
     index_q[1] <= in_index;
-    data_q[1] <= rd_data;
+    data_q[1] <= ~rd_data;
   end
 
   // TAPS 2 TO 9
+  // The data taps alternate in polarity. The library's flops have only an
+  // inverting output, so a plain register chain would need an inverter per
+  // bit at every tap.
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_q[9:2] <= '0;
@@ -90,7 +93,7 @@ module beat_pipe
     abort_q[9:2] <= abort_q[8:1];
     nbytes_q[9:2] <= nbytes_q[8:1];
     index_q[9:2] <= index_q[8:1];
-    data_q[9:2] <= data_q[8:1];
+    data_q[9:2] <= ~data_q[8:1];
   end
 
   // OUTPUTS
@@ -100,6 +103,9 @@ module beat_pipe
   assign tap_abort = abort_q;
   assign tap_nbytes = nbytes_q;
   assign tap_index = index_q;
-  assign tap_data = data_q;
+
+  for (genvar k = 1; k <= 9; k++) begin : g_tap
+    assign tap_data[k] = (k % 2 == 1) ? ~data_q[k] : data_q[k];
+  end
 
 endmodule

@@ -4,6 +4,7 @@ module cpl_tracker
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
 
   // BEAT PIPE TAPS
   input  logic [9:1]          tap_valid,
@@ -68,15 +69,24 @@ module cpl_tracker
   logic [RECORDS-1:0]   waiting;               // an older record of its queue is pending
   logic [RECORDS-1:0]   payload_done;
   logic [RECORDS-1:0]   header_done;
-  logic [5:0]           older [RECORDS];
+  logic [RECORDS-1:0]   addr_valid;            // the header address has been written
+  logic [RECORDS-1:0]   header_cut;            // the header part was dropped or truncated
   logic [8:0]           lines [RECORDS];
-
-  logic [15:0]          tag [RECORDS];
-  logic [8:0]           queue [RECORDS];
-  logic [13:0]          length [RECORDS];
-  logic [7:0]           header_length [RECORDS];
   logic [2:0]           status [RECORDS];
-  logic                 beyond [RECORDS];
+
+  // Fields written once at allocation
+  typedef struct packed {
+    logic [15:0]        tag;
+    logic [8:0]         queue_id;
+    logic [13:0]        length;
+    logic [7:0]         header_length;
+    logic               beyond;
+  } fields_t;
+
+  fields_t              fields [RECORDS];
+  fields_t              fields_in;
+  logic [8:0]           queue [RECORDS];
+  logic [5:0]           older [RECORDS];
   logic [63:0]          header_addr [RECORDS];
 
   // ==========================================================================
@@ -238,10 +248,10 @@ module cpl_tracker
         header_done[i] <= 1'b1;
       end
       if (hdr_result_valid && hdr_result_record == 6'(i)) begin
-        header_addr[i] <= hdr_result_addr;
+        addr_valid[i] <= 1'b1;
         if (hdr_result_drop || hdr_result_truncated) begin
           header_done[i] <= 1'b1;
-          header_length[i] <= '0;
+          header_cut[i] <= 1'b1;
         end
         if (hdr_result_truncated) begin
           status[i] <= 3'(STATUS_TRUNCATED);
@@ -257,19 +267,61 @@ module cpl_tracker
       // allocation last, so that it wins over stale events
       if (rec_valid && alloc_q == 6'(i)) begin
         waiting[i] <= older_found && !(grant_fire && grant_index == older_index);
-        older[i] <= older_index;
         payload_done[i] <= !payload_expected;
         header_done[i] <= !header_expected;
+        addr_valid[i] <= 1'b0;
+        header_cut[i] <= 1'b0;
         lines[i] <= '0;
-        tag[i] <= (rec_kind == 2'd1 || rec_kind == 2'd3) ? 16'd0 : rec_tag;
-        queue[i] <= rec_queue;
-        length[i] <= rec_len;
-        header_length[i] <= (rec_kind == 2'd0 || rec_kind == 2'd1) ? rec_hdr_len : 8'd0;
         status[i] <= rec_abort ? 3'(STATUS_TRUNCATED) : {1'b0, rec_kind};
-        beyond[i] <= rec_beyond;
-        header_addr[i] <= '0;
       end
     end
+  end
+
+  // FIELD STORAGE
+  // The address flops load only on a header result, and allocation clears
+  // addr_valid instead, which makes the address read as 0 until its result.
+  always_comb begin
+    fields_in.tag = (rec_kind == 2'd1 || rec_kind == 2'd3) ? 16'd0 : rec_tag;
+    fields_in.queue_id = rec_queue;
+    fields_in.length = rec_len;
+    fields_in.header_length = (rec_kind == 2'd0 || rec_kind == 2'd1) ? rec_hdr_len : 8'd0;
+    fields_in.beyond = rec_beyond;
+  end
+
+  for (genvar i = 0; i < RECORDS; i++) begin : gen_record
+    logic               fields_clk;
+    logic               addr_clk;
+    fields_t            record_fields;
+    logic [5:0]         record_older;
+    logic [63:0]        record_addr;
+
+    clock_gate u_fields_gate (
+      .clk     (clk),
+      .en      (rec_valid && alloc_q == 6'(i)),
+      .test_en (scan_en),
+      .gclk    (fields_clk)
+    );
+
+    clock_gate u_addr_gate (
+      .clk     (clk),
+      .en      (hdr_result_valid && hdr_result_record == 6'(i)),
+      .test_en (scan_en),
+      .gclk    (addr_clk)
+    );
+
+    always_ff @(posedge fields_clk) begin
+      record_fields <= fields_in;
+      record_older <= older_index;
+    end
+
+    always_ff @(posedge addr_clk) begin
+      record_addr <= hdr_result_addr;
+    end
+
+    assign fields[i] = record_fields;
+    assign queue[i] = record_fields.queue_id;
+    assign older[i] = record_older;
+    assign header_addr[i] = record_addr;
   end
 
   // ==========================================================================
@@ -284,8 +336,33 @@ module cpl_tracker
   logic                 sent_q;
   logic [31:0]          completion_count;
 
-  assign hold_data = {header_addr[hold_index], 13'd0, beyond[hold_index], status[hold_index],
-                      header_length[hold_index], length[hold_index], queue[hold_index], tag[hold_index]};
+  fields_t              hold_fields;
+  logic [63:0]          hold_addr;
+  logic [2:0]           hold_status;
+  logic                 hold_addr_valid;
+  logic                 hold_cut;
+
+  // Decoded AND-OR read of the held record
+  always_comb begin
+    hold_fields = '0;
+    hold_addr = '0;
+    hold_status = '0;
+    hold_addr_valid = 1'b0;
+    hold_cut = 1'b0;
+    for (int i = 0; i < RECORDS; i++) begin
+      if (hold_index == 6'(i)) begin
+        hold_fields = hold_fields | fields[i];
+        hold_addr = hold_addr | header_addr[i];
+        hold_status = hold_status | status[i];
+        hold_addr_valid = hold_addr_valid | addr_valid[i];
+        hold_cut = hold_cut | header_cut[i];
+      end
+    end
+  end
+
+  assign hold_data = {hold_addr_valid ? hold_addr : 64'd0, 13'd0, hold_fields.beyond, hold_status,
+                      hold_cut ? 8'd0 : hold_fields.header_length, hold_fields.length,
+                      hold_fields.queue_id, hold_fields.tag};
 
   // cpl_ready reaches the output register and skid enables only.
   assign out_load = !out_valid || cpl_ready;

@@ -168,6 +168,7 @@ module kithara_hse
   rx_ingress u_rx_ingress (
     .clk           (rx_tree_clk),
     .rst           (rx_rst),
+    .scan_en       (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tkeep  (s_axis_tkeep),
     .s_axis_tuser  (s_axis_tuser),
@@ -184,6 +185,7 @@ module kithara_hse
   // Beats from the fourth on are read against the line buffer's credit,
   // which is already a register in the line buffer.
   rx_fifo u_rx_fifo (
+    .scan_en       (scan_en),
     .rx_clk        (rx_tree_clk),
     .rx_rst        (rx_rst),
     .push          (push),
@@ -311,6 +313,7 @@ module kithara_hse
   policy u_policy (
     .clk                (core_tree_clk),
     .rst                (core_rst),
+    .scan_en            (scan_en),
     .fifo_in_reset      (fifo_in_reset),
     .ahead_valid        (ahead_valid),
     .ahead_queue        (ahead_queue),
@@ -420,6 +423,7 @@ module kithara_hse
   realigner u_realigner (
     .clk                  (core_tree_clk),
     .rst                  (core_rst),
+    .scan_en              (scan_en),
     .tap_valid            (tap_valid),
     .tap_last             (tap_last),
     .tap_nbytes           (tap_nbytes),
@@ -501,6 +505,7 @@ module kithara_hse
   wr_combiner u_wr_combiner (
     .clk               (core_tree_clk),
     .rst               (core_rst),
+    .scan_en           (scan_en),
     .flush_timeout     (flush_timeout),
     .hdr_piece_valid   (hdr_piece_valid),
     .hdr_piece_ready   (hdr_piece_ready),
@@ -536,6 +541,7 @@ module kithara_hse
   line_buffer u_line_buffer (
     .clk              (core_tree_clk),
     .rst              (core_rst),
+    .scan_en          (scan_en),
     .tap_valid        (tap_valid),
     .tap_last         (tap_last),
     .pay_main_valid   (pay_main_valid),
@@ -578,6 +584,7 @@ module kithara_hse
   cpl_tracker u_cpl_tracker (
     .clk                  (core_tree_clk),
     .rst                  (core_rst),
+    .scan_en              (scan_en),
     .tap_valid            (tap_valid),
     .tap_first            (tap_first),
     .rec_valid            (rec_valid),

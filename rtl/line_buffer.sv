@@ -4,6 +4,7 @@ module line_buffer
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
 
   // BEAT PIPE TAPS
   input  logic [9:1]          tap_valid,
@@ -78,13 +79,23 @@ module line_buffer
   logic [7:0]           order_count;
 
   // segments
-  logic [57:0]          segment_base [SEGMENTS];
-  logic [7:0]           segment_lines [SEGMENTS];
-  logic [5:0]           segment_first [SEGMENTS];
-  logic [5:0]           segment_last [SEGMENTS];
-  logic [7:0]           segment_tph_lines [SEGMENTS];
-  logic [7:0]           segment_steer [SEGMENTS];
-  logic [5:0]           segment_record [SEGMENTS];
+  typedef struct packed {
+    logic [57:0]        base;
+    logic [5:0]         first;
+    logic [7:0]         steer;
+    logic [5:0]         record;
+  } segment_key_t;
+
+  typedef struct packed {
+    logic [7:0]         lines;
+    logic [5:0]         last;
+    logic [7:0]         tph_lines;
+  } segment_count_t;
+
+  segment_key_t         segment_key [SEGMENTS];
+  segment_count_t       segment_size [SEGMENTS];
+  segment_key_t         head_key;
+  segment_count_t       head_size;
   logic [4:0]           segment_head;
   logic [4:0]           segment_tail;          // next free record
   logic [5:0]           segment_count;
@@ -195,18 +206,24 @@ module line_buffer
   logic [511:0]         bank_wdata [2];
   logic [5:0]           bank_addr [2];
 
+  // A main line and its tail always go to different banks, so the three
+  // write sources form a one-hot AND-OR, which maps smaller than a chain of
+  // selects.
+  logic [1:0]           main_to;
+  logic [1:0]           tail_to;
+  logic [1:0]           header_to;
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       bank_write[b] = payload_uses[b] || (write_header && header_bank == 1'(b));
       bank_read[b] = read_go && read_bank == 1'(b);
       bank_addr[b] = bank_write[b] ? write_row[b] : read_row[b];
-      if (write_main && main_bank == 1'(b)) begin
-        bank_wdata[b] = pay_main_data;
-      end else if (write_tail && tail_bank == 1'(b)) begin
-        bank_wdata[b] = pay_tail_data;
-      end else begin
-        bank_wdata[b] = hdr_line_data;
-      end
+      main_to[b] = write_main && main_bank == 1'(b);
+      tail_to[b] = write_tail && tail_bank == 1'(b);
+      header_to[b] = !main_to[b] && !tail_to[b];
+      bank_wdata[b] = ({512{main_to[b]}} & pay_main_data)
+                      | ({512{tail_to[b]}} & pay_tail_data)
+                      | ({512{header_to[b]}} & hdr_line_data);
     end
   end
 
@@ -327,6 +344,7 @@ module line_buffer
   // extension test needs neither a record mux nor an address adder.
   logic [57:0]          newest_next;           // line after its last line
   logic [7:0]           newest_lines;
+  logic [7:0]           newest_tph_lines;
   logic                 newest_hinted;         // every line so far carries the hint
   logic [7:0]           newest_steer;
   logic [5:0]           newest_record;
@@ -349,35 +367,94 @@ module line_buffer
   assign run_last = second_valid ? pay_tail_last : first_last;
   assign run_tph_lines = {7'd0, first_tph} + {7'd0, second_valid && pay_tail_tph};
 
-  always_ff @(posedge clk) begin
-    if (open) begin
-      newest_next <= first_addr + {50'd0, run_lines};
-      newest_lines <= run_lines;
-      newest_hinted <= run_tph_lines == run_lines;
-      newest_steer <= first_steer;
-      newest_record <= first_record;
-      newest_header <= first_header;
-    end else if (extend) begin
-      newest_next <= newest_next + {50'd0, run_lines};
-      newest_lines <= newest_lines + run_lines;
-      newest_hinted <= newest_hinted && run_tph_lines == run_lines;
-    end
+  // Hint lines lead, so the newest segment carries the hint on every line
+  // exactly when its two counts agree.
+  assign newest_hinted = newest_tph_lines == newest_lines;
+
+  logic                 newest_clk;
+  logic                 grow_clk;
+  segment_key_t         key_in;
+  segment_count_t       size_in;
+
+  clock_gate u_newest_gate (
+    .clk     (clk),
+    .en      (open),
+    .test_en (scan_en),
+    .gclk    (newest_clk)
+  );
+
+  clock_gate u_grow_gate (
+    .clk     (clk),
+    .en      (open || extend),
+    .test_en (scan_en),
+    .gclk    (grow_clk)
+  );
+
+  always_ff @(posedge newest_clk) begin
+    newest_steer <= first_steer;
+    newest_record <= first_record;
+    newest_header <= first_header;
   end
 
-  always_ff @(posedge clk) begin
-    if (extend) begin
-      segment_lines[newest] <= segment_lines[newest] + run_lines;
-      segment_last[newest] <= run_last;
-      segment_tph_lines[newest] <= segment_tph_lines[newest] + run_tph_lines;
+  always_ff @(posedge grow_clk) begin
+    newest_next <= (open ? first_addr : newest_next) + {50'd0, run_lines};
+    newest_lines <= size_in.lines;
+    newest_tph_lines <= size_in.tph_lines;
+  end
+
+  // The newest segment's record is written from the newest_ copies, so the
+  // extension needs no read of the record array.
+  always_comb begin
+    key_in.base = first_addr;
+    key_in.first = first_first;
+    key_in.steer = first_steer;
+    key_in.record = first_record;
+    size_in.lines = open ? run_lines : newest_lines + run_lines;
+    size_in.last = run_last;
+    size_in.tph_lines = open ? run_tph_lines : newest_tph_lines + run_tph_lines;
+  end
+
+  for (genvar k = 0; k < SEGMENTS; k++) begin : gen_segment
+    logic               key_clk;
+    logic               size_clk;
+    segment_key_t       record_key;
+    segment_count_t     record_size;
+
+    clock_gate u_key_gate (
+      .clk     (clk),
+      .en      (open && segment_tail == 5'(k)),
+      .test_en (scan_en),
+      .gclk    (key_clk)
+    );
+
+    clock_gate u_size_gate (
+      .clk     (clk),
+      .en      ((open && segment_tail == 5'(k)) || (extend && newest == 5'(k))),
+      .test_en (scan_en),
+      .gclk    (size_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      record_key <= key_in;
     end
-    if (open) begin
-      segment_base[segment_tail] <= first_addr;
-      segment_lines[segment_tail] <= run_lines;
-      segment_first[segment_tail] <= first_first;
-      segment_last[segment_tail] <= run_last;
-      segment_tph_lines[segment_tail] <= run_tph_lines;
-      segment_steer[segment_tail] <= first_steer;
-      segment_record[segment_tail] <= first_record;
+
+    always_ff @(posedge size_clk) begin
+      record_size <= size_in;
+    end
+
+    assign segment_key[k] = record_key;
+    assign segment_size[k] = record_size;
+  end
+
+  // Decoded AND-OR read of the head segment
+  always_comb begin
+    head_key = '0;
+    head_size = '0;
+    for (int k = 0; k < SEGMENTS; k++) begin
+      if (segment_head == 5'(k)) begin
+        head_key = head_key | segment_key[k];
+        head_size = head_size | segment_size[k];
+      end
     end
   end
 
@@ -385,7 +462,7 @@ module line_buffer
   logic                 last_of_segment;
   logic                 segment_pop;
 
-  assign last_of_segment = segment_read == segment_lines[segment_head] - 8'd1;
+  assign last_of_segment = segment_read == head_size.lines - 8'd1;
   assign segment_pop = read_go && last_of_segment && !(extend && newest == segment_head);
 
   always_ff @(posedge clk) begin
@@ -434,15 +511,27 @@ module line_buffer
     end
   end
 
+  logic                 prefetch_clk;
+
+  clock_gate u_prefetch_gate (
+    .clk     (clk),
+    .en      (read_go),
+    .test_en (scan_en),
+    .gclk    (prefetch_clk)
+  );
+
+  always_ff @(posedge prefetch_clk) begin
+    prefetch_bank <= read_bank;
+    prefetch_addr <= head_key.base + {50'd0, segment_read};
+    prefetch_first <= (segment_read == 8'd0) ? head_key.first : 6'd0;
+    prefetch_last <= last_of_segment ? head_size.last : 6'd63;
+    prefetch_tph <= segment_read < head_size.tph_lines;
+    prefetch_steer <= head_key.steer;
+    prefetch_record <= head_key.record;
+  end
+
   always_ff @(posedge clk) begin
     if (read_go) begin
-      prefetch_bank <= read_bank;
-      prefetch_addr <= segment_base[segment_head] + {50'd0, segment_read};
-      prefetch_first <= (segment_read == 8'd0) ? segment_first[segment_head] : 6'd0;
-      prefetch_last <= last_of_segment ? segment_last[segment_head] : 6'd63;
-      prefetch_tph <= segment_read < segment_tph_lines[segment_head];
-      prefetch_steer <= segment_steer[segment_head];
-      prefetch_record <= segment_record[segment_head];
       prefetch_age <= '0;
     end else if (prefetch_age != 6'(AGE_LIMIT)) begin
       prefetch_age <= prefetch_age + 6'd1;
@@ -464,41 +553,32 @@ module line_buffer
   logic [5:0]           in_record;
   logic                 out_load;
 
+  // The take signals are exclusive, and the header line is the default
+  // source, so the egress input is a one-hot AND-OR.
+  logic [4:0]           in_from;               // bank 0, bank 1, main, tail, header
+
   always_comb begin
     in_valid = take_prefetch || take_main || take_tail || take_header;
-    if (take_prefetch) begin
-      in_data = bank_rdata[prefetch_bank];
-      in_addr = prefetch_addr;
-      in_first = prefetch_first;
-      in_last = prefetch_last;
-      in_tph = prefetch_tph;
-      in_steer = prefetch_tph ? prefetch_steer : 8'd0;
-      in_record = prefetch_record;
-    end else if (take_main) begin
-      in_data = pay_main_data;
-      in_addr = pay_main_addr;
-      in_first = pay_main_first;
-      in_last = pay_main_last;
-      in_tph = pay_main_tph;
-      in_steer = pay_main_tph ? pay_steer : 8'd0;
-      in_record = pay_record;
-    end else if (take_tail) begin
-      in_data = pay_tail_data;
-      in_addr = pay_tail_addr;
-      in_first = pay_tail_first;
-      in_last = pay_tail_last;
-      in_tph = pay_tail_tph;
-      in_steer = pay_tail_tph ? pay_steer : 8'd0;
-      in_record = pay_record;
-    end else begin
-      in_data = hdr_line_data;
-      in_addr = hdr_line_addr;
-      in_first = hdr_line_first;
-      in_last = hdr_line_last;
-      in_tph = hdr_line_tph;
-      in_steer = hdr_line_tph ? hdr_line_steer : 8'd0;
-      in_record = hdr_line_record;
-    end
+    in_from[0] = take_prefetch && !prefetch_bank;
+    in_from[1] = take_prefetch && prefetch_bank;
+    in_from[2] = take_main;
+    in_from[3] = take_tail;
+    in_from[4] = !take_prefetch && !take_main && !take_tail;
+    in_data = ({512{in_from[0]}} & bank_rdata[0]) | ({512{in_from[1]}} & bank_rdata[1])
+              | ({512{in_from[2]}} & pay_main_data) | ({512{in_from[3]}} & pay_tail_data)
+              | ({512{in_from[4]}} & hdr_line_data);
+    in_addr = ({58{take_prefetch}} & prefetch_addr) | ({58{in_from[2]}} & pay_main_addr)
+              | ({58{in_from[3]}} & pay_tail_addr) | ({58{in_from[4]}} & hdr_line_addr);
+    in_first = ({6{take_prefetch}} & prefetch_first) | ({6{in_from[2]}} & pay_main_first)
+               | ({6{in_from[3]}} & pay_tail_first) | ({6{in_from[4]}} & hdr_line_first);
+    in_last = ({6{take_prefetch}} & prefetch_last) | ({6{in_from[2]}} & pay_main_last)
+              | ({6{in_from[3]}} & pay_tail_last) | ({6{in_from[4]}} & hdr_line_last);
+    in_tph = (take_prefetch && prefetch_tph) || (in_from[2] && pay_main_tph)
+             || (in_from[3] && pay_tail_tph) || (in_from[4] && hdr_line_tph);
+    in_steer = ({8{take_prefetch && prefetch_tph}} & prefetch_steer) | ({8{in_from[2] && pay_main_tph}} & pay_steer)
+               | ({8{in_from[3] && pay_tail_tph}} & pay_steer) | ({8{in_from[4] && hdr_line_tph}} & hdr_line_steer);
+    in_record = ({6{take_prefetch}} & prefetch_record) | ({6{in_from[2] || in_from[3]}} & pay_record)
+                | ({6{in_from[4]}} & hdr_line_record);
     for (int b = 0; b < 64; b++) begin
       in_be[b] = 6'(b) >= in_first && 6'(b) <= in_last;
     end
@@ -521,23 +601,39 @@ module line_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_data <= skid_valid ? skid_data : in_data;
-      out_addr <= skid_valid ? skid_addr : in_addr;
-      out_be <= skid_valid ? skid_be : in_be;
-      out_tph <= skid_valid ? skid_tph : in_tph;
-      out_steer <= skid_valid ? skid_steer : in_steer;
-      out_record <= skid_valid ? skid_record : in_record;
-    end
-    if (!out_load && in_valid) begin
-      skid_data <= in_data;
-      skid_addr <= in_addr;
-      skid_be <= in_be;
-      skid_tph <= in_tph;
-      skid_steer <= in_steer;
-      skid_record <= in_record;
-    end
+  logic                 out_clk;
+  logic                 skid_clk;
+
+  clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (out_load),
+    .test_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  clock_gate u_skid_gate (
+    .clk     (clk),
+    .en      (!out_load && in_valid),
+    .test_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= skid_valid ? skid_data : in_data;
+    out_addr <= skid_valid ? skid_addr : in_addr;
+    out_be <= skid_valid ? skid_be : in_be;
+    out_tph <= skid_valid ? skid_tph : in_tph;
+    out_steer <= skid_valid ? skid_steer : in_steer;
+    out_record <= skid_valid ? skid_record : in_record;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
+    skid_addr <= in_addr;
+    skid_be <= in_be;
+    skid_tph <= in_tph;
+    skid_steer <= in_steer;
+    skid_record <= in_record;
   end
 
   assign wr_req_valid = out_valid && !rst;

@@ -4,6 +4,7 @@ module policy
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
   input  logic                    fifo_in_reset,
 
   // LOOKAHEAD FROM RX_FIFO
@@ -264,10 +265,17 @@ module policy
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (l2_valid && l2_cmd && !l2_write) begin
-      tbl_rdata <= entry;
-    end
+  logic                 rdata_clk;
+
+  clock_gate u_rdata_gate (
+    .clk     (clk),
+    .en      (l2_valid && l2_cmd && !l2_write),
+    .test_en (scan_en),
+    .gclk    (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    tbl_rdata <= entry;
   end
 
   assign tbl_ack = tbl_ack_q & ~rst;
@@ -280,6 +288,7 @@ module policy
   policy_queue #(.WIDTH(QUEUE_W), .DEPTH(RECORDS)) request_queue (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .push       (req_push),
     .push_data  (l2_queue),
     .out_valid  (desc_req_valid),
@@ -297,11 +306,25 @@ module policy
   logic [SLOT_W:0]      used_next;
   logic [RECORDS-1:0]   filled_next;
 
-  always_ff @(posedge clk) begin
-    if (l2_fill) begin
-      slots[l2_slot] <= l2_record;
-      slot_whole[l2_slot] <= entry_whole;
+  for (genvar k = 0; k < RECORDS; k++) begin : gen_slot
+    logic               slot_clk;
+    record_t            slot_record;
+    logic               slot_is_whole;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (l2_fill && l2_slot == SLOT_W'(k)),
+      .test_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_record <= l2_record;
+      slot_is_whole <= entry_whole;
     end
+
+    assign slots[k] = slot_record;
+    assign slot_whole[k] = slot_is_whole;
   end
 
   always_comb begin
@@ -346,7 +369,16 @@ module policy
   logic                 head_whole;
   logic                 head_wants_rsp;
 
-  assign head_record = slots[head];
+  // Decoded AND-OR read of the oldest record
+  always_comb begin
+    head_record = '0;
+    for (int k = 0; k < RECORDS; k++) begin
+      if (head == SLOT_W'(k)) begin
+        head_record = head_record | slots[k];
+      end
+    end
+  end
+
   assign head_whole = slot_whole[head];
   assign head_wants_rsp = ~head_whole;
   assign desc_rsp_ready = rsp_ready_q & ~rst;
@@ -354,12 +386,28 @@ module policy
   assign rsp_pop = start & head_wants_rsp;
   assign rsp_count_next = rsp_count + (RSP_W + 1)'(rsp_push) - (RSP_W + 1)'(rsp_pop);
 
-  always_ff @(posedge clk) begin
-    if (rsp_push) begin
-      rsp_addr[rsp_write_ptr] <= desc_rsp_addr;
-      rsp_tag[rsp_write_ptr] <= desc_rsp_tag;
-      rsp_drop[rsp_write_ptr] <= desc_rsp_drop;
+  for (genvar k = 0; k < RSP_DEPTH; k++) begin : gen_rsp
+    logic               entry_clk;
+    logic [63:0]        entry_addr;
+    logic [15:0]        entry_tag;
+    logic               entry_drop;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (rsp_push && rsp_write_ptr == RSP_W'(k)),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_addr <= desc_rsp_addr;
+      entry_tag <= desc_rsp_tag;
+      entry_drop <= desc_rsp_drop;
     end
+
+    assign rsp_addr[k] = entry_addr;
+    assign rsp_tag[k] = entry_tag;
+    assign rsp_drop[k] = entry_drop;
   end
 
   always_ff @(posedge clk) begin
@@ -448,11 +496,11 @@ module policy
   flight_t              flight_1;
   flight_t              flight_2;
   flight_t              flight_3;
-  flight_t              flight_4;
+  logic [$bits(flight_t)-1:0] flight_4_n;
   flight_t              flight_5;
-  flight_t              flight_6;
+  logic [$bits(flight_t)-1:0] flight_6_n;
   flight_t              flight_7;
-  flight_t              flight_8;
+  logic [$bits(flight_t)-1:0] flight_8_n;
   flight_t              entering_2;
   flight_t              entering_3;
   logic [7:0]           limit;
@@ -462,10 +510,14 @@ module policy
     launch = '0;
     launch.rec = head_record;
     launch.whole = head_whole;
-    launch.drop = rsp_drop[rsp_read_ptr] & ~head_whole;
     launch.flush = flush_go;
-    launch.addr = rsp_addr[rsp_read_ptr];
-    launch.tag = rsp_tag[rsp_read_ptr];
+    for (int k = 0; k < RSP_DEPTH; k++) begin
+      if (rsp_read_ptr == RSP_W'(k)) begin
+        launch.drop = launch.drop | (rsp_drop[k] & ~head_whole);
+        launch.addr = launch.addr | rsp_addr[k];
+        launch.tag = launch.tag | rsp_tag[k];
+      end
+    end
   end
 
   // The fixed split point and its shift do not wait for the parser.
@@ -491,15 +543,18 @@ module policy
     end
   end
 
+  // Stages 4 to 8 only delay the packet, and every second one holds it
+  // inverted. The library's flops have only an inverting output, so a plain
+  // chain would need an inverter per bit at every stage.
   always_ff @(posedge clk) begin
     flight_1 <= launch;
     flight_2 <= entering_2;
     flight_3 <= entering_3;
-    flight_4 <= flight_3;
-    flight_5 <= flight_4;
-    flight_6 <= flight_5;
-    flight_7 <= flight_6;
-    flight_8 <= flight_7;
+    flight_4_n <= ~flight_3;
+    flight_5 <= ~flight_4_n;
+    flight_6_n <= ~flight_5;
+    flight_7 <= ~flight_6_n;
+    flight_8_n <= ~flight_7;
   end
 
   always_ff @(posedge clk) begin
@@ -526,7 +581,7 @@ module policy
   logic [7:0]           hdr_len;
   logic                 hdr_push;
 
-  assign pkt = flight_8;
+  assign pkt = ~flight_8_n;
   assign level_ok = {in_l4_ok, in_l3_ok, in_l2_ok, vx_ok, l4_ok, l3_ok, l2_ok};
   assign level_end = {in_l4_end, in_l3_end, in_l2_end, vx_end, l4_end, l3_end, l2_end};
   assign mode_fixed = pkt.rec.mode == 3'(MODE_FIXED);
@@ -663,6 +718,7 @@ module policy
   policy_queue #(.WIDTH(QUEUE_W + 8), .DEPTH(HDR_QUEUE_DEPTH)) header_queue (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .push       (hdr_push_q),
     .push_data  ({rec_queue, rec_hdr_len}),
     .out_valid  (desc_hdr_req_valid),

@@ -5,6 +5,7 @@ module policy_queue #(
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
   input  logic              push,
   input  logic [WIDTH-1:0]  push_data,
   output logic              out_valid,
@@ -45,12 +46,27 @@ module policy_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (bypass) begin
-      out_data <= push_data;
-    end else if (load) begin
-      out_data <= entries[read_ptr];
+  logic              out_clk;
+  logic [WIDTH-1:0]  head_entry;
+
+  clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (moved),
+    .test_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_comb begin
+    head_entry = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (read_ptr == PTR_W'(k)) begin
+        head_entry = head_entry | entries[k];
+      end
     end
+  end
+
+  always_ff @(posedge out_clk) begin
+    out_data <= bypass ? push_data : head_entry;
   end
 
   assign out_valid = stage_valid & ~rst;
@@ -59,10 +75,22 @@ module policy_queue #(
   // The entry at the write pointer is free unless the queue is full, so it
   // is written every cycle. This keeps the late push off the storage
   // enables.
-  always_ff @(posedge clk) begin
-    if (count != (PTR_W + 1)'(DEPTH)) begin
-      entries[write_ptr] <= push_data;
+  for (genvar k = 0; k < DEPTH; k++) begin : gen_entry
+    logic              entry_clk;
+    logic [WIDTH-1:0]  entry_data;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (count != (PTR_W + 1)'(DEPTH) && write_ptr == PTR_W'(k)),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= push_data;
     end
+
+    assign entries[k] = entry_data;
   end
 
   always_ff @(posedge clk) begin

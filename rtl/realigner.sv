@@ -4,6 +4,7 @@ module realigner
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
 
   // BEAT PIPE TAPS
   input  logic [9:1]          tap_valid,
@@ -185,21 +186,37 @@ module realigner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pay_start) begin
-      lane_watch <= start_watch;
-      lane_shift <= rec_pay_shift_sel;
-      lane_split <= start_split;
-      lane_record <= alloc_record;
-      lane_steer <= rec_steer;
-      lane_tph_en <= rec_tph_en;
-      lane_stash <= rec_pay_stash;
-    end
-    if (pay_start || step) begin
-      lane_first <= first && !step;
-      lane_line <= step ? line_next : line;
-      lane_pos <= step ? pos + 16'sd64 : pos;
-    end
+  logic                 lane_clk;
+  logic                 move_clk;
+
+  clock_gate u_lane_gate (
+    .clk     (clk),
+    .en      (pay_start),
+    .test_en (scan_en),
+    .gclk    (lane_clk)
+  );
+
+  clock_gate u_move_gate (
+    .clk     (clk),
+    .en      (pay_start || step),
+    .test_en (scan_en),
+    .gclk    (move_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    lane_watch <= start_watch;
+    lane_shift <= rec_pay_shift_sel;
+    lane_split <= start_split;
+    lane_record <= alloc_record;
+    lane_steer <= rec_steer;
+    lane_tph_en <= rec_tph_en;
+    lane_stash <= rec_pay_stash;
+  end
+
+  always_ff @(posedge move_clk) begin
+    lane_first <= first && !step;
+    lane_line <= step ? line_next : line;
+    lane_pos <= step ? pos + 16'sd64 : pos;
   end
 
   // SELECT STAGE REGISTER
@@ -226,22 +243,29 @@ module realigner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step) begin
-      s1_data <= rotate_8;
-      s1_shift <= shift;
-      s1_low <= first ? (pay_start ? start_split : lane_split) : 6'd0;
-      s1_count <= beat_abort ? 7'd0 : (beat_nbytes == 6'd0 ? 7'd64 : {1'b0, beat_nbytes});
-      s1_last <= beat_last || beat_abort;
-      s1_abort <= beat_abort;
-      s1_line <= line;
-      s1_line_next <= line_next;
-      s1_pos <= pos;
-      s1_record <= pay_start ? alloc_record : lane_record;
-      s1_steer <= pay_start ? rec_steer : lane_steer;
-      s1_tph_en <= pay_start ? rec_tph_en : lane_tph_en;
-      s1_stash <= pay_start ? rec_pay_stash : lane_stash;
-    end
+  logic                 s1_clk;
+
+  clock_gate u_s1_gate (
+    .clk     (clk),
+    .en      (step),
+    .test_en (scan_en),
+    .gclk    (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_data <= rotate_8;
+    s1_shift <= shift;
+    s1_low <= first ? (pay_start ? start_split : lane_split) : 6'd0;
+    s1_count <= beat_abort ? 7'd0 : (beat_nbytes == 6'd0 ? 7'd64 : {1'b0, beat_nbytes});
+    s1_last <= beat_last || beat_abort;
+    s1_abort <= beat_abort;
+    s1_line <= line;
+    s1_line_next <= line_next;
+    s1_pos <= pos;
+    s1_record <= pay_start ? alloc_record : lane_record;
+    s1_steer <= pay_start ? rec_steer : lane_steer;
+    s1_tph_en <= pay_start ? rec_tph_en : lane_tph_en;
+    s1_stash <= pay_start ? rec_pay_stash : lane_stash;
   end
 
   // ==========================================================================
@@ -325,24 +349,31 @@ module realigner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      prev_first <= lower_first;
-      prev_last <= lower_last;
-      main_data_q <= merged;
-      main_addr_q <= s1_line;
-      main_first_q <= prev_valid ? prev_first : upper_first;
-      main_last_q <= upper_valid ? upper_last : prev_last;
-      main_tph_q <= s1_tph_en && (s1_pos < 16'sd0 || s1_pos < $signed({2'd0, s1_stash}));
-      tail_data_q <= rotated;
-      tail_addr_q <= s1_line_next;
-      tail_first_q <= lower_first;
-      tail_last_q <= lower_last;
-      tail_tph_q <= s1_tph_en && (tail_pos < 16'sd0 || tail_pos < $signed({2'd0, s1_stash}));
-      steer_q <= s1_steer;
-      record_q <= s1_record;
-      truncated_q <= s1_abort;
-    end
+  logic                 line_clk;
+
+  clock_gate u_line_gate (
+    .clk     (clk),
+    .en      (s1_valid),
+    .test_en (scan_en),
+    .gclk    (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    prev_first <= lower_first;
+    prev_last <= lower_last;
+    main_data_q <= merged;
+    main_addr_q <= s1_line;
+    main_first_q <= prev_valid ? prev_first : upper_first;
+    main_last_q <= upper_valid ? upper_last : prev_last;
+    main_tph_q <= s1_tph_en && (s1_pos < 16'sd0 || s1_pos < $signed({2'd0, s1_stash}));
+    tail_data_q <= rotated;
+    tail_addr_q <= s1_line_next;
+    tail_first_q <= lower_first;
+    tail_last_q <= lower_last;
+    tail_tph_q <= s1_tph_en && (tail_pos < 16'sd0 || tail_pos < $signed({2'd0, s1_stash}));
+    steer_q <= s1_steer;
+    record_q <= s1_record;
+    truncated_q <= s1_abort;
   end
 
   assign pay_main_valid = main_valid_q && !rst;
@@ -381,22 +412,33 @@ module realigner
   logic                 beat_push;
   logic [1:0]           push_left;
 
-  logic [5:0]           packet_record [PACKET_SLOTS];
-  logic [8:0]           packet_queue [PACKET_SLOTS];
-  logic [7:0]           packet_len [PACKET_SLOTS];
-  logic [2:0]           packet_beats [PACKET_SLOTS];
-  logic                 packet_tph_en [PACKET_SLOTS];
-  logic [7:0]           packet_stash [PACKET_SLOTS];
-  logic [7:0]           packet_steer [PACKET_SLOTS];
-  logic                 packet_dropped [PACKET_SLOTS];  // no room for its beats
-  logic                 packet_truncated [PACKET_SLOTS];
+  typedef struct packed {
+    logic [5:0]         record;
+    logic [8:0]         queue_id;
+    logic [7:0]         len;
+    logic [2:0]         beats;
+    logic               tph_en;
+    logic [7:0]         stash;
+    logic [7:0]         steer;
+    logic               dropped;               // no room for its beats
+    logic               truncated;
+  } packet_t;
+
+  typedef struct packed {
+    logic [63:0]        addr;
+    logic               drop;
+  } response_t;
+
+  packet_t              packet [PACKET_SLOTS];
+  packet_t              packet_in;
+  packet_t              head;
   logic [4:0]           packet_write;
   logic [4:0]           packet_read;
   logic [4:0]           packet_count;
   logic                 packet_pop;
 
-  logic [63:0]          response_addr [2];
-  logic                 response_drop [2];
+  response_t            response [2];
+  response_t            response_head;
   logic                 response_write;
   logic                 response_read;
   logic [1:0]           response_count;
@@ -423,10 +465,22 @@ module realigner
   assign beat_push = (hdr_expected && hdr_keep) || push_left != 2'd0;
   assign beat_written = beat_write - beat_read;
 
-  always_ff @(posedge clk) begin
-    if (beat_push) begin
-      beat_slot[beat_write[3:0]] <= tap_data[8];
+  for (genvar s = 0; s < BEAT_SLOTS; s++) begin : gen_beat_slot
+    logic               slot_clk;
+    logic [511:0]       slot_data;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (beat_push && beat_write[3:0] == 4'(s)),
+      .test_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_data <= tap_data[8];
     end
+
+    assign beat_slot[s] = slot_data;
   end
 
   always_ff @(posedge clk) begin
@@ -450,17 +504,41 @@ module realigner
   end
 
   // PACKET QUEUE
-  always_ff @(posedge clk) begin
-    if (hdr_expected) begin
-      packet_record[packet_write] <= alloc_record;
-      packet_queue[packet_write] <= rec_queue;
-      packet_len[packet_write] <= rec_hdr_len;
-      packet_beats[packet_write] <= hdr_keep ? hdr_beats : 3'd0;
-      packet_tph_en[packet_write] <= rec_tph_en;
-      packet_stash[packet_write] <= rec_hdr_stash;
-      packet_steer[packet_write] <= rec_steer;
-      packet_dropped[packet_write] <= !hdr_room && !hdr_truncated;
-      packet_truncated[packet_write] <= hdr_truncated;
+  always_comb begin
+    packet_in.record = alloc_record;
+    packet_in.queue_id = rec_queue;
+    packet_in.len = rec_hdr_len;
+    packet_in.beats = hdr_keep ? hdr_beats : 3'd0;
+    packet_in.tph_en = rec_tph_en;
+    packet_in.stash = rec_hdr_stash;
+    packet_in.steer = rec_steer;
+    packet_in.dropped = !hdr_room && !hdr_truncated;
+    packet_in.truncated = hdr_truncated;
+  end
+
+  for (genvar s = 0; s < PACKET_SLOTS; s++) begin : gen_packet_slot
+    logic               slot_clk;
+    packet_t            slot_entry;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (hdr_expected && packet_write == 5'(s)),
+      .test_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_entry <= packet_in;
+    end
+
+    assign packet[s] = slot_entry;
+  end
+
+  // Decoded AND-OR read of the head packet
+  always_comb begin
+    head = '0;
+    for (int k = 0; k < PACKET_SLOTS; k++) begin
+      head = head | (packet[k] & {$bits(packet_t){packet_read == 5'(k)}});
     end
   end
 
@@ -484,12 +562,25 @@ module realigner
   assign desc_hdr_rsp_ready = response_count != 2'd2 && !rst;
   assign response_push = desc_hdr_rsp_valid && desc_hdr_rsp_ready;
 
-  always_ff @(posedge clk) begin
-    if (response_push) begin
-      response_addr[response_write] <= desc_hdr_rsp_addr;
-      response_drop[response_write] <= desc_hdr_rsp_drop;
+  for (genvar s = 0; s < 2; s++) begin : gen_response
+    logic               slot_clk;
+    response_t          slot_entry;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (response_push && response_write == 1'(s)),
+      .test_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_entry <= {desc_hdr_rsp_addr, desc_hdr_rsp_drop};
     end
+
+    assign response[s] = slot_entry;
   end
+
+  assign response_head = response[response_read];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -562,21 +653,21 @@ module realigner
   logic                 credit_q;
 
   assign head_valid = packet_count != 5'd0;
-  assign head_discard = packet_dropped[packet_read] || packet_truncated[packet_read] || response_drop[response_read];
-  assign head_last_beat = {1'b0, head_beat} == packet_beats[packet_read] - 3'd1;
-  assign piece_addr = (head_beat == 2'd0) ? response_addr[response_read] : head_addr;
+  assign head_discard = head.dropped || head.truncated || response_head.drop;
+  assign head_last_beat = {1'b0, head_beat} == head.beats - 3'd1;
+  assign piece_addr = (head_beat == 2'd0) ? response_head.addr : head_addr;
   assign piece_offset = {head_beat, 6'd0};
-  assign piece_count = head_last_beat ? 7'(packet_len[packet_read] - piece_offset) : 7'd64;
+  assign piece_count = head_last_beat ? 7'(head.len - piece_offset) : 7'd64;
 
   assign h1_move = h1_valid && (!h2_valid || hdr_piece_ready);
   // The response queue head belongs to the head packet only before its first beat issues.
   assign discard = head_valid && head_beat == 2'd0 && response_count != 2'd0 && head_discard
-                   && beat_written >= {2'd0, packet_beats[packet_read]};
+                   && beat_written >= {2'd0, head.beats};
   assign issue = head_valid && (head_beat != 2'd0 || (response_count != 2'd0 && !head_discard))
                  && beat_written != 5'd0 && (!h1_valid || h1_move);
   assign response_take = discard || (issue && head_beat == 2'd0);
   assign packet_pop = discard || (issue && head_last_beat);
-  assign beat_pop = discard ? {2'd0, packet_beats[packet_read]} : {4'd0, issue};
+  assign beat_pop = discard ? {2'd0, head.beats} : {4'd0, issue};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -586,14 +677,29 @@ module realigner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue && head_beat == 2'd0) begin
-      head_addr <= response_addr[response_read];
-    end
+  logic                 head_clk;
+
+  clock_gate u_head_gate (
+    .clk     (clk),
+    .en      (issue && head_beat == 2'd0),
+    .test_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_addr <= response_head.addr;
   end
 
   // ROTATE BY THE HEADER ADDRESS
-  assign head_data = beat_slot[beat_read[3:0]];
+  // Slots are read through a decoded AND-OR, which maps to far fewer cells
+  // than the indexed read.
+  always_comb begin
+    head_data = '0;
+    for (int k = 0; k < BEAT_SLOTS; k++) begin
+      head_data = head_data | (beat_slot[k] & {512{beat_read[3:0] == 4'(k)}});
+    end
+  end
+
   assign head_32 = piece_addr[5] ? {head_data[255:0], head_data[511:256]} : head_data;
   assign head_16 = piece_addr[4] ? {head_32[383:0], head_32[511:384]} : head_32;
   assign head_8 = piece_addr[3] ? {head_16[447:0], head_16[511:448]} : head_16;
@@ -606,19 +712,26 @@ module realigner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      h1_data <= head_8;
-      h1_line <= piece_addr[63:6] + {56'd0, head_beat};
-      h1_start <= piece_addr[5:0];
-      h1_count <= piece_count;
-      h1_queue <= packet_queue[packet_read];
-      h1_record <= packet_record[packet_read];
-      h1_last <= head_last_beat;
-      h1_tph[0] <= packet_tph_en[packet_read] && piece_offset < packet_stash[packet_read];
-      h1_tph[1] <= packet_tph_en[packet_read] && (piece_offset + 8'd64 - {2'd0, piece_addr[5:0]}) < packet_stash[packet_read];
-      h1_steer <= packet_steer[packet_read];
-    end
+  logic                 h1_clk;
+
+  clock_gate u_h1_gate (
+    .clk     (clk),
+    .en      (issue),
+    .test_en (scan_en),
+    .gclk    (h1_clk)
+  );
+
+  always_ff @(posedge h1_clk) begin
+    h1_data <= head_8;
+    h1_line <= piece_addr[63:6] + {56'd0, head_beat};
+    h1_start <= piece_addr[5:0];
+    h1_count <= piece_count;
+    h1_queue <= head.queue_id;
+    h1_record <= head.record;
+    h1_last <= head_last_beat;
+    h1_tph[0] <= head.tph_en && piece_offset < head.stash;
+    h1_tph[1] <= head.tph_en && (piece_offset + 8'd64 - {2'd0, piece_addr[5:0]}) < head.stash;
+    h1_steer <= head.steer;
   end
 
   assign h1_4 = h1_start[2] ? {h1_data[479:0], h1_data[511:480]} : h1_data;
@@ -633,18 +746,25 @@ module realigner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (h1_move) begin
-      h2_data <= h1_1;
-      h2_line <= h1_line;
-      h2_start <= h1_start;
-      h2_count <= h1_count;
-      h2_queue <= h1_queue;
-      h2_record <= h1_record;
-      h2_last <= h1_last;
-      h2_tph <= h1_tph;
-      h2_steer <= h1_steer;
-    end
+  logic                 h2_clk;
+
+  clock_gate u_h2_gate (
+    .clk     (clk),
+    .en      (h1_move),
+    .test_en (scan_en),
+    .gclk    (h2_clk)
+  );
+
+  always_ff @(posedge h2_clk) begin
+    h2_data <= h1_1;
+    h2_line <= h1_line;
+    h2_start <= h1_start;
+    h2_count <= h1_count;
+    h2_queue <= h1_queue;
+    h2_record <= h1_record;
+    h2_last <= h1_last;
+    h2_tph <= h1_tph;
+    h2_steer <= h1_steer;
   end
 
   assign hdr_piece_valid = h2_valid && !rst;
@@ -669,20 +789,27 @@ module realigner
       credit_q <= 1'b0;
     end else begin
       result_valid_q <= response_take;
-      if (response_take && (response_drop[response_read] || packet_dropped[packet_read])) begin
+      if (response_take && (response_head.drop || head.dropped)) begin
         drop_count <= drop_count + 32'd1;
       end
       credit_q <= packet_count <= 5'(PACKET_SLOTS - IN_FLIGHT) && beat_count <= 5'(BEAT_SLOTS - IN_FLIGHT);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (response_take) begin
-      result_record_q <= packet_record[packet_read];
-      result_addr_q <= discard ? 64'd0 : response_addr[response_read];
-      result_drop_q <= response_drop[response_read] || packet_dropped[packet_read];
-      result_truncated_q <= packet_truncated[packet_read];
-    end
+  logic                 result_clk;
+
+  clock_gate u_result_gate (
+    .clk     (clk),
+    .en      (response_take),
+    .test_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_record_q <= head.record;
+    result_addr_q <= discard ? 64'd0 : response_head.addr;
+    result_drop_q <= response_head.drop || head.dropped;
+    result_truncated_q <= head.truncated;
   end
 
   assign hdr_result_valid = result_valid_q && !rst;

@@ -2,6 +2,8 @@
 module rx_fifo
   import hse_pkg::*;
 (
+  input  logic                scan_en,
+
   // rx side
   input  logic                rx_clk,
   input  logic                rx_rst,
@@ -147,13 +149,29 @@ module rx_fifo
       wr_select <= {wr_select[DEPTH-2:0], wr_select[DEPTH-1]};
   end
 
-  for (genvar e = 0; e < DEPTH; e++) begin : g_side
-    always_ff @(posedge rx_clk) begin
-      if (push && wr_select[e])
-        side_mem[e] <= push_side;
+  // Each entry has its own gated clock. The entry flops sit in a block
+  // named side_entry, because the crossing constraints find them by the
+  // side_ prefix, and the gates sit apart so that the pattern misses them.
+  logic [DEPTH-1:0]             entry_clk;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_side_gate
+    clock_gate u_gate (
+      .clk     (rx_clk),
+      .en      (push && wr_select[e]),
+      .test_en (scan_en),
+      .gclk    (entry_clk[e])
+    );
+  end
+
+  for (genvar e = 0; e < DEPTH; e++) begin : side_entry
+    logic [SIDE_W-1:0] fields;
+
+    always_ff @(posedge entry_clk[e]) begin
+      fields <= push_side;
     end
 
-    assign side_last[e] = side_mem[e][SIDE_LAST];
+    assign side_mem[e] = fields;
+    assign side_last[e] = fields[SIDE_LAST];
   end
 
   function automatic logic [SIDE_W-1:0] side_at(input logic [DEPTH-1:0] select, input logic [DEPTH-1:0][SIDE_W-1:0] store);
@@ -349,11 +367,18 @@ module rx_fifo
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (walk_load) begin
-      ahead_len <= walk_side[SIDE_LEN +: LEN_W];
-      ahead_queue <= walk_side[QUEUE_W-1:0];
-    end
+  logic announce_clk;
+
+  clock_gate u_announce_gate (
+    .clk     (core_clk),
+    .en      (walk_load),
+    .test_en (scan_en),
+    .gclk    (announce_clk)
+  );
+
+  always_ff @(posedge announce_clk) begin
+    ahead_len <= walk_side[SIDE_LEN +: LEN_W];
+    ahead_queue <= walk_side[QUEUE_W-1:0];
   end
 
   assign ahead_valid = announce_valid && !fifo_in_reset;

@@ -4,6 +4,7 @@ module rx_ingress
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   // MAC stream
   input  logic [DATA_W-1:0]    s_axis_tdata,
@@ -60,9 +61,17 @@ module rx_ingress
     in_beat.data = s_axis_tdata;
   end
 
-  always_ff @(posedge clk) begin
-    if (accept && !in_packet)
-      packet_user <= s_axis_tuser;
+  logic user_clk;
+
+  clock_gate u_user_gate (
+    .clk     (clk),
+    .en      (accept && !in_packet),
+    .test_en (scan_en),
+    .gclk    (user_clk)
+  );
+
+  always_ff @(posedge user_clk) begin
+    packet_user <= s_axis_tuser;
   end
 
   always_ff @(posedge clk) begin
@@ -99,18 +108,29 @@ module rx_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!main_valid || drain) begin
-      if (skid_valid)
-        main_beat <= skid_beat;
-      else if (keep_beat)
-        main_beat <= in_beat;
-    end
+  logic main_clk;
+  logic skid_clk;
+
+  clock_gate u_main_gate (
+    .clk     (clk),
+    .en      ((!main_valid || drain) && (skid_valid || keep_beat)),
+    .test_en (scan_en),
+    .gclk    (main_clk)
+  );
+
+  clock_gate u_skid_gate (
+    .clk     (clk),
+    .en      (keep_beat && main_valid && !drain),
+    .test_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    main_beat <= skid_valid ? skid_beat : in_beat;
   end
 
-  always_ff @(posedge clk) begin
-    if (keep_beat && main_valid && !drain)
-      skid_beat <= in_beat;
+  always_ff @(posedge skid_clk) begin
+    skid_beat <= in_beat;
   end
 
   // BYTE COUNT

@@ -4,6 +4,7 @@ module wr_combiner
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
   input  logic [15:0]         flush_timeout,
 
   // HEADER PIECES FROM THE REALIGNER
@@ -187,8 +188,10 @@ module wr_combiner
         if (continues[i] && first_end == 7'd64) begin
           state_next[i] = SLOT_CLOSED;
         end
-        if (open_first[i]) begin
-          state_next[i] = (first_end == 7'd64) ? SLOT_CLOSED : SLOT_OPEN;
+        if (open_first[i] && first_end == 7'd64) begin
+          state_next[i] = SLOT_CLOSED;
+        end else if (open_first[i]) begin
+          state_next[i] = SLOT_OPEN;
         end
         if (open_second[i]) begin
           state_next[i] = SLOT_OPEN;
@@ -213,36 +216,73 @@ module wr_combiner
         age[i] <= age[i] + 16'd1;
       end
       if (accept && continues[i]) begin
-        for (int b = 0; b < 64; b++) begin
-          if (piece_mask[b]) begin
-            data[i][8*b +: 8] <= hdr_piece_data[8*b +: 8];
-          end
-        end
         next[i] <= first_end;
         tph[i] <= tph[i] || hdr_piece_tph[0];
       end
       if (accept && open_first[i]) begin
-        data[i] <= hdr_piece_data;
-        first[i] <= hdr_piece_start;
         next[i] <= first_end;
-        line[i] <= hdr_piece_line;
-        queue[i] <= hdr_piece_queue;
         age[i] <= '0;
         tph[i] <= hdr_piece_tph[0];
-        steer[i] <= hdr_piece_steer;
-        record[i] <= hdr_piece_record;
       end
       if (accept && open_second[i]) begin
-        data[i] <= hdr_piece_data;
-        first[i] <= '0;
         next[i] <= piece_end - 7'd64;
-        line[i] <= second_line;
-        queue[i] <= hdr_piece_queue;
         age[i] <= '0;
         tph[i] <= hdr_piece_tph[1];
-        steer[i] <= hdr_piece_steer;
-        record[i] <= hdr_piece_record;
       end
+    end
+  end
+
+  // LINE DATA AND KEY
+  // Every byte has its own gate, so a merge writes only the piece's bytes
+  // and the data flops need no hold path.
+  for (genvar i = 0; i < SLOTS; i++) begin : gen_slot
+    logic               opening;
+    logic               key_clk;
+    logic [5:0]         slot_first;
+    logic [57:0]        slot_line;
+    logic [8:0]         slot_queue;
+    logic [7:0]         slot_steer;
+    logic [5:0]         slot_record;
+
+    assign opening = accept && (open_first[i] || open_second[i]);
+
+    clock_gate u_key_gate (
+      .clk     (clk),
+      .en      (opening),
+      .test_en (scan_en),
+      .gclk    (key_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      slot_first <= open_second[i] ? 6'd0 : hdr_piece_start;
+      slot_line <= open_second[i] ? second_line : hdr_piece_line;
+      slot_queue <= hdr_piece_queue;
+      slot_steer <= hdr_piece_steer;
+      slot_record <= hdr_piece_record;
+    end
+
+    assign first[i] = slot_first;
+    assign line[i] = slot_line;
+    assign queue[i] = slot_queue;
+    assign steer[i] = slot_steer;
+    assign record[i] = slot_record;
+
+    for (genvar b = 0; b < 64; b++) begin : gen_byte
+      logic             byte_clk;
+      logic [7:0]       byte_data;
+
+      clock_gate u_byte_gate (
+        .clk     (clk),
+        .en      (opening || (accept && continues[i] && piece_mask[b])),
+        .test_en (scan_en),
+        .gclk    (byte_clk)
+      );
+
+      always_ff @(posedge byte_clk) begin
+        byte_data <= hdr_piece_data[8*b +: 8];
+      end
+
+      assign data[i][8*b +: 8] = byte_data;
     end
   end
 
@@ -298,14 +338,44 @@ module wr_combiner
   // A piece needs at most one slot, or two when it spans a line end.
   assign hdr_piece_ready = (free_q >= 4'd2 || (free_q == 4'd1 && !spans)) && !rst;
 
+  logic [511:0]         output_data;
+  logic [57:0]          output_line;
+  logic [5:0]           output_first;
+  logic [6:0]           output_next;
+  logic                 output_tph;
+  logic [7:0]           output_steer;
+  logic [5:0]           output_record;
+
+  // Decoded AND-OR read of the output slot
+  always_comb begin
+    output_data = '0;
+    output_line = '0;
+    output_first = '0;
+    output_next = '0;
+    output_tph = 1'b0;
+    output_steer = '0;
+    output_record = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (output_slot == 3'(i)) begin
+        output_data = output_data | data[i];
+        output_line = output_line | line[i];
+        output_first = output_first | first[i];
+        output_next = output_next | next[i];
+        output_tph = output_tph | tph[i];
+        output_steer = output_steer | steer[i];
+        output_record = output_record | record[i];
+      end
+    end
+  end
+
   assign hdr_line_valid = output_found && !rst;
-  assign hdr_line_data = data[output_slot];
-  assign hdr_line_addr = line[output_slot];
-  assign hdr_line_first = first[output_slot];
-  assign hdr_line_last = 6'(next[output_slot] - 7'd1);
-  assign hdr_line_tph = tph[output_slot];
-  assign hdr_line_steer = steer[output_slot];
-  assign hdr_line_record = record[output_slot];
+  assign hdr_line_data = output_data;
+  assign hdr_line_addr = output_line;
+  assign hdr_line_first = output_first;
+  assign hdr_line_last = 6'(output_next - 7'd1);
+  assign hdr_line_tph = output_tph;
+  assign hdr_line_steer = output_steer;
+  assign hdr_line_record = output_record;
 
   assign hdr_open_valid = accept && (need_first || need_second) && !rst;
   assign hdr_open_record = hdr_piece_record;

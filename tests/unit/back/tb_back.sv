@@ -273,6 +273,7 @@ module tb_back;
   // DESIGN
   // ==========================================================================
 
+  logic                scan_en = 1'b0;
   logic [15:0]         flush_timeout = 16'd64;
   logic [5:0]          alloc_record;
 

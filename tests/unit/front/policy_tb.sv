@@ -131,6 +131,7 @@ module policy_tb;
   policy dut (
     .clk                 (clk),
     .rst                 (rst),
+    .scan_en             (1'b0),
     .fifo_in_reset       (fifo_in_reset),
     .ahead_valid         (ahead_valid),
     .ahead_queue         (ahead_queue),
