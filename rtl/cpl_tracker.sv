@@ -104,6 +104,7 @@ module cpl_tracker
 
   logic                 grant_fire;
   logic [5:0]           grant_index;
+  logic [RECORDS-1:0]   grant;                 // one-hot grant_index
 
   assign payload_expected = !rec_abort && (rec_kind == 2'd2 || (rec_kind == 2'd0 && rec_len > {6'd0, rec_hdr_len}));
   assign header_expected = !rec_abort && (rec_kind == 2'd0 || rec_kind == 2'd1) && rec_hdr_len != 8'd0;
@@ -149,35 +150,58 @@ module cpl_tracker
 
   logic [RECORDS-1:0]   ready;
   logic [RECORDS-1:0]   ahead;
-  logic [5:0]           pointer;
+  logic [RECORDS-1:0]   ahead_mask;            // records at or after the round-robin pointer
+  logic [RECORDS-1:0]   ahead_mask_next;
   logic                 grant_found;
+  logic [2*RECORDS-1:0] request;
+  logic [2*RECORDS-1:0] request_before;
+  logic [2*RECORDS-1:0] request_first;
   logic                 hold_valid;
-  logic [5:0]           hold_index;
+  logic [RECORDS-1:0]   hold_select;           // one-hot held record
   logic                 hold_move;
   logic                 skid_valid;
 
   always_comb begin
     for (int i = 0; i < RECORDS; i++) begin
       ready[i] = used[i] && !waiting[i] && payload_done[i] && header_done[i] && lines[i] == 9'd0
-                 && !(hold_valid && hold_index == 6'(i));
-      ahead[i] = ready[i] && 6'(i) >= pointer;
+                 && !(hold_valid && hold_select[i]);
+      ahead[i] = ready[i] && ahead_mask[i];
     end
   end
 
   // Round robin from the pointer, so that no queue can starve another.
+  // The records ahead of the pointer come first in one priority vector, so
+  // the grant is a single first-one search with no select between two.
+  assign request = {ready, ahead};
+  assign grant_found = |ready;
+
+  // Log-depth prefix OR
   always_comb begin
-    grant_found = 1'b0;
-    grant_index = '0;
-    for (int i = RECORDS - 1; i >= 0; i--) begin
-      if (ready[i]) begin
-        grant_found = 1'b1;
-        grant_index = 6'(i);
-      end
+    request_before = request << 1;
+    for (int d = 1; d < 2 * RECORDS; d = 2 * d) begin
+      request_before = request_before | (request_before << d);
     end
-    for (int i = RECORDS - 1; i >= 0; i--) begin
-      if (ahead[i]) begin
-        grant_index = 6'(i);
+  end
+
+  assign request_first = request & ~request_before;
+  assign grant = request_first[RECORDS-1:0] | request_first[2*RECORDS-1:RECORDS];
+
+  always_comb begin
+    for (int b = 0; b < 6; b++) begin
+      logic [RECORDS-1:0] has_bit;
+      for (int i = 0; i < RECORDS; i++) begin
+        has_bit[i] = i[b];
       end
+      grant_index[b] = |(grant & has_bit);
+    end
+  end
+
+  // The pointer moves just past the grant. Past the last record the mask
+  // is empty, which grants the same record as a full one.
+  always_comb begin
+    ahead_mask_next = grant << 1;
+    for (int d = 1; d < RECORDS; d = 2 * d) begin
+      ahead_mask_next = ahead_mask_next | (ahead_mask_next << d);
     end
   end
 
@@ -187,21 +211,50 @@ module cpl_tracker
   always_ff @(posedge clk) begin
     if (rst) begin
       hold_valid <= 1'b0;
-      pointer <= '0;
+      ahead_mask <= '1;
     end else begin
       if (grant_fire || hold_move) begin
         hold_valid <= grant_fire;
       end
       if (grant_fire) begin
-        pointer <= grant_index + 6'd1;
+        ahead_mask <= ahead_mask_next;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (grant_fire) begin
-      hold_index <= grant_index;
+      hold_select <= grant;
     end
+  end
+
+  // ==========================================================================
+  // HEADER LINE EVENTS
+  // ==========================================================================
+
+  // The combiner's events come straight from its piece match, so they are
+  // registered here. The merge event takes the same delay as the open
+  // event, so a record cannot look complete before its header lines count.
+  logic                 open_valid_q;
+  logic [5:0]           open_record_q;
+  logic [1:0]           open_count_q;
+  logic                 merged_valid_q;
+  logic [5:0]           merged_record_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_valid_q <= 1'b0;
+      merged_valid_q <= 1'b0;
+    end else begin
+      open_valid_q <= hdr_open_valid;
+      merged_valid_q <= hdr_merged_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    open_record_q <= hdr_open_record;
+    open_count_q <= hdr_open_count;
+    merged_record_q <= hdr_merged_record;
   end
 
   // ==========================================================================
@@ -216,10 +269,10 @@ module cpl_tracker
       end else begin
         // A granted record leaves the queue order at once but stays in use
         // until its fields have been copied out of the holding stage.
-        if (grant_fire && grant_index == 6'(i)) begin
+        if (grant_fire && grant[i]) begin
           youngest[i] <= 1'b0;
         end
-        if (hold_move && hold_index == 6'(i)) begin
+        if (hold_move && hold_select[i]) begin
           used[i] <= 1'b0;
         end
         if (rec_valid && same_queue[i]) begin
@@ -244,7 +297,7 @@ module cpl_tracker
       if (pay_done && pay_truncated && pay_record == 6'(i)) begin
         status[i] <= 3'(STATUS_TRUNCATED);
       end
-      if (hdr_merged_valid && hdr_merged_record == 6'(i)) begin
+      if (merged_valid_q && merged_record_q == 6'(i)) begin
         header_done[i] <= 1'b1;
       end
       if (hdr_result_valid && hdr_result_record == 6'(i)) begin
@@ -260,7 +313,7 @@ module cpl_tracker
         end
       end
       lines[i] <= lines[i]
-                  + ((hdr_open_valid && hdr_open_record == 6'(i)) ? {7'd0, hdr_open_count} : 9'd0)
+                  + ((open_valid_q && open_record_q == 6'(i)) ? {7'd0, open_count_q} : 9'd0)
                   + ((pay_record == 6'(i)) ? {8'd0, pay_main_valid} + {8'd0, pay_tail_valid} : 9'd0)
                   - {8'd0, line_sent_valid && line_sent_record == 6'(i)};
 
@@ -342,7 +395,7 @@ module cpl_tracker
   logic                 hold_addr_valid;
   logic                 hold_cut;
 
-  // Decoded AND-OR read of the held record
+  // AND-OR read of the held record
   always_comb begin
     hold_fields = '0;
     hold_addr = '0;
@@ -350,7 +403,7 @@ module cpl_tracker
     hold_addr_valid = 1'b0;
     hold_cut = 1'b0;
     for (int i = 0; i < RECORDS; i++) begin
-      if (hold_index == 6'(i)) begin
+      if (hold_select[i]) begin
         hold_fields = hold_fields | fields[i];
         hold_addr = hold_addr | header_addr[i];
         hold_status = hold_status | status[i];

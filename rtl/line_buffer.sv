@@ -371,6 +371,30 @@ module line_buffer
   // exactly when its two counts agree.
   assign newest_hinted = newest_tph_lines == newest_lines;
 
+  logic [57:0]          first_addr_next;
+  logic [57:0]          newest_next_grown;
+
+  // Log-depth increment. Left as an adder, it is mapped as a ripple chain
+  // that does not fit the period at 58 bits.
+  function automatic logic [57:0] line_increment(logic [57:0] value);
+    logic [57:0] ones;                         // bits 0 to i all set
+    ones = value;
+    for (int d = 1; d < 58; d = 2 * d) begin
+      ones = ones & ~(~ones << d);
+    end
+    return value ^ {ones[56:0], 1'b1};
+  endfunction
+
+  // Both sums are formed ahead of the extension test, which settles late.
+  // A run is one line, or two when a tail is written beside its main line.
+  logic [57:0]          first_addr_pair;       // line pair above first_addr
+  logic [57:0]          newest_next_pair;
+
+  assign first_addr_pair = line_increment({1'b0, first_addr[57:1]});
+  assign newest_next_pair = line_increment({1'b0, newest_next[57:1]});
+  assign first_addr_next = second_valid ? {first_addr_pair[56:0], first_addr[0]} : line_increment(first_addr);
+  assign newest_next_grown = second_valid ? {newest_next_pair[56:0], newest_next[0]} : line_increment(newest_next);
+
   logic                 newest_clk;
   logic                 grow_clk;
   segment_key_t         key_in;
@@ -397,7 +421,7 @@ module line_buffer
   end
 
   always_ff @(posedge grow_clk) begin
-    newest_next <= (open ? first_addr : newest_next) + {50'd0, run_lines};
+    newest_next <= open ? first_addr_next : newest_next_grown;
     newest_lines <= size_in.lines;
     newest_tph_lines <= size_in.tph_lines;
   end
@@ -651,6 +675,8 @@ module line_buffer
   logic [5:0]           sent_record_q;
   logic [31:0]          line_count;
   logic [4:0]           visible_lines;
+  logic [4:0]           visible_later;         // taps 2 to 8, counted a cycle early
+  logic [4:0]           visible_later_next;
   logic [7:0]           reserved;
   logic [6:0]           min_free;
   logic [5:0]           free_segments;
@@ -671,13 +697,25 @@ module line_buffer
   end
 
   // Every beat between the FIFO and the select stage may still make one
-  // payload line, and a last beat one more.
+  // payload line, and a last beat one more. The taps move every cycle, so
+  // taps 2 to 8 are counted from taps 1 to 7 a cycle ahead, which keeps the
+  // count off the header ready path.
   always_comb begin
-    visible_lines = '0;
-    for (int k = 1; k <= 8; k++) begin
-      visible_lines = visible_lines + {4'd0, tap_valid[k]} + {4'd0, tap_valid[k] && tap_last[k]};
+    visible_later_next = '0;
+    for (int k = 1; k <= 7; k++) begin
+      visible_later_next = visible_later_next + {4'd0, tap_valid[k]} + {4'd0, tap_valid[k] && tap_last[k]};
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      visible_later <= '0;
+    end else begin
+      visible_later <= visible_later_next;
+    end
+  end
+
+  assign visible_lines = (rst ? 5'd0 : visible_later) + {4'd0, tap_valid[1]} + {4'd0, tap_valid[1] && tap_last[1]};
 
   assign reserved = {3'd0, visible_lines} + {7'd0, pay_main_valid} + {7'd0, pay_tail_valid} + 8'(PENDING_LINES + INVISIBLE_LINES);
   assign min_free = 7'(ROWS) - ((bank_lines[0] > bank_lines[1]) ? bank_lines[0] : bank_lines[1]);

@@ -94,6 +94,7 @@ module realigner
   logic [5:0]           start_split;
   logic                 start_wrap;
   logic [57:0]          start_line;
+  logic [57:0]          start_line_next;
   logic signed [15:0]   start_pos;
   logic [PAY_TAPS-1:0]  start_watch;
 
@@ -103,6 +104,7 @@ module realigner
   logic                 lane_first;
   logic [5:0]           lane_split;
   logic [57:0]          lane_line;             // line that takes the next beat's upper part
+  logic [57:0]          lane_line_next;
   logic signed [15:0]   lane_pos;              // payload offset of that line's byte 0
   logic [5:0]           lane_record;
   logic [7:0]           lane_steer;
@@ -126,6 +128,17 @@ module realigner
   logic [511:0]         rotate_16;
   logic [511:0]         rotate_8;
 
+  // Log-depth increment. Left as an adder, it is mapped as a ripple chain
+  // that does not fit the period at 58 bits.
+  function automatic logic [57:0] line_increment(logic [57:0] value);
+    logic [57:0] ones;                         // bits 0 to i all set
+    ones = value;
+    for (int d = 1; d < 58; d = 2 * d) begin
+      ones = ones & ~(~ones << d);
+    end
+    return value ^ {ones[56:0], 1'b1};
+  endfunction
+
   assign pay_start = rec_valid && !rec_abort && (rec_kind == 2'd2 || (rec_kind == 2'd0 && rec_len > {6'd0, rec_hdr_len}));
   assign start_split = (rec_kind == 2'd2) ? 6'd0 : rec_hdr_len[5:0];
   assign start_wrap = rec_pay_addr[5:0] < start_split;
@@ -133,6 +146,11 @@ module realigner
   // A buffer offset below the split offset means the first beat's payload
   // lands wholly in the next line, so the lane starts one line earlier.
   assign start_line = rec_pay_addr[63:6] - {57'd0, start_wrap};
+
+  // Both increments are formed ahead of the lane select, because pay_start
+  // arrives late from the record compare.
+  assign start_line_next = start_wrap ? rec_pay_addr[63:6] : line_increment(rec_pay_addr[63:6]);
+  assign lane_line_next = line_increment(lane_line);
   assign start_pos = start_wrap ? -16'sd64 - $signed({10'd0, rec_pay_addr[5:0]}) : -$signed({10'd0, rec_pay_addr[5:0]});
 
   always_comb begin
@@ -167,7 +185,7 @@ module realigner
   assign shift = pay_start ? rec_pay_shift_sel : lane_shift;
   assign first = pay_start || lane_first;
   assign line = pay_start ? start_line : lane_line;
-  assign line_next = line + 58'd1;
+  assign line_next = pay_start ? start_line_next : lane_line_next;
   assign pos = pay_start ? start_pos : lane_pos;
 
   // Rotate toward higher byte numbers, so that source byte b lands on byte (b + shift) mod 64.

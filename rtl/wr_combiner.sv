@@ -65,6 +65,9 @@ module wr_combiner
   logic [3:0]           free_q;
   logic [2:0]           victim_q;
   logic [2:0]           output_pointer;
+  logic [SLOTS-1:0]     output_select;         // one-hot slot on the output, registered
+  logic [2:0]           output_index;
+  logic                 output_valid;
   logic [3:0]           spare_q;               // free slots plus closed slots
 
   // ==========================================================================
@@ -134,17 +137,17 @@ module wr_combiner
 
   logic [SLOTS-1:0]     timed_out;
   logic [SLOTS-1:0]     evict;
-  logic [SLOTS-1:0]     closed;
   logic [SLOTS-1:0]     leave;
-  logic [2:0]           output_slot;
-  logic                 output_found;
+  logic                 output_leaves;
+  logic [2:0]           pointer_next;
+  logic [2:0]           select_index;
+  logic                 select_found;
   slot_state_t          state_next [SLOTS];
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       timed_out[i] = state[i] == SLOT_OPEN && age[i] >= flush_timeout;
       evict[i] = 1'b0;
-      closed[i] = state[i] == SLOT_CLOSED;
     end
 
     // Close the oldest line early while pieces keep coming, so that a new
@@ -155,20 +158,21 @@ module wr_combiner
   end
 
   // ROUND-ROBIN OUTPUT
-  always_comb begin
-    output_slot = output_pointer;
-    output_found = 1'b0;
-    for (int k = SLOTS - 1; k >= 0; k--) begin
-      if (closed[3'(output_pointer + 3'(k))]) begin
-        output_slot = 3'(output_pointer + 3'(k));
-        output_found = 1'b1;
-      end
-    end
-  end
+  // The next output slot is chosen from the next slot states and held as a
+  // one-hot, so that the line buffer sees the slot data straight from flops.
+  // A line still leaves in the cycle after it closes.
+  assign output_leaves = output_valid && hdr_line_ready;
+  assign leave = output_leaves ? output_select : '0;
+  assign pointer_next = output_leaves ? 3'(output_index + 3'd1) : output_pointer;
 
   always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      leave[i] = output_found && hdr_line_ready && output_slot == 3'(i);
+    select_index = pointer_next;
+    select_found = 1'b0;
+    for (int k = SLOTS - 1; k >= 0; k--) begin
+      if (state_next[3'(pointer_next + 3'(k))] == SLOT_CLOSED) begin
+        select_index = 3'(pointer_next + 3'(k));
+        select_found = 1'b1;
+      end
     end
   end
 
@@ -303,12 +307,35 @@ module wr_combiner
     end
   end
 
-  // The victim is one cycle stale, which only matters if it has closed meanwhile.
+  // OLDEST OPEN SLOT
+  // Every open slot is compared with every other at once. The previous
+  // victim is kept while it is still among the oldest, otherwise the lowest
+  // such slot is taken. The victim is one cycle stale, which only matters
+  // if it has closed meanwhile.
+  logic [SLOTS-1:0]     open_slot;
+  logic [SLOTS-1:0]     eldest;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      open_slot[i] = state[i] == SLOT_OPEN;
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      eldest[i] = open_slot[i];
+      for (int j = 0; j < SLOTS; j++) begin
+        if (open_slot[j] && age[j] > age[i]) begin
+          eldest[i] = 1'b0;
+        end
+      end
+    end
+  end
+
   always_comb begin
     oldest = victim_q;
-    for (int i = 0; i < SLOTS; i++) begin
-      if (state[i] == SLOT_OPEN && (state[oldest] != SLOT_OPEN || age[i] > age[oldest])) begin
-        oldest = 3'(i);
+    if (!eldest[victim_q]) begin
+      for (int i = SLOTS - 1; i >= 0; i--) begin
+        if (eldest[i]) begin
+          oldest = 3'(i);
+        end
       end
     end
   end
@@ -318,12 +345,19 @@ module wr_combiner
       free_q <= '0;
       spare_q <= '0;
       output_pointer <= '0;
+      output_valid <= 1'b0;
     end else begin
       free_q <= free_next;
       spare_q <= spare_next;
-      if (output_found && hdr_line_ready) begin
-        output_pointer <= output_slot + 3'd1;
-      end
+      output_pointer <= pointer_next;
+      output_valid <= select_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    output_index <= select_index;
+    for (int i = 0; i < SLOTS; i++) begin
+      output_select[i] <= select_found && select_index == 3'(i);
     end
   end
 
@@ -346,7 +380,7 @@ module wr_combiner
   logic [7:0]           output_steer;
   logic [5:0]           output_record;
 
-  // Decoded AND-OR read of the output slot
+  // AND-OR read of the output slot
   always_comb begin
     output_data = '0;
     output_line = '0;
@@ -356,7 +390,7 @@ module wr_combiner
     output_steer = '0;
     output_record = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      if (output_slot == 3'(i)) begin
+      if (output_select[i]) begin
         output_data = output_data | data[i];
         output_line = output_line | line[i];
         output_first = output_first | first[i];
@@ -368,7 +402,7 @@ module wr_combiner
     end
   end
 
-  assign hdr_line_valid = output_found && !rst;
+  assign hdr_line_valid = output_valid && !rst;
   assign hdr_line_data = output_data;
   assign hdr_line_addr = output_line;
   assign hdr_line_first = output_first;
