@@ -162,7 +162,7 @@ module cfg_regs
 
   always_ff @(posedge clk) begin
     if (aw_take)
-      aw_addr <= s_axil_awaddr;
+      aw_addr <= {s_axil_awaddr[11:2], 2'b00};
     if (w_take) begin
       w_data <= s_axil_wdata;
       w_strb <= s_axil_wstrb;
@@ -266,7 +266,7 @@ module cfg_regs
 
   always_ff @(posedge clk) begin
     if (ar_take)
-      ar_addr <= s_axil_araddr;
+      ar_addr <= {s_axil_araddr[11:2], 2'b00};
   end
 
   always_comb begin

@@ -24,6 +24,8 @@ module parser_ip #(
   logic [7:0]  first_byte;
   logic [7:0]  next_header;
   logic [7:0]  protocol;
+  logic [7:0]  fragment_low;
+  logic        fragment;
   logic [7:0]  hdr_len;
   logic [7:0]  l4_type;
   logic        recog;
@@ -36,10 +38,12 @@ module parser_ip #(
     first_byte = '0;
     next_header = '0;
     protocol = '0;
+    fragment_low = '0;
     for (int q = FIRST; q <= LAST; q++) begin
       first_byte = first_byte | ({8{select[q]}} & win[4 * q + LOW]);
       next_header = next_header | ({8{select[q]}} & win[4 * q + LOW + 6]);
       protocol = protocol | ({8{select[q]}} & win[4 * q + LOW + 9]);
+      fragment_low = fragment_low | ({8{select[q]}} & win[4 * q + LOW + 7]);
     end
   end
 
@@ -56,7 +60,10 @@ module parser_ip #(
   assign over = recog & len_long & (~field_in | (valid & ~fits));
 
   // TRANSPORT TYPE
-  assign l4_type = recog_v4 ? protocol : next_header;
+  // A later IPv4 fragment carries no transport header, so its protocol is
+  // not followed. Byte 6 holds the flags and the offset's top five bits.
+  assign fragment = recog_v4 & ((next_header[4:0] != 5'd0) | (fragment_low != 8'd0));
+  assign l4_type = fragment ? 8'd0 : recog_v4 ? protocol : next_header;
   assign tcp = l4_type == 8'd6;
   assign udp = l4_type == 8'd17;
 

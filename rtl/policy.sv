@@ -591,13 +591,14 @@ module policy
       3'(MODE_L2): level_allowed = 7'b0000001;
       3'(MODE_L3): level_allowed = 7'b0000011;
       3'(MODE_L4): level_allowed = 7'b0000111;
-      3'(MODE_INNER_L4): level_allowed = 7'b1111111;
+      3'(MODE_INNER_L4): level_allowed = in_l4_ok ? 7'b1000000 : 7'b0000111;
       default: level_allowed = 7'b0000000;
     endcase
   end
 
   // Found headers form a chain from L2 inward, so the deepest allowed one
-  // is the split point and the selects are one-hot. The shift for every
+  // is the split point and the selects are one-hot. Inner L4 mode falls
+  // back to the outer ends only, never to a partial inner chain. The shift for every
   // candidate is formed beside the selects.
   assign level_use = level_ok & level_allowed;
   assign level_sel = level_use & ~{1'b0, level_use[7:2]};

@@ -383,12 +383,12 @@ module realigner
     main_addr_q <= s1_line;
     main_first_q <= prev_valid ? prev_first : upper_first;
     main_last_q <= upper_valid ? upper_last : prev_last;
-    main_tph_q <= s1_tph_en && (s1_pos < 16'sd0 || s1_pos < $signed({2'd0, s1_stash}));
+    main_tph_q <= s1_tph_en && s1_stash != 14'd0 && s1_pos < $signed({2'd0, s1_stash});
     tail_data_q <= rotated;
     tail_addr_q <= s1_line_next;
     tail_first_q <= lower_first;
     tail_last_q <= lower_last;
-    tail_tph_q <= s1_tph_en && (tail_pos < 16'sd0 || tail_pos < $signed({2'd0, s1_stash}));
+    tail_tph_q <= s1_tph_en && s1_stash != 14'd0 && tail_pos < $signed({2'd0, s1_stash});
     steer_q <= s1_steer;
     record_q <= s1_record;
     truncated_q <= s1_abort;
