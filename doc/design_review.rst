@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets. Rows 1 to 15
 are the findings of that review. Rows 16 to 19 are faults found later in the
-same way, row 20 is the review of the one architecture change since, and rows
-21 and 22 came out of the derivations in the specification. Every fix is
+same way, row 20 is the review of the one architecture change since, rows
+21 and 22 came out of the derivations in the specification, row 23 came out
+of the first synthesis, and rows 24 and 25 are testbench misses still
+open. Every fix is
 in the specification or the interface note. Runs named ``+test=NAME`` are
 testbench runs.
 
@@ -27,8 +29,8 @@ testbench runs.
      - A header space request leaves the split stage with the header length,
        and the descriptor source advances each queue's header ring pointer by
        it.
-     - ``+test=header_packing`` (contiguous headers, line count against the
-       model)
+     - ``+test=combiner`` (back-to-back headers of one queue, one write per
+       line)
    * - 2
      - Completions were released in global order. One packet of a quiet queue
        held every queue until the timeout, and with 24 records and a
@@ -38,7 +40,8 @@ testbench runs.
      - Release in order within each queue only, with each line naming its
        earliest packet. 64 records. The timer runs during stalls, and the
        timeout has a minimum of 8.
-     - ``+test=quiet_queue``, ``+test=combiner``
+     - ``+test=combiner`` (quiet queue beside a streaming one),
+       ``+test=registers`` (timeout at its floor)
    * - 3
      - One line per cycle cannot carry one split packet per cycle. A one-beat
        packet split at L4 makes 1.84 lines, 1.36 lines per cycle even at the
@@ -56,8 +59,9 @@ testbench runs.
      - Window gate, funnel taps chosen by the split point's beat, and a shift
        amount per candidate ahead of the split stage. 13 cycles for any split
        point in the window, with the fixed offset limited to the window.
-     - latency script on ``tests/cases/latency_points.json`` (split at 54,
-       104, 128)
+     - latency harness ``checks/latency/run.sh`` on
+       ``tests/cases/latency_points.json`` (13, 13 and 12 cycles at split
+       points 54, 104 and 128)
    * - 5
      - At the MAC's rate a third of beat pairs leave the FIFO two cycles
        apart, so beat 1 sat two taps behind beat 0 and the parser and funnel
@@ -65,7 +69,8 @@ testbench runs.
      - serious
      - The window gate reads the window beats back to back, and each funnel
        lane keeps the previous valid beat in its own register.
-     - ``+test=workload``, ``+test=parser``, ``+test=fifo_ratios``
+     - ``+test=workload``, ``+test=parser``, ``+test=beats`` (``rx_clk`` at
+       1.28 and 0.8 ns). Other clock ratios are not covered yet.
    * - 6
      - ``core_rst_n`` alone in mid-packet flushed the FIFO while rx went on
        writing, so the packet's tail became a new packet.
@@ -90,7 +95,8 @@ testbench runs.
      - Synchronous assertion and deassertion. Every ready and valid is
        cleared combinationally from the synchronizer's last stage.
      - assertion in ``+test=reset_rx``, ``+test=reset_core``,
-       ``+test=reset_cfg``, ``+test=reset_all``, ``+test=reset_random``
+       ``+test=reset_cfg``, ``+test=reset_all`` (reset start swept over a
+       beat's crossing)
    * - 9
      - In ``shift`` only ``scan_clk`` existed, so the controllers' own flops
        had a clock pin that was neither clocked nor constant.
@@ -122,7 +128,9 @@ testbench runs.
      - minor
      - ``set_max_delay`` of 0.941 ns on every pointer bit in both
        directions.
-     - sign-off ``sdc`` and ``constrained`` checks, ``+test=fifo_ratios``
+     - sign-off ``sdc`` and ``constrained`` checks, ``+test=beats``,
+       ``+test=packets``, ``+test=lines`` (``rx_clk`` faster than
+       ``core_clk``)
    * - 13
      - Buffer requests sent from the FIFO output left about eight
        outstanding, so a 16-cycle response capped 64-byte traffic near 0.5
@@ -130,8 +138,8 @@ testbench runs.
      - minor
      - Superseded by row 20, which sends requests ahead of the read. The
        specification states that one packet per cycle needs responses
-       within eight cycles.
-     - ``+test=desc_latency`` at 8 and 16 cycles
+       within ten cycles.
+     - ``+test=backpressure`` (buffer responses at 8 and 16 cycles)
    * - 14
      - 1,882 ps less 940 ps in and 940 ps out leaves nothing for a path from
        an AXI4-Lite input to an output.
@@ -155,16 +163,18 @@ testbench runs.
      - Release also needs the last payload byte assigned to a counted line,
        and the last header byte merged into a line that names the packet or
        an older pending packet of its queue.
-     - ``+test=completion_order``, ``+test=header_latency``,
-       ``+test=long_packets``, and the release rule checked in every run
+     - ``+test=combiner`` (headers waiting 30 to 40 cycles for header
+       space), ``+test=beats`` (packets up to 1,500 bytes), and the release
+       rule checked in every run
    * - 17
      - Header beats had nowhere to wait while their header space response
        was outstanding, and the pipeline after the FIFO cannot stall.
      - serious
-     - An 8-beat header queue in the realigner's header lane, with
-       ``hdr_credit`` holding the next first read. Counted in the size
-       (4,200 flops).
-     - ``+test=header_latency``, ``+test=packets``
+     - A 16-beat header queue in the realigner's header lane, with
+       ``hdr_credit`` holding the next first read (about 12 header beats can
+       still be in flight when it falls). Counted in the size.
+     - ``+test=combiner`` (header space responses of 30 to 40 cycles),
+       ``+test=backpressure``, ``+test=packets``
    * - 18
      - The discard rule of row 6 dropped a good packet when the reset fell
        between packets, and accepted a tail when the MAC went on after an rx
@@ -182,7 +192,8 @@ testbench runs.
      - serious
      - SLVERR when the core domain is in reset at the request or before its
        end, and the entry is then unknown.
-     - ``+test=table_reset``
+     - ``+test=reset_core`` (table command during the reset and in the
+       first cfg cycle after)
    * - 20
      - Architecture change, the policy lookahead. In the old plan the table
        read and buffer request ran in cycles 2 to 6 beside the parser, so a
@@ -195,14 +206,16 @@ testbench runs.
        buffers in completions with status 5. A table write is now seen by
        packets looked up after it, which the interface note bounds by port
        events.
-     - ``+test=desc_latency``, ``+test=reset_rx``, ``+test=registers``
+     - ``+test=backpressure``, ``+test=reset_rx``, ``+test=registers``
    * - 21
      - With 8 records, each living from the take to the first read (the
        response latency plus two cycles), an 8-cycle buffer response gives
        0.8 packets per cycle, not one.
      - minor
-     - ``OUTSTANDING_REQUESTS`` is 10 (about 300 flops more).
-     - ``+test=desc_latency`` at 8 cycles
+     - ``policy`` holds 16 records (2 x ``OUTSTANDING_REQUESTS``). One
+       packet per cycle holds up to 10 cycles, 0.941 at 11 and 0.889 at 12.
+     - ``+test=backpressure`` at 8 cycles, the policy unit test at 10 to 12
+       cycles
    * - 22
      - ``GATE_BEATS`` as window / 64 + 1 is 2 for a 96-byte window, but a
        split at 96 into a buffer at offset 0 needs bytes of beat 2 for its
@@ -210,5 +223,29 @@ testbench runs.
      - minor
      - ``GATE_BEATS`` is ``WINDOW_BEATS`` + 1, which is the same for windows
        that are multiples of 64.
-     - ``+test=parser`` with ``tests/cases/parse_window_96.json``, latency
-       script at the chosen window
+     - latency harness at the chosen window of 128. A 96-byte window is not
+       covered yet, since ``tests/cases/parse_window_96.json`` feeds only the
+       reference model.
+   * - 23
+     - The plan's 50,000 cells cannot hold 64 completion records of 128
+       bits, a 16-beat header queue and two 512-bit funnels.
+     - serious
+     - Planned size corrected at first synthesis, enables replaced by clock
+       gates.
+     - first synthesis run record in ``runs/``
+   * - 24
+     - The combiner closes a line early when fewer than three slots are
+       free. It keeps spare slots for incoming pieces, so with eight or more
+       queues open it closes a line before the ninth queue arrives, where
+       the interface note closes a line on eviction only when a new queue
+       needs a slot.
+     - minor
+     - Open: listed as a testbench miss.
+     - ``+test=combiner``
+   * - 25
+     - After an rx reset, a truncated packet can report a header length with
+       header address 0, and its header space response can then go to a
+       later packet of another queue.
+     - serious
+     - Open: listed as a testbench miss.
+     - ``+test=reset_all``

@@ -319,8 +319,8 @@ the last header end found before it if it was not found. With nothing found,
 or mode none, the split point is 0. Mode fixed splits at
 ``min(fixed_offset, HDR_WINDOW_BYTES, length)``.
 
-The window is the first ``HDR_WINDOW_BYTES`` bytes of the packet (128 at
-present, set between 96 and 192 after the first synthesis).
+The window is the first ``HDR_WINDOW_BYTES`` bytes of the packet (128, kept
+after the first synthesis because it barely moves the cell count).
 Offsets count from byte 0 of the packet, and multi-byte fields are big
 endian. The parser works through the headers in order and stops at the
 first one that it cannot use:
@@ -402,8 +402,9 @@ to the header buffer:
   the FIFO, so it always comes before any header request, write request or
   completion of that packet. The buffer must hold the longest packet that the
   queue can receive, since the split point is not known yet.
-- Buffer requests leave in packet order, up to ``OUTSTANDING_REQUESTS`` (10)
-  ahead of their responses.
+- Buffer requests leave in packet order, up to 16 (2 x
+  ``OUTSTANDING_REQUESTS``, one per policy record) ahead of their responses.
+  At most 8 are unanswered when responses return within 8 cycles.
 - The header space request is sent from the split stage with the number of
   bytes that go to the header buffer (1 to ``HDR_WINDOW_BYTES``). It is sent
   for packets with status 0 or 1 only, and after the packet's buffer

@@ -239,13 +239,13 @@ Units
      - 8k
    * - ``policy``
      - core
-     - table lookup, ``OUTSTANDING_REQUESTS`` records, descriptor requests,
+     - table lookup, 16 lookahead records, descriptor requests,
        split point, shift amounts, table commands
      - 2,000
      - 4.5k
    * - ``realigner``
      - core
-     - header and payload funnels with previous-beat registers, 8-beat
+     - header and payload funnels with previous-beat registers, 16-beat
        header queue
      - 7,600
      - 13.7k
@@ -277,13 +277,36 @@ Units
      - 0.2k
 
 The sum is about 32,900 flops and 60,000 cells, every flop a scan flop.
-Against the plan's count we added the header queue (8 beats of 528 bits,
-4,200 flops) and two more policy records with the split-stage registers
-(1,000 flops). The estimate is now 20% over the 50,000 cells of the
-requirement. ``HDR_WINDOW_BYTES`` sets the parser's byte-extraction muxes and
-is chosen after the first synthesis, between 96 and 192, to bring the total
-nearest 50,000. If the count stays far off with the window at a bound, the
-planned size is corrected, and no logic is padded or cut.
+Against the plan's count we added the header queue and more policy records
+with the split-stage registers. ``HDR_WINDOW_BYTES`` sets the parser's
+byte-extraction muxes and was to be chosen after the first synthesis,
+between 96 and 192, to bring the total nearest 50,000. If the count stayed
+far off with the window at a bound, the planned size was to be corrected,
+with no logic padded or cut.
+
+The first synthesis settled this. The window moves the parser by only about
+400 cells, and the back end (realigner, completion tracker, line buffer and
+combiner) holds most of the cells, so ``HDR_WINDOW_BYTES`` is kept at 128 and
+the planned size of about 50,000 cells is replaced by the synthesized one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - cells
+     - flops
+     - standard cell area (um2)
+   * - first synthesis
+     - 241,837 (22,942 of them buffers)
+     - 43,361
+     - 30,551
+   * - after clock gating and decoded reads
+     - about 116,700 logic cells (124,800 with buffers and ties)
+     - 43,500
+     - about 30,400
+
+Storage that is loaded rarely sits behind 890 clock gates in place of
+enables.
 
 The main rules of each unit that the ports do not show:
 
@@ -310,9 +333,10 @@ The main rules of each unit that the ports do not show:
   from being released while its line count is zero only because its lines
   do not exist yet.
 - The header space response is consumed by the realigner's header lane in
-  request order. Header beats wait for it in the 8-beat header queue, and
+  request order. Header beats wait for it in the 16-beat header queue, and
   ``hdr_credit`` holds the next packet's first read while the queue cannot
-  take that packet's header beats.
+  take that packet's header beats. About 12 header beats can still be in
+  flight when ``hdr_credit`` falls.
 
 Policy lookahead
 ----------------
@@ -321,8 +345,8 @@ Policy lookahead
 packet whose first beat has been written, it presents the queue and length to
 ``policy``. When ``policy`` takes the announcement, it reads the queue's table
 entry, applies the small-packet rule, and sends the buffer request if the
-packet will use a payload buffer. It keeps up to ``OUTSTANDING_REQUESTS``
-records in arrival order. The packet's first beat is read only when its record
+packet will use a payload buffer. It keeps up to 16 records
+(2 x ``OUTSTANDING_REQUESTS``) in arrival order. The packet's first beat is read only when its record
 is complete, and the oldest record then enters the pipeline beside beat 0.
 
 The table is therefore read and the buffer request sent while the packet
@@ -373,17 +397,27 @@ small packets therefore cannot reach one packet per cycle, and the
 requirement's "one packet per core cycle" holds for the units and for
 packets below the threshold.
 
-One packet per cycle holds while buffer responses return within eight
+One packet per cycle holds while buffer responses return within ten
 cycles. At one packet per cycle the number of live records equals a
-record's life in cycles, which runs from the take to the first read. That
-life is the response latency plus one cycle before the request (the request
-leaves from a register) and one after the response (``start_allow`` is
-registered). Eight cycles of response latency therefore need 10 records, and
-``OUTSTANDING_REQUESTS`` must be 10. With ``L`` cycles the rate is
-``min(1, OUTSTANDING_REQUESTS / (L + 2))``, which is 0.56 packets per cycle
-at 16 cycles. The header queue covers header space responses of about six
-cycles at one one-beat header per cycle. Longer header latencies lower the
-rate through ``hdr_credit``.
+record's life in cycles, which runs from the take to the first read, so the
+rate falls once that life exceeds the records. ``policy`` holds 16 records
+(2 x ``OUTSTANDING_REQUESTS``), and at most 8 buffer requests are unanswered
+when responses return within 8 cycles. The policy unit test measures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer response latency (cycles)
+     - packets per cycle
+   * - up to 10
+     - 1
+   * - 11
+     - 0.941
+   * - 12
+     - 0.889
+
+Header space responses slow enough to fill the 16-beat header queue lower
+the rate through ``hdr_credit``.
 
 Latency
 -------
@@ -676,7 +710,9 @@ reference model, and checks that a completion follows every byte of its
 packet and that completions of one queue keep their order. The model's
 ``--format bench`` output gives the stimulus and expected results of a case
 file as plain records, and ``--check`` reads a trace of port transfers and
-reports every rule it breaks. Runs are named after their plusargs:
+reports every rule it breaks. The bench generates its own cases. The case
+files in ``tests/cases`` feed the reference model and the latency harness.
+The bench has twelve runs, named after their plusargs:
 
 .. list-table::
    :header-rows: 1
@@ -684,47 +720,67 @@ reports every rule it breaks. Runs are named after their plusargs:
    * - run
      - what it does
    * - ``+test=workload``
-     - mixed traffic at the required clock periods with random gaps, for
-       power activity. It prints no figure.
+     - mixed traffic on twelve queues of every mode at the required clock
+       periods with random gaps, ready, drops and register traffic, for
+       power activity. It prints no rate figure.
    * - ``+test=beats``, ``+test=packets``, ``+test=lines``
-     - saturating runs with ``rx_clk`` faster than ``core_clk`` and every
-       ready high. Each prints its figure for the goal of 0.995.
-   * - ``+test=parser``, ``+test=split_modes``, ``+test=threshold``,
-       ``+test=drops``, ``+test=header_packing``, ``+test=long_packets``
-     - the case files of the same names in ``tests/cases``
-   * - ``+test=quiet_queue``
-     - one queue holds an open header line while others stream
-   * - ``+test=completion_order``
-     - completions whose lines are late, such as a packet behind a header still
-       waiting for its header space response, and long packets whose line
-       count returns to zero in mid-packet
+     - saturating runs with ``rx_clk`` at 0.8 ns, faster than ``core_clk``,
+       and every ready high. Each prints its figure for the goal of 0.995.
+       ``beats`` sends packets of up to 1,500 bytes, and ``lines`` checks
+       that ``s_axis_tready`` holds the MAC back.
    * - ``+test=backpressure``
-     - random ready on every port, and ``s_axis_tready`` back-pressure with
-       no loss
-   * - ``+test=desc_latency``
-     - buffer responses at 8 and 16 cycles, printing packets per cycle
-   * - ``+test=header_latency``
-     - slow header space responses against the header queue
-   * - ``+test=combiner``
-     - timeout flush, a flush meeting a merge, and eviction by a ninth queue
+     - random ready on every port with responses of up to 20 cycles and
+       drops, then buffer responses fixed at 8 and 16 cycles, printing
+       packets per cycle and requiring one per cycle at 8
+   * - ``+test=reset_rx``
+     - rx resets in mid-packet and at a random point, with the MAC
+       restarting at a new packet, checking the truncated status
+   * - ``+test=reset_core``
+     - core resets in traffic and in mid-packet, a table command and status
+       reads during the reset (SLVERR), a table command in the first cfg
+       cycle after it, and a table entry kept across the resets
+   * - ``+test=reset_cfg``
+     - cfg resets in the middle of a write, a read in the first cycle after,
+       and the table kept and still writable
+   * - ``+test=reset_all``
+     - all three resets together at random points, then all together, rx
+       alone and core alone with the start swept over the crossing of a
+       beat from ``rx_clk`` to ``core_clk``
    * - ``+test=registers``
-     - table writes and reads during traffic on the same queues
-   * - ``+test=table_reset``
-     - table commands issued during and in the cycle after a core reset
-   * - ``+test=reset_rx``, ``+test=reset_core``, ``+test=reset_cfg``,
-       ``+test=reset_all``
-     - each reset alone and all together at the minimum length in
-       mid-traffic, with an access in the first cycle after it ends
-   * - ``+test=reset_random``
-     - resets at their minimum length from a random state, placed in each
-       cycle of a transfer between clocks
-   * - ``+test=fifo_ratios``
-     - FIFO traffic at several ``rx_clk`` to ``core_clk`` ratios
+     - reset values, byte strobes, the ``FLUSH_TIMEOUT`` floor, table
+       commands on both table macros, table writes during lookups of the
+       same queue, and a lone header's completion at timeouts of 8 and 300
+   * - ``+test=parser``
+     - every split mode, fixed offsets on either side of the window,
+       thresholds on either side of the packet length, header stacks, bad
+       fields, runts and cut headers, headers beyond the window, and drops
+       of either kind over every mode
+   * - ``+test=combiner``
+     - back-to-back headers of one queue packed one write per line, a quiet
+       queue holding a header line while another streams, eviction with 8
+       and 12 queues open, and headers waiting for header space responses of
+       30 to 40 cycles
+
+The bench runs ``rx_clk`` at 1.28 ns and 0.8 ns only. FIFO traffic at other
+clock ratios is not covered yet.
 
 Every run asserts that no handshake completes while its domain is in reset.
-The latency script measures, with internal probes and uncontended, the
-packets of ``tests/cases/latency_points.json`` (split points 54, 104 and
-128). The project's own scripts also cover the clock-controller simulation,
+The latency harness ``checks/latency/run.sh`` measures, with internal probes
+and uncontended, the packets of ``tests/cases/latency_points.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - split point
+     - cycles to the first payload write request
+   * - 54
+     - 13
+   * - 104
+     - 13
+   * - 128
+     - 12
+
+The project's own scripts also cover the clock-controller simulation,
 scan shift through every chain, a four-state Icarus run after reset, skew,
 insertion delay, SLVT share, utilization, and the pin and floorplan rules.
 
@@ -757,8 +813,8 @@ the port-visible ones.
   packet that asks for a hint.
 - ``TABLE_CMD`` with both bits set acts as a write, and with neither bit
   answers OKAY at once. ``FLUSH_TIMEOUT`` is limited after the byte merge.
-- ``OUTSTANDING_REQUESTS`` is 10 and ``GATE_BEATS`` is ``WINDOW_BEATS`` + 1,
-  as derived above.
+- ``policy`` holds 16 records (2 x ``OUTSTANDING_REQUESTS``) and
+  ``GATE_BEATS`` is ``WINDOW_BEATS`` + 1, as derived above.
 - A completion is offered no earlier than the cycle after the transfer of its
   packet's last write request.
 - ``CNT_PACKETS`` counts first beats read, so it does not count records that

@@ -29,7 +29,7 @@ Policy lookahead
 packet whose first beat has been written, it presents the packet's queue and
 length to ``policy`` before the packet is read. ``policy`` reads the table,
 sends the buffer request when the packet will use a payload buffer, and keeps
-up to ``OUTSTANDING_REQUESTS`` records in arrival order. When the FIFO reads
+up to 16 records (2 x ``OUTSTANDING_REQUESTS``) in arrival order. When the FIFO reads
 the packet's first beat, the oldest record enters the pipeline beside beat 0.
 
 rx_ingress to rx_fifo (``rx_clk``)
@@ -153,6 +153,15 @@ registered. Its results are registered at the end of cycle 7:
 
 The policy record and the parser results meet in the split stage, cycle 8.
 
+Header line events (wr_combiner to cpl_tracker)
+-----------------------------------------------
+
+``wr_combiner`` reports ``hdr_open_valid``, ``hdr_open_record[5:0]`` and
+``hdr_open_count[1:0]`` when a header piece opens lines, and
+``hdr_merged_valid`` and ``hdr_merged_record[5:0]`` when a packet's last
+header piece is merged. ``cpl_tracker`` registers them and takes each event
+one cycle after it happens.
+
 Split record (policy to the back end)
 -------------------------------------
 
@@ -209,7 +218,8 @@ Credits (back end to policy, registered)
        produce from beats already read, plus one more packet of the worst
        case
    * - ``hdr_credit``
-     - the header-beat queue has room for one more packet's header beats
+     - the 16-beat header-beat queue has room for one more packet's header
+       beats, with about 12 header beats still in flight when it falls
    * - ``cpl_credit``
      - ``cpl_tracker`` has a free record for one more packet
 
@@ -295,6 +305,12 @@ Wrappers
    * - ``clock_gate``
      - ASAP7 ICG
      - ``clk, en, test_en, gclk``
+
+Storage that is loaded rarely sits behind 890 clock gates, each a
+``clock_gate`` wrapper with ``test_en`` on ``scan_en``. The units
+``rx_ingress``, ``rx_fifo``, ``policy``, ``policy_queue``, ``realigner``,
+``wr_combiner``, ``line_buffer`` and ``cpl_tracker`` have a ``scan_en``
+input for this.
 
 Every macro reads with one cycle of latency: ``rdata`` changes only at the
 clock edge that ends a read cycle (``ce`` and not ``we``, or ``ren``), and

@@ -219,6 +219,12 @@ module xprop_tb;
     axil_write(12'h014, 32'h0400_0003);
     axil_write(12'h018, 32'h0000_0008);
     axil_write(12'h01C, 32'd1);
+    // Queue 17 whole-packet entry, since the table holds no defined value
+    // until it is written
+    axil_write(12'h010, 32'd17);
+    axil_write(12'h014, 32'h0004_1000);
+    axil_write(12'h018, 32'h0000_0000);
+    axil_write(12'h01C, 32'd1);
     axil_read(12'h000);
     axil_read(12'h01C);
 
