@@ -68,10 +68,13 @@ finish: route
 early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb
 
-timing: global_place
+# Timing of each mode on the database of one stage, global placement unless
+# STAGE names another (make timing STAGE=3_place).
+STAGE ?= 3_3_place_gp
+timing: $(RESULTS)/$(STAGE).odb
 	for mode in func shift capture; do \
-		ODB=$(RESULTS)/3_3_place_gp.odb MODE=$$mode openroad -exit -no_splash \
-			-threads $(NUM_CORES) flow/timing.tcl > $(REPORTS)/timing_$$mode.rpt || exit 1; \
+		ODB=$(RESULTS)/$(STAGE).odb MODE=$$mode openroad -exit -no_splash \
+			-threads $(NUM_CORES) flow/timing.tcl > $(REPORTS)/timing_$(STAGE)_$$mode.rpt || exit 1; \
 	done
 
 check-floorplan: global_place

@@ -33,5 +33,18 @@ foreach port [all_inputs -no_clocks] {
 set_input_delay {*}$scan_outside 4000 $tester_inputs
 set_output_delay {*}$scan_outside 4000 [all_outputs]
 
+# CLOCK SWITCHES
+# The scan gate of each controller opens only once its pulse gate has
+# closed, a level from the functional domain that the gate's own latch
+# samples on scan_clk. It is bounded to one functional period.
+set core_switch [matching get_pins u_occ_core.u_scan_gate/ENA]
+set rx_switch [matching get_pins u_occ_rx.u_scan_gate/ENA]
+# core_clk to scan_clk, asynchronous, at the core scan gate.
+set_max_delay -ignore_clock_latency 941 -from [get_clocks core_clk] -to $core_switch
+# rx_clk to scan_clk, asynchronous, at the rx scan gate.
+set_max_delay -ignore_clock_latency 1280 -from [get_clocks rx_clk] -to $rx_switch
+# Asynchronous, so no hold check.
+set_false_path -hold -from [get_clocks {core_clk rx_clk}] -to [concat $core_switch $rx_switch]
+
 source constraints/crossings.sdc
 source constraints/derates.sdc

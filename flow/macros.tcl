@@ -1,7 +1,7 @@
 # Macros are placed from the data flow, west to east. Every fakeram has all
 # its pins on its west edge (M4), so a macro whose logic lies to its east is
-# mirrored (MY) and none is turned by 90 degrees. Each pin edge faces a 14 um
-# channel, kept free of logic by a soft blockage, and every macro stands
+# mirrored (MY) and none is turned by 90 degrees. Each pin edge faces a channel
+# of at least 14 um, kept free of logic by a soft blockage, and every macro stands
 # against the core edge or at least 14 um from it so that no short rows are
 # left without taps.
 

@@ -48,7 +48,7 @@ puts [format "%-16s %9s %8s %6s  %s" unit slack failing cells "worst path"]
 foreach unit [lsort [dict keys $units]] {
   set ends [dict get $units $unit]
   set failing [find_timing_paths -to $ends -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
-  set worst [lindex [find_timing_paths -to $ends] 0]
+  set worst [lindex [find_timing_paths -to $ends -sort_by_slack] 0]
   if {$worst eq ""} continue
   puts [format "%-16s %9.1f %8d %6d  %s -> %s" $unit [get_property $worst slack] [llength $failing] \
     [expr {[llength [get_property $worst points]] / 2}] \

@@ -37,6 +37,13 @@ name = ["cpl_*", "desc_*"]
 modes = ["func", "capture"]
 input_ns = [0.0, 0.380]
 
+# In shift the tester drives and samples every port on scan_clk.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [4.0, 4.0]
+output_ns = [4.0, 4.0]
+
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"

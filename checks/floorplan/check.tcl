@@ -222,9 +222,22 @@ rule routing_layers [expr {![llength $high]}] \
   [expr {[llength $high] ? [join [lrange $high 0 5] "; "] : "flow limit $top_layer, ports and wires within M1 to M7"}]
 
 # SCAN
-# Every flop but the clock controllers' own is a scan flop whose enable is on
-# scan_en. Chains are held to their targets once they are stitched.
-set scan_enable [[$block findBTerm scan_en] getNet]
+# Every flop but the clock controllers' own is a scan flop whose enable comes
+# from scan_en, through buffers only. Chains are held to their targets once
+# they are stitched.
+set enable_nets [list [[$block findBTerm scan_en] getNet]]
+for {set index 0} {$index < [llength $enable_nets]} {incr index} {
+  foreach iterm [[lindex $enable_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend enable_nets [$output getNet]
+        }
+      }
+    }
+  }
+}
 set port_clocks {}
 foreach port {core_clk rx_clk cfg_clk scan_clk} {
   lappend port_clocks [[$block findBTerm $port] getNet]
@@ -236,7 +249,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
     incr scan_flops
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+    if {[[$inst findITerm SE] getNet] ni $enable_nets} {
       lappend plain "[$inst getName] has SE off scan_en"
     }
     if {[[$inst findITerm SI] getNet] ne "NULL"} {

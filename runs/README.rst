@@ -1,0 +1,83 @@
+Runs
+====
+
+Each run takes the RTL through the flow in ``flow/`` on ASAP7 at the slow
+corner (SS, 0.63 V, 100 C) with LVT and SLVT cells. Timing is read with
+``make timing`` in every mode, with ideal clocks, the 5% derates and the
+required uncertainty, and with wires estimated from placement once there is
+one. Paths through the fakeram macros rest on their typical-only views, so
+those figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - 1
+     - early RTL, 29,130 cells
+     - global placement, diverged
+     - not timed
+     - not timed
+     - not timed
+     - about 0.5
+     - not run
+     - core 264.06 x 164.97 um
+     - :doc:`01_trial_floorplan`
+   * - 2
+     - first full RTL, 241,837 cells
+     - synthesis; floorplan repair stopped
+     - -1,152
+     - -1,249
+     - +4.9
+     -
+     - not run
+     - cells 30,551 um2
+     - :doc:`02_first_synthesis`
+   * - 3
+     - second RTL, 157,922 cells
+     - synthesis
+     - -1,204
+     - -838
+     - -15.6
+     -
+     - not run
+     - cells 23,748 um2
+     - :doc:`02_first_synthesis`
+   * - 4
+     - second RTL
+     - global placement
+     - see record
+     - see record
+     - see record
+     - 0.0997
+     - not run
+     - core 341.604 x 213.57 um, 49.4%
+     - :doc:`03_placement`
+   * - 5
+     - second RTL
+     - placement (repair, detailed placement)
+     - -2,489
+     - -8,119
+     - +20.9
+     -
+     - not run
+     - 52.3%
+     - :doc:`03_placement`
+
+WNS, TNS and hold are those of the functional mode. At synthesis they come
+from the netlist with no wires, and hold there is before any repair. Area
+is the cell area at synthesis and the utilization (cells, taps and macros
+over the core) after placement.
+
+Time on 8 cores for the second netlist: synthesis 9.5 minutes, floorplan
+with the scan swap and the grid 3 minutes, global placement 3 minutes, the
+early sign-off run 7 minutes, placement repair and detailed placement 11
+to 19 minutes.
