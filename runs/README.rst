@@ -71,11 +71,27 @@ those figures are estimates.
      - not run
      - 52.3%
      - :doc:`03_placement`
+   * - 6
+     - later RTL, 123,686 cells
+     - global placement, as in CI
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 46.0%
+     - this table
 
 WNS, TNS and hold are those of the functional mode. At synthesis they come
 from the netlist with no wires, and hold there is before any repair. Area
 is the cell area at synthesis and the utilization (cells, taps and macros
 over the core) after placement.
+
+Run 6 was ``.ci/run`` on a copy of the working tree with an empty home
+folder. Its netlist had 8,013 ABC buffers, 43,575 flops, 21,072 um2 of
+cells and 12.2% SLVT cells. Every step passed, in 24.6 minutes: the bench
+under sign-off 111 s, the flow through global placement 929 s (synthesis
+7.5 minutes), the floorplan check 6 s and the early sign-off run 430 s.
 
 Time on 8 cores for the second netlist: synthesis 9.5 minutes, floorplan
 with the scan swap and the grid 3 minutes, global placement 3 minutes, the
