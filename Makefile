@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	VERILOG_FILES='$(VERILOG_FILES)' \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth floorplan global_place place cts route finish \
+.PHONY: FORCE all synth floorplan global_place place cts route finish \
 	early timing check-floorplan ci signoff clean
 
 all: finish
@@ -33,36 +33,61 @@ floorplan: $(RESULTS)/2_floorplan.odb
 global_place: $(RESULTS)/3_3_place_gp.odb
 place: $(RESULTS)/3_place.odb
 
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each stamp holds the checksums of one stage's inputs and is rewritten only
+# when they differ, so make sees a newer stamp only then.
+STAMPS = $(BUILD_DIR)/stamps
+INPUTS_synth = design.json $(VERILOG_FILES) $(CONSTRAINTS) flow/config.mk
+INPUTS_floorplan = flow/floorplan.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
+	flow/pdn.tcl flow/supply_check.tcl
+INPUTS_place = flow/place.mk flow/placed_check.tcl flow/scan_enable.tcl
+INPUTS_cts = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+INPUTS_route = flow/route.mk flow/final_pre.tcl
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(STAMPS)
+	@sha1sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
 # SYNTHESIS
-# A change of the synthesis settings in flow/config.mk needs 'make clean'.
-$(RESULTS)/1_synth.odb: $(VERILOG_FILES) $(CONSTRAINTS)
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
 	$(ORFS) synth
 
 # FLOORPLAN
 # Scan flops replace the plain ones between the floorplan and macro placement.
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/config.mk flow/pins.tcl \
-		flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/supply_check.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 	$(ORFS) do-2_1_floorplan
 	ODB=$(RESULTS)/2_1_floorplan.odb openroad -exit -no_splash flow/scan_swap.tcl
 	$(ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
 		do-2_floorplan do-2_floorplan.sdc
 
 # PLACEMENT
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/placed_check.tcl
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-# LATER STAGES
-cts: place
-	$(ORFS) do-cts
+# CLOCK TREE
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
+	$(ORFS) do-4_1_cts do-4_cts
 
-route: cts
-	$(ORFS) do-route
+# ROUTING
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
+	$(ORFS) do-5_1_grt
 
-finish: route
-	$(ORFS) do-finish
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINISHING
+finish: $(RESULTS)/6_final.odb
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
 
 # CHECKS ON THE PLACED DESIGN
 early: global_place
