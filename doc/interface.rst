@@ -706,6 +706,8 @@ Integration rules:
 - The AXI4-Lite master shares ``cfg_rst_n``.
 
 While a domain is in reset every valid and ready output of its ports is low.
+A domain is in reset from the third rising edge of its clock at which its
+reset port is sampled low to the third at which it is sampled high.
 
 The outputs during and after each reset alone:
 

@@ -128,11 +128,22 @@ Resets
 ``rx_rst_n``, ``core_rst_n`` and ``cfg_rst_n`` are active low. Each is
 synchronized into its own domain with synchronous assertion and deassertion,
 because ASAP7 scan flops have no asynchronous reset, and so every clock must
-run while its reset is asserted. The synchronizer's last stage also clears
-every ready and valid output of the domain combinationally, so no port
-completes a transfer in the cycle in which the reset acts. In ``scan_mode``
-the synchronized resets follow the reset ports directly, so that they can be
-controlled.
+run while its reset is asserted. The synchronizer is followed by one
+register per unit, so that every unit has its own copy of the reset and no
+reset net spans the block. All units of a domain take their copy from the
+same stage and leave reset in the same cycle. Every ready and valid output
+comes straight from a flop, which clears one cycle ahead of the unit's copy,
+so no port completes a transfer in a cycle in which the logic behind it is
+in reset. In ``scan_mode`` the synchronized resets and their copies follow
+the reset ports directly, so that they can be controlled.
+
+A domain is in reset from the third rising edge at which its reset port is
+sampled low to the third at which it is sampled high. A transfer can
+therefore still complete at the third edge after the port falls, and the
+first transfer after a release completes at the fifth edge at which the
+port is sampled high, for example an AXI4-Lite write offered in the first
+cycle after ``cfg_rst_n`` rises. Each is one edge later than with the
+synchronizer alone.
 
 What each reset does alone:
 
@@ -183,13 +194,18 @@ Minimum reset lengths, with every clock running:
      - the cfg synchronizer, the AXI4-Lite state and the four-phase table
        handshake with ``policy``
 
-The FIFO round trip is two ``rx_clk`` synchronizer stages, two or three
-``core_clk`` stages and two or three ``rx_clk`` stages back, under 8
-``rx_clk`` cycles at the required periods. We take twice that, so that the
+The FIFO round trip is the three stages of the resetting domain (its
+synchronizer and the unit copy), the request flop, two or three stages of
+the other clock and two or three stages back. The rx view of the FIFO reset
+is one more flop, so that ``s_axis_tready`` can be a flop. From a
+``core_rst_n`` edge to the core side seeing the cleared write pointer this
+is at most 11.7 ns, or 9.2 ``rx_clk`` cycles at the required periods, and
+the ``rx_rst_n`` case is shorter. The 16 cycles leave room for that, so the
 FIFO handshake is complete while the reset is still asserted, whatever the
 phase between the clocks. The synchronous units clear in the first cycle of
 reset, so no pipeline has to drain. ``s_axis_tready`` returns within 16
-``rx_clk`` cycles after the last reset that holds the FIFO is released.
+``rx_clk`` cycles after the last reset that holds the FIFO is released
+(at most 8.5 at the required periods).
 
 Integration rules:
 

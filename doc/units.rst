@@ -57,7 +57,12 @@ rx_ingress to rx_fifo (``rx_clk``)
      - registered; no push in a cycle where it is high
    * - ``fifo_reset_rx``
      - to ingress
-     - the FIFO is in reset (rx view); ``s_axis_tready`` is low
+     - registered; the FIFO is in reset (rx view) and ``s_axis_tready`` is
+       low
+   * - ``fifo_reset_rx_next``
+     - to ingress
+     - the value ``fifo_reset_rx`` takes at the next edge, from which
+       ``s_axis_tready`` is registered
    * - ``discard``
      - internal to ingress
      - set when a FIFO reset that rx did not share ends while the last
@@ -260,9 +265,36 @@ is pending, drops ``tbl_req`` and answers SLVERR.
 Resets
 ------
 
-Each domain's reset synchronizer drives ``rst`` (active high, synchronous)
-for every flop of the domain, and ``rst_comb`` from its last stage, which
-the port logic uses to clear every ready and valid output combinationally.
+Each domain's reset synchronizer is followed by one register per unit, and
+each unit takes its own copy as ``rst`` (active high, synchronous), so that
+no reset net spans more than one unit. The copies are kept apart in
+synthesis. The synchronizer's last stage is also given out as ``rst_next``,
+which is ``rst`` one cycle ahead. A unit that owns a port clears the flops
+of its ready and valid outputs on ``rst`` or ``rst_next``, so that each of
+these outputs comes straight from a flop and is low in every cycle in which
+the unit is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - copies of ``rst``
+     - ``rst_next`` used by
+   * - ``rx_clk``
+     - ``rx_ingress``, ``rx_fifo``
+     - ``rx_ingress`` (``s_axis_tready``), ``rx_fifo`` (``fifo_reset_rx``)
+   * - ``core_clk``
+     - ``rx_fifo``, ``beat_pipe``, ``policy``, ``realigner``,
+       ``wr_combiner``, ``line_buffer``, ``cpl_tracker``, and
+       ``core_in_reset`` of ``cfg_regs``
+     - not yet connected
+   * - ``cfg_clk``
+     - ``cfg_regs``
+     - ``cfg_regs`` (``s_axil_*`` ready and valid)
+
+The core units that own ports still clear their ready and valid outputs
+combinationally from their own copy of ``rst``, until they take
+``rst_next``.
 
 FIFO reset in the core pipeline
 -------------------------------
@@ -299,9 +331,10 @@ Wrappers
      - two flops
      - ``clk, d, q``
    * - ``reset_sync``
-     - two flops and a test bypass
-     - ``clk, rst_n_in, scan_mode, rst`` (active high, synchronous; equals
-       ``!rst_n_in`` when ``scan_mode`` is 1)
+     - two flops, one copy flop per unit and a test bypass
+     - ``clk, rst_n_in, scan_mode, rst_next, rst[COPIES-1:0]`` (active
+       high, synchronous; every output equals ``!rst_n_in`` when
+       ``scan_mode`` is 1)
    * - ``clock_gate``
      - ASAP7 ICG
      - ``clk, en, test_en, gclk``

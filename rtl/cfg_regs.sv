@@ -4,6 +4,7 @@ module cfg_regs
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 rst_next,
 
   // AXI4-Lite
   input  logic                 s_axil_awvalid,
@@ -145,18 +146,24 @@ module cfg_regs
       write_state <= WRITE_COLLECT;
       aw_held <= 1'b0;
       w_held <= 1'b0;
-      awready_q <= 1'b0;
-      wready_q <= 1'b0;
-      bvalid_q <= 1'b0;
       tbl_req <= 1'b0;
     end else begin
       write_state <= write_state_next;
       aw_held <= aw_held_next && !write_go;
       w_held <= w_held_next && !write_go;
+      tbl_req <= write_state_next == WRITE_TABLE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || rst_next) begin
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+      bvalid_q <= 1'b0;
+    end else begin
       awready_q <= write_state_next == WRITE_COLLECT && !(aw_held_next && !write_go);
       wready_q <= write_state_next == WRITE_COLLECT && !(w_held_next && !write_go);
       bvalid_q <= write_state_next == WRITE_RESPONSE;
-      tbl_req <= write_state_next == WRITE_TABLE;
     end
   end
 
@@ -250,12 +257,17 @@ module cfg_regs
   assign ar_take = s_axil_arvalid && s_axil_arready;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       ar_held <= 1'b0;
+    else
+      ar_held <= ar_take;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || rst_next) begin
       arready_q <= 1'b0;
       rvalid_q <= 1'b0;
     end else begin
-      ar_held <= ar_take;
       if (ar_held)
         rvalid_q <= 1'b1;
       else if (s_axil_rvalid && s_axil_rready)
@@ -292,14 +304,15 @@ module cfg_regs
   end
 
   // PORT OUTPUTS
-  // Every ready and valid is a flop cleared by the domain reset in the same
-  // cycle, so nothing is accepted at the edge where the reset first acts.
-  assign s_axil_awready = awready_q && !rst;
-  assign s_axil_wready = wready_q && !rst;
-  assign s_axil_bvalid = bvalid_q && !rst;
+  // The ready and valid flops clear on rst_next as well as rst, so they are
+  // already low in the first cycle of the reset and nothing is accepted at
+  // the edge where it first acts.
+  assign s_axil_awready = awready_q;
+  assign s_axil_wready = wready_q;
+  assign s_axil_bvalid = bvalid_q;
   assign s_axil_bresp = bresp_q;
-  assign s_axil_arready = arready_q && !rst;
-  assign s_axil_rvalid = rvalid_q && !rst;
+  assign s_axil_arready = arready_q;
+  assign s_axil_rvalid = rvalid_q;
   assign s_axil_rdata = rdata_q;
   assign s_axil_rresp = RESP_OKAY;
 

@@ -109,28 +109,56 @@ module kithara_hse
   );
 
   // RESETS
-  logic rx_rst;
-  logic core_rst;
-  logic cfg_rst;
+  // Every unit takes its own copy of its domain's reset, one register after
+  // the synchronizer. Port flops clear on rst_next as well, so each valid and
+  // ready output is low in every cycle in which its unit is in reset.
+  localparam int RX_INGRESS = 0;
+  localparam int RX_FIFO = 1;
+  localparam int RX_UNITS = 2;
 
-  reset_sync u_rx_reset (
+  localparam int CORE_FIFO = 0;
+  localparam int CORE_BEAT_PIPE = 1;
+  localparam int CORE_POLICY = 2;
+  localparam int CORE_REALIGNER = 3;
+  localparam int CORE_COMBINER = 4;
+  localparam int CORE_LINE_BUFFER = 5;
+  localparam int CORE_TRACKER = 6;
+  localparam int CORE_REGISTERS = 7;
+  localparam int CORE_UNITS = 8;
+
+  logic                  rx_rst_next;
+  logic [RX_UNITS-1:0]   rx_rst;
+  logic [CORE_UNITS-1:0] core_rst;
+  logic                  cfg_rst_next;
+  logic                  cfg_rst;
+
+  reset_sync #(
+    .COPIES (RX_UNITS)
+  ) u_rx_reset (
     .clk       (rx_tree_clk),
     .rst_n_in  (rx_rst_n),
     .scan_mode (scan_mode),
+    .rst_next  (rx_rst_next),
     .rst       (rx_rst)
   );
 
-  reset_sync u_core_reset (
+  reset_sync #(
+    .COPIES (CORE_UNITS)
+  ) u_core_reset (
     .clk       (core_tree_clk),
     .rst_n_in  (core_rst_n),
     .scan_mode (scan_mode),
+    .rst_next  (),
     .rst       (core_rst)
   );
 
-  reset_sync u_cfg_reset (
+  reset_sync #(
+    .COPIES (1)
+  ) u_cfg_reset (
     .clk       (cfg_tree_clk),
     .rst_n_in  (cfg_rst_n),
     .scan_mode (scan_mode),
+    .rst_next  (cfg_rst_next),
     .rst       (cfg_rst)
   );
 
@@ -144,6 +172,7 @@ module kithara_hse
   logic [SIDE_W-1:0] push_side;
   logic              fifo_full;
   logic              fifo_reset_rx;
+  logic              fifo_reset_rx_next;
   logic              fifo_in_reset;
 
   logic               ahead_valid;
@@ -166,49 +195,53 @@ module kithara_hse
   logic cpl_credit;
 
   rx_ingress u_rx_ingress (
-    .clk           (rx_tree_clk),
-    .rst           (rx_rst),
-    .scan_en       (scan_en),
-    .s_axis_tdata  (s_axis_tdata),
-    .s_axis_tkeep  (s_axis_tkeep),
-    .s_axis_tuser  (s_axis_tuser),
-    .s_axis_tlast  (s_axis_tlast),
-    .s_axis_tvalid (s_axis_tvalid),
-    .s_axis_tready (s_axis_tready),
-    .push          (push),
-    .push_data     (push_data),
-    .push_side     (push_side),
-    .full          (fifo_full),
-    .fifo_reset_rx (fifo_reset_rx)
+    .clk                (rx_tree_clk),
+    .rst                (rx_rst[RX_INGRESS]),
+    .rst_next           (rx_rst_next),
+    .scan_en            (scan_en),
+    .s_axis_tdata       (s_axis_tdata),
+    .s_axis_tkeep       (s_axis_tkeep),
+    .s_axis_tuser       (s_axis_tuser),
+    .s_axis_tlast       (s_axis_tlast),
+    .s_axis_tvalid      (s_axis_tvalid),
+    .s_axis_tready      (s_axis_tready),
+    .push               (push),
+    .push_data          (push_data),
+    .push_side          (push_side),
+    .full               (fifo_full),
+    .fifo_reset_rx      (fifo_reset_rx),
+    .fifo_reset_rx_next (fifo_reset_rx_next)
   );
 
   // Beats from the fourth on are read against the line buffer's credit,
   // which is already a register in the line buffer.
   rx_fifo u_rx_fifo (
-    .scan_en       (scan_en),
-    .rx_clk        (rx_tree_clk),
-    .rx_rst        (rx_rst),
-    .push          (push),
-    .push_data     (push_data),
-    .push_side     (push_side),
-    .full          (fifo_full),
-    .fifo_reset_rx (fifo_reset_rx),
-    .core_clk      (core_tree_clk),
-    .core_rst      (core_rst),
-    .fifo_in_reset (fifo_in_reset),
-    .ahead_valid   (ahead_valid),
-    .ahead_queue   (ahead_queue),
-    .ahead_len     (ahead_len),
-    .ahead_take    (ahead_take),
-    .start_allow   (start_allow),
-    .start_taken   (start_taken),
-    .beat_allow    (line_credit),
-    .rd_valid      (rd_valid),
-    .rd_first      (rd_first),
-    .rd_last       (rd_last),
-    .rd_nbytes     (rd_nbytes),
-    .rd_data       (rd_data),
-    .rd_abort      (rd_abort)
+    .scan_en            (scan_en),
+    .rx_clk             (rx_tree_clk),
+    .rx_rst             (rx_rst[RX_FIFO]),
+    .rx_rst_next        (rx_rst_next),
+    .push               (push),
+    .push_data          (push_data),
+    .push_side          (push_side),
+    .full               (fifo_full),
+    .fifo_reset_rx      (fifo_reset_rx),
+    .fifo_reset_rx_next (fifo_reset_rx_next),
+    .core_clk           (core_tree_clk),
+    .core_rst           (core_rst[CORE_FIFO]),
+    .fifo_in_reset      (fifo_in_reset),
+    .ahead_valid        (ahead_valid),
+    .ahead_queue        (ahead_queue),
+    .ahead_len          (ahead_len),
+    .ahead_take         (ahead_take),
+    .start_allow        (start_allow),
+    .start_taken        (start_taken),
+    .beat_allow         (line_credit),
+    .rd_valid           (rd_valid),
+    .rd_first           (rd_first),
+    .rd_last            (rd_last),
+    .rd_nbytes          (rd_nbytes),
+    .rd_data            (rd_data),
+    .rd_abort           (rd_abort)
   );
 
   // BEAT PIPE
@@ -222,7 +255,7 @@ module kithara_hse
 
   beat_pipe u_beat_pipe (
     .clk        (core_tree_clk),
-    .rst        (core_rst),
+    .rst        (core_rst[CORE_BEAT_PIPE]),
     .rd_valid   (rd_valid),
     .rd_first   (rd_first),
     .rd_last    (rd_last),
@@ -312,7 +345,7 @@ module kithara_hse
 
   policy u_policy (
     .clk                (core_tree_clk),
-    .rst                (core_rst),
+    .rst                (core_rst[CORE_POLICY]),
     .scan_en            (scan_en),
     .fifo_in_reset      (fifo_in_reset),
     .ahead_valid        (ahead_valid),
@@ -422,7 +455,7 @@ module kithara_hse
 
   realigner u_realigner (
     .clk                  (core_tree_clk),
-    .rst                  (core_rst),
+    .rst                  (core_rst[CORE_REALIGNER]),
     .scan_en              (scan_en),
     .tap_valid            (tap_valid),
     .tap_last             (tap_last),
@@ -504,7 +537,7 @@ module kithara_hse
 
   wr_combiner u_wr_combiner (
     .clk               (core_tree_clk),
-    .rst               (core_rst),
+    .rst               (core_rst[CORE_COMBINER]),
     .scan_en           (scan_en),
     .flush_timeout     (flush_timeout),
     .hdr_piece_valid   (hdr_piece_valid),
@@ -540,7 +573,7 @@ module kithara_hse
 
   line_buffer u_line_buffer (
     .clk              (core_tree_clk),
-    .rst              (core_rst),
+    .rst              (core_rst[CORE_LINE_BUFFER]),
     .scan_en          (scan_en),
     .tap_valid        (tap_valid),
     .tap_last         (tap_last),
@@ -583,7 +616,7 @@ module kithara_hse
   // COMPLETION TRACKER
   cpl_tracker u_cpl_tracker (
     .clk                  (core_tree_clk),
-    .rst                  (core_rst),
+    .rst                  (core_rst[CORE_TRACKER]),
     .scan_en              (scan_en),
     .tap_valid            (tap_valid),
     .tap_first            (tap_first),
@@ -624,6 +657,7 @@ module kithara_hse
   cfg_regs u_cfg_regs (
     .clk             (cfg_tree_clk),
     .rst             (cfg_rst),
+    .rst_next        (cfg_rst_next),
     .s_axil_awvalid  (s_axil_awvalid),
     .s_axil_awready  (s_axil_awready),
     .s_axil_awaddr   (s_axil_awaddr),
@@ -648,7 +682,7 @@ module kithara_hse
     .tbl_ack         (tbl_ack),
     .tbl_rdata       (tbl_rdata),
     .flush_timeout   (flush_timeout),
-    .core_in_reset   (core_rst),
+    .core_in_reset   (core_rst[CORE_REGISTERS]),
     .cnt_packets     (cnt_packets),
     .cnt_drop_buffer (cnt_drop_buffer),
     .cnt_drop_header (cnt_drop_header),

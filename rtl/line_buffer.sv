@@ -355,11 +355,20 @@ module line_buffer
   // A line extends the newest segment only if it continues the same part of
   // the same packet with the same steering, and keeps the hint lines leading.
   // Only the last line of a part can end before byte 63, so no line can
-  // follow a short one.
-  assign extend = first_valid && segment_count != 6'd0 && !first_header && !newest_header
-                  && newest_record == first_record && newest_steer == first_steer
-                  && first_first == 6'd0 && newest_lines < 8'd254
-                  && first_addr == newest_next && (!first_tph || newest_hinted);
+  // follow a short one. A header line always opens a segment. The test is
+  // made for the main line and for the tail in parallel with the bank plan,
+  // which then only picks one.
+  logic                 extend_ready;          // newest segment can take a payload line
+  logic                 extend_main;
+  logic                 extend_tail;
+
+  assign extend_ready = segment_count != 6'd0 && !newest_header && newest_record == pay_record
+                        && newest_steer == pay_steer && newest_lines < 8'd254;
+  assign extend_main = extend_ready && pay_main_first == 6'd0 && pay_main_addr == newest_next
+                       && (!pay_main_tph || newest_hinted);
+  assign extend_tail = extend_ready && pay_tail_first == 6'd0 && pay_tail_addr == newest_next
+                       && (!pay_tail_tph || newest_hinted);
+  assign extend = write_main ? extend_main : (write_tail && extend_tail);
   assign open = first_valid && !extend;
 
   // A tail written beside its main line always continues it.
@@ -370,9 +379,6 @@ module line_buffer
   // Hint lines lead, so the newest segment carries the hint on every line
   // exactly when its two counts agree.
   assign newest_hinted = newest_tph_lines == newest_lines;
-
-  logic [57:0]          first_addr_next;
-  logic [57:0]          newest_next_grown;
 
   // Log-depth increment. Left as an adder, it is mapped as a ripple chain
   // that does not fit the period at 58 bits.
@@ -385,15 +391,43 @@ module line_buffer
     return value ^ {ones[56:0], 1'b1};
   endfunction
 
-  // Both sums are formed ahead of the extension test, which settles late.
-  // A run is one line, or two when a tail is written beside its main line.
-  logic [57:0]          first_addr_pair;       // line pair above first_addr
-  logic [57:0]          newest_next_pair;
+  // LINE AFTER THE RUN
+  // An extension starts at newest_next, so the line after the run is always
+  // first_addr plus the run. Every sum is formed from the inputs, and the
+  // bank plan only selects one.
+  logic [57:0]          main_plus_one;
+  logic [57:0]          main_plus_two;
+  logic [57:0]          tail_plus_one;
+  logic [57:0]          header_plus_one;
+  logic [57:0]          main_pair;
+  logic [57:0]          first_addr_next;
 
-  assign first_addr_pair = line_increment({1'b0, first_addr[57:1]});
-  assign newest_next_pair = line_increment({1'b0, newest_next[57:1]});
-  assign first_addr_next = second_valid ? {first_addr_pair[56:0], first_addr[0]} : line_increment(first_addr);
-  assign newest_next_grown = second_valid ? {newest_next_pair[56:0], newest_next[0]} : line_increment(newest_next);
+  assign main_pair = line_increment({1'b0, pay_main_addr[57:1]});
+  assign main_plus_one = line_increment(pay_main_addr);
+  assign main_plus_two = {main_pair[56:0], pay_main_addr[0]};
+  assign tail_plus_one = line_increment(pay_tail_addr);
+  assign header_plus_one = line_increment(hdr_line_addr);
+
+  always_comb begin
+    if (write_main) begin
+      first_addr_next = write_tail ? main_plus_two : main_plus_one;
+    end else if (write_tail) begin
+      first_addr_next = tail_plus_one;
+    end else begin
+      first_addr_next = header_plus_one;
+    end
+  end
+
+  // Counts of the newest segment after a run of one or two lines
+  logic [7:0]           lines_plus_one;
+  logic [7:0]           lines_plus_two;
+  logic [7:0]           tph_plus_one;
+  logic [7:0]           tph_plus_two;
+
+  assign lines_plus_one = newest_lines + 8'd1;
+  assign lines_plus_two = newest_lines + 8'd2;
+  assign tph_plus_one = newest_tph_lines + 8'd1;
+  assign tph_plus_two = newest_tph_lines + 8'd2;
 
   logic                 newest_clk;
   logic                 grow_clk;
@@ -421,7 +455,7 @@ module line_buffer
   end
 
   always_ff @(posedge grow_clk) begin
-    newest_next <= open ? first_addr_next : newest_next_grown;
+    newest_next <= first_addr_next;
     newest_lines <= size_in.lines;
     newest_tph_lines <= size_in.tph_lines;
   end
@@ -433,9 +467,18 @@ module line_buffer
     key_in.first = first_first;
     key_in.steer = first_steer;
     key_in.record = first_record;
-    size_in.lines = open ? run_lines : newest_lines + run_lines;
+    if (open) begin
+      size_in.lines = run_lines;
+      size_in.tph_lines = run_tph_lines;
+    end else begin
+      size_in.lines = second_valid ? lines_plus_two : lines_plus_one;
+      case (run_tph_lines[1:0])
+        2'd1: size_in.tph_lines = tph_plus_one;
+        2'd2: size_in.tph_lines = tph_plus_two;
+        default: size_in.tph_lines = newest_tph_lines;
+      endcase
+    end
     size_in.last = run_last;
-    size_in.tph_lines = open ? run_tph_lines : newest_tph_lines + run_tph_lines;
   end
 
   for (genvar k = 0; k < SEGMENTS; k++) begin : gen_segment
@@ -642,13 +685,36 @@ module line_buffer
     .gclk    (skid_clk)
   );
 
+  // SKID SELECT COPIES
+  // The skid flag selects 650 egress bits, so it is held in one copy per 64
+  // data bits, one for the byte enables and one for the rest. Copies 0 to 7
+  // serve the data, 8 the byte enables and 9 the address and sideband.
+  localparam int SKID_COPIES = 10;
+
+  logic [SKID_COPIES-1:0] skid_held;
+
+  for (genvar c = 0; c < SKID_COPIES; c++) begin : gen_skid_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        skid_held[c] <= 1'b0;
+      end else if (out_load) begin
+        skid_held[c] <= 1'b0;
+      end else if (in_valid) begin
+        skid_held[c] <= 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge out_clk) begin
-    out_data <= skid_valid ? skid_data : in_data;
-    out_addr <= skid_valid ? skid_addr : in_addr;
-    out_be <= skid_valid ? skid_be : in_be;
-    out_tph <= skid_valid ? skid_tph : in_tph;
-    out_steer <= skid_valid ? skid_steer : in_steer;
-    out_record <= skid_valid ? skid_record : in_record;
+    for (int g = 0; g < 8; g++) begin
+      out_data[64*g +: 64] <= skid_held[g] ? skid_data[64*g +: 64] : in_data[64*g +: 64];
+    end
+    out_be <= skid_held[8] ? skid_be : in_be;
+    out_addr <= skid_held[9] ? skid_addr : in_addr;
+    out_tph <= skid_held[9] ? skid_tph : in_tph;
+    out_steer <= skid_held[9] ? skid_steer : in_steer;
+    out_record <= skid_held[9] ? skid_record : in_record;
   end
 
   always_ff @(posedge skid_clk) begin
@@ -720,7 +786,26 @@ module line_buffer
   assign reserved = {3'd0, visible_lines} + {7'd0, pay_main_valid} + {7'd0, pay_tail_valid} + 8'(PENDING_LINES + INVISIBLE_LINES);
   assign min_free = 7'(ROWS) - ((bank_lines[0] > bank_lines[1]) ? bank_lines[0] : bank_lines[1]);
   assign free_segments = 6'(SEGMENTS) - segment_count;
-  assign header_room = {1'b0, min_free} > reserved && {2'd0, free_segments} > reserved;
+
+  // HEADER ROOM
+  // The part of the reservation held in flops is compared for each of the
+  // five values that tap 1 and the payload lines can add, so the header
+  // ready path only selects one.
+  logic [7:0]           reserved_base;
+  logic [4:0]           fits;                  // room with k more lines reserved
+  logic [2:0]           reserved_more;
+
+  assign reserved_base = {3'd0, rst ? 5'd0 : visible_later} + 8'(PENDING_LINES + INVISIBLE_LINES);
+  assign reserved_more = {2'd0, tap_valid[1]} + {2'd0, tap_valid[1] && tap_last[1]} + {2'd0, pay_main_valid}
+                         + {2'd0, pay_tail_valid};
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      fits[k] = {1'b0, min_free} > reserved_base + 8'(k) && {2'd0, free_segments} > reserved_base + 8'(k);
+    end
+  end
+
+  assign header_room = fits[reserved_more];
 
   always_ff @(posedge clk) begin
     if (rst) begin

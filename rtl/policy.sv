@@ -580,6 +580,9 @@ module policy
   logic [1:0]           kind;
   logic [7:0]           hdr_len;
   logic                 hdr_push;
+  logic [7:1]           tap_end;
+  logic                 abort_seen;
+  logic                 packet_ended;
 
   assign pkt = ~flight_8_n;
   assign level_ok = {in_l4_ok, in_l3_ok, in_l2_ok, vx_ok, l4_ok, l3_ok, l2_ok};
@@ -632,7 +635,7 @@ module policy
   end
 
   always_comb begin
-    if (pkt.flush || pkt.drop) begin
+    if (pkt.flush || pkt.drop || abort_seen) begin
       hdr_len = 8'd0;
     end else if (pkt.whole) begin
       hdr_len = pkt.rec.len[7:0];
@@ -641,15 +644,9 @@ module policy
     end
   end
 
-  assign hdr_push = flight_valid[8] & ~pkt.flush & ~pkt.drop & (pkt.whole | split_nonzero);
-
   // FIFO RESET SEEN BEHIND BEAT 0
   // Beat 0 sits in tap 7. An abort beat ahead of any other last beat ends
   // this packet.
-  logic [7:1]           tap_end;
-  logic                 abort_seen;
-  logic                 packet_ended;
-
   assign tap_end = tap_valid & tap_last;
 
   always_comb begin
@@ -662,6 +659,11 @@ module policy
       packet_ended = packet_ended | tap_end[j];
     end
   end
+
+  // A packet already cut by a FIFO reset sends no header space request,
+  // because the back end consumes responses only for packets that are not
+  // aborted. Its completion then carries no header length or address.
+  assign hdr_push = flight_valid[8] & ~pkt.flush & ~pkt.drop & ~abort_seen & (pkt.whole | split_nonzero);
 
   // SPLIT RECORD
   logic                 rec_valid_q;

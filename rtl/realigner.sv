@@ -105,6 +105,8 @@ module realigner
   logic [5:0]           lane_split;
   logic [57:0]          lane_line;             // line that takes the next beat's upper part
   logic [57:0]          lane_line_next;
+  logic [51:0]          lane_high_up;          // lane_line[57:6] + 1, exact whenever lane_line[5:0] is 63
+  logic [51:0]          start_high_up;
   logic signed [15:0]   lane_pos;              // payload offset of that line's byte 0
   logic [5:0]           lane_record;
   logic [7:0]           lane_steer;
@@ -139,6 +141,15 @@ module realigner
     return value ^ {ones[56:0], 1'b1};
   endfunction
 
+  function automatic logic [51:0] high_increment(logic [51:0] value);
+    logic [51:0] ones;
+    ones = value;
+    for (int d = 1; d < 52; d = 2 * d) begin
+      ones = ones & ~(~ones << d);
+    end
+    return value ^ {ones[50:0], 1'b1};
+  endfunction
+
   assign pay_start = rec_valid && !rec_abort && (rec_kind == 2'd2 || (rec_kind == 2'd0 && rec_len > {6'd0, rec_hdr_len}));
   assign start_split = (rec_kind == 2'd2) ? 6'd0 : rec_hdr_len[5:0];
   assign start_wrap = rec_pay_addr[5:0] < start_split;
@@ -150,7 +161,13 @@ module realigner
   // Both increments are formed ahead of the lane select, because pay_start
   // arrives late from the record compare.
   assign start_line_next = start_wrap ? rec_pay_addr[63:6] : line_increment(rec_pay_addr[63:6]);
-  assign lane_line_next = line_increment(lane_line);
+
+  // The lane's carry into bit 6 of the line comes from lane_high_up, which
+  // is formed a cycle ahead, so the lane loop holds only a 6-bit increment.
+  // A start line one below a buffer line whose low six bits are 0 lies in
+  // the high part below the buffer's, so that high part is the buffer's own.
+  assign lane_line_next = {(&lane_line[5:0]) ? lane_high_up : lane_line[57:6], lane_line[5:0] + 6'd1};
+  assign start_high_up = (start_wrap && rec_pay_addr[11:6] == 6'd0) ? rec_pay_addr[63:12] : high_increment(rec_pay_addr[63:12]);
   assign start_pos = start_wrap ? -16'sd64 - $signed({10'd0, rec_pay_addr[5:0]}) : -$signed({10'd0, rec_pay_addr[5:0]});
 
   always_comb begin
@@ -234,6 +251,7 @@ module realigner
   always_ff @(posedge move_clk) begin
     lane_first <= first && !step;
     lane_line <= step ? line_next : line;
+    lane_high_up <= pay_start ? start_high_up : high_increment(lane_line[57:6]);
     lane_pos <= step ? pos + 16'sd64 : pos;
   end
 

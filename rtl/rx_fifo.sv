@@ -7,11 +7,13 @@ module rx_fifo
   // rx side
   input  logic                rx_clk,
   input  logic                rx_rst,
+  input  logic                rx_rst_next,
   input  logic                push,
   input  logic [DATA_W-1:0]   push_data,
   input  logic [SIDE_W-1:0]   push_side,
   output logic                full,
   output logic                fifo_reset_rx,
+  output logic                fifo_reset_rx_next,
 
   // core side
   input  logic                core_clk,
@@ -62,8 +64,8 @@ module rx_fifo
   // RESET HANDSHAKE
   // Each side holds its reset request until the other side has answered,
   // and each side keeps its pointers cleared while a request or an answer
-  // of either side is still up. The side that did not start the reset is
-  // therefore released first and sees an empty FIFO.
+  // of either side is still up, so whichever side is released first sees
+  // an empty FIFO.
   logic rx_request;                           // rx reset seen, waiting for the core answer
   logic core_request;                         // core reset seen, waiting for the rx answer
   logic core_answer;                          // rx_request seen in the core domain
@@ -103,7 +105,16 @@ module rx_fifo
     .q   (rx_answer_core)
   );
 
-  assign fifo_reset_rx = rx_rst || rx_request || core_answer_rx || rx_answer;
+  // The rx view is a flop, so that rx_ingress can form s_axis_tready as a
+  // flop from its next value. A reset from the core side therefore reaches
+  // the rx pointers one rx cycle after rx_answer, and the release is one
+  // cycle later too.
+  assign fifo_reset_rx_next = rx_rst_next || rx_rst || rx_request || core_answer_rx || rx_answer;
+
+  always_ff @(posedge rx_clk) begin
+    fifo_reset_rx <= fifo_reset_rx_next;
+  end
+
   assign fifo_in_reset = core_rst || core_request || rx_answer_core || core_answer;
 
   // WRITE POINTER

@@ -4,6 +4,7 @@ module rx_ingress
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 rst_next,
   input  logic                 scan_en,
 
   // MAC stream
@@ -19,7 +20,8 @@ module rx_ingress
   output logic [DATA_W-1:0]    push_data,
   output logic [SIDE_W-1:0]    push_side,
   input  logic                 full,
-  input  logic                 fifo_reset_rx
+  input  logic                 fifo_reset_rx,
+  input  logic                 fifo_reset_rx_next
 );
 
   // ENTRY FORMAT
@@ -37,6 +39,8 @@ module rx_ingress
   logic  main_valid;
   beat_t main_beat;
   logic  skid_valid;
+  logic  skid_valid_next;
+  logic  tready_q;
   beat_t skid_beat;
 
   // PACKET STATE
@@ -50,7 +54,7 @@ module rx_ingress
   beat_t in_beat;
   logic  drain;
 
-  assign s_axis_tready = !skid_valid && !fifo_reset_rx && !rst;
+  assign s_axis_tready = tready_q;
   assign accept = s_axis_tvalid && s_axis_tready;
   assign keep_beat = accept && !discard;
 
@@ -92,20 +96,33 @@ module rx_ingress
   // beat accepted in that cycle waits in the skid register.
   assign drain = main_valid && !full;
 
+  always_comb begin
+    skid_valid_next = skid_valid;
+    if (rst || fifo_reset_rx)
+      skid_valid_next = 1'b0;
+    else if (skid_valid && (!main_valid || drain))
+      skid_valid_next = 1'b0;
+    else if (keep_beat && main_valid && !drain)
+      skid_valid_next = 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (rst || fifo_reset_rx) begin
       main_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      if (!main_valid || drain) begin
-        main_valid <= skid_valid || keep_beat;
-      end
-      if (skid_valid && (!main_valid || drain)) begin
-        skid_valid <= 1'b0;
-      end else if (keep_beat && main_valid && !drain) begin
-        skid_valid <= 1'b1;
-      end
+    end else if (!main_valid || drain) begin
+      main_valid <= skid_valid || keep_beat;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    skid_valid <= skid_valid_next;
+  end
+
+  // READY
+  // tready is low in every cycle in which rst or fifo_reset_rx is high, and
+  // is formed from their next values so that the port comes from a flop.
+  always_ff @(posedge clk) begin
+    tready_q <= !skid_valid_next && !fifo_reset_rx_next && !rst_next;
   end
 
   logic main_clk;

@@ -39,7 +39,11 @@ module wr_combiner
   output logic [5:0]          hdr_merged_record
 );
 
-  localparam int SLOTS = 8;
+  // Eight lines may be open. Two more slots hold closed lines until the line
+  // buffer takes them, so a header that opens two lines never waits for an
+  // eviction to drain.
+  localparam int SLOTS = 10;
+  localparam int COPIES = 5;                   // ready copies, two slots each
 
   typedef enum logic [1:0] {
     SLOT_FREE,
@@ -58,27 +62,54 @@ module wr_combiner
   logic [57:0]          line [SLOTS];
   logic [8:0]           queue [SLOTS];
   logic [15:0]          age [SLOTS];
+  logic [SLOTS-1:0]     aged;                  // age reached the timeout
   logic                 tph [SLOTS];
   logic [7:0]           steer [SLOTS];
   logic [5:0]           record [SLOTS];        // earliest packet with bytes in the line
+  logic [SLOTS-1:0]     earlier [SLOTS];       // earlier[i][j]: slot j opened before slot i
 
-  logic [3:0]           free_q;
-  logic [2:0]           victim_q;
-  logic [2:0]           output_pointer;
+  logic [SLOTS-1:0]     output_mask;           // slots at or after the round-robin pointer
   logic [SLOTS-1:0]     output_select;         // one-hot slot on the output, registered
-  logic [2:0]           output_index;
   logic                 output_valid;
-  logic [3:0]           spare_q;               // free slots plus closed slots
+  logic                 all_open;              // eight lines are open
+  logic [15:0]          timeout_less;          // FLUSH_TIMEOUT - 1
+
+  // ==========================================================================
+  // READY
+  // ==========================================================================
+
+  // Free-slot flags are kept in one copy per pair of slots and one for the
+  // port, because each copy gates the merge of 128 bytes.
+  logic [COPIES-1:0]    room_two;              // two or more free slots
+  logic [COPIES-1:0]    room_one;              // one or more free slots
+  logic                 port_room_two;
+  logic                 port_room_one;
+  logic [SLOTS-1:0]     accept_slot;
+  logic                 accept;
+  logic [6:0]           piece_end;
+  logic                 spans;
+
+  assign piece_end = {1'b0, hdr_piece_start} + hdr_piece_count;
+  assign spans = piece_end > 7'd64;
+
+  // A piece needs at most one slot, or two when it spans a line end.
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      accept_slot[i] = hdr_piece_valid && (room_two[i / 2] || (room_one[i / 2] && !spans));
+    end
+  end
+
+  assign hdr_piece_ready = (port_room_two || (port_room_one && !spans)) && !rst;
+  assign accept = hdr_piece_valid && hdr_piece_ready;
 
   // ==========================================================================
   // PIECE MATCH
   // ==========================================================================
 
-  logic                 accept;
-  logic [6:0]           piece_end;
-  logic                 spans;
   logic [6:0]           first_end;
   logic [57:0]          second_line;
+  logic [SLOTS-1:0]     open_slot;
+  logic [SLOTS-1:0]     timed_out;
   logic [SLOTS-1:0]     same_queue;
   logic [SLOTS-1:0]     continues;
   logic [SLOTS-1:0]     free;
@@ -91,16 +122,16 @@ module wr_combiner
   logic [SLOTS-1:0]     stop;                  // the queue moved on, so its line closes
   logic [63:0]          piece_mask;
 
-  assign accept = hdr_piece_valid && hdr_piece_ready;
-  assign piece_end = {1'b0, hdr_piece_start} + hdr_piece_count;
-  assign spans = piece_end > 7'd64;
   assign first_end = spans ? 7'd64 : piece_end;
   assign second_line = hdr_piece_line + 58'd1;
 
+  // A line that times out takes no more bytes, and the header opens a new one.
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      same_queue[i] = state[i] == SLOT_OPEN && queue[i] == hdr_piece_queue;
-      continues[i] = same_queue[i] && line[i] == hdr_piece_line && next[i] == {1'b0, hdr_piece_start};
+      open_slot[i] = state[i] == SLOT_OPEN;
+      timed_out[i] = open_slot[i] && aged[i];
+      same_queue[i] = open_slot[i] && queue[i] == hdr_piece_queue;
+      continues[i] = same_queue[i] && !aged[i] && line[i] == hdr_piece_line && next[i] == {1'b0, hdr_piece_start};
       free[i] = state[i] == SLOT_FREE;
     end
   end
@@ -132,60 +163,55 @@ module wr_combiner
   end
 
   // ==========================================================================
-  // SLOT UPDATE
+  // EVICTION
   // ==========================================================================
 
-  logic [SLOTS-1:0]     timed_out;
+  // A piece of a queue without an open line, which leaves a line open, is a
+  // ninth queue when eight lines are open. The line opened earliest is then
+  // closed, unless a timeout closes one in the same cycle. The eviction does
+  // not wait for the piece to be accepted.
+  logic                 own_open;
+  logic                 leaves_open;
+  logic                 evict_now;
+  logic [SLOTS-1:0]     eldest;
   logic [SLOTS-1:0]     evict;
-  logic [SLOTS-1:0]     leave;
-  logic                 output_leaves;
-  logic [2:0]           pointer_next;
-  logic [2:0]           select_index;
-  logic                 select_found;
-  slot_state_t          state_next [SLOTS];
+
+  assign own_open = |same_queue;
+  assign leaves_open = piece_end != 7'd64;
+  assign evict_now = hdr_piece_valid && all_open && !own_open && leaves_open && !(|timed_out);
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      timed_out[i] = state[i] == SLOT_OPEN && age[i] >= flush_timeout;
-      evict[i] = 1'b0;
-    end
-
-    // Close the oldest line early while pieces keep coming, so that a new
-    // queue finds two free slots without waiting for the eviction to drain.
-    if (hdr_piece_valid && spare_q < 4'd3 && queue[victim_q] != hdr_piece_queue) begin
-      evict[victim_q] = 1'b1;
+      eldest[i] = open_slot[i] && !(|(open_slot & earlier[i]));
     end
   end
 
-  // ROUND-ROBIN OUTPUT
-  // The next output slot is chosen from the next slot states and held as a
-  // one-hot, so that the line buffer sees the slot data straight from flops.
-  // A line still leaves in the cycle after it closes.
-  assign output_leaves = output_valid && hdr_line_ready;
-  assign leave = output_leaves ? output_select : '0;
-  assign pointer_next = output_leaves ? 3'(output_index + 3'd1) : output_pointer;
+  assign evict = evict_now ? eldest : '0;
 
-  always_comb begin
-    select_index = pointer_next;
-    select_found = 1'b0;
-    for (int k = SLOTS - 1; k >= 0; k--) begin
-      if (state_next[3'(pointer_next + 3'(k))] == SLOT_CLOSED) begin
-        select_index = 3'(pointer_next + 3'(k));
-        select_found = 1'b1;
-      end
-    end
-  end
+  // ==========================================================================
+  // SLOT UPDATE
+  // ==========================================================================
+
+  logic [SLOTS-1:0]     leave;
+  logic [SLOTS-1:0]     made_open;
+  logic [SLOTS-1:0]     closed_next;
+  logic [SLOTS-1:0]     free_next;
+  logic [SLOTS-1:0]     open_next;
+  slot_state_t          state_next [SLOTS];
+
+  assign leave = (output_valid && hdr_line_ready) ? output_select : '0;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       state_next[i] = state[i];
+      made_open[i] = 1'b0;
       if (state[i] == SLOT_OPEN && (timed_out[i] || evict[i])) begin
         state_next[i] = SLOT_CLOSED;
       end
       if (leave[i]) begin
         state_next[i] = SLOT_FREE;
       end
-      if (accept) begin
+      if (accept_slot[i]) begin
         if (stop[i]) begin
           state_next[i] = SLOT_CLOSED;
         end
@@ -196,11 +222,16 @@ module wr_combiner
           state_next[i] = SLOT_CLOSED;
         end else if (open_first[i]) begin
           state_next[i] = SLOT_OPEN;
+          made_open[i] = 1'b1;
         end
         if (open_second[i]) begin
           state_next[i] = SLOT_OPEN;
+          made_open[i] = 1'b1;
         end
       end
+      closed_next[i] = state_next[i] == SLOT_CLOSED;
+      free_next[i] = state_next[i] == SLOT_FREE;
+      open_next[i] = state_next[i] == SLOT_OPEN;
     end
   end
 
@@ -214,21 +245,47 @@ module wr_combiner
     end
   end
 
+  // OPENING ORDER
+  // At most one line is left open per cycle, so the order is total.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      for (int j = 0; j < SLOTS; j++) begin
+        if (rst) begin
+          earlier[i][j] <= 1'b0;
+        end else if (made_open[i] && i != j) begin
+          earlier[i][j] <= 1'b1;
+        end else if (made_open[j]) begin
+          earlier[i][j] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // TIMERS
+  // The timeout test is registered. Age reaches the timeout one cycle after
+  // it reaches the timeout less one, and a slot that opens was not open.
+  always_ff @(posedge clk) begin
+    timeout_less <= flush_timeout - 16'd1;
+    for (int i = 0; i < SLOTS; i++) begin
+      aged[i] <= state[i] == SLOT_OPEN && age[i] >= timeout_less;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
       if (state[i] == SLOT_OPEN && age[i] != 16'hffff) begin
         age[i] <= age[i] + 16'd1;
       end
-      if (accept && continues[i]) begin
+      if (accept_slot[i] && continues[i]) begin
         next[i] <= first_end;
         tph[i] <= tph[i] || hdr_piece_tph[0];
       end
-      if (accept && open_first[i]) begin
+      if (accept_slot[i] && open_first[i]) begin
         next[i] <= first_end;
         age[i] <= '0;
         tph[i] <= hdr_piece_tph[0];
       end
-      if (accept && open_second[i]) begin
+      if (accept_slot[i] && open_second[i]) begin
         next[i] <= piece_end - 7'd64;
         age[i] <= '0;
         tph[i] <= hdr_piece_tph[1];
@@ -248,7 +305,7 @@ module wr_combiner
     logic [7:0]         slot_steer;
     logic [5:0]         slot_record;
 
-    assign opening = accept && (open_first[i] || open_second[i]);
+    assign opening = accept_slot[i] && (open_first[i] || open_second[i]);
 
     clock_gate u_key_gate (
       .clk     (clk),
@@ -277,7 +334,7 @@ module wr_combiner
 
       clock_gate u_byte_gate (
         .clk     (clk),
-        .en      (opening || (accept && continues[i] && piece_mask[b])),
+        .en      (opening || (accept_slot[i] && continues[i] && piece_mask[b])),
         .test_en (scan_en),
         .gclk    (byte_clk)
       );
@@ -291,86 +348,114 @@ module wr_combiner
   end
 
   // ==========================================================================
-  // READY, VICTIM AND OUTPUT POINTER
+  // FREE SLOTS AND OPEN LINES
   // ==========================================================================
 
-  logic [3:0]           free_next;
-  logic [3:0]           spare_next;
-  logic [2:0]           oldest;
+  // At most eight lines are open, so eight are open exactly when no more
+  // than two of the ten slots are not. A threshold is shallower than a count.
+  logic                 two_next;
+  logic                 one_next;
+  logic                 shut_one;
+  logic                 shut_two;
+  logic                 shut_three;
 
   always_comb begin
-    free_next = '0;
-    spare_next = '0;
+    one_next = 1'b0;
+    two_next = 1'b0;
+    shut_one = 1'b0;
+    shut_two = 1'b0;
+    shut_three = 1'b0;
     for (int i = 0; i < SLOTS; i++) begin
-      free_next = free_next + {3'd0, state_next[i] == SLOT_FREE};
-      spare_next = spare_next + {3'd0, state_next[i] != SLOT_OPEN};
+      two_next = two_next || (one_next && free_next[i]);
+      one_next = one_next || free_next[i];
+      shut_three = shut_three || (shut_two && !open_next[i]);
+      shut_two = shut_two || (shut_one && !open_next[i]);
+      shut_one = shut_one || !open_next[i];
     end
   end
 
-  // OLDEST OPEN SLOT
-  // Every open slot is compared with every other at once. The previous
-  // victim is kept while it is still among the oldest, otherwise the lowest
-  // such slot is taken. The victim is one cycle stale, which only matters
-  // if it has closed meanwhile.
-  logic [SLOTS-1:0]     open_slot;
-  logic [SLOTS-1:0]     eldest;
-
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      open_slot[i] = state[i] == SLOT_OPEN;
-    end
-    for (int i = 0; i < SLOTS; i++) begin
-      eldest[i] = open_slot[i];
-      for (int j = 0; j < SLOTS; j++) begin
-        if (open_slot[j] && age[j] > age[i]) begin
-          eldest[i] = 1'b0;
-        end
+  for (genvar c = 0; c < COPIES; c++) begin : gen_room
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        room_two[c] <= 1'b0;
+        room_one[c] <= 1'b0;
+      end else begin
+        room_two[c] <= two_next;
+        room_one[c] <= one_next;
       end
     end
   end
 
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_room_two <= 1'b0;
+      port_room_one <= 1'b0;
+      all_open <= 1'b0;
+    end else begin
+      port_room_two <= two_next;
+      port_room_one <= one_next;
+      all_open <= !shut_three;
+    end
+  end
+
+  // ==========================================================================
+  // ROUND-ROBIN OUTPUT
+  // ==========================================================================
+
+  // The next output slot is chosen from the next slot states and held as a
+  // one-hot, so that the line buffer sees the slot data straight from flops.
+  // A line still leaves in the cycle after it closes.
+  logic [SLOTS-1:0]     mask_next;
+  logic [SLOTS-1:0]     after_select;
+  logic [SLOTS-1:0]     pick;
+
   always_comb begin
-    oldest = victim_q;
-    if (!eldest[victim_q]) begin
-      for (int i = SLOTS - 1; i >= 0; i--) begin
-        if (eldest[i]) begin
-          oldest = 3'(i);
-        end
+    for (int i = 0; i < SLOTS; i++) begin
+      after_select[i] = 1'b0;
+      for (int j = 0; j < i; j++) begin
+        after_select[i] = after_select[i] || output_select[j];
       end
     end
   end
+
+  // Both lowest-slot picks are formed in parallel, then one is taken.
+  logic [SLOTS-1:0]     closed_after;
+  logic [SLOTS-1:0]     pick_after;
+  logic [SLOTS-1:0]     pick_any;
+
+  assign mask_next = (output_valid && hdr_line_ready) ? after_select : output_mask;
+  assign closed_after = closed_next & mask_next;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      pick_after[i] = closed_after[i];
+      pick_any[i] = closed_next[i];
+      for (int j = 0; j < i; j++) begin
+        pick_after[i] = pick_after[i] && !closed_after[j];
+        pick_any[i] = pick_any[i] && !closed_next[j];
+      end
+    end
+  end
+
+  assign pick = (|closed_after) ? pick_after : pick_any;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      free_q <= '0;
-      spare_q <= '0;
-      output_pointer <= '0;
+      output_mask <= '1;
       output_valid <= 1'b0;
+      output_select <= '0;
     end else begin
-      free_q <= free_next;
-      spare_q <= spare_next;
-      output_pointer <= pointer_next;
-      output_valid <= select_found;
+      output_mask <= mask_next;
+      output_valid <= |closed_next;
+      output_select <= pick;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    output_index <= select_index;
-    for (int i = 0; i < SLOTS; i++) begin
-      output_select[i] <= select_found && select_index == 3'(i);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    victim_q <= oldest;
   end
 
   // ==========================================================================
   // OUTPUTS
   // ==========================================================================
-
-  // A piece needs at most one slot, or two when it spans a line end.
-  assign hdr_piece_ready = (free_q >= 4'd2 || (free_q == 4'd1 && !spans)) && !rst;
 
   logic [511:0]         output_data;
   logic [57:0]          output_line;
@@ -411,10 +496,10 @@ module wr_combiner
   assign hdr_line_steer = output_steer;
   assign hdr_line_record = output_record;
 
-  assign hdr_open_valid = accept && (need_first || need_second) && !rst;
+  assign hdr_open_valid = accept && (need_first || need_second);
   assign hdr_open_record = hdr_piece_record;
   assign hdr_open_count = {1'b0, need_first} + {1'b0, need_second};
-  assign hdr_merged_valid = accept && hdr_piece_last && !rst;
+  assign hdr_merged_valid = accept && hdr_piece_last;
   assign hdr_merged_record = hdr_piece_record;
 
 endmodule

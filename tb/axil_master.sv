@@ -90,6 +90,78 @@ module axil_master (
     end
   endtask
 
+  // Offers a second write as soon as the first one's address and data are
+  // taken, and holds bready low for a while. The block must take nothing of
+  // the second write before the first one's B transfer.
+  task automatic write_pair(input logic [11:0] first_addr, input logic [31:0] first_data,
+                            input logic [11:0] second_addr, input logic [31:0] second_data,
+                            output logic [1:0] first_resp, output logic [1:0] second_resp, output bit early);
+    bit address_done;
+    bit data_done;
+    bit first_done;
+    int held;
+    early = 0;
+    first_resp = '0;
+    second_resp = '0;
+    awaddr <= #(HOLD) first_addr;
+    wdata <= #(HOLD) first_data;
+    wstrb <= #(HOLD) 4'hF;
+    awvalid <= #(HOLD) 1'b1;
+    wvalid <= #(HOLD) 1'b1;
+    bready <= #(HOLD) 1'b0;
+    address_done = 0;
+    data_done = 0;
+    while (!(address_done && data_done)) begin
+      @(posedge clk);
+      if (awvalid && awready)
+        address_done = 1;
+      if (wvalid && wready)
+        data_done = 1;
+      awvalid <= #(HOLD) !address_done;
+      wvalid <= #(HOLD) !data_done;
+    end
+
+    // second write offered while the first B is held
+    awaddr <= #(HOLD) second_addr;
+    wdata <= #(HOLD) second_data;
+    awvalid <= #(HOLD) 1'b1;
+    wvalid <= #(HOLD) 1'b1;
+    address_done = 0;
+    data_done = 0;
+    first_done = 0;
+    held = 0;
+    while (!first_done || !address_done || !data_done) begin
+      @(posedge clk);
+      if (awvalid && awready) begin
+        address_done = 1;
+        if (!first_done)
+          early = 1;
+      end
+      if (wvalid && wready) begin
+        data_done = 1;
+        if (!first_done)
+          early = 1;
+      end
+      if (bvalid && bready) begin
+        first_resp = bresp;
+        first_done = 1;
+      end
+      held++;
+      awvalid <= #(HOLD) !address_done;
+      wvalid <= #(HOLD) !data_done;
+      bready <= #(HOLD) !first_done && held >= 6;
+    end
+    bready <= #(HOLD) 1'b1;
+    forever begin
+      @(posedge clk);
+      if (bvalid && bready) begin
+        second_resp = bresp;
+        bready <= #(HOLD) 1'b0;
+        return;
+      end
+    end
+  endtask
+
   task automatic read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp,
                       output bit aborted);
     bit address_done;

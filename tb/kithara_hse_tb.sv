@@ -388,7 +388,7 @@ module kithara_hse_tb;
     board.core_reset_begins();
     fork
       begin
-        core_cycles(3);
+        core_cycles(4);
         board.core_reset_acts();
       end
     join_none
@@ -728,6 +728,7 @@ module kithara_hse_tb;
   task automatic test_reset_core();
     logic [63:0] entry;
     logic [63:0] kept;
+    logic [63:0] value_entry;
     logic [31:0] value;
     logic [1:0] resp;
     bit aborted;
@@ -767,6 +768,32 @@ module kithara_hse_tb;
       check(resp == 2'b00 || resp == 2'b10, $sformatf("table command after a core reset answered %0d", resp));
       drain("core reset");
       check_counters($sformatf("after core reset %0d", round));
+
+      // a core reset that meets a table command in flight
+      entry = make_entry(MODE_L2, 0, round, 0, 0, 0, 0);
+      reg_write(REG_TABLE_INDEX, 32'd30);
+      reg_write(REG_TABLE_DATA_LO, entry[31:0]);
+      reg_write(REG_TABLE_DATA_HI, entry[63:32]);
+      fork
+        begin
+          @(posedge cfg_clk);
+          u_axil.write(12'(REG_TABLE_CMD), 32'h1, 4'hF, resp, aborted);
+        end
+        begin
+          cfg_cycles(round + 1);
+          pulse_core_reset();
+        end
+      join
+      check(!aborted && (resp == 2'b00 || resp == 2'b10),
+            $sformatf("table command met by a core reset answered %0d", resp));
+      core_cycles(4);
+      if (resp == 2'b00) begin
+        table_read(30, value_entry);
+        check(value_entry == entry, $sformatf("queue 30 reads %h after an OKAY table write, expected %h", value_entry,
+                                              entry));
+      end
+      $display("reset_core: table command met by a reset %0d cfg cycles after it answered %0d", round + 1, resp);
+      drain("core reset after a table command");
     end
     table_read(31, entry);
     check(entry == kept, $sformatf("table entry of queue 31 is %h after core resets, expected %h", entry, kept));
@@ -888,6 +915,8 @@ module kithara_hse_tb;
     layout_t layout;
     packet lone;
     int latency;
+    logic [1:0] pair_resp[2];
+    bit pair_early;
     u_axil.write_order = 3;
     board.knobs.bready_percent = 60;
 
@@ -923,6 +952,21 @@ module kithara_hse_tb;
     reg_write(REG_TABLE_DATA_HI, 32'h0123_4567);
     reg_write(REG_TABLE_DATA_HI, 32'hFF00_0000, 4'b1000);
     reg_expect(REG_TABLE_DATA_HI, 32'hFF23_4567, "TABLE_DATA_HI after a one-byte write");
+    reg_write('h044, 32'h0BAD_F00D);
+    reg_write(REG_ID, 32'h0BAD_F00D);
+    reg_expect(REG_TABLE_DATA_HI, 32'hFF23_4567, "TABLE_DATA_HI after writes to other addresses");
+    reg_expect(REG_TABLE_DATA_LO, 32'hDEAD_BEEF, "TABLE_DATA_LO after writes to other addresses");
+    reg_expect(REG_TABLE_INDEX, 32'h1FF, "TABLE_INDEX after writes to other addresses");
+
+    // a second write offered before the first one's response
+    @(posedge cfg_clk);
+    u_axil.write_pair(12'(REG_TABLE_INDEX), 32'd77, 12'(REG_TABLE_DATA_LO), 32'h1357_9BDF, pair_resp[0], pair_resp[1],
+                      pair_early);
+    check(!pair_early, "a second register write was taken before the first one's B transfer");
+    check(pair_resp[0] == 0 && pair_resp[1] == 0, $sformatf("overlapped register writes answered %0d and %0d",
+                                                            pair_resp[0], pair_resp[1]));
+    reg_expect(REG_TABLE_INDEX, 32'd77, "TABLE_INDEX after overlapped writes");
+    reg_expect(REG_TABLE_DATA_LO, 32'h1357_9BDF, "TABLE_DATA_LO after overlapped writes");
 
     // table commands, on both table macros
     first_entry = make_entry(MODE_FIXED, 1, 77, 90, 12, 300, 5) | (64'h1555 << 50);
@@ -1189,6 +1233,12 @@ module kithara_hse_tb;
       check(early == 4 * round, $sformatf("combiner: %0d lines were closed with %0d queues open, expected %0d", early,
                                           8 + 4 * round, 4 * round));
     end
+
+    // eviction takes the lines opened earliest, queues 50 to 53
+    for (int q = 50; q < 58; q++)
+      check(board.completions_of[q] == (q < 54 ? 1 : 0),
+            $sformatf("combiner: queue %0d had %0d completions before the timeout, so eviction missed the earliest line",
+                      q, board.completions_of[q]));
     drain("eviction");
 
     // a header that waits for its space response holds its completion

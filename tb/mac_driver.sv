@@ -47,7 +47,7 @@ module mac_driver (
   endtask
 
   // A beat taken at the edge where reset is first seen still counts,
-  // because the block leaves its own reset two edges later.
+  // because the block leaves its own reset three edges later.
   always @(posedge clk) begin
     if (tvalid && tready) begin
       if (beat == 0)

@@ -65,18 +65,18 @@ module port_checks (
   import kithara_tb_board::*;
 
   // RESET STATE SEEN FROM THE PORTS
-  // The block's synchronizers hold a domain two edges after its reset pin
-  // is first sampled low, until two edges after it is sampled high. Every
+  // The block's synchronizers hold a domain three edges after its reset pin
+  // is first sampled low, until three edges after it is sampled high. Every
   // valid and ready output of the domain must then be low. Nothing is
   // judged in the first eight edges, while the clock controllers start.
   int rx_samples = 0;
-  logic [1:0] rx_low = '0;
+  logic [2:0] rx_low = '0;
   int rx_core_low = 0;
   int rx_since_release = -1;
   int core_samples = 0;
-  logic [1:0] core_low = '0;
+  logic [2:0] core_low = '0;
   int cfg_samples = 0;
-  logic [1:0] cfg_low = '0;
+  logic [2:0] cfg_low = '0;
 
   // previous edge
   logic s_valid_q = 1'b0;
@@ -130,11 +130,11 @@ module port_checks (
 
   // RX DOMAIN
   always @(posedge rx_clk) begin
-    if (rx_samples >= 8 && rx_low[1] && s_axis_tready)
+    if (rx_samples >= 8 && rx_low[2] && s_axis_tready)
       board.fail("s_axis_tready high while the rx domain is in reset");
     if (rx_core_low >= 6 && s_axis_tready)
       board.fail("s_axis_tready high while the FIFO is held by a core reset");
-    if (rx_samples >= 8 && rx_rst_n && !rx_low[1])
+    if (rx_samples >= 8 && rx_rst_n && !rx_low[2])
       held("s_axis", s_valid_q, s_ready_q, s_axis_tvalid, s_payload == s_payload_q);
     if (s_axis_tvalid && s_axis_tkeep != '1 && !s_axis_tlast)
       board.fail("bench fault: partial tkeep on a beat that is not the last");
@@ -154,7 +154,7 @@ module port_checks (
     end
 
     rx_samples++;
-    rx_low = {rx_low[0], !rx_rst_n};
+    rx_low = {rx_low[1:0], !rx_rst_n};
     rx_core_low = core_rst_n ? 0 : rx_core_low + 1;
     s_valid_q <= s_axis_tvalid;
     s_ready_q <= s_axis_tready;
@@ -163,7 +163,7 @@ module port_checks (
 
   // CORE DOMAIN
   always @(posedge core_clk) begin
-    if (core_samples >= 8 && core_low[1]) begin
+    if (core_samples >= 8 && core_low[2]) begin
       if (wr_req_valid || cpl_valid || desc_req_valid || desc_hdr_req_valid)
         board.fail($sformatf("valid high while the core domain is in reset (wr_req %0b cpl %0b desc_req %0b desc_hdr_req %0b)",
                              wr_req_valid, cpl_valid, desc_req_valid, desc_hdr_req_valid));
@@ -182,7 +182,7 @@ module port_checks (
     end
 
     core_samples++;
-    core_low = {core_low[0], !core_rst_n};
+    core_low = {core_low[1:0], !core_rst_n};
     wr_valid_q <= wr_req_valid;
     wr_ready_q <= wr_req_ready;
     wr_payload_q <= wr_payload;
@@ -205,7 +205,7 @@ module port_checks (
 
   // CFG DOMAIN
   always @(posedge cfg_clk) begin
-    if (cfg_samples >= 8 && cfg_low[1]) begin
+    if (cfg_samples >= 8 && cfg_low[2]) begin
       if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)
         board.fail("AXI4-Lite ready or valid high while the cfg domain is in reset");
     end
@@ -215,7 +215,7 @@ module port_checks (
     end
 
     cfg_samples++;
-    cfg_low = {cfg_low[0], !cfg_rst_n};
+    cfg_low = {cfg_low[1:0], !cfg_rst_n};
     b_valid_q <= s_axil_bvalid;
     b_ready_q <= s_axil_bready;
     b_payload_q <= s_axil_bresp;

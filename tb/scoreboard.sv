@@ -202,7 +202,7 @@ package kithara_tb_board;
     endfunction
 
     // Called at the first core edge at which the synchronized reset holds
-    // the ports, so that handshakes of the two edges before it still count.
+    // the ports, so that handshakes of the three edges before it still count.
     function void core_reset_acts();
       for (int q = 0; q < QUEUES; q++) begin
         foreach (pending[q][i])
@@ -282,7 +282,7 @@ package kithara_tb_board;
         g.tag = int'(random.next() & 'hFFFF);
       end
       else begin
-        g.addr = PAY_BASE + (64'(next_buffer_index) << PAY_SHIFT);
+        g.addr = PAY_BASE + (64'(next_buffer_index) << PAY_SHIFT) + (64'(buffer_scramble(next_buffer_index)) << 36);
         if (knobs.unaligned_buffers)
           g.addr += 64'(random.range(0, 63));
         g.tag = next_buffer_index & 'hFFFF;
@@ -393,12 +393,19 @@ package kithara_tb_board;
     endfunction
 
     // HOST MEMORY
+    // Bits 55:36 of a payload buffer address are a fixed function of its
+    // index, so that the upper address bits of the buffer path toggle too.
+    function logic [19:0] buffer_scramble(int index);
+      return 20'(32'(index) * 32'h9E377);
+    endfunction
+
     function grant owner_of(logic [63:0] addr);
       logic [63:0] index;
       int id;
       if (addr >= PAY_BASE) begin
-        index = (addr - PAY_BASE) >> PAY_SHIFT;
-        if (index < 64'(next_buffer_index) && buffers.exists(int'(index)) && addr >= buffers[int'(index)].addr)
+        index = 64'(addr[35:PAY_SHIFT]);
+        if (index < 64'(next_buffer_index) && buffers.exists(int'(index)) && addr >= buffers[int'(index)].addr &&
+            addr < buffers[int'(index)].addr + (64'd1 << PAY_SHIFT))
           return buffers[int'(index)];
         return null;
       end
