@@ -11,6 +11,10 @@ set_case_analysis 0 [matching get_ports scan_en]
 set_case_analysis 0 [matching get_ports scan_clk]
 # Scan inputs are not read while scan_en is low, and the tester holds them.
 set_case_analysis 0 [matching get_ports scan_in*]
+# The chain ends are sampled by the tester in shift only, where the shift
+# constraints time them.
+set_output_delay 0 -clock core_clk [matching get_ports scan_out*]
+set_false_path -to [matching get_ports scan_out*]
 # scan_mode has been high for longer than the select synchronizer of each
 # controller takes, so every functional select has fallen. The cfg switch
 # then passes neither clock, since its scan branch also needs scan_en, and

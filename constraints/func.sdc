@@ -11,6 +11,10 @@ set_case_analysis 0 [matching get_ports scan_en]
 set_case_analysis 0 [matching get_ports scan_clk]
 # Scan inputs are tied low outside test.
 set_case_analysis 0 [matching get_ports scan_in*]
+# The chain ends are sampled by the tester in shift only, where the shift
+# constraints time them.
+set_output_delay 0 -clock core_clk [matching get_ports scan_out*]
+set_false_path -to [matching get_ports scan_out*]
 # The pulse gates of the clock controllers open only in capture, since
 # their enable needs scan_mode.
 set_case_analysis 0 [matching get_pins {u_occ_core.u_clock_out/C u_occ_rx.u_clock_out/C}]

@@ -1,10 +1,38 @@
 # MACRO CLOCK PINS
 set block [ord::get_db_block]
+set leaves_of_net [dict create]
+foreach {name registers} $::macro_clock_registers {
+  set leaves {}
+  foreach register $registers {
+    set leaf [[[$block findInst $register] findITerm CLK] getNet]
+    dict set leaves [$leaf getName] $leaf
+  }
+  dict set leaves_of_net $name [dict values $leaves]
+}
 foreach entry $::macro_clock_pins {
-  lassign $entry macro pin register
-  set leaf [[[$block findInst $register] findITerm CLK] getNet]
-  [[$block findInst $macro] findITerm $pin] connect $leaf
-  puts "$macro/$pin hung on [$leaf getName] beside $register"
+  lassign $entry macro pin original
+  set iterm [[$block findInst $macro] findITerm $pin]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set nearest ""
+  set best 1e12
+  foreach leaf [dict get $leaves_of_net $original] {
+    set driver ""
+    foreach candidate [$leaf getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  $iterm connect $nearest
+  puts [format "%s/%s hung on %s, driver %.1f um away" $macro $pin [$nearest getName] \
+    [ord::dbu_to_microns $best]]
 }
 
 # CONSTRAINTS AFTER THE TREE

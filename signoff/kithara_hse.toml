@@ -166,3 +166,8 @@ sources.VSS = [
   ["M9", 320.0, 120.0], ["M9", 328.0, 120.0], ["M9", 312.0, 160.0], ["M9", 320.0, 160.0],
   ["M9", 328.0, 160.0], ["M9", 312.0, 200.0], ["M9", 320.0, 200.0], ["M9", 328.0, 200.0],
 ]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next, stitched in placement"

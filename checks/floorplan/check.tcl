@@ -190,9 +190,16 @@ rule pin_sides [expr {![llength $misplaced]}] \
 # ROUTING LAYERS
 # Signals use M1 to M7: the flow's limit, every port shape, and any signal
 # wire already routed.
-set config [open flow/config.mk]
-regexp -line {^export MAX_ROUTING_LAYER = (\S+)} [read $config] -> top_layer
-close $config
+# The setting may stand in flow/config.mk or in a stage file that it includes.
+set top_layer none
+foreach file [glob flow/*.mk] {
+  set config [open $file]
+  regexp -line {^export MAX_ROUTING_LAYER = (\S+)} [read $config] -> top_layer
+  close $config
+}
+if {$top_layer eq "none"} {
+  utl::error FLW 920 "no MAX_ROUTING_LAYER in flow/*.mk"
+}
 set tech [[ord::get_db] getTech]
 set top_level [[$tech findLayer M7] getRoutingLevel]
 set high {}
@@ -223,8 +230,7 @@ rule routing_layers [expr {![llength $high]}] \
 
 # SCAN
 # Every flop but the clock controllers' own is a scan flop whose enable comes
-# from scan_en, through buffers only. Chains are held to their targets once
-# they are stitched.
+# from scan_en, through buffers only.
 set enable_nets [list [[$block findBTerm scan_en] getNet]]
 for {set index 0} {$index < [llength $enable_nets]} {incr index} {
   foreach iterm [[lindex $enable_nets $index] getITerms] {
@@ -261,10 +267,205 @@ foreach inst [$block getInsts] {
 }
 rule scan_flops [expr {![llength $plain] && $scan_flops}] \
   [expr {[llength $plain] ? "[llength $plain] faults: [join [lrange $plain 0 3] {; }]" : "$scan_flops scan flops, enables on scan_en"}]
-if {$stitched} {
-  rule scan_chains 0 "$stitched scan inputs are stitched, and chains are not traced yet"
-} else {
-  puts "NOTE scan_chains: not stitched yet, so chain count, balance and ends are not judged"
+
+# SCAN DOMAINS
+# A flop or lockup latch belongs to the controller whose output reaches its
+# clock pin through buffers, inverters and clock gates.
+set roots {rx u_occ_rx.u_clock_out core u_occ_core.u_clock_out cfg u_cfg_clock_ctrl.u_clock_out}
+set net_domain [dict create]
+foreach {domain root_name} $roots {
+  set root [$block findInst $root_name]
+  if {$root eq "NULL"} continue
+  set nets [list [[$root findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $net_domain [$net getId]]} continue
+    dict set net_domain [$net getId] $domain
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK} &&
+          [regexp {^(ICG|BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+}
+
+proc clock_domain {inst} {
+  global net_domain
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL" && [dict exists $net_domain [$net getId]]} {
+    return [dict get $net_domain [$net getId]]
+  }
+  return none
+}
+
+# Scan loads of a net: scan inputs, lockup latch inputs and scan_out ports,
+# found through any buffers and inverters that repair has put on the net.
+proc scan_loads {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend loads [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDF* $master] && $pin eq "SI"} {
+        lappend loads [list flop $inst]
+      } elseif {[string match DLL* $master] && $pin eq "D"} {
+        lappend loads [list lockup $inst]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+# SCAN CHAINS
+# Each chain is traced from its scan_in port to a scan_out port. Every scan
+# flop lies on exactly one chain, and each change of clock domain passes a
+# lockup latch that is clocked by the launching domain.
+set chain_faults {}
+set lengths {}
+set traced [dict create]
+set lockups 0
+set on_chain [dict create]
+set double_changes 0
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]]} {
+    lappend ports [$bterm getName]
+  }
+}
+set ports [lsort -dictionary $ports]
+set ends [dict create]
+foreach port $ports {
+  set net [[$block findBTerm $port] getNet]
+  set length 0
+  set domain ""
+  set changes 0
+  set pending_lockup ""
+  set last ""
+  set end ""
+  set elements {}
+  while {$net ne "NULL"} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      lappend chain_faults "$port: [llength $loads] scan loads after [expr {$last eq "" ? "the port" : [$last getName]}]"
+      break
+    }
+    lassign [lindex $loads 0] kind load
+    if {$kind eq "port"} {
+      set end $load
+      break
+    }
+    if {[dict exists $on_chain [$load getName]]} {
+      lappend chain_faults "$port: [$load getName] is reached twice"
+      break
+    }
+    dict set on_chain [$load getName] $port
+    lappend elements [$load getName]
+    if {$kind eq "lockup"} {
+      incr lockups
+      if {[clock_domain $load] ne $domain} {
+        lappend chain_faults "$port: lockup [$load getName] is clocked by [clock_domain $load], not by the launching domain $domain"
+      }
+      set pending_lockup $load
+      set net [[$load findITerm Q] getNet]
+      continue
+    }
+    set next_domain [clock_domain $load]
+    if {$next_domain eq "none"} {
+      lappend chain_faults "$port: [$load getName] is clocked by no controller"
+    }
+    if {$domain ne "" && $next_domain ne $domain} {
+      incr changes
+      if {$pending_lockup eq ""} {
+        lappend chain_faults "$port: $domain to $next_domain at [$load getName] without a lockup latch"
+      }
+    }
+    set pending_lockup ""
+    set domain $next_domain
+    set last $load
+    incr length
+    set net [[$load findITerm QN] getNet]
+  }
+  if {$end ne "" && [dict exists $ends $end]} {
+    lappend chain_faults "$port: $end ends two chains"
+  }
+  dict set ends $end $port
+  if {$end eq "" && ![llength $chain_faults]} {
+    lappend chain_faults "$port: the chain ends at [expr {$last eq "" ? "the port" : [$last getName]}] without reaching a scan_out port"
+  }
+  if {$last ne "" && [regexp {(^|\.)(u_sync_[^.]+|u_[a-z]+_reset)\.stage1\y} [$last getName]]} {
+    lappend chain_faults "$port: the chain ends on the synchronizer first stage [$last getName]"
+  }
+  if {$changes > 1} {
+    incr double_changes
+  }
+  lappend lengths $length
+  dict set traced $port $elements
+}
+
+set missed [expr {$scan_flops - [tcl::mathop::+ 0 {*}$lengths]}]
+if {$missed} {
+  lappend chain_faults "$missed scan flops on no chain"
+}
+set shortest [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}]
+set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
+rule scan_chain_count [expr {[llength $ports] == 16 && $stitched}] \
+  "[llength $ports] scan inputs, $stitched scan flop inputs stitched (16 chains)"
+rule scan_chain_balance [expr {$shortest > 0 && $longest <= 1.05 * $shortest}] \
+  [format "chains of %d to %d flops, %.2f%% apart (at most 5%%)" $shortest $longest \
+    [expr {$shortest ? 100.0 * ($longest - $shortest) / $shortest : 100.0}]]
+rule scan_chain_paths [expr {![llength $chain_faults]}] \
+  [expr {[llength $chain_faults] ? "[llength $chain_faults] faults: [join [lrange $chain_faults 0 5] {; }]" : \
+    "every scan flop on one chain, $lockups lockup latches at domain changes, no chain ends on a synchronizer first stage"}]
+# CHAIN LIST
+# The list written by the stitch, which the shift simulation reads, must
+# name the traced elements in their order.
+set list_file [file join [file dirname $::env(ODB)] scan_chains.txt]
+set listed [dict create]
+if {[file exists $list_file]} {
+  set channel [open $list_file]
+  foreach line [split [read $channel] \n] {
+    # Names hold backslashes, so lines are split as text, not as lists.
+    lassign [regexp -all -inline {\S+} $line] kind name input
+    switch -- $kind {
+      chain {set port $input; dict set listed $port {}}
+      flop - lockup {dict lappend listed $port $name}
+    }
+  }
+  close $channel
+}
+set differ {}
+dict for {port elements} $traced {
+  if {![dict exists $listed $port] || [dict get $listed $port] ne $elements} {
+    lappend differ $port
+  }
+}
+rule scan_chain_list [expr {[file exists $list_file] && ![llength $differ] && [dict size $listed] == [dict size $traced]}] \
+  [expr {![file exists $list_file] ? "no $list_file" : [llength $differ] ? "differs from the database on [join $differ {, }]" : "$list_file matches the database"}]
+if {$double_changes} {
+  puts "NOTE scan_chain_paths: $double_changes chains change clock domain more than once"
 }
 
 puts "$passed passed, $failed failed"
