@@ -81,6 +81,26 @@ those figures are estimates.
      - not run
      - 46.0%
      - this table
+   * - 7
+     - RTL of 215c79a
+     - placement (repair, detailed placement)
+     - -960.7
+     - -2,524
+     - +10.8
+     -
+     - not run
+     - not read
+     - :doc:`07_clock_tree`
+   * - 7a
+     - RTL of 215c79a
+     - clock tree, three attempts, hold repair stopped
+     - -1,038.8 before repair
+     - not read
+     - -313.5
+     -
+     - not run
+     - +1.2% hold buffers when stopped
+     - :doc:`07_clock_tree`
 
 WNS, TNS and hold are those of the functional mode. At synthesis they come
 from the netlist with no wires, and hold there is before any repair. Area
