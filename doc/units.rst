@@ -187,7 +187,8 @@ beat 0 of the packet is in tap 8, beat 1 in tap 7 and beat 2 in tap 6.
        payload buffer, 3 dropped (no buffer)
    * - ``rec_hdr_len[7:0]``
      - bytes that go to the header buffer (split point, or ``len`` for
-       kind 1, 0 otherwise)
+       kind 1, 0 otherwise, and 0 for a packet already cut by a FIFO reset
+       at the split stage)
    * - ``rec_pay_addr[63:0]``, ``rec_tag[15:0]``
      - payload buffer from the buffer response (kinds 0 and 2)
    * - ``rec_pay_shift_sel[5:0]``

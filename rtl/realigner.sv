@@ -107,6 +107,11 @@ module realigner
   logic [57:0]          lane_line_next;
   logic [51:0]          lane_high_up;          // lane_line[57:6] + 1, exact whenever lane_line[5:0] is 63
   logic [51:0]          start_high_up;
+  logic [25:0]          high_low_up;           // lane_line[31:6] + 1
+  logic                 high_low_full;
+  logic [25:0]          high_top;
+  logic [25:0]          high_top_up;           // lane_line[57:32] + 1
+  logic                 start_held;
   logic signed [15:0]   lane_pos;              // payload offset of that line's byte 0
   logic [5:0]           lane_record;
   logic [7:0]           lane_steer;
@@ -148,6 +153,15 @@ module realigner
       ones = ones & ~(~ones << d);
     end
     return value ^ {ones[50:0], 1'b1};
+  endfunction
+
+  function automatic logic [25:0] half_increment(logic [25:0] value);
+    logic [25:0] ones;
+    ones = value;
+    for (int d = 1; d < 26; d = 2 * d) begin
+      ones = ones & ~(~ones << d);
+    end
+    return value ^ {ones[24:0], 1'b1};
   endfunction
 
   assign pay_start = rec_valid && !rec_abort && (rec_kind == 2'd2 || (rec_kind == 2'd0 && rec_len > {6'd0, rec_hdr_len}));
@@ -251,8 +265,36 @@ module realigner
   always_ff @(posedge move_clk) begin
     lane_first <= first && !step;
     lane_line <= step ? line_next : line;
-    lane_high_up <= pay_start ? start_high_up : high_increment(lane_line[57:6]);
     lane_pos <= step ? pos + 16'sd64 : pos;
+  end
+
+  // HIGH PART INCREMENT
+  // Formed in two halves over two cycles. The high part changes only at a
+  // start or when the low six bits wrap, and the increment is next needed
+  // when they reach 63 again, so it may lag two cycles behind the lane. A
+  // start loads it directly and holds it for the cycle the halves still
+  // show the previous packet.
+  always_ff @(posedge clk) begin
+    high_low_up <= half_increment(lane_line[31:6]);
+    high_low_full <= &lane_line[31:6];
+    high_top <= lane_line[57:32];
+    high_top_up <= half_increment(lane_line[57:32]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_held <= 1'b0;
+    end else begin
+      start_held <= pay_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pay_start) begin
+      lane_high_up <= start_high_up;
+    end else if (!start_held) begin
+      lane_high_up <= {high_low_full ? high_top_up : high_top, high_low_up};
+    end
   end
 
   // SELECT STAGE REGISTER
