@@ -246,8 +246,8 @@ partners alike:
 - Once valid is high, it stays high and its payload stays unchanged until the
   transfer. The only exception is a reset of the domain that drives it.
 - Ready may rise and fall freely. Every valid and ready output of the block
-  comes from a flop and is gated only by its domain's reset, so none of them
-  depends on an input in the same cycle.
+  comes straight from a flop, so none of them depends on an input in the
+  same cycle.
 - No transfer completes in a cycle in which the block's side of the channel is
   in reset.
 

@@ -286,16 +286,28 @@ the unit is in reset.
      - ``rx_ingress`` (``s_axis_tready``), ``rx_fifo`` (``fifo_reset_rx``)
    * - ``core_clk``
      - ``rx_fifo``, ``beat_pipe``, ``policy``, ``realigner``,
-       ``wr_combiner``, ``line_buffer``, ``cpl_tracker``, and
+       ``wr_combiner``, ``line_buffer``, two for ``cpl_tracker``, and
        ``core_in_reset`` of ``cfg_regs``
-     - not yet connected
+     - ``policy`` (``desc_rsp_ready``, and ``desc_req_valid`` and
+       ``desc_hdr_req_valid`` in its two ``policy_queue`` stages),
+       ``realigner`` (``desc_hdr_rsp_ready``), ``line_buffer``
+       (``wr_req_valid``), ``cpl_tracker`` (``cpl_valid``)
    * - ``cfg_clk``
      - ``cfg_regs``
      - ``cfg_regs`` (``s_axil_*`` ready and valid)
 
-The core units that own ports still clear their ready and valid outputs
-combinationally from their own copy of ``rst``, until they take
-``rst_next``.
+``cpl_tracker`` takes ``rst`` for records 0 to 31 and its shared logic, and
+``rst_upper`` for records 32 to 63, because one copy would drive the reset
+flops of all 64 records. Both copies switch in the same cycle.
+
+A valid flop is cleared on ``rst`` or ``rst_next``. The header response
+ready of ``realigner`` comes from a flop that is loaded with
+``!rst_next && (rst || response_count_next != 2)``. It is low in every cycle
+of the reset and, because the response queue is empty after it, high in the
+first cycle after it. In ``line_buffer`` the count of lines still on their
+way (``visible_later``) and the sent-line flag clear on ``rst_next`` as
+well, so that the reset only clears registers there and enters no
+arithmetic.
 
 FIFO reset in the core pipeline
 -------------------------------

@@ -3,7 +3,9 @@ module cpl_tracker
   import hse_pkg::*;
 (
   input  logic                clk,
-  input  logic                rst,
+  input  logic                rst,          // records 0 to 31 and the shared logic
+  input  logic                rst_upper,    // records 32 to 63
+  input  logic                rst_next,
   input  logic                scan_en,
 
   // BEAT PIPE TAPS
@@ -64,6 +66,7 @@ module cpl_tracker
   // RECORDS
   // ==========================================================================
 
+  logic [RECORDS-1:0]   record_rst;
   logic [RECORDS-1:0]   used;
   logic [RECORDS-1:0]   youngest;              // youngest pending record of its queue
   logic [RECORDS-1:0]   waiting;               // an older record of its queue is pending
@@ -88,6 +91,12 @@ module cpl_tracker
   logic [8:0]           queue [RECORDS];
   logic [5:0]           older [RECORDS];
   logic [63:0]          header_addr [RECORDS];
+
+  // The records' reset flops are split over two copies of the reset to
+  // halve the fan-out of each. Both copies switch in the same cycle.
+  for (genvar i = 0; i < RECORDS; i++) begin : gen_record_rst
+    assign record_rst[i] = (i < RECORDS / 2) ? rst : rst_upper;
+  end
 
   // ==========================================================================
   // ALLOCATION
@@ -211,13 +220,17 @@ module cpl_tracker
   always_ff @(posedge clk) begin
     if (rst) begin
       hold_valid <= 1'b0;
-      ahead_mask <= '1;
-    end else begin
-      if (grant_fire || hold_move) begin
-        hold_valid <= grant_fire;
-      end
-      if (grant_fire) begin
-        ahead_mask <= ahead_mask_next;
+    end else if (grant_fire || hold_move) begin
+      hold_valid <= grant_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < RECORDS; i++) begin
+      if (record_rst[i]) begin
+        ahead_mask[i] <= 1'b1;
+      end else if (grant_fire) begin
+        ahead_mask[i] <= ahead_mask_next[i];
       end
     end
   end
@@ -263,7 +276,7 @@ module cpl_tracker
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < RECORDS; i++) begin
-      if (rst) begin
+      if (record_rst[i]) begin
         used[i] <= 1'b0;
         youngest[i] <= 1'b0;
       end else begin
@@ -421,16 +434,20 @@ module cpl_tracker
   assign out_load = !out_valid || cpl_ready;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rst_next) begin
       out_valid <= 1'b0;
+    end else if (out_load) begin
+      out_valid <= skid_valid || hold_move;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       skid_valid <= 1'b0;
-    end else begin
-      if (out_load) begin
-        out_valid <= skid_valid || hold_move;
-        skid_valid <= 1'b0;
-      end else if (hold_move) begin
-        skid_valid <= 1'b1;
-      end
+    end else if (out_load) begin
+      skid_valid <= 1'b0;
+    end else if (hold_move) begin
+      skid_valid <= 1'b1;
     end
   end
 
@@ -443,7 +460,9 @@ module cpl_tracker
     end
   end
 
-  assign cpl_valid = out_valid && !rst;
+  // out_valid clears on rst_next too, so cpl_valid is a plain flop output
+  // that is already low in the first cycle of the reset.
+  assign cpl_valid = out_valid;
   assign cpl_data = out_data;
 
   // ==========================================================================

@@ -122,12 +122,14 @@ module kithara_hse
   localparam int CORE_REALIGNER = 3;
   localparam int CORE_COMBINER = 4;
   localparam int CORE_LINE_BUFFER = 5;
-  localparam int CORE_TRACKER = 6;
-  localparam int CORE_REGISTERS = 7;
-  localparam int CORE_UNITS = 8;
+  localparam int CORE_TRACKER = 6;             // records 0 to 31
+  localparam int CORE_TRACKER_UPPER = 7;       // records 32 to 63
+  localparam int CORE_REGISTERS = 8;
+  localparam int CORE_UNITS = 9;
 
   logic                  rx_rst_next;
   logic [RX_UNITS-1:0]   rx_rst;
+  logic                  core_rst_next;
   logic [CORE_UNITS-1:0] core_rst;
   logic                  cfg_rst_next;
   logic                  cfg_rst;
@@ -148,7 +150,7 @@ module kithara_hse
     .clk       (core_tree_clk),
     .rst_n_in  (core_rst_n),
     .scan_mode (scan_mode),
-    .rst_next  (),
+    .rst_next  (core_rst_next),
     .rst       (core_rst)
   );
 
@@ -346,6 +348,7 @@ module kithara_hse
   policy u_policy (
     .clk                (core_tree_clk),
     .rst                (core_rst[CORE_POLICY]),
+    .rst_next           (core_rst_next),
     .scan_en            (scan_en),
     .fifo_in_reset      (fifo_in_reset),
     .ahead_valid        (ahead_valid),
@@ -456,6 +459,7 @@ module kithara_hse
   realigner u_realigner (
     .clk                  (core_tree_clk),
     .rst                  (core_rst[CORE_REALIGNER]),
+    .rst_next             (core_rst_next),
     .scan_en              (scan_en),
     .tap_valid            (tap_valid),
     .tap_last             (tap_last),
@@ -574,6 +578,7 @@ module kithara_hse
   line_buffer u_line_buffer (
     .clk              (core_tree_clk),
     .rst              (core_rst[CORE_LINE_BUFFER]),
+    .rst_next         (core_rst_next),
     .scan_en          (scan_en),
     .tap_valid        (tap_valid),
     .tap_last         (tap_last),
@@ -617,6 +622,8 @@ module kithara_hse
   cpl_tracker u_cpl_tracker (
     .clk                  (core_tree_clk),
     .rst                  (core_rst[CORE_TRACKER]),
+    .rst_upper            (core_rst[CORE_TRACKER_UPPER]),
+    .rst_next             (core_rst_next),
     .scan_en              (scan_en),
     .tap_valid            (tap_valid),
     .tap_first            (tap_first),

@@ -4,6 +4,7 @@ module line_buffer
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                rst_next,
   input  logic                scan_en,
 
   // BEAT PIPE TAPS
@@ -195,7 +196,7 @@ module line_buffer
   // A header line is stored only in a cycle without payload writes, so that
   // at most one segment opens per cycle. It waits in its combiner slot.
   assign write_header = hdr_line_valid && !take_header && header_room && !write_main && !write_tail && (|header_free);
-  assign hdr_line_ready = (take_header || write_header) && !rst;
+  assign hdr_line_ready = take_header || write_header;
 
   // ==========================================================================
   // MACROS
@@ -655,16 +656,20 @@ module line_buffer
   assign out_load = !out_valid || wr_req_ready;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rst_next) begin
       out_valid <= 1'b0;
+    end else if (out_load) begin
+      out_valid <= skid_valid || in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       skid_valid <= 1'b0;
-    end else begin
-      if (out_load) begin
-        out_valid <= skid_valid || in_valid;
-        skid_valid <= 1'b0;
-      end else if (in_valid) begin
-        skid_valid <= 1'b1;
-      end
+    end else if (out_load) begin
+      skid_valid <= 1'b0;
+    end else if (in_valid) begin
+      skid_valid <= 1'b1;
     end
   end
 
@@ -726,7 +731,9 @@ module line_buffer
     skid_record <= in_record;
   end
 
-  assign wr_req_valid = out_valid && !rst;
+  // out_valid clears on rst_next too, so wr_req_valid is a plain flop output
+  // that is already low in the first cycle of the reset.
+  assign wr_req_valid = out_valid;
   assign wr_req_addr = out_addr;
   assign wr_req_data = out_data;
   assign wr_req_be = out_be;
@@ -749,7 +756,7 @@ module line_buffer
   logic                 credit_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rst_next) begin
       sent_q <= 1'b0;
     end else begin
       sent_q <= out_valid && wr_req_ready;
@@ -773,15 +780,16 @@ module line_buffer
     end
   end
 
+  // Cleared a cycle early as well, so that it reads 0 throughout the reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rst_next) begin
       visible_later <= '0;
     end else begin
       visible_later <= visible_later_next;
     end
   end
 
-  assign visible_lines = (rst ? 5'd0 : visible_later) + {4'd0, tap_valid[1]} + {4'd0, tap_valid[1] && tap_last[1]};
+  assign visible_lines = visible_later + {4'd0, tap_valid[1]} + {4'd0, tap_valid[1] && tap_last[1]};
 
   assign reserved = {3'd0, visible_lines} + {7'd0, pay_main_valid} + {7'd0, pay_tail_valid} + 8'(PENDING_LINES + INVISIBLE_LINES);
   assign min_free = 7'(ROWS) - ((bank_lines[0] > bank_lines[1]) ? bank_lines[0] : bank_lines[1]);
@@ -795,7 +803,7 @@ module line_buffer
   logic [4:0]           fits;                  // room with k more lines reserved
   logic [2:0]           reserved_more;
 
-  assign reserved_base = {3'd0, rst ? 5'd0 : visible_later} + 8'(PENDING_LINES + INVISIBLE_LINES);
+  assign reserved_base = {3'd0, visible_later} + 8'(PENDING_LINES + INVISIBLE_LINES);
   assign reserved_more = {2'd0, tap_valid[1]} + {2'd0, tap_valid[1] && tap_last[1]} + {2'd0, pay_main_valid}
                          + {2'd0, pay_tail_valid};
 
@@ -819,7 +827,7 @@ module line_buffer
     end
   end
 
-  assign line_sent_valid = sent_q && !rst;
+  assign line_sent_valid = sent_q;
   assign line_sent_record = sent_record_q;
   assign line_credit = credit_q;
   assign cnt_lines = line_count;

@@ -4,6 +4,7 @@ module policy
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    rst_next,
   input  logic                    scan_en,
   input  logic                    fifo_in_reset,
 
@@ -288,6 +289,7 @@ module policy
   policy_queue #(.WIDTH(QUEUE_W), .DEPTH(RECORDS)) request_queue (
     .clk        (clk),
     .rst        (rst),
+    .rst_next   (rst_next),
     .scan_en    (scan_en),
     .push       (req_push),
     .push_data  (l2_queue),
@@ -381,7 +383,7 @@ module policy
 
   assign head_whole = slot_whole[head];
   assign head_wants_rsp = ~head_whole;
-  assign desc_rsp_ready = rsp_ready_q & ~rst;
+  assign desc_rsp_ready = rsp_ready_q;
   assign rsp_push = desc_rsp_valid & desc_rsp_ready;
   assign rsp_pop = start & head_wants_rsp;
   assign rsp_count_next = rsp_count + (RSP_W + 1)'(rsp_push) - (RSP_W + 1)'(rsp_pop);
@@ -415,11 +417,19 @@ module policy
       rsp_write_ptr <= '0;
       rsp_read_ptr <= '0;
       rsp_count <= '0;
-      rsp_ready_q <= 1'b0;
     end else begin
       rsp_write_ptr <= rsp_write_ptr + RSP_W'(rsp_push);
       rsp_read_ptr <= rsp_read_ptr + RSP_W'(rsp_pop);
       rsp_count <= rsp_count_next;
+    end
+  end
+
+  // The ready flop clears a cycle ahead of rst, so desc_rsp_ready is low in
+  // every cycle of the reset without a gate behind the flop.
+  always_ff @(posedge clk) begin
+    if (rst || rst_next) begin
+      rsp_ready_q <= 1'b0;
+    end else begin
       rsp_ready_q <= rsp_count_next < (RSP_W + 1)'(RSP_DEPTH);
     end
   end
@@ -721,6 +731,7 @@ module policy
   policy_queue #(.WIDTH(QUEUE_W + 8), .DEPTH(HDR_QUEUE_DEPTH)) header_queue (
     .clk        (clk),
     .rst        (rst),
+    .rst_next   (rst_next),
     .scan_en    (scan_en),
     .push       (hdr_push_q),
     .push_data  ({rec_queue, rec_hdr_len}),

@@ -5,6 +5,7 @@ module policy_queue #(
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              rst_next,
   input  logic              scan_en,
   input  logic              push,
   input  logic [WIDTH-1:0]  push_data,
@@ -36,8 +37,10 @@ module policy_queue #(
   assign moved = bypass | load;
   assign store = push & ~bypass;
 
+  // The stage clears on rst_next as well, so out_valid is a plain flop
+  // output that is low in every cycle of the reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rst_next) begin
       stage_valid <= 1'b0;
     end else if (moved) begin
       stage_valid <= 1'b1;
@@ -69,7 +72,7 @@ module policy_queue #(
     out_data <= bypass ? push_data : head_entry;
   end
 
-  assign out_valid = stage_valid & ~rst;
+  assign out_valid = stage_valid;
 
   // STORAGE
   // The entry at the write pointer is free unless the queue is full, so it

@@ -4,6 +4,7 @@ module realigner
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                rst_next,
   input  logic                scan_en,
 
   // BEAT PIPE TAPS
@@ -520,6 +521,8 @@ module realigner
   logic                 response_write;
   logic                 response_read;
   logic [1:0]           response_count;
+  logic [1:0]           response_count_next;
+  logic                 response_ready_q;
   logic                 response_take;
   logic                 response_push;
 
@@ -637,8 +640,9 @@ module realigner
   end
 
   // RESPONSE QUEUE
-  assign desc_hdr_rsp_ready = response_count != 2'd2 && !rst;
+  assign desc_hdr_rsp_ready = response_ready_q;
   assign response_push = desc_hdr_rsp_valid && desc_hdr_rsp_ready;
+  assign response_count_next = response_count + {1'b0, response_push} - {1'b0, response_take};
 
   for (genvar s = 0; s < 2; s++) begin : gen_response
     logic               slot_clk;
@@ -672,8 +676,15 @@ module realigner
       if (response_take) begin
         response_read <= !response_read;
       end
-      response_count <= response_count + {1'b0, response_push} - {1'b0, response_take};
+      response_count <= response_count_next;
     end
+  end
+
+  // The ready flop clears a cycle ahead of rst. In the last cycle of the
+  // reset the queue is known to be empty, so the flop is loaded high and
+  // ready is already high in the first cycle after the reset.
+  always_ff @(posedge clk) begin
+    response_ready_q <= !rst_next && (rst || response_count_next != 2'd2);
   end
 
   // ==========================================================================

@@ -223,7 +223,8 @@ module latency_tb;
 
       read_cycle = -1;
       write_cycle = -1;
-      buffer_low = PAY_BASE + (64'(board.next_buffer_index) << PAY_SHIFT);
+      buffer_low = PAY_BASE + (64'(board.next_buffer_index) << PAY_SHIFT)
+                   + (64'(board.buffer_scramble(board.next_buffer_index)) << 36);
       board.mac_queue.push_back(p);
       for (int waited = 0; waited < 400 && board.completions_of[queue] == 0; waited++)
         @(posedge core_clk);

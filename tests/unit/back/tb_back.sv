@@ -12,6 +12,10 @@ module tb_back;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic rst_next = 1'b1;                       // rst one cycle ahead
+  logic rst_upper;
+
+  assign rst_upper = rst;
   longint cycle = 0;
   string test_name;
   int errors = 0;
@@ -734,7 +738,9 @@ module tb_back;
       add_packet($urandom % 6, (kind == 1) ? 1 + $urandom % 128 : 60 + $urandom % 400, kind, 14 + $urandom % 100, $urandom % 64);
     end
     release_gate = packet_total;
-    wait_cycles(250);
+    wait_cycles(249);
+    rst_next = 1'b1;
+    wait_cycles(1);
     rst = 1'b1;
     for (int i = 0; i < packet_total; i++) begin
       if (p_read_cycle[i] >= 0 && p_done_cycle[i] < 0) begin
@@ -749,7 +755,9 @@ module tb_back;
       queue_expect[p_queue[i]].push_back(i);
     end
     $display("reset  at cycle %0d, %0d packets abandoned in flight, %0d to go", cycle, abandoned, packet_total - next_packet);
-    wait_cycles(16);
+    wait_cycles(15);
+    rst_next = 1'b0;
+    wait_cycles(1);
     rst = 1'b0;
     if (line_credit || hdr_credit || cpl_credit) begin
       $display("ERROR: a credit is high in the first cycle after reset");
@@ -822,7 +830,9 @@ module tb_back;
     for (int k = 0; k < 10; k++) begin
       tap_id[k] = 0;
     end
-    wait_cycles(4);
+    wait_cycles(3);
+    rst_next = 1'b0;
+    wait_cycles(1);
     rst = 1'b0;
     case (test_name)
       "shift": test_shift();

@@ -12,6 +12,7 @@ module policy_tb;
   // DUT SIGNALS
   logic                   clk = 1'b0;
   logic                   rst = 1'b1;
+  logic                   rst_next = 1'b1;
   logic                   fifo_in_reset = 1'b0;
 
   logic                   ahead_valid = 1'b0;
@@ -131,6 +132,7 @@ module policy_tb;
   policy dut (
     .clk                 (clk),
     .rst                 (rst),
+    .rst_next            (rst_next),
     .scan_en             (1'b0),
     .fifo_in_reset       (fifo_in_reset),
     .ahead_valid         (ahead_valid),
@@ -615,6 +617,8 @@ module policy_tb;
 
   task automatic core_reset();
     @(posedge clk);
+    rst_next <= 1'b1;
+    @(posedge clk);
     rst <= 1'b1;
     supply = 1'b0;
     repeat (6) @(posedge clk);
@@ -630,6 +634,8 @@ module policy_tb;
     desc_rsp_valid <= 1'b0;
     count_starts = 0;
     count_drops = 0;
+    rst_next <= 1'b0;
+    @(posedge clk);
     rst <= 1'b0;
     @(posedge clk);
   endtask
@@ -651,6 +657,8 @@ module policy_tb;
     repeat (5) @(posedge clk);
     offer_in_reset = 1'b0;
     repeat (2) @(posedge clk);
+    rst_next <= 1'b0;
+    @(posedge clk);
     rst <= 1'b0;
     repeat (2) @(posedge clk);
 
