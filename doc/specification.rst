@@ -267,8 +267,9 @@ Units
      - 13.7k
    * - ``wr_combiner``
      - core
-     - eight open header lines, one-cycle byte-valid merge, timeout flush
-     - 5,400
+     - ten line slots with at most eight lines open, one-cycle byte-valid
+       merge, timeout flush
+     - 7,000
      - 9k
    * - ``line_buffer``
      - core
@@ -292,7 +293,7 @@ Units
      - 60
      - 0.2k
 
-The sum is about 32,900 flops and 60,000 cells, every flop a scan flop.
+The sum is about 34,500 flops and 62,000 cells, every flop a scan flop.
 Against the plan's count we added the header queue and more policy records
 with the split-stage registers. ``HDR_WINDOW_BYTES`` sets the parser's
 byte-extraction muxes and was to be chosen after the first synthesis,
@@ -340,6 +341,9 @@ The main rules of each unit that the ports do not show:
   merge does not restart it. The timer runs while the write-request port
   stalls. ``FLUSH_TIMEOUT`` has a minimum of 8, so a line always closes.
   When a ninth queue needs a slot, the line opened earliest is closed.
+  Two of the ten slots only hold closed lines until the line buffer takes
+  them, so that eight lines can stay open while a header that crosses a
+  line end still finds a slot.
 - A line names the earliest packet whose bytes it carries. ``cpl_tracker``
   counts, for each record, the lines that name it and have not left the
   port. A record is released when that count is zero, its last payload byte
