@@ -109,8 +109,52 @@ check-floorplan: global_place
 # CI runs the flow through global placement and the checks on its result.
 ci: global_place check-floorplan early
 
+# CHECKS AND VIEWS OF THE FINAL LAYOUT
+corner_libs = $(shell $(ORFS) print-$(1)_LIB_FILES | sed 's/^[^:]*: //')
+PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+FINAL_ODB = $(RESULTS)/6_final.odb
+
+.PHONY: check-clock check-cells check-final check-scan check-function handoff \
+	faults-clock faults-cells
+
+check-clock:
+	SLOW_LIBS='$(call corner_libs,SLOW)' FAST_LIBS='$(call corner_libs,FAST)' \
+		ODB=$(FINAL_ODB) SPEF_DIR=$(PARASITICS) OUT=$(BUILD_DIR)/checks/clock \
+		JOBS=2 THREADS=4 checks/clock/run.sh
+
+check-cells:
+	ODB=$(FINAL_ODB) openroad -exit -no_splash checks/cells/check.tcl
+
+check-final:
+	ODB=$(FINAL_ODB) openroad -exit -no_splash checks/floorplan/check.tcl
+
+check-scan:
+	checks/scan/run.sh $(FINAL_ODB) $(RESULTS)/scan_chains.txt $(BUILD_DIR)/checks/scan
+
+check-function:
+	python3 checks/occ/run_occ.py
+	python3 checks/xprop/run_xprop.py
+	checks/latency/run.sh
+
+handoff:
+	SLOW_LIBS='$(call corner_libs,SLOW)' FAST_LIBS='$(call corner_libs,FAST)' \
+		RESULTS=$(RESULTS) SPEF_DIR=$(PARASITICS) OUT=$(BUILD_DIR)/handoff \
+		THREADS=$(NUM_CORES) flow/views.sh
+
+faults-clock:
+	LIBS='$(call corner_libs,SLOW)' ODB=$(FINAL_ODB) SPEF=$(PARASITICS)/slow.spef \
+		OUT=$(BUILD_DIR)/faults/clock tests/faults/clock/run.sh
+
+faults-cells:
+	ODB=$(FINAL_ODB) OUT=$(BUILD_DIR)/faults/cells tests/faults/cells/run.sh
+
+# Every check runs even after one has failed, and any failure fails the run.
 signoff: finish
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory -k check-clock check-cells check-final check-scan \
+		check-function handoff || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+set -u
+
+results=${RESULTS:-build/kithara_hse/results/asap7/kithara_hse/base}
+export ODB=${ODB:-$results/6_final.odb}
+spef_dir=${SPEF_DIR:-build/signoff/kithara_hse/parasitics}
+out=${OUT:-build/kithara_hse/handoff}
+modes=${MODES:-func shift capture}
+corners=${CORNERS:-slow fast}
+threads=${THREADS:-4}
+
+mkdir -p "$out/work"
+failed=()
+
+view() {
+  local log=$1
+  shift
+  env "$@" openroad -exit -no_splash -threads "$threads" flow/views.tcl > "$out/work/$log.log" 2>&1
+  local status=$?
+  local verdict
+  verdict=$(tail -n 1 "$out/work/$log.log")
+  echo "$log: $verdict"
+  if [[ $status -ne 0 || $verdict != PASS* ]]; then
+    failed+=("$log")
+  fi
+}
+
+# ABSTRACT, NETLIST AND LAYOUT
+view abstract VIEW=abstract LIBS="$SLOW_LIBS" OUT="$out"
+if cp "$results/6_final.gds" "$out/kithara_hse.gds"; then
+  echo "gds: copied from 6_final.gds"
+else
+  failed+=(gds)
+fi
+
+# PARASITICS, TIMING MODELS AND CONSTRAINTS
+for corner in $corners; do
+  libs_name=${corner^^}_LIBS
+  if cp "$spef_dir/$corner.spef" "$out/kithara_hse_$corner.spef"; then
+    echo "spef $corner: copied from $spef_dir"
+  else
+    failed+=("spef_$corner")
+  fi
+  for mode in $modes; do
+    write_sdc=0
+    [[ $corner == slow ]] && write_sdc=1
+    view "${mode}_$corner" VIEW=timing LIBS="${!libs_name:-}" SPEF="$spef_dir/$corner.spef" \
+      MODE="$mode" CORNER="$corner" OUT="$out" WRITE_SDC=$write_sdc
+  done
+done
+
+if [[ ${#failed[@]} -ne 0 ]]; then
+  echo "FAIL: hand-off views ${failed[*]}"
+  exit 1
+fi
+echo "PASS: hand-off views in $out"
