@@ -6,9 +6,9 @@ working concrete cases through it and recomputing its budgets. Rows 1 to 15
 are the findings of that review. Rows 16 to 19 are faults found later in the
 same way, row 20 is the review of the one architecture change since, rows
 21 and 22 came out of the derivations in the specification, row 23 came out
-of the first synthesis, and rows 24 and 25 are testbench misses still
-open. Every fix is
-in the specification or the interface note. Runs named ``+test=NAME`` are
+of the first synthesis, rows 24 and 25 are faults that the testbench found,
+and rows 26 and 27 came out of placement and the first clock tree. Every fix
+is in the specification or the interface note. Runs named ``+test=NAME`` are
 testbench runs.
 
 .. list-table::
@@ -240,12 +240,34 @@ testbench runs.
        the interface note closes a line on eviction only when a new queue
        needs a slot.
      - minor
-     - Open: listed as a testbench miss.
-     - ``+test=combiner``
+     - Fixed: ten line slots, at most eight lines open, eviction only for a
+       ninth queue, the two spare slots holding closed lines only.
+     - ``+test=combiner`` (also checks that eviction closes the lines
+       opened earliest)
    * - 25
      - After an rx reset, a truncated packet can report a header length with
        header address 0, and its header space response can then go to a
        later packet of another queue.
      - serious
-     - Open: listed as a testbench miss.
+     - Fixed: ``policy`` sends no header space request for a packet that a
+       FIFO reset has already cut at the split stage, and reports header
+       length 0 for it.
      - ``+test=reset_all``
+   * - 26
+     - The core reset and a few select registers drive thousands of loads,
+       which placement repair strings along chains of up to 43 buffers, so
+       placed core timing misses by 0.9 ns while synthesis is within 72 ps.
+     - serious
+     - Partly fixed: every unit has its own registered reset copy and every
+       port valid and ready comes straight from a flop. The select and
+       control fan-out of the realigner, line buffer, combiner and
+       completion tracker is still open.
+     - placement run 8 in ``runs/``
+   * - 27
+     - The clock tree builder balances each clock alone and leaves gated
+       and free branches apart, so the cfg_clk tree came out 300 ps ahead
+       of the core tree, and insertion and skew exceed 350 ps and 80 ps.
+     - serious
+     - Partly fixed: the cfg_clk root is delayed to the core tree's mean
+       latency. Insertion and skew are still open.
+     - clock tree runs 7a and 8a in ``runs/``

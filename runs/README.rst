@@ -101,6 +101,26 @@ those figures are estimates.
      - not run
      - +1.2% hold buffers when stopped
      - :doc:`07_clock_tree`
+   * - 8
+     - RTL of 7cf7c61, 128,382 cells
+     - placement with chains stitched
+     - -913.6
+     - -2,050
+     - +10.9
+     -
+     - not run
+     - 47.2%
+     - :doc:`08_stitched_placement`
+   * - 8a
+     - RTL of 7cf7c61
+     - clock tree, hold repair stopped
+     - not read
+     - not read
+     - -235.9
+     -
+     - not run
+     - 51.3%, +1.5% hold buffers when stopped
+     - :doc:`08_stitched_placement`
 
 WNS, TNS and hold are those of the functional mode. At synthesis they come
 from the netlist with no wires, and hold there is before any repair. Area
