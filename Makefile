@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	VERILOG_FILES='$(VERILOG_FILES)' \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: FORCE all synth floorplan global_place place cts route finish \
+.PHONY: FORCE picture all synth floorplan global_place place cts route finish \
 	early timing check-floorplan ci signoff clean
 
 all: finish
@@ -102,6 +102,10 @@ timing: $(RESULTS)/$(STAGE).odb
 		ODB=$(RESULTS)/$(STAGE).odb MODE=$$mode openroad -exit -no_splash \
 			-threads $(NUM_CORES) flow/timing.tcl > $(REPORTS)/timing_$(STAGE)_$$mode.rpt || exit 1; \
 	done
+
+# The README's layout picture, from the database of one stage.
+picture:
+	flow/picture.sh $(RESULTS)/$(STAGE).odb doc/layout.png
 
 check-floorplan: global_place
 	ODB=$(RESULTS)/3_3_place_gp.odb openroad -exit -no_splash checks/floorplan/check.tcl
