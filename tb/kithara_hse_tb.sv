@@ -668,6 +668,21 @@ module kithara_hse_tb;
     send_mixed(140, queues);
     drain("back-pressure");
 
+    // desc_req_ready is held low until every policy record waits on its
+    // buffer request. Each round adds nine requests, so the request queue is
+    // full once at every pointer position.
+    board.knobs = new();
+    for (int q = 8; q < 16; q++)
+      table_write(q, make_entry(MODE_NONE, 0, 0, 0, 0, 0, 0));
+    for (int round = 0; round < 8; round++) begin
+      board.knobs.desc_ready_percent = 0;
+      for (int n = 0; n < 9; n++)
+        send(builder.raw(8 + (n + round) % 8, 64 + 16 * n));
+      core_cycles(120);
+      board.knobs.desc_ready_percent = 100;
+      drain("held buffer requests", 600);
+    end
+
     // Fixed response latencies with every ready high: one packet per cycle
     // must hold up to eight cycles.
     board.knobs = new();
@@ -695,6 +710,7 @@ module kithara_hse_tb;
   task automatic test_reset_rx();
     int set_a[$] = '{10, 11, 12, 13};
     int set_b[$] = '{20, 21, 22, 23};
+    int accepted;
     for (int q = 10; q < 14; q++) begin
       table_write(q, random_entry(q % 5 + 1));
       table_write(q + 10, random_entry(q % 5 + 1));
@@ -719,6 +735,37 @@ module kithara_hse_tb;
       join
       core_cycles(300);
       drain("rx reset");
+      board.resolve_uncertain();
+    end
+
+    // Slow write requests keep short packets announced but unread, so their
+    // records leave as flush beats while a packet is cut.
+    for (int round = 0; round < 4; round++) begin
+      board.knobs.mac_gap_percent = 0;
+      board.knobs.wr_ready_percent = round % 2 == 0 ? 60 : 30;
+      traffic_on(set_a, 24, round < 2 ? 500 : 100);
+      core_cycles(board.random.range(100, 300));
+      board.mac_queue = {};
+      pulse_rx_reset();
+      board.knobs.wr_ready_percent = 100;
+      drain("rx reset with a backlog");
+      board.resolve_uncertain();
+    end
+
+    // reset stepped over the first reads of a two-beat header
+    table_write(14, make_entry(MODE_FIXED, 0, 120, 0, 0, 0, 0));
+    table_write(15, make_entry(MODE_L4, 0, 0, 200, 0, 0, 0));
+    for (int step = 0; step < 16; step++) begin
+      accepted = board.packets_accepted;
+      if (step % 2 == 0)
+        send(make_packet(14, plain_layout(4, 6, 400)));
+      else
+        send(make_packet(15, plain_layout(4, 6, 50)));
+      while (board.packets_accepted == accepted)
+        @(posedge rx_clk);
+      #(0.9 + 0.37 * step);
+      pulse_rx_reset();
+      drain("rx reset in a header", 600);
       board.resolve_uncertain();
     end
     $display("reset_rx: %0d truncated, %0d vanished", board.truncated, board.vanished);
@@ -904,6 +951,24 @@ module kithara_hse_tb;
       end
     end
     $display("reset_all: %0d truncated, %0d vanished", board.truncated, board.vanished);
+  endtask
+
+  // In scan_mode the rx domain's reset follows rx_rst_n with no
+  // synchronizer. The port is pulled low just before a scan_clk edge,
+  // because the port checks expect tready low three rx_clk edges later.
+  task automatic check_scan_reset();
+    check(s_axis_tready === 1'b1, "s_axis_tready low before scan_mode was set");
+    @(negedge scan_clk);
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (6) @(posedge scan_clk);
+    check(s_axis_tready === 1'b1, "s_axis_tready fell in scan_mode with rx_rst_n high");
+    @(negedge scan_clk);
+    #4.5;
+    rx_rst_n = 1'b0;
+    @(posedge scan_clk);
+    #1.0;
+    check(s_axis_tready === 1'b0, "s_axis_tready high after a scan_clk edge with rx_rst_n low in scan_mode");
   endtask
 
   // REGISTERS
@@ -1141,13 +1206,36 @@ module kithara_hse_tb;
       foreach (lengths[i])
         parser_case(q, plain_layout(4, 6, 100), lengths[i]);
 
+    // Two inner tags, with the inner header start stepped over every
+    // 4-byte position that the outer stack allows.
+    for (int tags = 0; tags <= 2; tags += 2)
+      for (int options = 0; options <= 40; options += 4) begin
+        layout = plain_layout(4, 17, 20);
+        layout.tags = tags;
+        layout.ip_options = options;
+        layout.vxlan = 1;
+        layout.inner_tags = 2;
+        layout.inner_l3 = options % 8 == 0 ? 4 : 6;
+        layout.inner_l4 = options % 12 == 0 ? 17 : 6;
+        parser_case(4, layout);
+        parser_case(13, layout);
+      end
+    layout = plain_layout(6, 17, 20);
+    layout.vxlan = 1;
+    layout.inner_tags = 2;
+    layout.inner_l3 = 4;
+    layout.inner_l4 = 17;
+    parser_case(4, layout);
+    layout.tags = 1;
+    parser_case(4, layout);
+
     // thresholds against the window
     lengths = '{127, 128, 129, 130};
     foreach (lengths[i]) begin
       parser_case(12, plain_layout(4, 17, 200), lengths[i]);
       parser_case(13, plain_layout(4, 17, 200), lengths[i]);
     end
-    drain("parser cases");
+    drain("parser cases", 4000);
 
     // drops of either kind over every mode
     board.knobs.buffer_drop_percent = 15;
@@ -1241,6 +1329,26 @@ module kithara_hse_tb;
                       q, board.completions_of[q]));
     drain("eviction");
 
+    // Non-IP packets split after L2, so their short headers fit in the open
+    // last line of the TCP header before them and no line names them. They
+    // must still complete after it, at the timeout.
+    set_timeout(300);
+    table_write(45, make_entry(MODE_L4, 0, 0, 0, 0, 0, 0));
+    table_write(46, make_entry(MODE_L4, 0, 0, 0, 0, 0, 0));
+    for (int round = 0; round < 2; round++) begin
+      board.ring[45 + round] = ((board.ring[45 + round] + 63) & ~64'd63) + 64'd20;
+      quiet = make_packet(45 + round, plain_layout(4, 6, 100 + 40 * round));
+      send(quiet);
+      for (int i = 0; i < 2; i++) begin
+        core_cycles(20);
+        send(make_packet(45 + round, plain_layout(0, 0, 70 + 60 * i)));
+      end
+    end
+    core_cycles(150);
+    check(board.completions_of[45] == 0 && board.completions_of[46] == 0,
+          "combiner: a non-IP packet completed before the TCP packet ahead of it in its queue");
+    drain("order within a queue");
+
     // a header that waits for its space response holds its completion
     set_timeout(default_timeout);
     board.knobs.hdr_latency_low = 30;
@@ -1295,6 +1403,8 @@ module kithara_hse_tb;
 
     drain("end of run");
     board.final_check();
+    if (test_name == "reset_all")
+      check_scan_reset();
     $display("%s: %0d packets sent, %0d completions since the last core reset, %0d core cycles", test_name,
              board.packets_accepted, board.count_completions, core_cycle);
     if (board.errors == 0)
