@@ -13,7 +13,8 @@ set_case_analysis 0 [matching get_ports scan_clk]
 set_case_analysis 0 [matching get_ports scan_in*]
 # The chain ends are sampled by the tester in shift only, where the shift
 # constraints time them.
-set_output_delay 0 -clock core_clk [matching get_ports scan_out*]
+set_output_delay -max 200 -clock core_clk [matching get_ports scan_out*]
+set_output_delay -min 0 -clock core_clk [matching get_ports scan_out*]
 set_false_path -to [matching get_ports scan_out*]
 # scan_mode has been high for longer than the select synchronizer of each
 # controller takes, so every functional select has fallen. The cfg switch
@@ -28,11 +29,14 @@ source constraints/interfaces.sdc
 # In test mode each reset port drives its domain directly, past the
 # synchronizer. The tester holds the resets steady from the last shift
 # cycle to the end of the capture pulses, so each is bounded by the 4 ns
-# that shift gives every port, after an input delay that gives it an
-# arrival.
-set_input_delay 0 -clock rx_clk [matching get_ports rx_rst_n]
-set_input_delay 0 -clock core_clk [matching get_ports core_rst_n]
-set_input_delay 0 -clock cfg_clk [matching get_ports cfg_rst_n]
+# that shift gives every port, after an input delay of 200 ps that gives it
+# an arrival.
+set_input_delay -max 200 -clock rx_clk [matching get_ports rx_rst_n]
+set_input_delay -min 0 -clock rx_clk [matching get_ports rx_rst_n]
+set_input_delay -max 200 -clock core_clk [matching get_ports core_rst_n]
+set_input_delay -min 0 -clock core_clk [matching get_ports core_rst_n]
+set_input_delay -max 200 -clock cfg_clk [matching get_ports cfg_rst_n]
+set_input_delay -min 0 -clock cfg_clk [matching get_ports cfg_rst_n]
 # Held by the tester through capture.
 set_max_delay -ignore_clock_latency 4000 -from [get_ports {rx_rst_n core_rst_n cfg_rst_n}]
 # Held by the tester through capture, so no hold check.

@@ -13,7 +13,8 @@ set_case_analysis 0 [matching get_ports scan_clk]
 set_case_analysis 0 [matching get_ports scan_in*]
 # The chain ends are sampled by the tester in shift only, where the shift
 # constraints time them.
-set_output_delay 0 -clock core_clk [matching get_ports scan_out*]
+set_output_delay -max 200 -clock core_clk [matching get_ports scan_out*]
+set_output_delay -min 0 -clock core_clk [matching get_ports scan_out*]
 set_false_path -to [matching get_ports scan_out*]
 # The pulse gates of the clock controllers open only in capture, since
 # their enable needs scan_mode.

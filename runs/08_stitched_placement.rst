@@ -20,7 +20,12 @@ Synthesis gave 128,382 cells with ABC's buffers and 45,005 flops, in
    scan stitch: 45005 flops in 16 chains of 2812 to 2813, 2 lockup latches, 7.0 s
 
 The floorplan and scan check passed all 12 rules on the placed database,
-utilization 47.2% (cells 24,955 um2, macros 9,502 um2).
+utilization 47.2% (cells 24,955 um2, macros 9,502 um2). The early sign-off
+run on it first failed its sdc check in capture mode, on the reset inputs
+and the last scan output, which had port delays of 0 and no budget of
+their own. With 200 ps budgets in the SDC and the sign-off configuration
+it passed: placement, exceptions, constrained (26 items) and sdc
+(32 items).
 
 Placement
 ---------

@@ -137,3 +137,9 @@ Time on 8 cores for the second netlist: synthesis 9.5 minutes, floorplan
 with the scan swap and the grid 3 minutes, global placement 3 minutes, the
 early sign-off run 7 minutes, placement repair and detailed placement 11
 to 19 minutes.
+
+A clean-clone rehearsal of ``.ci/run`` on commit 4169fbc took 32 minutes:
+the bench with mutants 541 s (the mutant bar failed, since listed in
+``signoff/pending``), the flow through global placement 822 s, the
+floorplan and scan check 16 s and the early sign-off run 515 s (failed on
+the capture port budgets that run 8's record describes, fixed after).

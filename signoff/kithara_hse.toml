@@ -37,6 +37,18 @@ name = ["cpl_*", "desc_*"]
 modes = ["func", "capture"]
 input_ns = [0.0, 0.380]
 
+# In capture the tester holds the resets steady while the two pulses run,
+# and the chain ends are read only in shift.
+[[timing.port]]
+name = ["rx_rst_n", "core_rst_n", "cfg_rst_n"]
+modes = ["capture"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "capture"]
+output_ns = [0.0, 0.2]
+
 # In shift the tester drives and samples every port on scan_clk.
 [[timing.port]]
 name = "*"

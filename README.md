@@ -2,46 +2,53 @@
 
 Kithara-HSE is the receive header-split and stash engine of one 400G NIC port. It takes 512-bit AXI4-Stream beats from the MAC through a dual-clock FIFO, parses the L2, L3, L4 and VXLAN inner headers within the first 128 bytes, splits each packet into a header part and a payload part by a per-queue policy table, packs the headers of one queue into shared 64-byte lines, places payload at its buffer's line offset, and releases a 128-bit completion once every line of the packet has left on the write-request port. It is written in SystemVerilog for ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C), with 14 SRAM macros, and built with OpenROAD-flow-scripts.
 
-The design is **not signed off**. It is placed, not routed.
+The design is **not signed off**. It is placed with its scan chains stitched and has had a first clock tree; it is not routed.
 
 ![Placement](doc/layout.png)
 
-The picture is the detailed placement of run 5 in `runs/` (macros outlined: FIFO columns on the west, policy table on the north, line-buffer pairs on the north and south of the east side).
+The picture is the detailed placement of run 8 in `runs/` (`make picture STAGE=3_place`; macros outlined: FIFO columns on the west, policy table on the north, line-buffer pairs on the north and south of the east side).
 
 ## Targets and results
 
-Figures come from commit `2905cd7` and the runs named. Placed timing was measured on the RTL before the last path fixes; the RTL at this commit has not been placed yet.
+Layout figures come from run 8, which built the RTL of commit `7cf7c61`; function figures from `signoff run --only lock,design,bench,coverage,mutants` on the RTL of commit `27b9803` with the bench of this commit. The RTL changed after run 8 only in its port flops and the realigner's lane line increment.
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
-| core_clk setup, func, SS | 0 ps | -2,489 ps placed (older RTL); -161.5 ps at synthesis (this RTL) | runs/03_placement.rst; path fixes in the commit log | open |
-| rx_clk, cfg_clk setup, func, SS | 0 ps | met after placement | runs/03_placement.rst | open until routed |
-| shift mode setup | 0 ps | 0 ps placed | runs/03_placement.rst | open until routed |
-| hold at FF, skew 80 ps, insertion 350 ps | | not measured (no clock tree yet) | | open |
+| core_clk setup, func, SS, placed | -47 ps (5% of the period) | -913.6 ps (TNS -2,050 ns); -72 ps at synthesis | runs/08_stitched_placement.rst | open |
+| core_clk setup, capture, SS, placed | -47 ps | -913.6 ps | run 8 | open |
+| rx_clk and cfg_clk setup, placed | -64 ps, -94 ps | +443.1 ps, +286.1 ps (func) | run 8 | met at placement |
+| shift mode setup, placed | | met | run 8 | met at placement |
+| clock insertion delay, rx_clk and core_clk | 350 ps | 628 ps and 694 ps at SS (estimated wires, before hold repair) | run 8a, `make check-clock` script | open |
+| clock skew per domain, core with cfg | 80 ps | rx 280 ps, core and cfg 234 ps at SS | run 8a | open |
+| hold at FF | 0 ps | not closed; repair stopped at -235.9 ps | run 8a | open |
 | throughput, beats per cycle | 0.995 | 1.000 | `signoff --only bench`, +test=beats | met |
 | throughput, packets per cycle | 0.995 | 1.000 | +test=packets | met |
-| throughput, lines per cycle | 0.995 | 0.999 | +test=lines | met |
-| latency, first read to first payload request | 15 cycles | 13 (split at 54), 13 (104), 12 (128) | checks/latency/run.sh | met |
-| clock-controller pulses | 2 per capture, no phase under 45% | 2 per capture, shortest phase 50% | checks/occ/run_occ.py | met |
-| no unknown control output after reset | 0 | 0 of 12,528 samples | checks/xprop/run_xprop.py | met |
-| testbench | 12 runs pass | 10 pass, 2 listed misses | `signoff --only lock,design,bench` | open |
-| cells | about 50,000 after scan | 116,736 logic cells (124,836 with buffers), 43,472 flops, 890 clock gates | ORFS synthesis, runs/02_first_synthesis.rst | planned size corrected |
-| utilization | 56% | 52.3% after placement | runs/03_placement.rst | open |
-| outline | 1.6:1 | core 341.604 x 213.57 um | flow/config.mk | fixed at RTL freeze |
-| SLVT share | at most 28% | 10.2% at synthesis | runs/02_first_synthesis.rst | open until routed |
+| throughput, lines per cycle | 0.995 | 1.000 | +test=lines | met |
+| latency, first read to first payload request | 15 cycles | 13 (split at 54), 13 (104), 12 (128) | `checks/latency/run.sh` | met |
+| clock-controller pulses | 2 per capture, no phase under 45% | 2 per capture, shortest phase 50% | `checks/occ/run_occ.py` | met |
+| no unknown control output after reset | 0 | 0 of 12,528 samples | `checks/xprop/run_xprop.py` | met |
+| testbench | 12 runs pass | 12 pass (18 of 18 items) | `signoff --only lock,design,bench` | met |
+| coverage | 90% of lines and branches | 99.37% of lines, 98.89% of branches | `signoff --only coverage` | met, not yet in CI |
+| mutants | 26 of 30, 14 of 20 in control | 24 of 30, 19 of 20 | `signoff --only mutants` | open, listed in `signoff/pending` |
+| scan chains | 16, within 5% | 16 of 2,812 to 2,813 flops, 2 lockup latches | run 8, `make check-floorplan` | met at placement |
+| cells | about 50,000 after scan | 128,382 with buffers, 45,005 flops | run 8 synthesis | planned size corrected; listed in `signoff/pending` |
+| utilization | 56% | 47.2% after placement, 51.3% after the tree | run 8 | within |
+| outline | 1.6:1 | core 341.604 x 213.57 um (die 345.924 x 217.89 um) | `flow/floorplan.mk` | fixed at RTL freeze |
+| SLVT share | at most 28% | 14.05% after the tree | run 8a, `checks/cells` | open until routed |
 | static IR drop | 3% per rail | not run | | open |
 
 ## What is closed and what is open
 
-Closed: the full RTL at size, the specification and interface note, the design review table, the Python reference model, the testbench with its three throughput figures, the latency harness, the clock-controller and four-state checks, constraints for the three modes, and the flow through placement with a passing early sign-off run on the placed database.
+Closed: the full RTL at size with a passing 12-run testbench, the specification and interface note, the design review table, the Python reference model, the latency harness, the clock-controller and four-state checks, constraints for the three modes, the flow through placement with stitched scan chains, a passing floorplan and scan check and a passing early sign-off run on the run-8 placement, the clock tree hooks, and the scripts that `make signoff` runs after the flow.
 
 Open:
 
-- Two testbench runs fail and stand in `tb/pending`: `reset_all` (after an rx reset a header space response can go to a later packet of another queue) and `combiner` (the combiner closes a line early when fewer than three slots are free).
-- Setup in the core domain: the back end (line buffer, realigner) still misses by about 160 ps at synthesis, and placement adds more. The core reset fan-out also misses after placement.
-- Scan chains are not stitched, no clock tree or routing exists, and so hold, skew, insertion delay, IR drop, DRC and LVS are not measured.
-- The planned size of about 50,000 cells does not hold. The 64 completion records, the 16-beat header queue and the two 512-bit funnels set the size, not the header window, which stays at 128 bytes (see the specification, Sizes and margins). The locked planned size of 100,000 cells also differs from the requirements' 50,000.
-- Mutants and coverage are not in CI yet, because the testbench does not pass in full.
+- Placed core timing misses by 0.9 ns. Synthesis is within 72 ps, and the difference comes from a few select and control registers of the realigner, line buffer, combiner and completion tracker with hundreds of loads each, which placement repair buffers in long chains (run 8). These registers need duplicating by load group in the RTL.
+- The clock trees miss insertion delay and skew in both fast domains, and hold repair was stopped (run 8a). No routing, GDS, full sign-off run, IR drop, DRC or LVS exists yet, so `make signoff` has not been run.
+- Mutants miss the 26-of-30 bar (24 caught). The survivors are listed in `signoff/pending`; each needs a better test.
+- The front unit bench (`tests/unit/front/run.sh`) fails its policy runs in inner-L4 mode when the packet ends before the inner L4 header: the RTL splits at the outer L4 end (42 bytes) and the unit bench expects the VXLAN end (50). The specification has to settle which is right; the miss stays listed here.
+- The planned size of about 50,000 cells does not hold (see the specification, Sizes and margins). The locked planned size of 100,000 cells also differs from the requirements' 50,000; `signoff/pending` lists it.
+- RTL freeze has not been declared.
 
 ## Building
 
@@ -49,8 +56,9 @@ Tools needed on the machine: OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yos
 
 | command | does |
 |---|---|
-| `bash .ci/run` | the CI: testbench under sign-off, flow through global placement, floorplan and scan check, early sign-off run |
-| `make synth`, `make floorplan`, `make global_place`, `make place` | flow stages, each saving its database under `build/kithara_hse` |
+| `bash .ci/run` | the CI: testbench and mutants under sign-off, flow through global placement, floorplan and scan check, early sign-off run |
+| `make synth`, `make floorplan`, `make global_place`, `make place`, `make cts`, `make route`, `make finish` | flow stages, each saving its database under `build/kithara_hse`; a stage is redone when the content of its inputs changes |
+| `make signoff` | the whole flow to GDS, then `signoff run` and the project's own checks of the final layout, and the hand-off views |
 | `make timing STAGE=3_place` | timing in every mode on a stage's database |
 | `make early` | `signoff run --early` on the placed database |
 | `python3 checks/occ/run_occ.py` | clock-controller simulation |
