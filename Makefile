@@ -42,7 +42,8 @@ INPUTS_synth = design.json $(VERILOG_FILES) $(CONSTRAINTS) flow/config.mk
 INPUTS_floorplan = flow/floorplan.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
 	flow/pdn.tcl flow/supply_check.tcl
 INPUTS_place = flow/place.mk flow/global_place_post.tcl flow/controllers.tcl \
-	flow/scan_stitch.tcl flow/placed_check.tcl flow/scan_enable.tcl
+	flow/scan_stitch.tcl flow/placed_check.tcl flow/scan_enable.tcl \
+	flow/fanout_trees.tcl flow/resize_pre.tcl
 INPUTS_cts = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
 INPUTS_route = flow/route.mk flow/final_pre.tcl
 

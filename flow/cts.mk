@@ -10,3 +10,4 @@ export FLOW_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 10
 export CTS_SETUP_REPAIR ?= 1
+export CTS_HOLD_REPAIR ?= 1

@@ -70,12 +70,14 @@ puts [format "cfg_clk tree: %d delay buffers, mean latency %.1f ps against core_
 write_db $::env(RESULTS_DIR)/4_1_cts_balanced.odb
 
 # TIMING REPAIR
-# Setup repair can be left to later stages while the RTL still misses the
-# period by far, since it then runs for hours on the same few paths.
+# Setup and hold repair can be left out of a trial pass while the RTL still
+# misses the period by far, since they then run for hours on the same paths.
 if {$::env(CTS_SETUP_REPAIR)} {
   repair_timing_helper -setup
 }
-repair_timing_helper -hold
+if {$::env(CTS_HOLD_REPAIR)} {
+  repair_timing_helper -hold
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

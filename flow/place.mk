@@ -8,4 +8,4 @@ export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
-export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/resize_pre.tcl

@@ -244,9 +244,26 @@ for {set index 0} {$index < [llength $enable_nets]} {incr index} {
     }
   }
 }
+# The controllers' own flops are clocked from the clock ports, through the
+# buffers that the tree builder puts on those nets.
 set port_clocks {}
 foreach port {core_clk rx_clk cfg_clk scan_clk} {
-  lappend port_clocks [[$block findBTerm $port] getNet]
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net in $port_clocks} continue
+    lappend port_clocks $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
 }
 set plain {}
 set scan_flops 0
