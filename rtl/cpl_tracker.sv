@@ -70,6 +70,7 @@ module cpl_tracker
   logic [RECORDS-1:0]   used;
   logic [RECORDS-1:0]   youngest;              // youngest pending record of its queue
   logic [RECORDS-1:0]   waiting;               // an older record of its queue is pending
+  logic [RECORDS-1:0]   waiting_now;           // waiting, less a release in the last cycle
   logic [RECORDS-1:0]   payload_done;
   logic [RECORDS-1:0]   header_done;
   logic [RECORDS-1:0]   addr_valid;            // the header address has been written
@@ -114,6 +115,13 @@ module cpl_tracker
   logic                 grant_fire;
   logic [5:0]           grant_index;
   logic [RECORDS-1:0]   grant;                 // one-hot grant_index
+  logic                 released_valid;        // a record was granted in the last cycle
+  logic [5:0]           released_index;
+  logic                 fresh_valid;           // a record was allocated in the last cycle
+  logic [5:0]           fresh_record;
+  logic [5:0]           fresh_older;
+  logic                 fresh_release;         // its older record was granted then
+  logic [RECORDS-1:0]   fresh;
 
   assign payload_expected = !rec_abort && (rec_kind == 2'd2 || (rec_kind == 2'd0 && rec_len > {6'd0, rec_hdr_len}));
   assign header_expected = !rec_abort && (rec_kind == 2'd0 || rec_kind == 2'd1) && rec_hdr_len != 8'd0;
@@ -151,6 +159,26 @@ module cpl_tracker
     end
   end
 
+  // NEW RECORD
+  // A record takes its older index one cycle after allocation, so that the
+  // queue compare does not drive the index flops of all 64 records. In that
+  // cycle its release test uses the registered index instead.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fresh_valid <= 1'b0;
+    end else begin
+      fresh_valid <= rec_valid;
+    end
+    fresh_record <= alloc_q;
+    fresh_older <= older_index;
+  end
+
+  always_comb begin
+    for (int i = 0; i < RECORDS; i++) begin
+      fresh[i] = fresh_valid && fresh_record == 6'(i);
+    end
+  end
+
   assign alloc_record = alloc_q;
 
   // ==========================================================================
@@ -166,14 +194,41 @@ module cpl_tracker
   logic [2*RECORDS-1:0] request_before;
   logic [2*RECORDS-1:0] request_first;
   logic                 hold_valid;
-  logic [RECORDS-1:0]   hold_select;           // one-hot held record
+  logic                 hold_valid_next;
+  logic                 skid_valid_next;
   logic                 hold_move;
   logic                 skid_valid;
+  logic                 out_load;              // the output register takes a completion
+
+  // HOLD SELECT COPIES
+  // The held record selects about 120 bits of the completion, so its one-hot
+  // select is kept in three copies: 0 for the release logic, 1 for the header
+  // address and 2 for the other fields. The flag that the holding stage takes
+  // a grant is registered in one copy for each and one for the queue order.
+  localparam int SELECT_COPIES = 3;
+
+  logic [SELECT_COPIES-1:0][RECORDS-1:0] hold_select;
+  logic [SELECT_COPIES:0] hold_open;           // !hold_valid || !skid_valid
+
+  // A record that waits on the one granted in the last cycle is free to go.
+  // The compare is made here, against registered values, to keep it off the
+  // end of the grant path.
+  assign fresh_release = released_valid && fresh_older == released_index;
 
   always_comb begin
     for (int i = 0; i < RECORDS; i++) begin
-      ready[i] = used[i] && !waiting[i] && payload_done[i] && header_done[i] && lines[i] == 9'd0
-                 && !(hold_valid && hold_select[i]);
+      if (fresh[i]) begin
+        waiting_now[i] = waiting[i] && !fresh_release;
+      end else begin
+        waiting_now[i] = waiting[i] && !(released_valid && older[i] == released_index);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < RECORDS; i++) begin
+      ready[i] = used[i] && !waiting_now[i] && payload_done[i] && header_done[i] && lines[i] == 9'd0
+                 && !(hold_valid && hold_select[0][i]);
       ahead[i] = ready[i] && ahead_mask[i];
     end
   end
@@ -206,16 +261,27 @@ module cpl_tracker
   end
 
   // The pointer moves just past the grant. Past the last record the mask
-  // is empty, which grants the same record as a full one.
-  always_comb begin
-    ahead_mask_next = grant << 1;
-    for (int d = 1; d < RECORDS; d = 2 * d) begin
-      ahead_mask_next = ahead_mask_next | (ahead_mask_next << d);
-    end
-  end
+  // is empty, which grants the same record as a full one. The records after
+  // the grant are those with a request before them in the half that holds
+  // the grant, so the prefix OR of the requests gives the mask.
+  assign ahead_mask_next = request_before[RECORDS] ? request_before[RECORDS-1:0]
+                                                   : request_before[2*RECORDS-1:RECORDS];
 
   assign hold_move = hold_valid && !skid_valid;
-  assign grant_fire = grant_found && (!hold_valid || hold_move);
+  assign grant_fire = grant_found && hold_open[SELECT_COPIES];
+  assign hold_valid_next = grant_fire || (hold_valid && skid_valid);
+  assign skid_valid_next = !out_load && (hold_valid || skid_valid);
+
+  for (genvar c = 0; c <= SELECT_COPIES; c++) begin : gen_hold_open
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        hold_open[c] <= 1'b1;
+      end else begin
+        hold_open[c] <= !hold_valid_next || !skid_valid_next;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -235,10 +301,24 @@ module cpl_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (grant_fire) begin
-      hold_select <= grant;
+  // The copies load whenever the holding stage is open. Without a grant
+  // they load zero, which nothing reads while hold_valid is low.
+  for (genvar c = 0; c < SELECT_COPIES; c++) begin : gen_hold_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (hold_open[c]) begin
+        hold_select[c] <= grant;
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      released_valid <= 1'b0;
+    end else begin
+      released_valid <= grant_fire;
+    end
+    released_index <= grant_index;
   end
 
   // ==========================================================================
@@ -282,10 +362,10 @@ module cpl_tracker
       end else begin
         // A granted record leaves the queue order at once but stays in use
         // until its fields have been copied out of the holding stage.
-        if (grant_fire && grant[i]) begin
+        if (hold_open[SELECT_COPIES] && grant[i]) begin
           youngest[i] <= 1'b0;
         end
-        if (hold_move && hold_select[i]) begin
+        if (hold_move && hold_select[0][i]) begin
           used[i] <= 1'b0;
         end
         if (rec_valid && same_queue[i]) begin
@@ -301,9 +381,7 @@ module cpl_tracker
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < RECORDS; i++) begin
-      if (waiting[i] && grant_fire && older[i] == grant_index) begin
-        waiting[i] <= 1'b0;
-      end
+      waiting[i] <= waiting_now[i];
       if (pay_done && pay_record == 6'(i)) begin
         payload_done[i] <= 1'b1;
       end
@@ -332,7 +410,7 @@ module cpl_tracker
 
       // allocation last, so that it wins over stale events
       if (rec_valid && alloc_q == 6'(i)) begin
-        waiting[i] <= older_found && !(grant_fire && grant_index == older_index);
+        waiting[i] <= older_found;
         payload_done[i] <= !payload_expected;
         header_done[i] <= !header_expected;
         addr_valid[i] <= 1'b0;
@@ -377,7 +455,12 @@ module cpl_tracker
 
     always_ff @(posedge fields_clk) begin
       record_fields <= fields_in;
-      record_older <= older_index;
+    end
+
+    always_ff @(posedge clk) begin
+      if (fresh[i]) begin
+        record_older <= fresh_older;
+      end
     end
 
     always_ff @(posedge addr_clk) begin
@@ -398,9 +481,10 @@ module cpl_tracker
   logic                 out_valid;
   logic [127:0]         out_data;
   logic [127:0]         skid_data;
-  logic                 out_load;
   logic                 sent_q;
-  logic [31:0]          completion_count;
+  logic [15:0]          count_low;
+  logic [15:0]          count_high;
+  logic                 low_full;              // count_low is all ones
 
   fields_t              hold_fields;
   logic [63:0]          hold_addr;
@@ -416,9 +500,11 @@ module cpl_tracker
     hold_addr_valid = 1'b0;
     hold_cut = 1'b0;
     for (int i = 0; i < RECORDS; i++) begin
-      if (hold_select[i]) begin
-        hold_fields = hold_fields | fields[i];
+      if (hold_select[1][i]) begin
         hold_addr = hold_addr | header_addr[i];
+      end
+      if (hold_select[2][i]) begin
+        hold_fields = hold_fields | fields[i];
         hold_status = hold_status | status[i];
         hold_addr_valid = hold_addr_valid | addr_valid[i];
         hold_cut = hold_cut | header_cut[i];
@@ -451,12 +537,45 @@ module cpl_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_data <= skid_valid ? skid_data : hold_data;
+  // OUTPUT GROUP COPIES
+  // Each group of 32 completion bits has its own copy of out_valid and
+  // skid_valid, so cpl_ready and the skid select each reach 64 flops at most.
+  localparam int GROUPS = 4;
+
+  logic [GROUPS-1:0]    out_valid_group;
+  logic [GROUPS-1:0]    skid_group;
+  logic [GROUPS-1:0]    group_load;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_output_group
+    assign group_load[g] = !out_valid_group[g] || cpl_ready;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst || rst_next) begin
+        out_valid_group[g] <= 1'b0;
+      end else if (group_load[g]) begin
+        out_valid_group[g] <= skid_valid || hold_move;
+      end
     end
-    if (!out_load && hold_move) begin
-      skid_data <= hold_data;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        skid_group[g] <= 1'b0;
+      end else if (group_load[g]) begin
+        skid_group[g] <= 1'b0;
+      end else if (hold_move) begin
+        skid_group[g] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (group_load[g]) begin
+        out_data[32*g +: 32] <= skid_group[g] ? skid_data[32*g +: 32] : hold_data[32*g +: 32];
+      end
+      if (!group_load[g] && hold_move) begin
+        skid_data[32*g +: 32] <= hold_data[32*g +: 32];
+      end
     end
   end
 
@@ -486,20 +605,26 @@ module cpl_tracker
   always_ff @(posedge clk) begin
     if (rst) begin
       sent_q <= 1'b0;
-      completion_count <= '0;
+      count_low <= '0;
+      count_high <= '0;
+      low_full <= 1'b0;
       free_records <= 7'(RECORDS);
       credit_q <= 1'b0;
     end else begin
       sent_q <= out_valid && cpl_ready;
       if (sent_q) begin
-        completion_count <= completion_count + 32'd1;
+        count_low <= count_low + 16'd1;
       end
+      if (sent_q && low_full) begin
+        count_high <= count_high + 16'd1;
+      end
+      low_full <= sent_q ? count_low == 16'hfffe : count_low == 16'hffff;
       free_records <= free_next;
       credit_q <= free_next > {3'd0, starts_seen} + 7'(INVISIBLE_PACKETS + FREE_LAG);
     end
   end
 
   assign cpl_credit = credit_q;
-  assign cnt_completions = completion_count;
+  assign cnt_completions = {count_high, count_low};
 
 endmodule

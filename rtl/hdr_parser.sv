@@ -103,6 +103,7 @@ module hdr_parser
   logic [7:0]         s2_l2_end;
   logic               s2_l2_ok;
   logic [7:0]         s2_l3_end;
+  logic [20:8]        s2_select;               // one-hot s2_l3_end / 4
   logic               s2_l3_ok;
   logic signed [8:0]  s2_room;
   logic               s2_tcp;
@@ -130,6 +131,9 @@ module hdr_parser
     s2_l2_end <= s1_l2_end;
     s2_l2_ok <= s1_l2_ok;
     s2_l3_end <= ip_end;
+    for (int q = 8; q <= 20; q++) begin
+      s2_select[q] <= ip_end[7:2] == 6'(q);
+    end
     s2_l3_ok <= ip_found;
     s2_room <= ip_room;
     s2_tcp <= ip_tcp;
@@ -148,7 +152,6 @@ module hdr_parser
   logic               tp_found;
   logic               tp_over;
   logic [15:0]        tp_port;
-  logic [20:8]        l3_select;
   logic signed [8:0]  vx_room;
   logic               vx_recog;
   logic               vx_found;
@@ -167,16 +170,10 @@ module hdr_parser
   logic               s3_long;
   logic               s3_over;
 
-  always_comb begin
-    for (int q = 8; q <= 20; q++) begin
-      l3_select[q] = s2_l3_end[7:2] == 6'(q);
-    end
-  end
-
   parser_l4 #(.FIRST(8), .LAST(20), .LOW(2)) outer_l4 (
     .win        (win[3]),
     .base       (s2_l3_end),
-    .select     (l3_select),
+    .select     (s2_select),
     .room       (s2_room),
     .recog_tcp  (s2_l3_ok & s2_tcp),
     .recog_udp  (s2_l3_ok & s2_udp),
@@ -201,7 +198,7 @@ module hdr_parser
     s3_l4_end <= tp_end;
     s3_l4_ok <= tp_found;
     s3_vx_end <= s2_l3_end + 8'd16;
-    s3_select <= l3_select;                   // 16 bytes on is four positions up
+    s3_select <= s2_select;                   // 16 bytes on is four positions up
     s3_vx_ok <= vx_found;
     s3_room <= vx_room;
     s3_long <= s2_long;

@@ -74,8 +74,7 @@ module line_buffer
   logic [511:0]         bank_rdata [2];
 
   // order of stored lines, one bank bit per line
-  logic                 order_bank [LINES];
-  logic [6:0]           order_head;
+  logic [LINES-1:0]     order_bank;
   logic [6:0]           order_tail;
   logic [7:0]           order_count;
 
@@ -104,7 +103,6 @@ module line_buffer
 
   // prefetched line, data held on the bank's read port
   logic                 prefetch_valid;
-  logic                 prefetch_bank;
   logic [57:0]          prefetch_addr;
   logic [5:0]           prefetch_first;
   logic [5:0]           prefetch_last;
@@ -130,6 +128,27 @@ module line_buffer
   logic [5:0]           skid_record;
 
   // ==========================================================================
+  // SELECT COPIES
+  // ==========================================================================
+
+  // The egress input and the bank write data are selected over 512 bits by
+  // flags held in flops. Each flag is held in one copy per 64 data bits
+  // (copies 0 to 7) and one for the address and sideband (copy 8), so that
+  // every select is formed next to its bits from a flop of its own.
+  localparam int COPIES = 9;
+
+  // The skid flag selects 650 egress bits, so it has one more copy, for
+  // the byte enables. Its copies 0 to 7 serve the data, 8 the byte enables
+  // and 9 the address and sideband.
+  localparam int SKID_COPIES = 10;
+
+  logic [SKID_COPIES-1:0] skid_held;           // skid_valid
+  logic [COPIES-1:0]    prefetch_held;         // prefetch_valid
+  logic [COPIES-1:0]    draining_held;         // draining
+  logic [COPIES-1:0]    prefetch_from;         // prefetch_bank
+  logic [7:0]           single_held;           // single_bank, data copies only
+
+  // ==========================================================================
   // EGRESS CHOICE
   // ==========================================================================
 
@@ -146,57 +165,83 @@ module line_buffer
   logic                 write_main;
   logic                 write_tail;
   logic                 write_header;
+  logic                 both_payload;
+  logic                 any_new;
 
+  assign both_payload = pay_main_valid && pay_tail_valid;
+  assign any_new = pay_main_valid || pay_tail_valid || hdr_line_valid;
   assign egress_room = !skid_valid;
   // A main line and its tail together would need both banks, which would
   // stall the next read, so the main line goes out first even when draining.
-  assign take_prefetch = egress_room && prefetch_valid
-                         && ((draining && !(pay_main_valid && pay_tail_valid)) || !(pay_main_valid || pay_tail_valid || hdr_line_valid));
+  assign take_prefetch = egress_room && prefetch_valid && ((draining && !both_payload) || !any_new);
   assign take_main = egress_room && !take_prefetch && pay_main_valid;
   assign take_tail = egress_room && !take_prefetch && !pay_main_valid && pay_tail_valid;
   assign take_header = egress_room && !take_prefetch && !pay_main_valid && !pay_tail_valid && hdr_line_valid;
   assign write_main = pay_main_valid && !take_main;
   assign write_tail = pay_tail_valid && !take_tail;
 
+  // take_prefetch again in each copy's group, skid copy 9 serving copy 8
+  logic [COPIES-1:0]    prefetch_go;
+  logic [COPIES-1:0]    skid_group;
+
+  assign skid_group = {skid_held[9], skid_held[7:0]};
+
+  always_comb begin
+    for (int c = 0; c < COPIES; c++) begin
+      prefetch_go[c] = !skid_group[c] && prefetch_held[c] && ((draining_held[c] && !both_payload) || !any_new);
+    end
+  end
+
   // ==========================================================================
   // BANK PLAN
   // ==========================================================================
 
+  // Writes reach the macros one cycle after the plan, from the write stage,
+  // so a read only has to avoid the bank that the write stage holds. The
+  // bank of the oldest line, the fill comparison and the bank for a single
+  // write are kept in flops, formed a cycle ahead from the next state.
   logic                 read_want;
-  logic                 read_bank;
+  logic                 read_bank;             // bank of the oldest line
   logic                 read_go;
   logic [1:0]           full;
-  logic                 preferred;
   logic                 single_bank;
   logic                 main_bank;
   logic                 tail_bank;
   logic [1:0]           payload_uses;
-  logic [1:0]           header_free;
   logic                 header_bank;
-  logic                 header_room;
+  logic [1:0]           stage_write;           // write stage holds a line for the bank
+  logic [1:0]           almost_full;
+  logic [1:0]           full_next;
+  logic                 draining_next;
+  logic                 prefetch_valid_next;
+  logic                 skid_next;
 
-  assign full[0] = bank_lines[0] == 7'(ROWS);
-  assign full[1] = bank_lines[1] == 7'(ROWS);
   assign read_want = order_count != 8'd0 && (!prefetch_valid || take_prefetch);
-  assign read_bank = order_bank[order_head];
+  assign read_go = read_want && !stage_write[read_bank];
 
   // Payload lines cannot wait, so they take their banks first. A single
-  // payload write avoids the bank that the read wants.
-  assign preferred = read_want ? !read_bank : (bank_lines[1] < bank_lines[0]);
-  assign single_bank = full[preferred] ? !preferred : preferred;
+  // write avoids the bank of the oldest line, which the next read wants.
   assign main_bank = write_tail ? 1'b0 : single_bank;
   assign tail_bank = write_main ? 1'b1 : single_bank;
   assign payload_uses[0] = (write_main && !main_bank) || (write_tail && !tail_bank);
   assign payload_uses[1] = (write_main && main_bank) || (write_tail && tail_bank);
-  assign read_go = read_want && !payload_uses[read_bank];
+  assign header_bank = single_bank;
 
-  assign header_free[0] = !payload_uses[0] && !(read_go && !read_bank) && !full[0];
-  assign header_free[1] = !payload_uses[1] && !(read_go && read_bank) && !full[1];
-  assign header_bank = !header_free[0];
   // A header line is stored only in a cycle without payload writes, so that
   // at most one segment opens per cycle. It waits in its combiner slot.
-  assign write_header = hdr_line_valid && !take_header && header_room && !write_main && !write_tail && (|header_free);
-  assign hdr_line_ready = take_header || write_header;
+  // The same rule in terms of the inputs: the header line goes out when no
+  // payload line or drain holds the egress, and is stored when it fits
+  // beside at most one payload line that goes out. This keeps the ready
+  // output a few gates from the payload valids.
+  logic                 egress_free;           // a new line would go out
+  logic                 header_fits_alone;
+  logic                 header_fits_beside;
+
+  assign egress_free = egress_room && !(prefetch_valid && draining);
+  assign hdr_line_ready = hdr_line_valid && ((pay_main_valid || pay_tail_valid)
+                            ? (!both_payload && egress_free && header_fits_beside)
+                            : (egress_free || header_fits_alone));
+  assign write_header = hdr_line_ready && !take_header;
 
   // ==========================================================================
   // MACROS
@@ -204,40 +249,94 @@ module line_buffer
 
   logic [1:0]           bank_write;
   logic [1:0]           bank_read;
-  logic [511:0]         bank_wdata [2];
-  logic [5:0]           bank_addr [2];
-
-  // A main line and its tail always go to different banks, so the three
-  // write sources form a one-hot AND-OR, which maps smaller than a chain of
-  // selects.
-  logic [1:0]           main_to;
-  logic [1:0]           tail_to;
-  logic [1:0]           header_to;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       bank_write[b] = payload_uses[b] || (write_header && header_bank == 1'(b));
       bank_read[b] = read_go && read_bank == 1'(b);
-      bank_addr[b] = bank_write[b] ? write_row[b] : read_row[b];
-      main_to[b] = write_main && main_bank == 1'(b);
-      tail_to[b] = write_tail && tail_bank == 1'(b);
-      header_to[b] = !main_to[b] && !tail_to[b];
-      bank_wdata[b] = ({512{main_to[b]}} & pay_main_data)
-                      | ({512{tail_to[b]}} & pay_tail_data)
-                      | ({512{header_to[b]}} & hdr_line_data);
     end
   end
 
+  // WRITE DATA SELECTS
+  // Formed in each copy's group from its own flags. A main line and its
+  // tail always go to different banks, so the three sources form a one-hot
+  // AND-OR.
+  logic [1:0]           main_to [8];           // by group, bank bit
+  logic [1:0]           tail_to [8];
+  logic [1:0]           header_to [8];
+
+  for (genvar g = 0; g < 8; g++) begin : gen_write_select
+    logic               group_main;
+    logic               group_tail;
+    logic               group_main_bank;
+    logic               group_tail_bank;
+
+    assign group_main = pay_main_valid && (skid_held[g] || prefetch_go[g]);
+    assign group_tail = pay_tail_valid && (skid_held[g] || prefetch_go[g] || pay_main_valid);
+    assign group_main_bank = group_tail ? 1'b0 : single_held[g];
+    assign group_tail_bank = group_main ? 1'b1 : single_held[g];
+    assign main_to[g] = {group_main && group_main_bank, group_main && !group_main_bank};
+    assign tail_to[g] = {group_tail && group_tail_bank, group_tail && !group_tail_bank};
+    assign header_to[g] = ~main_to[g] & ~tail_to[g];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_write <= '0;
+    end else begin
+      stage_write <= bank_write;
+    end
+  end
+
+  // WRITE STAGE
+  // The write data and row are registered right before the macros.
   for (genvar b = 0; b < 2; b++) begin : gen_bank
+    logic               stage_clk;
+    logic [511:0]       stage_data;
+    logic [5:0]         stage_row;
+
+    clock_gate u_stage_gate (
+      .clk     (clk),
+      .en      (bank_write[b]),
+      .test_en (scan_en),
+      .gclk    (stage_clk)
+    );
+
+    for (genvar g = 0; g < 8; g++) begin : gen_group
+      always_ff @(posedge stage_clk) begin
+        stage_data[64*g +: 64] <= ({64{main_to[g][b]}} & pay_main_data[64*g +: 64])
+                                  | ({64{tail_to[g][b]}} & pay_tail_data[64*g +: 64])
+                                  | ({64{header_to[g][b]}} & hdr_line_data[64*g +: 64]);
+      end
+    end
+
+    always_ff @(posedge stage_clk) begin
+      stage_row <= write_row[b];
+    end
+
     for (genvar h = 0; h < 2; h++) begin : gen_half
       ram_line_64x256 u_ram (
         .clk   (clk),
-        .ce    (bank_write[b] || bank_read[b]),
-        .we    (bank_write[b]),
-        .addr  (bank_addr[b]),
-        .wdata (bank_wdata[b][256*h +: 256]),
+        .ce    (stage_write[b] || bank_read[b]),
+        .we    (stage_write[b]),
+        .addr  (stage_write[b] ? stage_row : read_row[b]),
+        .wdata (stage_data[256*h +: 256]),
         .rdata (bank_rdata[b][256*h +: 256])
       );
+    end
+  end
+
+  logic [6:0]           lines_next [2];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      if (bank_write[b] && !bank_read[b]) begin
+        lines_next[b] = bank_lines[b] + 7'd1;
+      end else if (bank_read[b] && !bank_write[b]) begin
+        lines_next[b] = bank_lines[b] - 7'd1;
+      end else begin
+        lines_next[b] = bank_lines[b];
+      end
     end
   end
 
@@ -247,6 +346,7 @@ module line_buffer
         write_row[b] <= '0;
         read_row[b] <= '0;
         bank_lines[b] <= '0;
+        full[b] <= 1'b0;
       end else begin
         if (bank_write[b]) begin
           write_row[b] <= write_row[b] + 6'd1;
@@ -254,7 +354,8 @@ module line_buffer
         if (bank_read[b]) begin
           read_row[b] <= read_row[b] + 6'd1;
         end
-        bank_lines[b] <= bank_lines[b] + {6'd0, bank_write[b]} - {6'd0, bank_read[b]};
+        bank_lines[b] <= lines_next[b];
+        full[b] <= full_next[b];
       end
     end
   end
@@ -307,26 +408,174 @@ module line_buffer
     second_valid = write_main && write_tail;
   end
 
+  // ORDER STAGE
+  // The bank bits enter the order array a cycle late from flops, which
+  // keeps the late bank choice off the 128 entry enables. A read of the
+  // entry in the stage takes it from there.
+  logic                 order_first_q;
+  logic                 order_second_q;
+  logic [6:0]           order_slot_q;          // order_tail of the staged writes
+  logic [1:0]           order_first_bank_q;    // one copy per half of the array
+  logic [1:0]           order_second_bank_q;
+  logic [6:0]           order_next_head;       // line after the oldest
+  logic [6:0]           order_second_head;     // line two after the oldest
+
   always_ff @(posedge clk) begin
-    if (first_valid) begin
-      order_bank[order_tail] <= first_bank;
+    if (rst) begin
+      order_first_q <= 1'b0;
+      order_second_q <= 1'b0;
+    end else begin
+      order_first_q <= first_valid;
+      order_second_q <= second_valid;
     end
-    if (second_valid) begin
-      order_bank[order_tail + 7'd1] <= tail_bank;
+  end
+
+  always_ff @(posedge clk) begin
+    order_slot_q <= order_tail;
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : gen_order_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      order_first_bank_q[c] <= first_bank;
+      order_second_bank_q[c] <= tail_bank;
+    end
+  end
+
+  for (genvar i = 0; i < LINES; i++) begin : gen_order
+    always_ff @(posedge clk) begin
+      if (order_first_q && order_slot_q == 7'(i)) begin
+        order_bank[i] <= order_first_bank_q[i / ROWS];
+      end else if (order_second_q && order_slot_q + 7'd1 == 7'(i)) begin
+        order_bank[i] <= order_second_bank_q[i / ROWS];
+      end
+    end
+  end
+
+  // The read of the array takes its row from two copies, one per half.
+  logic [1:0][5:0]      order_next_half;
+
+  for (genvar c = 0; c < 2; c++) begin : gen_head_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        order_next_half[c] <= 6'd1;
+      end else if (read_go) begin
+        order_next_half[c] <= order_next_half[c] + 6'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      order_head <= '0;
+      order_next_head <= 7'd1;
+      order_second_head <= 7'd2;
       order_tail <= '0;
       order_count <= '0;
     end else begin
       order_tail <= order_tail + {6'd0, first_valid} + {6'd0, second_valid};
       if (read_go) begin
-        order_head <= order_head + 7'd1;
+        order_next_head <= order_next_head + 7'd1;
+        order_second_head <= order_second_head + 7'd1;
       end
       order_count <= order_count + {7'd0, first_valid} + {7'd0, second_valid} - {7'd0, read_go};
+    end
+  end
+
+  // READ BANK AHEAD
+  // With one line stored, the line after the head is this cycle's first
+  // write. With none, the head itself is.
+  logic                 after_head_bank;
+  logic                 read_bank_next;
+
+  always_comb begin
+    if (order_first_q && order_slot_q == order_next_head) begin
+      after_head_bank = order_first_bank_q[0];
+    end else if (order_second_q && order_slot_q + 7'd1 == order_next_head) begin
+      after_head_bank = order_second_bank_q[0];
+    end else if (order_next_head[6]) begin
+      after_head_bank = order_bank[{1'b1, order_next_half[1]}];
+    end else begin
+      after_head_bank = order_bank[{1'b0, order_next_half[0]}];
+    end
+    if (read_go) begin
+      read_bank_next = (order_count == 8'd1) ? first_bank : after_head_bank;
+    end else begin
+      read_bank_next = (order_count == 8'd0) ? first_bank : read_bank;
+    end
+  end
+
+  // The single-write bank for the next cycle, from the next state. The
+  // fill comparison is made from the flops for each of the five changes
+  // that this cycle's reads and writes can make to the difference. The
+  // choice is formed with and without a header write, which selects one
+  // last.
+  logic [4:0]           fewer_by;              // bank 1 fewer with k - 2 more lines in it
+  logic                 single_next;
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      fewer_by[k] = {1'b0, bank_lines[1]} + 8'(k) < {1'b0, bank_lines[0]} + 8'd2;
+    end
+    for (int b = 0; b < 2; b++) begin
+      almost_full[b] = bank_lines[b] == 7'(ROWS - 1);
+      full_next[b] = (full[b] && (bank_write[b] || !bank_read[b])) || (almost_full[b] && bank_write[b] && !bank_read[b]);
+    end
+  end
+
+  // A single write lands in its bank a cycle late, so it avoids the bank
+  // that the read of the next cycle is expected to want: the line after the
+  // oldest when a read is likely, else the oldest. The guess only steers
+  // the bank choice, so the line two after the oldest is taken from the
+  // array alone.
+  logic                 second_bank;
+  logic                 expected_bank_next;
+  logic                 read_likely_next;
+  logic [1:0]           single_case;           // without and with a header write
+
+  assign second_bank = order_bank[order_second_head];
+  assign read_likely_next = !(read_go ? order_count == 8'd1 : order_count == 8'd0)
+                            && (!prefetch_valid_next || (!skid_next && draining_next));
+  assign expected_bank_next = read_likely_next ? (read_go ? second_bank : after_head_bank) : read_bank_next;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      logic [1:0] writes;
+      logic [2:0] change;
+      logic [1:0] full_case;
+      logic       empty_case;
+      logic       preferred;
+      writes = payload_uses | ((h == 1) ? (header_bank ? 2'b10 : 2'b01) : 2'b00);
+      change = 3'd2 + {2'd0, writes[1]} + {2'd0, bank_read[0]} - {2'd0, bank_read[1]} - {2'd0, writes[0]};
+      for (int b = 0; b < 2; b++) begin
+        full_case[b] = (full[b] && (writes[b] || !bank_read[b])) || (almost_full[b] && writes[b] && !bank_read[b]);
+      end
+      empty_case = (h == 0) && !write_main && !write_tail && (read_go ? order_count == 8'd1 : order_count == 8'd0);
+      preferred = empty_case ? fewer_by[change] : !expected_bank_next;
+      single_case[h] = full_case[preferred] ? !preferred : preferred;
+    end
+  end
+
+  assign single_next = write_header ? single_case[1] : single_case[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_bank <= 1'b0;
+      single_bank <= 1'b0;
+    end else begin
+      read_bank <= read_bank_next;
+      single_bank <= single_next;
+    end
+  end
+
+  for (genvar c = 0; c < 8; c++) begin : gen_single_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        single_held[c] <= 1'b0;
+      end else begin
+        single_held[c] <= single_next;
+      end
     end
   end
 
@@ -482,6 +731,35 @@ module line_buffer
     size_in.last = run_last;
   end
 
+  // RECORD STAGE
+  // Records are written a cycle after the segment decision, from flops, so
+  // that the extension test does not reach the 32 records. A segment opened
+  // in this cycle holds only lines that are still in the write stage in the
+  // next one, so no read needs its record then. A head segment extended in
+  // this cycle only grows, so its stale size must not end it (see
+  // segment_pop).
+  logic                 key_write_q;
+  logic                 size_write_q;
+  logic [4:0]           record_slot_q;
+  segment_key_t         key_q;
+  segment_count_t       size_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      key_write_q <= 1'b0;
+      size_write_q <= 1'b0;
+    end else begin
+      key_write_q <= open;
+      size_write_q <= open || extend;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record_slot_q <= open ? segment_tail : newest;
+    key_q <= key_in;
+    size_q <= size_in;
+  end
+
   for (genvar k = 0; k < SEGMENTS; k++) begin : gen_segment
     logic               key_clk;
     logic               size_clk;
@@ -490,48 +768,65 @@ module line_buffer
 
     clock_gate u_key_gate (
       .clk     (clk),
-      .en      (open && segment_tail == 5'(k)),
+      .en      (key_write_q && record_slot_q == 5'(k)),
       .test_en (scan_en),
       .gclk    (key_clk)
     );
 
     clock_gate u_size_gate (
       .clk     (clk),
-      .en      ((open && segment_tail == 5'(k)) || (extend && newest == 5'(k))),
+      .en      (size_write_q && record_slot_q == 5'(k)),
       .test_en (scan_en),
       .gclk    (size_clk)
     );
 
     always_ff @(posedge key_clk) begin
-      record_key <= key_in;
+      record_key <= key_q;
     end
 
     always_ff @(posedge size_clk) begin
-      record_size <= size_in;
+      record_size <= size_q;
     end
 
     assign segment_key[k] = record_key;
     assign segment_size[k] = record_size;
   end
 
-  // Decoded AND-OR read of the head segment
+  // AND-OR read of the head segment, from one-hot copies of segment_head,
+  // one for the keys and one for the sizes
+  logic [1:0][SEGMENTS-1:0] head_select;
+  logic                 last_of_segment;
+  logic                 segment_pop;
+
   always_comb begin
     head_key = '0;
     head_size = '0;
     for (int k = 0; k < SEGMENTS; k++) begin
-      if (segment_head == 5'(k)) begin
+      if (head_select[0][k]) begin
         head_key = head_key | segment_key[k];
+      end
+      if (head_select[1][k]) begin
         head_size = head_size | segment_size[k];
       end
     end
   end
 
+  for (genvar c = 0; c < 2; c++) begin : gen_head_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        head_select[c] <= SEGMENTS'(1);
+      end else if (segment_pop) begin
+        head_select[c] <= {head_select[c][SEGMENTS-2:0], head_select[c][SEGMENTS-1]};
+      end
+    end
+  end
+
   // READ SIDE
-  logic                 last_of_segment;
-  logic                 segment_pop;
 
   assign last_of_segment = segment_read == head_size.lines - 8'd1;
-  assign segment_pop = read_go && last_of_segment && !(extend && newest == segment_head);
+  assign segment_pop = read_go && last_of_segment && !(extend && newest == segment_head)
+                       && !(size_write_q && record_slot_q == segment_head);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -559,25 +854,52 @@ module line_buffer
   // PREFETCH
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      draining <= 1'b0;
-    end else if (prefetch_valid && prefetch_age == 6'(AGE_LIMIT)) begin
-      draining <= 1'b1;
+  always_comb begin
+    draining_next = draining;
+    if (prefetch_valid && prefetch_age == 6'(AGE_LIMIT)) begin
+      draining_next = 1'b1;
     end else if (order_count == 8'd0) begin
-      draining <= 1'b0;
+      draining_next = 1'b0;
+    end
+    prefetch_valid_next = prefetch_valid;
+    if (read_go) begin
+      prefetch_valid_next = 1'b1;
+    end else if (take_prefetch) begin
+      prefetch_valid_next = 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      draining <= 1'b0;
       prefetch_valid <= 1'b0;
-    end else if (read_go) begin
-      prefetch_valid <= 1'b1;
-    end else if (take_prefetch) begin
-      prefetch_valid <= 1'b0;
+    end else begin
+      draining <= draining_next;
+      prefetch_valid <= prefetch_valid_next;
     end
   end
+
+  for (genvar c = 0; c < COPIES; c++) begin : gen_prefetch_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        draining_held[c] <= 1'b0;
+        prefetch_held[c] <= 1'b0;
+      end else begin
+        draining_held[c] <= draining_next;
+        prefetch_held[c] <= prefetch_valid_next;
+      end
+    end
+  end
+
+  // Line address of the read: the low byte is added, and the carry selects
+  // the upper part or its increment.
+  logic                 read_carry;
+  logic [7:0]           read_low;
+  logic [57:0]          base_upper_next;       // bits 57 to 8, plus one
+
+  assign {read_carry, read_low} = {1'b0, head_key.base[7:0]} + {1'b0, segment_read};
+  assign base_upper_next = line_increment({8'd0, head_key.base[57:8]});
 
   logic                 prefetch_clk;
 
@@ -588,9 +910,15 @@ module line_buffer
     .gclk    (prefetch_clk)
   );
 
+  for (genvar c = 0; c < COPIES; c++) begin : gen_bank_copy
+    (* keep *)
+    always_ff @(posedge prefetch_clk) begin
+      prefetch_from[c] <= read_bank;
+    end
+  end
+
   always_ff @(posedge prefetch_clk) begin
-    prefetch_bank <= read_bank;
-    prefetch_addr <= head_key.base + {50'd0, segment_read};
+    prefetch_addr <= {read_carry ? base_upper_next[49:0] : head_key.base[57:8], read_low};
     prefetch_first <= (segment_read == 8'd0) ? head_key.first : 6'd0;
     prefetch_last <= last_of_segment ? head_size.last : 6'd63;
     prefetch_tph <= segment_read < head_size.tph_lines;
@@ -622,31 +950,41 @@ module line_buffer
   logic                 out_load;
 
   // The take signals are exclusive, and the header line is the default
-  // source, so the egress input is a one-hot AND-OR.
-  logic [4:0]           in_from;               // bank 0, bank 1, main, tail, header
+  // source, so the egress input is a one-hot AND-OR. Only the selected
+  // source matters, and only while the skid is empty, so the selects leave
+  // out the egress room.
+  logic [4:0]           in_from [COPIES];      // bank 0, bank 1, main, tail, header
+
+  for (genvar c = 0; c < COPIES; c++) begin : gen_egress_select
+    assign in_from[c][0] = prefetch_go[c] && !prefetch_from[c];
+    assign in_from[c][1] = prefetch_go[c] && prefetch_from[c];
+    assign in_from[c][2] = !prefetch_go[c] && pay_main_valid;
+    assign in_from[c][3] = !prefetch_go[c] && !pay_main_valid && pay_tail_valid;
+    assign in_from[c][4] = !prefetch_go[c] && !pay_main_valid && !pay_tail_valid;
+  end
+
+  for (genvar g = 0; g < 8; g++) begin : gen_egress_data
+    assign in_data[64*g +: 64] = ({64{in_from[g][0]}} & bank_rdata[0][64*g +: 64])
+                                 | ({64{in_from[g][1]}} & bank_rdata[1][64*g +: 64])
+                                 | ({64{in_from[g][2]}} & pay_main_data[64*g +: 64])
+                                 | ({64{in_from[g][3]}} & pay_tail_data[64*g +: 64])
+                                 | ({64{in_from[g][4]}} & hdr_line_data[64*g +: 64]);
+  end
 
   always_comb begin
     in_valid = take_prefetch || take_main || take_tail || take_header;
-    in_from[0] = take_prefetch && !prefetch_bank;
-    in_from[1] = take_prefetch && prefetch_bank;
-    in_from[2] = take_main;
-    in_from[3] = take_tail;
-    in_from[4] = !take_prefetch && !take_main && !take_tail;
-    in_data = ({512{in_from[0]}} & bank_rdata[0]) | ({512{in_from[1]}} & bank_rdata[1])
-              | ({512{in_from[2]}} & pay_main_data) | ({512{in_from[3]}} & pay_tail_data)
-              | ({512{in_from[4]}} & hdr_line_data);
-    in_addr = ({58{take_prefetch}} & prefetch_addr) | ({58{in_from[2]}} & pay_main_addr)
-              | ({58{in_from[3]}} & pay_tail_addr) | ({58{in_from[4]}} & hdr_line_addr);
-    in_first = ({6{take_prefetch}} & prefetch_first) | ({6{in_from[2]}} & pay_main_first)
-               | ({6{in_from[3]}} & pay_tail_first) | ({6{in_from[4]}} & hdr_line_first);
-    in_last = ({6{take_prefetch}} & prefetch_last) | ({6{in_from[2]}} & pay_main_last)
-              | ({6{in_from[3]}} & pay_tail_last) | ({6{in_from[4]}} & hdr_line_last);
-    in_tph = (take_prefetch && prefetch_tph) || (in_from[2] && pay_main_tph)
-             || (in_from[3] && pay_tail_tph) || (in_from[4] && hdr_line_tph);
-    in_steer = ({8{take_prefetch && prefetch_tph}} & prefetch_steer) | ({8{in_from[2] && pay_main_tph}} & pay_steer)
-               | ({8{in_from[3] && pay_tail_tph}} & pay_steer) | ({8{in_from[4] && hdr_line_tph}} & hdr_line_steer);
-    in_record = ({6{take_prefetch}} & prefetch_record) | ({6{in_from[2] || in_from[3]}} & pay_record)
-                | ({6{in_from[4]}} & hdr_line_record);
+    in_addr = ({58{prefetch_go[8]}} & prefetch_addr) | ({58{in_from[8][2]}} & pay_main_addr)
+              | ({58{in_from[8][3]}} & pay_tail_addr) | ({58{in_from[8][4]}} & hdr_line_addr);
+    in_first = ({6{prefetch_go[8]}} & prefetch_first) | ({6{in_from[8][2]}} & pay_main_first)
+               | ({6{in_from[8][3]}} & pay_tail_first) | ({6{in_from[8][4]}} & hdr_line_first);
+    in_last = ({6{prefetch_go[8]}} & prefetch_last) | ({6{in_from[8][2]}} & pay_main_last)
+              | ({6{in_from[8][3]}} & pay_tail_last) | ({6{in_from[8][4]}} & hdr_line_last);
+    in_tph = (prefetch_go[8] && prefetch_tph) || (in_from[8][2] && pay_main_tph)
+             || (in_from[8][3] && pay_tail_tph) || (in_from[8][4] && hdr_line_tph);
+    in_steer = ({8{prefetch_go[8] && prefetch_tph}} & prefetch_steer) | ({8{in_from[8][2] && pay_main_tph}} & pay_steer)
+               | ({8{in_from[8][3] && pay_tail_tph}} & pay_steer) | ({8{in_from[8][4] && hdr_line_tph}} & hdr_line_steer);
+    in_record = ({6{prefetch_go[8]}} & prefetch_record) | ({6{in_from[8][2] || in_from[8][3]}} & pay_record)
+                | ({6{in_from[8][4]}} & hdr_line_record);
     for (int b = 0; b < 64; b++) begin
       in_be[b] = 6'(b) >= in_first && 6'(b) <= in_last;
     end
@@ -663,13 +1001,13 @@ module line_buffer
     end
   end
 
+  assign skid_next = !out_load && (skid_valid || in_valid);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_valid <= 1'b0;
-    end else if (out_load) begin
-      skid_valid <= 1'b0;
-    end else if (in_valid) begin
-      skid_valid <= 1'b1;
+    end else begin
+      skid_valid <= skid_next;
     end
   end
 
@@ -691,13 +1029,6 @@ module line_buffer
   );
 
   // SKID SELECT COPIES
-  // The skid flag selects 650 egress bits, so it is held in one copy per 64
-  // data bits, one for the byte enables and one for the rest. Copies 0 to 7
-  // serve the data, 8 the byte enables and 9 the address and sideband.
-  localparam int SKID_COPIES = 10;
-
-  logic [SKID_COPIES-1:0] skid_held;
-
   for (genvar c = 0; c < SKID_COPIES; c++) begin : gen_skid_copy
     (* keep *)
     always_ff @(posedge clk) begin
@@ -797,23 +1128,25 @@ module line_buffer
 
   // HEADER ROOM
   // The part of the reservation held in flops is compared for each of the
-  // five values that tap 1 and the payload lines can add, so the header
-  // ready path only selects one.
+  // four values that tap 1 and one payload line can add, so the header
+  // ready path only selects one. A header line is never stored beside two
+  // payload lines.
   logic [7:0]           reserved_base;
-  logic [4:0]           fits;                  // room with k more lines reserved
-  logic [2:0]           reserved_more;
+  logic [3:0]           fits;                  // room with k more lines reserved
 
   assign reserved_base = {3'd0, visible_later} + 8'(PENDING_LINES + INVISIBLE_LINES);
-  assign reserved_more = {2'd0, tap_valid[1]} + {2'd0, tap_valid[1] && tap_last[1]} + {2'd0, pay_main_valid}
-                         + {2'd0, pay_tail_valid};
 
   always_comb begin
-    for (int k = 0; k < 5; k++) begin
+    for (int k = 0; k < 4; k++) begin
       fits[k] = {1'b0, min_free} > reserved_base + 8'(k) && {2'd0, free_segments} > reserved_base + 8'(k);
     end
   end
 
-  assign header_room = fits[reserved_more];
+  logic [1:0]           reserved_taps;
+
+  assign reserved_taps = {1'b0, tap_valid[1]} + {1'b0, tap_valid[1] && tap_last[1]};
+  assign header_fits_alone = fits[reserved_taps] && !(full[0] && full[1]);
+  assign header_fits_beside = fits[reserved_taps + 2'd1] && !(full[0] && full[1]);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -202,8 +202,9 @@ module policy
   logic                 l2_high;
   logic [QUEUE_W-1:0]   l2_queue;
   logic [LEN_W-1:0]     l2_len;
-  logic                 l2_in_window;
+  logic                 l2_in_window;          // also below 256 bytes
   logic [SLOT_W-1:0]    l2_slot;
+  logic [1:0]           l2_high_held;          // one copy per 32 entry bits
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -219,8 +220,15 @@ module policy
     l2_high <= l1_queue[8];
     l2_queue <= l1_queue;
     l2_len <= l1_len;
-    l2_in_window <= l1_len <= LEN_W'(HDR_WINDOW_BYTES);
+    l2_in_window <= l1_len <= LEN_W'(HDR_WINDOW_BYTES) && l1_len[13:8] == '0;
     l2_slot <= l1_slot;
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : gen_high_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      l2_high_held[c] <= l1_queue[8];
+    end
   end
 
   // ENTRY DECODE AND SMALL-PACKET TEST
@@ -231,9 +239,18 @@ module policy
   logic                 req_push;
   record_t              l2_record;
 
-  assign entry = l2_high ? rdata_high : rdata_low;
+  logic                 whole_low;
+  logic                 whole_high;
+
+  assign entry[31:0] = l2_high_held[0] ? rdata_high[31:0] : rdata_low[31:0];
+  assign entry[63:32] = l2_high_held[1] ? rdata_high[63:32] : rdata_low[63:32];
   assign entry_mode = (entry[2:0] > 3'(MODE_FIXED)) ? 3'(MODE_NONE) : entry[2:0];
-  assign entry_whole = l2_in_window & (l2_len[13:8] == '0) & (l2_len[7:0] < entry[19:12]);
+
+  // The threshold is compared on both macros' outputs, so that the late
+  // read data meets one comparator and the bank select comes last.
+  assign whole_low = l2_len[7:0] < rdata_low[19:12];
+  assign whole_high = l2_len[7:0] < rdata_high[19:12];
+  assign entry_whole = l2_in_window & (l2_high ? whole_high : whole_low);
   assign l2_fill = l2_valid & ~l2_cmd;
   assign req_push = l2_fill & ~entry_whole;
 
@@ -304,6 +321,7 @@ module policy
   logic [RECORDS-1:0]   slot_whole;
   logic [RECORDS-1:0]   filled;
   logic [SLOT_W-1:0]    head;
+  logic [RECORDS-1:0]   head_select;           // head, one-hot, for the record read
   logic [SLOT_W:0]      used;
   logic [SLOT_W:0]      used_next;
   logic [RECORDS-1:0]   filled_next;
@@ -345,11 +363,15 @@ module policy
     if (rst) begin
       filled <= '0;
       head <= '0;
+      head_select <= RECORDS'(1);
       used <= '0;
       room <= 1'b0;
     end else begin
       filled <= filled_next;
       head <= head + SLOT_W'(start);
+      if (start) begin
+        head_select <= {head_select[RECORDS-2:0], head_select[RECORDS-1]};
+      end
       used <= used_next;
       room <= used_next < (SLOT_W + 1)'(RECORDS);
     end
@@ -361,7 +383,7 @@ module policy
   logic [15:0]          rsp_tag [RSP_DEPTH];
   logic                 rsp_drop [RSP_DEPTH];
   logic [RSP_W-1:0]     rsp_write_ptr;
-  logic [RSP_W-1:0]     rsp_read_ptr;
+  logic [1:0][RSP_DEPTH-1:0] rsp_read_select;  // one-hot, address copy and tag copy
   logic [RSP_W:0]       rsp_count;
   logic [RSP_W:0]       rsp_count_next;
   logic                 rsp_ready_q;
@@ -375,7 +397,7 @@ module policy
   always_comb begin
     head_record = '0;
     for (int k = 0; k < RECORDS; k++) begin
-      if (head == SLOT_W'(k)) begin
+      if (head_select[k]) begin
         head_record = head_record | slots[k];
       end
     end
@@ -415,12 +437,21 @@ module policy
   always_ff @(posedge clk) begin
     if (rst) begin
       rsp_write_ptr <= '0;
-      rsp_read_ptr <= '0;
       rsp_count <= '0;
     end else begin
       rsp_write_ptr <= rsp_write_ptr + RSP_W'(rsp_push);
-      rsp_read_ptr <= rsp_read_ptr + RSP_W'(rsp_pop);
       rsp_count <= rsp_count_next;
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : gen_read_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        rsp_read_select[c] <= RSP_DEPTH'(1);
+      end else if (rsp_pop) begin
+        rsp_read_select[c] <= {rsp_read_select[c][RSP_DEPTH-2:0], rsp_read_select[c][RSP_DEPTH-1]};
+      end
     end
   end
 
@@ -522,9 +553,11 @@ module policy
     launch.whole = head_whole;
     launch.flush = flush_go;
     for (int k = 0; k < RSP_DEPTH; k++) begin
-      if (rsp_read_ptr == RSP_W'(k)) begin
-        launch.drop = launch.drop | (rsp_drop[k] & ~head_whole);
+      if (rsp_read_select[0][k]) begin
         launch.addr = launch.addr | rsp_addr[k];
+      end
+      if (rsp_read_select[1][k]) begin
+        launch.drop = launch.drop | (rsp_drop[k] & ~head_whole);
         launch.tag = launch.tag | rsp_tag[k];
       end
     end

@@ -12,7 +12,9 @@ module realigner
   input  logic [9:1]          tap_last,
   input  logic [9:1][5:0]     tap_nbytes,
   input  logic [9:1]          tap_abort,
-  input  logic [9:1][511:0]   tap_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [9:1][511:0]   tap_data,     // taps 8 down to 9 - PAY_TAPS only
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // SPLIT RECORD
   input  logic                rec_valid,
@@ -86,6 +88,8 @@ module realigner
   localparam int BEAT_SLOTS = 16;
   localparam int PACKET_SLOTS = 24;
   localparam int IN_FLIGHT = 12;
+  localparam int GROUPS = 8;                   // select copies, one per 64 data bits
+  localparam int SHIFT_GROUPS = 16;            // rotation copies, one per 32 data bits
 
   // ==========================================================================
   // PAYLOAD LANE, SELECT STAGE (cycle of the split record)
@@ -121,6 +125,7 @@ module realigner
 
   logic [PAY_TAPS-1:0]  watch;
   logic [PAY_TAPS-1:0]  watch_valid;
+  logic [GROUPS-1:0][PAY_TAPS-1:0] lane_watch_copy;
   logic [511:0]         beat;
   logic                 beat_valid;
   logic                 beat_last;
@@ -132,9 +137,6 @@ module realigner
   logic [57:0]          line;
   logic [57:0]          line_next;
   logic signed [15:0]   pos;
-  logic [511:0]         rotate_32;
-  logic [511:0]         rotate_16;
-  logic [511:0]         rotate_8;
 
   // Log-depth increment. Left as an adder, it is mapped as a ripple chain
   // that does not fit the period at 58 bits.
@@ -145,6 +147,15 @@ module realigner
       ones = ones & ~(~ones << d);
     end
     return value ^ {ones[56:0], 1'b1};
+  endfunction
+
+  function automatic logic [57:0] line_decrement(logic [57:0] value);
+    logic [57:0] zeros;                        // bits 0 to i all clear
+    zeros = ~value;
+    for (int d = 1; d < 58; d = 2 * d) begin
+      zeros = zeros & ~(~zeros << d);
+    end
+    return value ^ {zeros[56:0], 1'b1};
   endfunction
 
   function automatic logic [51:0] high_increment(logic [51:0] value);
@@ -171,7 +182,7 @@ module realigner
 
   // A buffer offset below the split offset means the first beat's payload
   // lands wholly in the next line, so the lane starts one line earlier.
-  assign start_line = rec_pay_addr[63:6] - {57'd0, start_wrap};
+  assign start_line = start_wrap ? line_decrement(rec_pay_addr[63:6]) : rec_pay_addr[63:6];
 
   // Both increments are formed ahead of the lane select, because pay_start
   // arrives late from the record compare.
@@ -197,19 +208,43 @@ module realigner
   assign watch = pay_start ? start_watch : lane_watch;
 
   always_comb begin
-    beat = '0;
     beat_last = 1'b0;
     beat_abort = 1'b0;
     beat_nbytes = '0;
     for (int j = 0; j < PAY_TAPS; j++) begin
       watch_valid[j] = watch[j] && tap_valid[8 - j];
       if (watch[j]) begin
-        beat = beat | tap_data[8 - j];
         beat_last = beat_last | tap_last[8 - j];
         beat_abort = beat_abort | tap_abort[8 - j];
         beat_nbytes = beat_nbytes | tap_nbytes[8 - j];
       end
     end
+  end
+
+  // BEAT SELECT BY GROUP
+  // Each 64-bit group has its own copy of the lane's tap select, so that no
+  // select net carries the whole beat.
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_beat_group
+    logic [PAY_TAPS-1:0] group_watch;
+    logic [PAY_TAPS-1:0][63:0] group_taps;
+    logic [63:0]         group_beat;
+
+    assign group_watch = pay_start ? start_watch : lane_watch_copy[g];
+
+    for (genvar j = 0; j < PAY_TAPS; j++) begin : gen_tap
+      assign group_taps[j] = tap_data[8 - j][64*g +: 64];
+    end
+
+    always_comb begin
+      group_beat = '0;
+      for (int j = 0; j < PAY_TAPS; j++) begin
+        if (group_watch[j]) begin
+          group_beat = group_beat | group_taps[j];
+        end
+      end
+    end
+
+    assign beat[64*g +: 64] = group_beat;
   end
 
   assign beat_valid = |watch_valid;
@@ -219,11 +254,6 @@ module realigner
   assign line = pay_start ? start_line : lane_line;
   assign line_next = pay_start ? start_line_next : lane_line_next;
   assign pos = pay_start ? start_pos : lane_pos;
-
-  // Rotate toward higher byte numbers, so that source byte b lands on byte (b + shift) mod 64.
-  assign rotate_32 = shift[5] ? {beat[255:0], beat[511:256]} : beat;
-  assign rotate_16 = shift[4] ? {rotate_32[383:0], rotate_32[511:384]} : rotate_32;
-  assign rotate_8 = shift[3] ? {rotate_16[447:0], rotate_16[511:448]} : rotate_16;
 
   // LANE STATE
   always_ff @(posedge clk) begin
@@ -252,6 +282,13 @@ module realigner
     .test_en (scan_en),
     .gclk    (move_clk)
   );
+
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_watch_copy
+    (* keep *)
+    always_ff @(posedge lane_clk) begin
+      lane_watch_copy[g] <= start_watch;
+    end
+  end
 
   always_ff @(posedge lane_clk) begin
     lane_watch <= start_watch;
@@ -301,7 +338,8 @@ module realigner
   // SELECT STAGE REGISTER
   logic                 s1_valid;
   logic [511:0]         s1_data;
-  logic [5:0]           s1_shift;
+  logic [5:0]           s1_shift;              // byte ranges only
+  logic [SHIFT_GROUPS-1:0][5:0] s1_shift_copy; // rotation and merge
   logic [5:0]           s1_low;
   logic [6:0]           s1_count;
   logic                 s1_last;
@@ -331,8 +369,15 @@ module realigner
     .gclk    (s1_clk)
   );
 
+  for (genvar g = 0; g < SHIFT_GROUPS; g++) begin : gen_shift_copy
+    (* keep *)
+    always_ff @(posedge s1_clk) begin
+      s1_shift_copy[g] <= shift;
+    end
+  end
+
   always_ff @(posedge s1_clk) begin
-    s1_data <= rotate_8;
+    s1_data <= beat;
     s1_shift <= shift;
     s1_low <= first ? (pay_start ? start_split : lane_split) : 6'd0;
     s1_count <= beat_abort ? 7'd0 : (beat_nbytes == 6'd0 ? 7'd64 : {1'b0, beat_nbytes});
@@ -351,8 +396,7 @@ module realigner
   // PAYLOAD LANE, LINE STAGE
   // ==========================================================================
 
-  logic [511:0]         rotate_4;
-  logic [511:0]         rotate_2;
+  logic [6:0][511:0]    rotate_step;
   logic [511:0]         rotated;
   logic                 has_bytes;
   logic [6:0]           low_pos;
@@ -388,9 +432,24 @@ module realigner
   logic                 done_q;
   logic                 truncated_q;
 
-  assign rotate_4 = s1_shift[2] ? {s1_data[479:0], s1_data[511:480]} : s1_data;
-  assign rotate_2 = s1_shift[1] ? {rotate_4[495:0], rotate_4[511:496]} : rotate_4;
-  assign rotated = s1_shift[0] ? {rotate_2[503:0], rotate_2[511:504]} : rotate_2;
+  // ROTATION
+  // Toward higher byte numbers, so that source byte b lands on byte
+  // (b + shift) mod 64. Every step of a group takes its select from that
+  // group's copy of the shift.
+  assign rotate_step[6] = s1_data;
+
+  for (genvar k = 5; k >= 0; k--) begin : gen_rotate
+    localparam int AMOUNT = 8 << k;
+    logic [511:0] rolled;
+
+    assign rolled = {rotate_step[k + 1][511-AMOUNT:0], rotate_step[k + 1][511:512-AMOUNT]};
+
+    for (genvar g = 0; g < SHIFT_GROUPS; g++) begin : gen_group
+      assign rotate_step[k][32*g +: 32] = s1_shift_copy[g][k] ? rolled[32*g +: 32] : rotate_step[k + 1][32*g +: 32];
+    end
+  end
+
+  assign rotated = rotate_step[0];
 
   // BYTE RANGES
   assign has_bytes = s1_count > {1'b0, s1_low};
@@ -405,11 +464,9 @@ module realigner
   assign tail_pos = s1_pos + 16'sd64;
 
   // MERGE WITH THE PREVIOUS BEAT
-  always_comb begin
-    for (int b = 0; b < 64; b++) begin
-      from_previous[b] = 7'(b) < {1'b0, s1_shift};
-      merged[8*b +: 8] = from_previous[b] ? tail_data_q[8*b +: 8] : rotated[8*b +: 8];
-    end
+  for (genvar b = 0; b < 64; b++) begin : gen_merge
+    assign from_previous[b] = 7'(b) < {1'b0, s1_shift_copy[b / 4]};
+    assign merged[8*b +: 8] = from_previous[b] ? tail_data_q[8*b +: 8] : rotated[8*b +: 8];
   end
 
   always_ff @(posedge clk) begin
@@ -485,6 +542,7 @@ module realigner
   logic [511:0]         beat_slot [BEAT_SLOTS];
   logic [4:0]           beat_write;
   logic [4:0]           beat_read;
+  logic [GROUPS-1:0][3:0] beat_read_copy;      // slot read select, one per 64 data bits
   logic [4:0]           beat_written;          // pushed and not yet taken
   logic [4:0]           beat_count;            // taken up, including beats still to push
   logic [4:0]           beat_pop;
@@ -519,7 +577,11 @@ module realigner
   response_t            response [2];
   response_t            response_head;
   logic                 response_write;
-  logic                 response_read;
+  logic [1:0]           response_read;         // one copy per 32 address bits
+  response_t            response_low;
+  /* verilator lint_off UNUSEDSIGNAL */
+  response_t            response_high;         // address bits 63:32 only
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]           response_count;
   logic [1:0]           response_count_next;
   logic                 response_ready_q;
@@ -662,19 +724,28 @@ module realigner
     assign response[s] = slot_entry;
   end
 
-  assign response_head = response[response_read];
+  assign response_low = response[response_read[0]];
+  assign response_high = response[response_read[1]];
+  assign response_head = {response_high.addr[63:32], response_low.addr[31:0], response_low.drop};
+
+  for (genvar c = 0; c < 2; c++) begin : gen_response_read
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        response_read[c] <= 1'b0;
+      end else if (response_take) begin
+        response_read[c] <= !response_read[c];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       response_write <= 1'b0;
-      response_read <= 1'b0;
       response_count <= '0;
     end else begin
       if (response_push) begin
         response_write <= !response_write;
-      end
-      if (response_take) begin
-        response_read <= !response_read;
       end
       response_count <= response_count_next;
     end
@@ -704,8 +775,13 @@ module realigner
 
   logic                 h1_valid;
   logic [511:0]         h1_data;
-  logic [57:0]          h1_line;
+  logic [57:0]          h1_line;               // line of the header's first beat
+  logic [1:0]           h1_beat;
+  logic [5:0]           h1_full;               // 8-bit segments of h1_line[49:2] all ones
+  logic [6:0]           segment_carry;
+  logic [57:0]          beat_line;
   logic [5:0]           h1_start;
+  logic [SHIFT_GROUPS-1:0][5:0] h1_start_copy; // rotation
   logic [6:0]           h1_count;
   logic [8:0]           h1_queue;
   logic [5:0]           h1_record;
@@ -726,12 +802,8 @@ module realigner
   logic [7:0]           h2_steer;
 
   logic [511:0]         head_data;
-  logic [511:0]         head_32;
-  logic [511:0]         head_16;
-  logic [511:0]         head_8;
-  logic [511:0]         h1_4;
-  logic [511:0]         h1_2;
-  logic [511:0]         h1_1;
+  logic [6:0][511:0]    h1_step;
+  logic [511:0]         h1_rotated;
 
   logic                 result_valid_q;
   logic [5:0]           result_record_q;
@@ -739,6 +811,7 @@ module realigner
   logic                 result_drop_q;
   logic                 result_truncated_q;
   logic [31:0]          drop_count;
+  logic                 drop_low_full;         // drop_count[15:0] is all ones
   logic                 credit_q;
 
   assign head_valid = packet_count != 5'd0;
@@ -779,19 +852,34 @@ module realigner
     head_addr <= response_head.addr;
   end
 
-  // ROTATE BY THE HEADER ADDRESS
+  // SLOT READ
   // Slots are read through a decoded AND-OR, which maps to far fewer cells
   // than the indexed read.
-  always_comb begin
-    head_data = '0;
-    for (int k = 0; k < BEAT_SLOTS; k++) begin
-      head_data = head_data | (beat_slot[k] & {512{beat_read[3:0] == 4'(k)}});
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_read_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        beat_read_copy[g] <= '0;
+      end else begin
+        beat_read_copy[g] <= beat_read[3:0] + beat_pop[3:0];
+      end
     end
   end
 
-  assign head_32 = piece_addr[5] ? {head_data[255:0], head_data[511:256]} : head_data;
-  assign head_16 = piece_addr[4] ? {head_32[383:0], head_32[511:384]} : head_32;
-  assign head_8 = piece_addr[3] ? {head_16[447:0], head_16[511:448]} : head_16;
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_read_group
+    logic [63:0] group_data;
+
+    always_comb begin
+      group_data = '0;
+      for (int k = 0; k < BEAT_SLOTS; k++) begin
+        if (beat_read_copy[g] == 4'(k)) begin
+          group_data = group_data | beat_slot[k][64*g +: 64];
+        end
+      end
+    end
+
+    assign head_data[64*g +: 64] = group_data;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -810,9 +898,20 @@ module realigner
     .gclk    (h1_clk)
   );
 
+  for (genvar g = 0; g < SHIFT_GROUPS; g++) begin : gen_start_copy
+    (* keep *)
+    always_ff @(posedge h1_clk) begin
+      h1_start_copy[g] <= piece_addr[5:0];
+    end
+  end
+
   always_ff @(posedge h1_clk) begin
-    h1_data <= head_8;
-    h1_line <= piece_addr[63:6] + {56'd0, head_beat};
+    h1_data <= head_data;
+    h1_line <= piece_addr[63:6];
+    h1_beat <= head_beat;
+    for (int k = 0; k < 6; k++) begin
+      h1_full[k] <= &piece_addr[8 + 8*k +: 8];
+    end
     h1_start <= piece_addr[5:0];
     h1_count <= piece_count;
     h1_queue <= head.queue_id;
@@ -823,9 +922,35 @@ module realigner
     h1_steer <= head.steer;
   end
 
-  assign h1_4 = h1_start[2] ? {h1_data[479:0], h1_data[511:480]} : h1_data;
-  assign h1_2 = h1_start[1] ? {h1_4[495:0], h1_4[511:496]} : h1_4;
-  assign h1_1 = h1_start[0] ? {h1_2[503:0], h1_2[511:504]} : h1_2;
+  // LINE OF THE BEAT
+  // The first line plus the beat number, added in 8-bit segments. Each
+  // segment's carry comes from the all-ones flags registered with the line,
+  // so the add has no carry chain across the 58 bits.
+  assign {segment_carry[0], beat_line[1:0]} = {1'b0, h1_line[1:0]} + {1'b0, h1_beat};
+
+  for (genvar k = 0; k < 7; k++) begin : gen_line_segment
+    assign beat_line[2 + 8*k +: 8] = h1_line[2 + 8*k +: 8] + {7'd0, segment_carry[k]};
+  end
+
+  for (genvar k = 0; k < 6; k++) begin : gen_segment_carry
+    assign segment_carry[k + 1] = segment_carry[k] && h1_full[k];
+  end
+
+  // ROTATE BY THE HEADER ADDRESS
+  assign h1_step[6] = h1_data;
+
+  for (genvar k = 5; k >= 0; k--) begin : gen_header_rotate
+    localparam int AMOUNT = 8 << k;
+    logic [511:0] rolled;
+
+    assign rolled = {h1_step[k + 1][511-AMOUNT:0], h1_step[k + 1][511:512-AMOUNT]};
+
+    for (genvar g = 0; g < SHIFT_GROUPS; g++) begin : gen_group
+      assign h1_step[k][32*g +: 32] = h1_start_copy[g][k] ? rolled[32*g +: 32] : h1_step[k + 1][32*g +: 32];
+    end
+  end
+
+  assign h1_rotated = h1_step[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -845,8 +970,8 @@ module realigner
   );
 
   always_ff @(posedge h2_clk) begin
-    h2_data <= h1_1;
-    h2_line <= h1_line;
+    h2_data <= h1_rotated;
+    h2_line <= beat_line;
     h2_start <= h1_start;
     h2_count <= h1_count;
     h2_queue <= h1_queue;
@@ -875,12 +1000,21 @@ module realigner
     if (rst) begin
       result_valid_q <= 1'b0;
       drop_count <= '0;
+      drop_low_full <= 1'b0;
       credit_q <= 1'b0;
     end else begin
       result_valid_q <= response_take;
-      if (response_take && (response_head.drop || head.dropped)) begin
-        drop_count <= drop_count + 32'd1;
+
+      // Counted from the result register, a cycle after the response is
+      // taken, to keep the drop test off the queue read path. The upper
+      // half takes its carry from a flag, so no carry runs through all 32 bits.
+      if (result_valid_q && result_drop_q) begin
+        drop_count[15:0] <= drop_count[15:0] + 16'd1;
+        if (drop_low_full) begin
+          drop_count[31:16] <= drop_count[31:16] + 16'd1;
+        end
       end
+      drop_low_full <= (result_valid_q && result_drop_q) ? drop_count[15:0] == 16'hfffe : drop_count[15:0] == 16'hffff;
       credit_q <= packet_count <= 5'(PACKET_SLOTS - IN_FLIGHT) && beat_count <= 5'(BEAT_SLOTS - IN_FLIGHT);
     end
   end

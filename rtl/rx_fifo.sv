@@ -272,10 +272,27 @@ module rx_fifo
     end
   end
 
+  // ONE-HOT SELECT CLEAR
+  // The 128 one-hot select flops clear a cycle behind the FIFO reset, which
+  // keeps them off the late reset net. Neither pointer moves in that cycle,
+  // because the window gate and the walker both wait for select_clear.
+  logic select_clear;
+
+  always_ff @(posedge core_clk) begin
+    select_clear <= fifo_in_reset;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (select_clear) begin
+      rd_select <= DEPTH'(1);
+    end else if (read_now) begin
+      rd_select <= rotate(rd_select, 1);
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (fifo_in_reset) begin
       rd_ptr <= '0;
-      rd_select <= DEPTH'(1);
       rd_gray <= '0;
       rd_at_start <= 1'b1;
       rd_index <= '0;
@@ -283,9 +300,8 @@ module rx_fifo
     end else begin
       rd_ptr <= rd_ptr_next;
       rd_gray <= to_gray(rd_ptr_next);
-      gate_open <= read_now ? gate_after : gate_here;
+      gate_open <= !select_clear && (read_now ? gate_after : gate_here);
       if (read_now) begin
-        rd_select <= rotate(rd_select, 1);
         rd_at_start <= rd_side[SIDE_LAST];
         if (rd_side[SIDE_LAST])
           rd_index <= '0;
@@ -355,20 +371,26 @@ module rx_fifo
 
   assign walk_side = side_at(walk_select, side_mem);
   assign announce_taken = ahead_valid && ahead_take;
-  assign walk_ready = walk_ptr != wr_ptr_core;
+  assign walk_ready = walk_ptr != wr_ptr_core && !select_clear;
   assign walk_load = walk_ready && walk_at_start && (!announce_valid || announce_taken);
   assign walk_step = walk_load || (walk_ready && !walk_at_start);
 
   always_ff @(posedge core_clk) begin
+    if (select_clear) begin
+      walk_select <= DEPTH'(1);
+    end else if (walk_step) begin
+      walk_select <= rotate(walk_select, 1);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
     if (fifo_in_reset) begin
       walk_ptr <= '0;
-      walk_select <= DEPTH'(1);
       walk_at_start <= 1'b1;
       announce_valid <= 1'b0;
     end else begin
       if (walk_step) begin
         walk_ptr <= walk_ptr + 1'b1;
-        walk_select <= rotate(walk_select, 1);
         walk_at_start <= walk_side[SIDE_LAST];
       end
       if (walk_load)

@@ -44,6 +44,7 @@ module wr_combiner
   // eviction to drain.
   localparam int SLOTS = 10;
   localparam int COPIES = 5;                   // ready copies, two slots each
+  localparam int OUTPUT_COPIES = 10;           // output select copies, see below
 
   typedef enum logic [1:0] {
     SLOT_FREE,
@@ -69,7 +70,7 @@ module wr_combiner
   logic [SLOTS-1:0]     earlier [SLOTS];       // earlier[i][j]: slot j opened before slot i
 
   logic [SLOTS-1:0]     output_mask;           // slots at or after the round-robin pointer
-  logic [SLOTS-1:0]     output_select;         // one-hot slot on the output, registered
+  logic [OUTPUT_COPIES-1:0][SLOTS-1:0] output_select;  // one-hot slot on the output
   logic                 output_valid;
   logic                 all_open;              // eight lines are open
   logic [15:0]          timeout_less;          // FLUSH_TIMEOUT - 1
@@ -120,10 +121,26 @@ module wr_combiner
   logic [SLOTS-1:0]     open_first;
   logic [SLOTS-1:0]     open_second;
   logic [SLOTS-1:0]     stop;                  // the queue moved on, so its line closes
-  logic [63:0]          piece_mask;
 
   assign first_end = spans ? 7'd64 : piece_end;
-  assign second_line = hdr_piece_line + 58'd1;
+
+  // LINE INCREMENT
+  // The carries are a prefix AND in six levels, written out because the
+  // adder that synthesis builds lets bit 0 ripple up to bit 57.
+  logic [57:0]          carry [7];
+
+  always_comb begin
+    carry[0] = hdr_piece_line;
+    for (int d = 0; d < 6; d++) begin
+      for (int k = 0; k < 58; k++) begin
+        carry[d+1][k] = (k >= (1 << d)) ? carry[d][k] && carry[d][k - (1 << d)] : carry[d][k];
+      end
+    end
+    second_line[0] = !hdr_piece_line[0];
+    for (int k = 1; k < 58; k++) begin
+      second_line[k] = hdr_piece_line[k] ^ carry[6][k-1];
+    end
+  end
 
   // A line that times out takes no more bytes, and the header opens a new one.
   always_comb begin
@@ -156,11 +173,14 @@ module wr_combiner
   assign open_first = need_first ? first_free : '0;
   assign open_second = need_second ? (need_first ? second_free : first_free) : '0;
 
-  always_comb begin
-    for (int b = 0; b < 64; b++) begin
-      piece_mask[b] = 7'(b) >= {1'b0, hdr_piece_start} && 7'(b) < first_end;
-    end
-  end
+  // Every valid piece is written into both candidate slots, whether or not
+  // it opens them, so their gate enables come from registered state only.
+  // A slot that is not opened stays free and its contents do not matter.
+  logic [SLOTS-1:0]     candidate;
+  logic [SLOTS-1:0]     second_role;           // a candidate opened here takes the second line
+
+  assign candidate = first_free | second_free;
+  assign second_role = second_free | (need_first ? '0 : first_free);
 
   // ==========================================================================
   // EVICTION
@@ -195,11 +215,10 @@ module wr_combiner
   logic [SLOTS-1:0]     leave;
   logic [SLOTS-1:0]     made_open;
   logic [SLOTS-1:0]     closed_next;
-  logic [SLOTS-1:0]     free_next;
   logic [SLOTS-1:0]     open_next;
   slot_state_t          state_next [SLOTS];
 
-  assign leave = (output_valid && hdr_line_ready) ? output_select : '0;
+  assign leave = (output_valid && hdr_line_ready) ? output_select[OUTPUT_COPIES-1] : '0;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -230,7 +249,6 @@ module wr_combiner
         end
       end
       closed_next[i] = state_next[i] == SLOT_CLOSED;
-      free_next[i] = state_next[i] == SLOT_FREE;
       open_next[i] = state_next[i] == SLOT_OPEN;
     end
   end
@@ -294,10 +312,14 @@ module wr_combiner
   end
 
   // LINE DATA AND KEY
-  // Every byte has its own gate, so a merge writes only the piece's bytes
-  // and the data flops need no hold path.
+  // Every byte has its own gate. An open line of the piece's queue takes the
+  // piece into every byte from its first free byte on, and only the bytes
+  // below the new first free byte are kept. Bytes outside the line's range
+  // are never read, so no gate enable waits for the match.
   for (genvar i = 0; i < SLOTS; i++) begin : gen_slot
-    logic               opening;
+    logic               prepare;
+    logic               extend;
+    logic [63:0]        unfilled;
     logic               key_clk;
     logic [5:0]         slot_first;
     logic [57:0]        slot_line;
@@ -305,18 +327,25 @@ module wr_combiner
     logic [7:0]         slot_steer;
     logic [5:0]         slot_record;
 
-    assign opening = accept_slot[i] && (open_first[i] || open_second[i]);
+    assign prepare = hdr_piece_valid && candidate[i];
+    assign extend = hdr_piece_valid && same_queue[i];
+
+    always_comb begin
+      for (int b = 0; b < 64; b++) begin
+        unfilled[b] = 7'(b) >= next[i];
+      end
+    end
 
     clock_gate u_key_gate (
       .clk     (clk),
-      .en      (opening),
+      .en      (prepare),
       .test_en (scan_en),
       .gclk    (key_clk)
     );
 
     always_ff @(posedge key_clk) begin
-      slot_first <= open_second[i] ? 6'd0 : hdr_piece_start;
-      slot_line <= open_second[i] ? second_line : hdr_piece_line;
+      slot_first <= second_role[i] ? 6'd0 : hdr_piece_start;
+      slot_line <= second_role[i] ? second_line : hdr_piece_line;
       slot_queue <= hdr_piece_queue;
       slot_steer <= hdr_piece_steer;
       slot_record <= hdr_piece_record;
@@ -334,7 +363,7 @@ module wr_combiner
 
       clock_gate u_byte_gate (
         .clk     (clk),
-        .en      (opening || (accept_slot[i] && continues[i] && piece_mask[b])),
+        .en      (prepare || (extend && unfilled[b])),
         .test_en (scan_en),
         .gclk    (byte_clk)
       );
@@ -351,23 +380,49 @@ module wr_combiner
   // FREE SLOTS AND OPEN LINES
   // ==========================================================================
 
-  // At most eight lines are open, so eight are open exactly when no more
-  // than two of the ten slots are not. A threshold is shallower than a count.
+  // The free slots of the next cycle are counted from the registered state:
+  // those free now, plus a line that leaves, less the lines that the piece
+  // opens. Only the last term waits for the match.
   logic                 two_next;
   logic                 one_next;
+  logic [3:0]           free_count;
+  logic [4:0]           free_after;            // free now plus a leaving line
+  logic [1:0]           opened;
   logic                 shut_one;
   logic                 shut_two;
   logic                 shut_three;
 
   always_comb begin
-    one_next = 1'b0;
-    two_next = 1'b0;
+    free_count = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      free_count = free_count + {3'd0, free[i]};
+    end
+  end
+
+  assign free_after = {1'b0, free_count} + {4'd0, output_valid && hdr_line_ready};
+  assign opened = (hdr_piece_valid && (port_room_two || (port_room_one && !spans)))
+                  ? {1'b0, need_first} + {1'b0, need_second} : 2'd0;
+
+  always_comb begin
+    case (opened)
+      2'd0:    two_next = free_after >= 5'd2;
+      2'd1:    two_next = free_after >= 5'd3;
+      default: two_next = free_after >= 5'd4;
+    endcase
+    case (opened)
+      2'd0:    one_next = free_after >= 5'd1;
+      2'd1:    one_next = free_after >= 5'd2;
+      default: one_next = free_after >= 5'd3;
+    endcase
+  end
+
+  // At most eight lines are open, so eight are open exactly when no more
+  // than two of the ten slots are not. A threshold is shallower than a count.
+  always_comb begin
     shut_one = 1'b0;
     shut_two = 1'b0;
     shut_three = 1'b0;
     for (int i = 0; i < SLOTS; i++) begin
-      two_next = two_next || (one_next && free_next[i]);
-      one_next = one_next || free_next[i];
       shut_three = shut_three || (shut_two && !open_next[i]);
       shut_two = shut_two || (shut_one && !open_next[i]);
       shut_one = shut_one || !open_next[i];
@@ -415,7 +470,7 @@ module wr_combiner
     for (int i = 0; i < SLOTS; i++) begin
       after_select[i] = 1'b0;
       for (int j = 0; j < i; j++) begin
-        after_select[i] = after_select[i] || output_select[j];
+        after_select[i] = after_select[i] || output_select[OUTPUT_COPIES-1][j];
       end
     end
   end
@@ -445,11 +500,24 @@ module wr_combiner
     if (rst) begin
       output_mask <= '1;
       output_valid <= 1'b0;
-      output_select <= '0;
     end else begin
       output_mask <= mask_next;
       output_valid <= |closed_next;
-      output_select <= pick;
+    end
+  end
+
+  // OUTPUT SELECT COPIES
+  // The output slot selects about 600 bits, so its one-hot select is kept in
+  // ten copies: 0 to 7 for 64 data bits each, 8 for the line address and
+  // first byte, and 9 for the other fields and the round robin.
+  for (genvar c = 0; c < OUTPUT_COPIES; c++) begin : gen_select_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        output_select[c] <= '0;
+      end else begin
+        output_select[c] <= pick;
+      end
     end
   end
 
@@ -466,8 +534,22 @@ module wr_combiner
   logic [5:0]           output_record;
 
   // AND-OR read of the output slot
+  for (genvar c = 0; c < 8; c++) begin : gen_data_read
+    logic [63:0]        part;
+
+    always_comb begin
+      part = '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        if (output_select[c][i]) begin
+          part = part | data[i][64*c +: 64];
+        end
+      end
+    end
+
+    assign output_data[64*c +: 64] = part;
+  end
+
   always_comb begin
-    output_data = '0;
     output_line = '0;
     output_first = '0;
     output_next = '0;
@@ -475,10 +557,11 @@ module wr_combiner
     output_steer = '0;
     output_record = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      if (output_select[i]) begin
-        output_data = output_data | data[i];
+      if (output_select[8][i]) begin
         output_line = output_line | line[i];
         output_first = output_first | first[i];
+      end
+      if (output_select[9][i]) begin
         output_next = output_next | next[i];
         output_tph = output_tph | tph[i];
         output_steer = output_steer | steer[i];
