@@ -6,10 +6,14 @@ patience = 4
 # a core_clk edge.
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# The flow's results folder; -D results=... judges another build.
+[vars]
+results = "build/kithara_hse/results/asap7/kithara_hse/base"
+
 [files]
-synth = "build/kithara_hse/results/asap7/kithara_hse/base/1_2_yosys.v"
-odb = "build/kithara_hse/results/asap7/kithara_hse/base/6_final.odb"
-gds = "build/kithara_hse/results/asap7/kithara_hse/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # MODES
 [[mode]]

@@ -752,6 +752,28 @@ module kithara_hse_tb;
       board.resolve_uncertain();
     end
 
+    // The write port is stopped until the line buffer holds the FIFO read
+    // inside a long packet, with the records of the packets behind it
+    // answered. The read resumes once the port runs, and the rx reset then
+    // cuts the packet while those records leave as flush beats.
+    table_write(16, make_entry(MODE_NONE, 0, 0, 0, 0, 0, 0));
+    for (int step = 0; step < 3; step++) begin
+      board.knobs.wr_ready_percent = 0;
+      for (int i = 0; i < 8; i++)
+        send(builder.raw(16, 1400));
+      core_cycles(300);
+      board.knobs.wr_ready_percent = 100;
+      core_cycles(2 + 4 * step);
+      board.mac_queue = {};
+      pulse_rx_reset();
+
+      // Packets cut by the reset are not awaited by the drain, and the line
+      // buffer still holds up to 128 lines ahead of their completions.
+      core_cycles(300);
+      drain("rx reset in a read held by the write port");
+      board.resolve_uncertain();
+    end
+
     // reset stepped over the first reads of a two-beat header
     table_write(14, make_entry(MODE_FIXED, 0, 120, 0, 0, 0, 0));
     table_write(15, make_entry(MODE_L4, 0, 0, 200, 0, 0, 0));
@@ -1261,6 +1283,8 @@ module kithara_hse_tb;
     longint quiet_first;
     int streamed;
     int early;
+    int lone;
+    longint lone_first;
     packet quiet;
     table_write(40, make_entry(MODE_L4, 1, 0, 0, 100, 0, 40));
     set_timeout(256);
@@ -1348,6 +1372,75 @@ module kithara_hse_tb;
     check(board.completions_of[45] == 0 && board.completions_of[46] == 0,
           "combiner: a non-IP packet completed before the TCP packet ahead of it in its queue");
     drain("order within a queue");
+
+    // The same order with the records filled up to the high ones. Completions
+    // are held while whole-to-payload packets of four other queues take the
+    // low records, so the TCP packet and the packets behind it land on
+    // records 45 to 50 over the rounds.
+    set_timeout(100);
+    for (int q = 30; q < 34; q++)
+      table_write(q, make_entry(MODE_NONE, 0, 0, 0, 0, 0, 0));
+    table_write(34, make_entry(MODE_L4, 0, 0, 0, 0, 0, 0));
+    for (int round = 0; round < 3; round++) begin
+      board.knobs.cpl_ready_percent = 0;
+      for (int i = 0; i < 47 + round; i++)
+        send(builder.raw(30 + i % 4, 64 + 8 * (i % 5)));
+      while (board.mac_queue.size() > 0)
+        core_cycles(1);
+      core_cycles(30);
+      board.ring[34] = ((board.ring[34] + 63) & ~64'd63) + 64'd20;
+      send(make_packet(34, plain_layout(4, 6, 100)));
+      for (int i = 0; i < 3; i++)
+        send(make_packet(34, plain_layout(0, 0, 70 + 30 * i)));
+      while (board.mac_queue.size() > 0 || board.mac_beat != 0)
+        core_cycles(1);
+      core_cycles(40);
+      early = board.completions_of[34];
+      board.knobs.cpl_ready_percent = 100;
+      core_cycles(60);
+      check(board.completions_of[34] == early,
+            "combiner: a non-IP packet on a high record completed before the TCP packet ahead of it in its queue");
+      drain("order within a queue on high records");
+    end
+
+    // Closed lines take turns on the way out. Eight lone headers hold the
+    // open lines, and a ninth queue evicts the first of them and takes the
+    // spare slot 8. Once the eight have timed out, one full line per cycle
+    // streams from another queue through the lowest slots, and the ninth
+    // line must still leave at its own timeout.
+    set_timeout(100);
+    rx_period = 0.8;
+    for (int q = 64; q < 73; q++) begin
+      table_write(q, make_entry(MODE_L4, 0, 0, 200, 0, 0, 0));
+      board.ring[q] = (board.ring[q] + 63) & ~64'd63;
+    end
+    table_write(39, make_entry(MODE_L4, 0, 0, 200, 0, 0, 0));
+    board.ring[39] = (board.ring[39] + 63) & ~64'd63;
+    lone = board.packets_accepted;
+    for (int q = 64; q < 72; q++)
+      send(builder.raw(q, 24));
+    while (board.packets_accepted < lone + 8)
+      @(posedge rx_clk);
+    core_cycles(50);
+    send(builder.raw(72, 24));
+    while (board.packets_accepted < lone + 9)
+      @(posedge rx_clk);
+    lone_first = board.now;
+
+    // The stream starts once the eight have left, so that no backlog of
+    // closed lines takes the slots in turn.
+    core_cycles(70);
+    for (int i = 0; i < 320; i++)
+      send(builder.raw(39, 64));
+    while (board.completions_of[72] == 0 && board.now < lone_first + 600)
+      core_cycles(1);
+    $display("combiner: the line in the spare slot completed %0d cycles after its first beat",
+             board.completion_cycle[72] - lone_first);
+    check(board.completions_of[72] > 0 && board.completion_cycle[72] - lone_first < 180,
+          $sformatf("combiner: the line of queue 72 in the spare slot took %0d cycles with a timeout of 100 while queue 39 streamed",
+                    board.completion_cycle[72] - lone_first));
+    drain("closed lines in turn");
+    rx_period = 1.28;
 
     // a header that waits for its space response holds its completion
     set_timeout(default_timeout);

@@ -260,7 +260,9 @@ package front_tb_pkg;
   endfunction
 
   // Split point per mode: deepest found header up to the mode's level,
-  // or the fixed offset limited to window and length.
+  // or the fixed offset limited to window and length. The VXLAN, inner L2
+  // and inner L3 ends are no split candidates, so inner L4 falls back to
+  // the outer L4 end.
   function automatic int reference_split(input int mode, input int fixed_offset, input int ends[8],
                                          input bit found[8], input int len, input int window);
     int deepest;
@@ -274,7 +276,7 @@ package front_tb_pkg;
     endcase
     split = 0;
     for (int k = 1; k <= deepest; k++) begin
-      if (found[k]) begin
+      if (found[k] && (k <= 3 || k == 7)) begin
         split = ends[k];
       end
     end
