@@ -71,6 +71,8 @@ module cpl_tracker
   logic [RECORDS-1:0]   youngest;              // youngest pending record of its queue
   logic [RECORDS-1:0]   waiting;               // an older record of its queue is pending
   logic [RECORDS-1:0]   waiting_now;           // waiting, less a release in the last cycle
+  logic [RECORDS-1:0]   eligible;              // complete, so it may go once its queue allows
+  logic [RECORDS-1:0]   eligible_next;
   logic [RECORDS-1:0]   payload_done;
   logic [RECORDS-1:0]   header_done;
   logic [RECORDS-1:0]   addr_valid;            // the header address has been written
@@ -113,13 +115,14 @@ module cpl_tracker
   logic [5:0]           alloc_q;
 
   logic                 grant_fire;
-  logic [5:0]           grant_index;
+  logic [5:0]           grant_index;           // for the unit testbench trace only
   logic [RECORDS-1:0]   grant;                 // one-hot grant_index
   logic                 released_valid;        // a record was granted in the last cycle
   logic [5:0]           released_index;
   logic                 fresh_valid;           // a record was allocated in the last cycle
   logic [5:0]           fresh_record;
   logic [5:0]           fresh_older;
+  logic                 fresh_found;           // it had an older record of its queue
   logic                 fresh_release;         // its older record was granted then
   logic [RECORDS-1:0]   fresh;
 
@@ -171,6 +174,7 @@ module cpl_tracker
     end
     fresh_record <= alloc_q;
     fresh_older <= older_index;
+    fresh_found <= older_found;
   end
 
   always_comb begin
@@ -186,9 +190,12 @@ module cpl_tracker
   // ==========================================================================
 
   logic [RECORDS-1:0]   ready;
+  logic [RECORDS-1:0]   successor;             // its older record was granted in the last cycle
   logic [RECORDS-1:0]   ahead;
   logic [RECORDS-1:0]   ahead_mask;            // records at or after the round-robin pointer
   logic [RECORDS-1:0]   ahead_mask_next;
+  logic                 ready_found;
+  logic                 successor_found;
   logic                 grant_found;
   logic [2*RECORDS-1:0] request;
   logic [2*RECORDS-1:0] request_before;
@@ -204,11 +211,48 @@ module cpl_tracker
   // The held record selects about 120 bits of the completion, so its one-hot
   // select is kept in three copies: 0 for the release logic, 1 for the header
   // address and 2 for the other fields. The flag that the holding stage takes
-  // a grant is registered in one copy for each and one for the queue order.
+  // a grant is registered in one copy for each, one for the queue order and
+  // one for the round-robin pointer.
   localparam int SELECT_COPIES = 3;
+  localparam int OPEN_ORDER = SELECT_COPIES;
+  localparam int OPEN_POINTER = SELECT_COPIES + 1;
 
   logic [SELECT_COPIES-1:0][RECORDS-1:0] hold_select;
-  logic [SELECT_COPIES:0] hold_open;           // !hold_valid || !skid_valid
+  logic [SELECT_COPIES+1:0] hold_open;         // !hold_valid || !skid_valid
+
+  // RELEASE COPIES
+  // The grant is registered one-hot and encoded in the next cycle, so that no
+  // encoder sits at the end of the grant path. Each copy serves a quarter of the
+  // records' index compares.
+  localparam int RELEASE_COPIES = 4;
+  localparam int RELEASE_GROUP = RECORDS / RELEASE_COPIES;
+
+  logic [RELEASE_COPIES-1:0]              released_copy_valid;
+  logic [RELEASE_COPIES-1:0][RECORDS-1:0] released_copy_grant;
+  logic [RELEASE_COPIES-1:0][5:0]         released_copy_index;
+  logic [RECORDS-1:0]                     older_released;
+
+  for (genvar c = 0; c < RELEASE_COPIES; c++) begin : gen_release_index
+    logic [5:0] index;
+
+    always_comb begin
+      index = '0;
+      for (int i = 0; i < RECORDS; i++) begin
+        if (released_copy_grant[c][i]) begin
+          index = index | 6'(i);
+        end
+      end
+    end
+
+    assign released_copy_index[c] = index;
+
+    for (genvar i = c * RELEASE_GROUP; i < (c + 1) * RELEASE_GROUP; i++) begin : gen_compare
+      assign older_released[i] = released_copy_valid[c] && older[i] == index;
+    end
+  end
+
+  assign released_valid = released_copy_valid[0];
+  assign released_index = released_copy_index[0];
 
   // A record that waits on the one granted in the last cycle is free to go.
   // The compare is made here, against registered values, to keep it off the
@@ -218,17 +262,27 @@ module cpl_tracker
   always_comb begin
     for (int i = 0; i < RECORDS; i++) begin
       if (fresh[i]) begin
-        waiting_now[i] = waiting[i] && !fresh_release;
+        waiting_now[i] = fresh_found && !fresh_release;
       end else begin
-        waiting_now[i] = waiting[i] && !(released_valid && older[i] == released_index);
+        waiting_now[i] = waiting[i] && !older_released[i];
       end
     end
   end
 
+  // READY RECORDS
+  // Completeness is registered from the next state of the record's counters,
+  // so the arbiter starts from flops, and a record is not eligible in the cycle
+  // after its allocation. The record whose older record was granted in the
+  // last cycle (its queue's successor) joins the round robin one cycle later.
+  // In that cycle it is granted only when no other record is ready, which keeps
+  // the index compare out of the round robin and still lets one queue release
+  // a completion in every cycle. hold_select is zero whenever the holding
+  // stage is empty, so it masks the held record without hold_valid, and used
+  // masks it once it has left.
   always_comb begin
     for (int i = 0; i < RECORDS; i++) begin
-      ready[i] = used[i] && !waiting_now[i] && payload_done[i] && header_done[i] && lines[i] == 9'd0
-                 && !(hold_valid && hold_select[0][i]);
+      ready[i] = eligible[i] && used[i] && !waiting[i] && !hold_select[0][i];
+      successor[i] = eligible[i] && waiting[i] && older_released[i];
       ahead[i] = ready[i] && ahead_mask[i];
     end
   end
@@ -237,7 +291,9 @@ module cpl_tracker
   // The records ahead of the pointer come first in one priority vector, so
   // the grant is a single first-one search with no select between two.
   assign request = {ready, ahead};
-  assign grant_found = |ready;
+  assign ready_found = |ready;
+  assign successor_found = |successor;
+  assign grant_found = ready_found || successor_found;
 
   // Log-depth prefix OR
   always_comb begin
@@ -248,31 +304,33 @@ module cpl_tracker
   end
 
   assign request_first = request & ~request_before;
-  assign grant = request_first[RECORDS-1:0] | request_first[2*RECORDS-1:RECORDS];
+  assign grant = request_first[RECORDS-1:0] | request_first[2*RECORDS-1:RECORDS]
+                 | (ready_found ? '0 : successor);
 
   always_comb begin
-    for (int b = 0; b < 6; b++) begin
-      logic [RECORDS-1:0] has_bit;
-      for (int i = 0; i < RECORDS; i++) begin
-        has_bit[i] = i[b];
+    grant_index = '0;
+    for (int i = 0; i < RECORDS; i++) begin
+      if (grant[i]) begin
+        grant_index = grant_index | 6'(i);
       end
-      grant_index[b] = |(grant & has_bit);
     end
   end
 
-  // The pointer moves just past the grant. Past the last record the mask
-  // is empty, which grants the same record as a full one. The records after
-  // the grant are those with a request before them in the half that holds
-  // the grant, so the prefix OR of the requests gives the mask.
+  // The pointer moves just past the round-robin grant. Past the last record
+  // the mask is empty, which grants the same record as a full one. The records
+  // after the grant are those with a request before them in the half that
+  // holds the grant, so the prefix OR of the requests gives the mask. With no
+  // ready record the mask is empty too, which is harmless because no record
+  // then waits for its turn.
   assign ahead_mask_next = request_before[RECORDS] ? request_before[RECORDS-1:0]
                                                    : request_before[2*RECORDS-1:RECORDS];
 
   assign hold_move = hold_valid && !skid_valid;
-  assign grant_fire = grant_found && hold_open[SELECT_COPIES];
+  assign grant_fire = grant_found && hold_open[OPEN_ORDER];
   assign hold_valid_next = grant_fire || (hold_valid && skid_valid);
   assign skid_valid_next = !out_load && (hold_valid || skid_valid);
 
-  for (genvar c = 0; c <= SELECT_COPIES; c++) begin : gen_hold_open
+  for (genvar c = 0; c <= OPEN_POINTER; c++) begin : gen_hold_open
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -295,7 +353,7 @@ module cpl_tracker
     for (int i = 0; i < RECORDS; i++) begin
       if (record_rst[i]) begin
         ahead_mask[i] <= 1'b1;
-      end else if (grant_fire) begin
+      end else if (hold_open[OPEN_POINTER]) begin
         ahead_mask[i] <= ahead_mask_next[i];
       end
     end
@@ -312,13 +370,16 @@ module cpl_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      released_valid <= 1'b0;
-    end else begin
-      released_valid <= grant_fire;
+  for (genvar c = 0; c < RELEASE_COPIES; c++) begin : gen_release_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        released_copy_valid[c] <= 1'b0;
+      end else begin
+        released_copy_valid[c] <= grant_fire;
+      end
+      released_copy_grant[c] <= hold_open[OPEN_ORDER] ? grant : '0;
     end
-    released_index <= grant_index;
   end
 
   // ==========================================================================
@@ -362,7 +423,7 @@ module cpl_tracker
       end else begin
         // A granted record leaves the queue order at once but stays in use
         // until its fields have been copied out of the holding stage.
-        if (hold_open[SELECT_COPIES] && grant[i]) begin
+        if (hold_open[OPEN_ORDER] && grant[i]) begin
           youngest[i] <= 1'b0;
         end
         if (hold_move && hold_select[0][i]) begin
@@ -379,22 +440,64 @@ module cpl_tracker
     end
   end
 
+  // NEXT STATE
+  logic [RECORDS-1:0]   allocate;
+  logic [RECORDS-1:0]   payload_done_next;
+  logic [RECORDS-1:0]   header_done_next;
+  logic [RECORDS-1:0]   lines_zero_next;
+  logic [8:0]           lines_next [RECORDS];
+
+  always_comb begin
+    for (int i = 0; i < RECORDS; i++) begin
+      logic [2:0] added;
+      logic       removed;
+
+      allocate[i] = rec_valid && alloc_q == 6'(i);
+
+      payload_done_next[i] = payload_done[i] || (pay_done && pay_record == 6'(i));
+      header_done_next[i] = header_done[i] || (merged_valid_q && merged_record_q == 6'(i))
+                            || (hdr_result_valid && hdr_result_record == 6'(i)
+                                && (hdr_result_drop || hdr_result_truncated));
+
+      added = ((open_valid_q && open_record_q == 6'(i)) ? {1'b0, open_count_q} : 3'd0)
+              + ((pay_record == 6'(i)) ? {2'd0, pay_main_valid} + {2'd0, pay_tail_valid} : 3'd0);
+      removed = line_sent_valid && line_sent_record == 6'(i);
+      lines_next[i] = lines[i] + {6'd0, added} - {8'd0, removed};
+
+      // zero test without the adder
+      if (removed) begin
+        lines_zero_next[i] = (lines[i] == 9'd0 && added == 3'd1) || (lines[i] == 9'd1 && added == 3'd0);
+      end else begin
+        lines_zero_next[i] = lines[i] == 9'd0 && added == 3'd0;
+      end
+
+      eligible_next[i] = !allocate[i] && used[i] && payload_done_next[i] && header_done_next[i]
+                         && lines_zero_next[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < RECORDS; i++) begin
+      if (record_rst[i]) begin
+        eligible[i] <= 1'b0;
+      end else begin
+        eligible[i] <= eligible_next[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < RECORDS; i++) begin
       waiting[i] <= waiting_now[i];
-      if (pay_done && pay_record == 6'(i)) begin
-        payload_done[i] <= 1'b1;
-      end
+      payload_done[i] <= payload_done_next[i];
+      header_done[i] <= header_done_next[i];
+      lines[i] <= lines_next[i];
       if (pay_done && pay_truncated && pay_record == 6'(i)) begin
         status[i] <= 3'(STATUS_TRUNCATED);
-      end
-      if (merged_valid_q && merged_record_q == 6'(i)) begin
-        header_done[i] <= 1'b1;
       end
       if (hdr_result_valid && hdr_result_record == 6'(i)) begin
         addr_valid[i] <= 1'b1;
         if (hdr_result_drop || hdr_result_truncated) begin
-          header_done[i] <= 1'b1;
           header_cut[i] <= 1'b1;
         end
         if (hdr_result_truncated) begin
@@ -403,14 +506,11 @@ module cpl_tracker
           status[i] <= 3'(STATUS_DROP_HEADER);
         end
       end
-      lines[i] <= lines[i]
-                  + ((open_valid_q && open_record_q == 6'(i)) ? {7'd0, open_count_q} : 9'd0)
-                  + ((pay_record == 6'(i)) ? {8'd0, pay_main_valid} + {8'd0, pay_tail_valid} : 9'd0)
-                  - {8'd0, line_sent_valid && line_sent_record == 6'(i)};
 
       // allocation last, so that it wins over stale events
-      if (rec_valid && alloc_q == 6'(i)) begin
-        waiting[i] <= older_found;
+      // The record's wait is settled in the next cycle from fresh_found.
+      if (allocate[i]) begin
+        waiting[i] <= 1'b1;
         payload_done[i] <= !payload_expected;
         header_done[i] <= !header_expected;
         addr_valid[i] <= 1'b0;

@@ -425,6 +425,7 @@ module kithara_hse
   logic         hdr_piece_ready;
   logic [511:0] hdr_piece_data;
   logic [57:0]  hdr_piece_line;
+  logic [57:0]  hdr_piece_line_next;
   logic [5:0]   hdr_piece_start;
   logic [6:0]   hdr_piece_count;
   logic [8:0]   hdr_piece_queue;
@@ -488,6 +489,7 @@ module kithara_hse
     .hdr_piece_ready      (hdr_piece_ready),
     .hdr_piece_data       (hdr_piece_data),
     .hdr_piece_line       (hdr_piece_line),
+    .hdr_piece_line_next  (hdr_piece_line_next),
     .hdr_piece_start      (hdr_piece_start),
     .hdr_piece_count      (hdr_piece_count),
     .hdr_piece_queue      (hdr_piece_queue),
@@ -542,12 +544,14 @@ module kithara_hse
   wr_combiner u_wr_combiner (
     .clk               (core_tree_clk),
     .rst               (core_rst[CORE_COMBINER]),
+    .rst_next          (core_rst_next),
     .scan_en           (scan_en),
     .flush_timeout     (flush_timeout),
     .hdr_piece_valid   (hdr_piece_valid),
     .hdr_piece_ready   (hdr_piece_ready),
     .hdr_piece_data    (hdr_piece_data),
     .hdr_piece_line    (hdr_piece_line),
+    .hdr_piece_line_next (hdr_piece_line_next),
     .hdr_piece_start   (hdr_piece_start),
     .hdr_piece_count   (hdr_piece_count),
     .hdr_piece_queue   (hdr_piece_queue),

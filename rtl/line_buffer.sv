@@ -1127,18 +1127,79 @@ module line_buffer
   assign free_segments = 6'(SEGMENTS) - segment_count;
 
   // HEADER ROOM
-  // The part of the reservation held in flops is compared for each of the
-  // four values that tap 1 and one payload line can add, so the header
-  // ready path only selects one. A header line is never stored beside two
-  // payload lines.
-  logic [7:0]           reserved_base;
+  // The room test is held in flops for each of the four values that tap 1
+  // and one payload line can add, so the header ready path only selects
+  // one. A header line is never stored beside two payload lines.
+  // The flags are formed a cycle ahead. Each bank and the segment count
+  // can move by one either way, so the room is compared for every step,
+  // and this cycle's writes, reads and segment changes pick one last. The
+  // lines of taps 2 to 7 are taken off the limits a cycle earlier still,
+  // from taps 1 to 6, which is exact because the taps move every cycle and
+  // clear in reset.
+  localparam int RESERVED_FIXED = PENDING_LINES + INVISIBLE_LINES;
+
+  logic [4:0]           ahead_lines_next;      // taps 1 to 6
+  logic [6:0]           bank_limit;            // lines a bank may hold beside taps 2 to 7
+  logic [6:0]           segment_limit;
+  logic                 reserve_cleared;
+  logic [1:0]           tap_lines;
+  logic [6:0]           bank_limit_now;
+  logic [6:0]           segment_limit_now;
+  logic [7:0]           bank_fit [2];          // fits with j more lines
+  logic [7:0]           segment_fit;
+  logic [5:0]           bank_room [2];         // fits with m - 1 more lines after this cycle
+  logic [5:0]           segment_room;
+  logic [1:0]           bank_step [2];         // 0 read, 1 no change, 2 write
+  logic [1:0]           segment_step;
+  logic [3:0]           fits_next;
   logic [3:0]           fits;                  // room with k more lines reserved
 
-  assign reserved_base = {3'd0, visible_later} + 8'(PENDING_LINES + INVISIBLE_LINES);
+  always_comb begin
+    ahead_lines_next = '0;
+    for (int k = 1; k <= 6; k++) begin
+      ahead_lines_next = ahead_lines_next + {4'd0, tap_valid[k]} + {4'd0, tap_valid[k] && tap_last[k]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_limit <= 7'(ROWS - RESERVED_FIXED) - {2'd0, ahead_lines_next};
+    segment_limit <= 7'(SEGMENTS - RESERVED_FIXED) - {2'd0, ahead_lines_next};
+  end
+
+  // visible_later reads 0 in the next cycle when the reset is near
+  assign reserve_cleared = rst || rst_next;
+  assign tap_lines = reserve_cleared ? 2'd0 : {1'b0, tap_valid[1]} + {1'b0, tap_valid[1] && tap_last[1]};
+  assign bank_limit_now = reserve_cleared ? 7'(ROWS - RESERVED_FIXED) : bank_limit;
+  assign segment_limit_now = reserve_cleared ? 7'(SEGMENTS - RESERVED_FIXED) : segment_limit;
 
   always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      for (int b = 0; b < 2; b++) begin
+        bank_fit[b][j] = {1'b0, bank_lines[b]} + 8'(j) <= {1'b0, bank_limit_now};
+      end
+      segment_fit[j] = {2'd0, segment_count} + 8'(j) <= {1'b0, segment_limit_now};
+    end
+    for (int m = 0; m < 6; m++) begin
+      for (int b = 0; b < 2; b++) begin
+        bank_room[b][m] = bank_fit[b][m + int'(tap_lines)];
+      end
+      segment_room[m] = segment_fit[m + int'(tap_lines)];
+    end
+    for (int b = 0; b < 2; b++) begin
+      bank_step[b] = 2'd1 + {1'b0, bank_write[b] && !bank_read[b]} - {1'b0, bank_read[b] && !bank_write[b]};
+    end
+    segment_step = 2'd1 + {1'b0, open && !segment_pop} - {1'b0, segment_pop && !open};
     for (int k = 0; k < 4; k++) begin
-      fits[k] = {1'b0, min_free} > reserved_base + 8'(k) && {2'd0, free_segments} > reserved_base + 8'(k);
+      fits_next[k] = bank_room[0][k + int'(bank_step[0])] && bank_room[1][k + int'(bank_step[1])]
+                     && segment_room[k + int'(segment_step)];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fits <= '1;
+    end else begin
+      fits <= fits_next;
     end
   end
 
@@ -1150,13 +1211,34 @@ module line_buffer
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      line_count <= '0;
       credit_q <= 1'b0;
     end else begin
-      if (sent_q) begin
-        line_count <= line_count + 32'd1;
-      end
       credit_q <= {1'b0, min_free} >= reserved && {2'd0, free_segments} >= reserved;
+    end
+  end
+
+  // LINE COUNTER
+  // Counted in bytes, each taking its carry from registered all-ones flags
+  // of the bytes below, so no carry runs through more than one byte.
+  logic [3:0]           count_carry;
+  logic [3:0]           count_byte_full;       // byte holds all ones
+
+  always_comb begin
+    count_carry[0] = sent_q;
+    for (int j = 1; j < 4; j++) begin
+      count_carry[j] = count_carry[j-1] && count_byte_full[j-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      if (rst) begin
+        line_count[8*j +: 8] <= '0;
+        count_byte_full[j] <= 1'b0;
+      end else begin
+        line_count[8*j +: 8] <= line_count[8*j +: 8] + 8'(count_carry[j]);
+        count_byte_full[j] <= (line_count[8*j +: 8] == (count_carry[j] ? 8'hfe : 8'hff));
+      end
     end
   end
 

@@ -145,7 +145,9 @@ module policy
   logic [SLOT_W-1:0]    l1_slot;
 
   assign tbl_start = tbl_req & ~tbl_busy & ~rst;
-  assign ahead_take = ahead_valid & room & ~tbl_start & ~fifo_in_reset & ~rst;
+  // ahead_valid is already low while the FIFO is in reset, so the take
+  // leaves fifo_in_reset out and stays short on the walker's step path.
+  assign ahead_take = ahead_valid & room & ~tbl_start & ~rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -793,22 +795,51 @@ module policy
 
   // COUNTERS
   // Both events are registered before the increment, because start_taken
-  // arrives late in its cycle.
+  // arrives late in its cycle. Each counter counts in bytes, and a byte
+  // takes its carry from registered all-ones flags of the bytes below, so
+  // no carry runs through more than one byte in a cycle.
   logic                 packet_read;
   logic                 drop_counted;
+  logic [1:0]           count_event;
+  logic [1:0][31:0]     count_value;
+  logic [1:0][3:0]      byte_full;             // byte holds all ones
 
   always_ff @(posedge clk) begin
     if (rst) begin
       packet_read <= 1'b0;
       drop_counted <= 1'b0;
-      cnt_packets <= '0;
-      cnt_drop_buffer <= '0;
     end else begin
       packet_read <= start_taken;
       drop_counted <= flight_valid[8] & pkt.drop & ~pkt.flush;
-      cnt_packets <= cnt_packets + 32'(packet_read);
-      cnt_drop_buffer <= cnt_drop_buffer + 32'(drop_counted);
     end
   end
+
+  assign count_event = {drop_counted, packet_read};
+
+  for (genvar c = 0; c < 2; c++) begin : gen_counter
+    logic [3:0]         carry;
+
+    always_comb begin
+      carry[0] = count_event[c];
+      for (int j = 1; j < 4; j++) begin
+        carry[j] = carry[j-1] & byte_full[c][j-1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int j = 0; j < 4; j++) begin
+        if (rst) begin
+          count_value[c][8*j +: 8] <= '0;
+          byte_full[c][j] <= 1'b0;
+        end else begin
+          count_value[c][8*j +: 8] <= count_value[c][8*j +: 8] + 8'(carry[j]);
+          byte_full[c][j] <= (count_value[c][8*j +: 8] == (carry[j] ? 8'hfe : 8'hff));
+        end
+      end
+    end
+  end
+
+  assign cnt_packets = count_value[0];
+  assign cnt_drop_buffer = count_value[1];
 
 endmodule

@@ -23,19 +23,19 @@ module policy_queue #(
   logic [PTR_W:0]    count;
   logic              stage_valid;
   logic              stage_free;
+  logic              idle;                   // queue and stage both empty
   logic              bypass;
   logic              load;
-  logic              store;
 
   // OUTPUT STAGE
   // The ready input only enables the output stage and the read pointer.
   // A push goes straight to the output stage when the queue is empty and
   // the stage holds nothing.
+  assign idle = (count == '0) & ~stage_valid;
   assign stage_free = ~stage_valid | out_ready;
-  assign bypass = push & (count == '0) & ~stage_valid;
+  assign bypass = push & idle;
   assign load = (count != '0) & stage_free;
   assign moved = bypass | load;
-  assign store = push & ~bypass;
 
   // The stage clears on rst_next as well, so out_valid is a plain flop
   // output that is low in every cycle of the reset.
@@ -68,8 +68,10 @@ module policy_queue #(
     end
   end
 
+  // The stage loads either the head entry or a bypassed push, so the
+  // late push only enables it.
   always_ff @(posedge out_clk) begin
-    out_data <= bypass ? push_data : head_entry;
+    out_data <= load ? head_entry : push_data;
   end
 
   assign out_valid = stage_valid;
@@ -96,19 +98,29 @@ module policy_queue #(
     assign entries[k] = entry_data;
   end
 
+  // POINTERS
+  // The push arrives late, so both outcomes are formed from the flops and
+  // the push selects one. The outcomes are kept as nets, so that synthesis
+  // tends to leave the push at the end of the path.
+  (* keep *) logic [PTR_W-1:0]  write_ptr_pushed;
+  (* keep *) logic [PTR_W:0]    count_kept;
+  (* keep *) logic [PTR_W:0]    count_pushed;
+
+  assign write_ptr_pushed = idle ? write_ptr : write_ptr + 1'b1;
+  assign count_kept = count - (PTR_W + 1)'(load);
+  assign count_pushed = idle ? count : count + 1'b1 - (PTR_W + 1)'(load);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_ptr <= '0;
       read_ptr <= '0;
       count <= '0;
     end else begin
-      if (store) begin
-        write_ptr <= write_ptr + 1'b1;
-      end
+      write_ptr <= push ? write_ptr_pushed : write_ptr;
       if (load) begin
         read_ptr <= read_ptr + 1'b1;
       end
-      count <= count + (PTR_W + 1)'(store) - (PTR_W + 1)'(load);
+      count <= push ? count_pushed : count_kept;
     end
   end
 

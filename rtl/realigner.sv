@@ -43,6 +43,7 @@ module realigner
   input  logic                hdr_piece_ready,
   output logic [511:0]        hdr_piece_data,
   output logic [57:0]         hdr_piece_line,
+  output logic [57:0]         hdr_piece_line_next, // hdr_piece_line + 1
   output logic [5:0]          hdr_piece_start,
   output logic [6:0]          hdr_piece_count,
   output logic [8:0]          hdr_piece_queue,
@@ -90,6 +91,7 @@ module realigner
   localparam int IN_FLIGHT = 12;
   localparam int GROUPS = 8;                   // select copies, one per 64 data bits
   localparam int SHIFT_GROUPS = 16;            // rotation copies, one per 32 data bits
+  localparam int HIGH_SEGMENTS = 7;            // of a line's high part, the last one 4 bits
 
   // ==========================================================================
   // PAYLOAD LANE, SELECT STAGE (cycle of the split record)
@@ -112,60 +114,50 @@ module realigner
   logic [57:0]          lane_line_next;
   logic [51:0]          lane_high_up;          // lane_line[57:6] + 1, exact whenever lane_line[5:0] is 63
   logic [51:0]          start_high_up;
+  logic [57:0]          record_line;
+  logic                 low_ones;              // record_line[5:0] all ones
+  logic                 low_zeros;
+  (* keep *) logic [HIGH_SEGMENTS-2:0] record_ones;  // segments of record_line[57:6]
+  (* keep *) logic [HIGH_SEGMENTS-2:0] record_zeros;
+  (* keep *) logic [HIGH_SEGMENTS-1:0] high_carry;
+  (* keep *) logic [HIGH_SEGMENTS-1:0] high_borrow;
+  logic [51:0]          record_high_up;        // record_line[57:6] + 1
+  logic [51:0]          record_high_down;      // record_line[57:6] - 1
+  logic [51:0]          start_high_held;       // start_high_up of the cycle before
+  logic [51:0]          high_up;               // lane_high_up, or the start's while start_held
   logic [25:0]          high_low_up;           // lane_line[31:6] + 1
   logic                 high_low_full;
   logic [25:0]          high_top;
   logic [25:0]          high_top_up;           // lane_line[57:32] + 1
-  logic                 start_held;
+  logic [1:0]           start_held;            // copies for lane_high_up and high_up
   logic signed [15:0]   lane_pos;              // payload offset of that line's byte 0
   logic [5:0]           lane_record;
   logic [7:0]           lane_steer;
   logic                 lane_tph_en;
   logic [13:0]          lane_stash;
 
-  logic [PAY_TAPS-1:0]  watch;
-  logic [PAY_TAPS-1:0]  watch_valid;
   logic [GROUPS-1:0][PAY_TAPS-1:0] lane_watch_copy;
+  logic [SHIFT_GROUPS-1:0][5:0] lane_shift_copy; // rotation and merge
   logic [511:0]         beat;
-  logic                 beat_valid;
   logic                 beat_last;
   logic                 beat_abort;
   logic [5:0]           beat_nbytes;
+  logic                 start_valid;           // the record's first beat is in its tap
+  logic                 start_last;
+  logic                 start_abort;
+  logic [5:0]           start_nbytes;
+  logic                 lane_step;             // the lane's tap holds a beat
+  logic                 lane_last;
+  logic                 lane_abort;
+  logic [5:0]           lane_nbytes;
   logic                 step;
-  logic [5:0]           shift;
   logic                 first;
   logic [57:0]          line;
-  logic [57:0]          line_next;
+  logic [57:0]          start_line_moved;      // lane_line after a start
+  logic [57:0]          lane_line_moved;       // lane_line after a lane cycle
   logic signed [15:0]   pos;
-
-  // Log-depth increment. Left as an adder, it is mapped as a ripple chain
-  // that does not fit the period at 58 bits.
-  function automatic logic [57:0] line_increment(logic [57:0] value);
-    logic [57:0] ones;                         // bits 0 to i all set
-    ones = value;
-    for (int d = 1; d < 58; d = 2 * d) begin
-      ones = ones & ~(~ones << d);
-    end
-    return value ^ {ones[56:0], 1'b1};
-  endfunction
-
-  function automatic logic [57:0] line_decrement(logic [57:0] value);
-    logic [57:0] zeros;                        // bits 0 to i all clear
-    zeros = ~value;
-    for (int d = 1; d < 58; d = 2 * d) begin
-      zeros = zeros & ~(~zeros << d);
-    end
-    return value ^ {zeros[56:0], 1'b1};
-  endfunction
-
-  function automatic logic [51:0] high_increment(logic [51:0] value);
-    logic [51:0] ones;
-    ones = value;
-    for (int d = 1; d < 52; d = 2 * d) begin
-      ones = ones & ~(~ones << d);
-    end
-    return value ^ {ones[50:0], 1'b1};
-  endfunction
+  logic signed [15:0]   start_pos_moved;
+  logic signed [15:0]   lane_pos_moved;
 
   function automatic logic [25:0] half_increment(logic [25:0] value);
     logic [25:0] ones;
@@ -176,24 +168,57 @@ module realigner
     return value ^ {ones[24:0], 1'b1};
   endfunction
 
-  assign pay_start = rec_valid && !rec_abort && (rec_kind == 2'd2 || (rec_kind == 2'd0 && rec_len > {6'd0, rec_hdr_len}));
+  // A payload bigger than the header. The upper length bits are tested on
+  // their own, so the compare is only eight bits wide.
+  assign pay_start = rec_valid && !rec_abort
+                     && (rec_kind == 2'd2 || (rec_kind == 2'd0 && (rec_len[13:8] != 6'd0 || rec_len[7:0] > rec_hdr_len)));
   assign start_split = (rec_kind == 2'd2) ? 6'd0 : rec_hdr_len[5:0];
   assign start_wrap = rec_pay_addr[5:0] < start_split;
 
+  // START LINE STEPS
+  // The record's line plus and minus one, with the high part in 8-bit
+  // segments. The segment flags and carries are kept as nets, because
+  // synthesis otherwise folds a prefix carry back into a ripple chain.
+  assign record_line = rec_pay_addr[63:6];
+  assign low_ones = &record_line[5:0];
+  assign low_zeros = record_line[5:0] == 6'd0;
+
+  for (genvar k = 0; k < HIGH_SEGMENTS; k++) begin : gen_record_segment
+    localparam int WIDTH = (k == HIGH_SEGMENTS - 1) ? 4 : 8;
+
+    if (k == 0) begin : gen_bottom
+      assign high_carry[k] = 1'b1;
+      assign high_borrow[k] = 1'b1;
+    end else begin : gen_above
+      assign high_carry[k] = &record_ones[k - 1:0];
+      assign high_borrow[k] = &record_zeros[k - 1:0];
+    end
+
+    if (k < HIGH_SEGMENTS - 1) begin : gen_flags
+      assign record_ones[k] = &record_line[6 + 8*k +: 8];
+      assign record_zeros[k] = record_line[6 + 8*k +: 8] == 8'd0;
+    end
+
+    assign record_high_up[8*k +: WIDTH] = record_line[6 + 8*k +: WIDTH] + WIDTH'(high_carry[k]);
+    assign record_high_down[8*k +: WIDTH] = record_line[6 + 8*k +: WIDTH] - WIDTH'(high_borrow[k]);
+  end
+
   // A buffer offset below the split offset means the first beat's payload
   // lands wholly in the next line, so the lane starts one line earlier.
-  assign start_line = start_wrap ? line_decrement(rec_pay_addr[63:6]) : rec_pay_addr[63:6];
+  assign start_line = start_wrap ? {low_zeros ? record_high_down : record_line[57:6], record_line[5:0] - 6'd1}
+                                 : record_line;
 
-  // Both increments are formed ahead of the lane select, because pay_start
+  // Both steps are formed ahead of the lane select, because pay_start
   // arrives late from the record compare.
-  assign start_line_next = start_wrap ? rec_pay_addr[63:6] : line_increment(rec_pay_addr[63:6]);
+  assign start_line_next = start_wrap ? record_line
+                                      : {low_ones ? record_high_up : record_line[57:6], record_line[5:0] + 6'd1};
 
   // The lane's carry into bit 6 of the line comes from lane_high_up, which
   // is formed a cycle ahead, so the lane loop holds only a 6-bit increment.
   // A start line one below a buffer line whose low six bits are 0 lies in
   // the high part below the buffer's, so that high part is the buffer's own.
-  assign lane_line_next = {(&lane_line[5:0]) ? lane_high_up : lane_line[57:6], lane_line[5:0] + 6'd1};
-  assign start_high_up = (start_wrap && rec_pay_addr[11:6] == 6'd0) ? rec_pay_addr[63:12] : high_increment(rec_pay_addr[63:12]);
+  assign lane_line_next = {(&lane_line[5:0]) ? high_up : lane_line[57:6], lane_line[5:0] + 6'd1};
+  assign start_high_up = (start_wrap && low_zeros) ? record_line[57:6] : record_high_up;
   assign start_pos = start_wrap ? -16'sd64 - $signed({10'd0, rec_pay_addr[5:0]}) : -$signed({10'd0, rec_pay_addr[5:0]});
 
   always_comb begin
@@ -205,21 +230,39 @@ module realigner
     end
   end
 
-  assign watch = pay_start ? start_watch : lane_watch;
-
+  // BEAT FLAGS
+  // Formed for the record's tap and the lane's tap side by side, so that
+  // pay_start only picks between finished values.
   always_comb begin
-    beat_last = 1'b0;
-    beat_abort = 1'b0;
-    beat_nbytes = '0;
+    start_valid = 1'b0;
+    start_last = 1'b0;
+    start_abort = 1'b0;
+    start_nbytes = '0;
+    lane_step = 1'b0;
+    lane_last = 1'b0;
+    lane_abort = 1'b0;
+    lane_nbytes = '0;
     for (int j = 0; j < PAY_TAPS; j++) begin
-      watch_valid[j] = watch[j] && tap_valid[8 - j];
-      if (watch[j]) begin
-        beat_last = beat_last | tap_last[8 - j];
-        beat_abort = beat_abort | tap_abort[8 - j];
-        beat_nbytes = beat_nbytes | tap_nbytes[8 - j];
+      if (start_watch[j]) begin
+        start_valid = start_valid | tap_valid[8 - j];
+        start_last = start_last | tap_last[8 - j];
+        start_abort = start_abort | tap_abort[8 - j];
+        start_nbytes = start_nbytes | tap_nbytes[8 - j];
+      end
+      if (lane_watch[j]) begin
+        lane_step = lane_step | tap_valid[8 - j];
+        lane_last = lane_last | tap_last[8 - j];
+        lane_abort = lane_abort | tap_abort[8 - j];
+        lane_nbytes = lane_nbytes | tap_nbytes[8 - j];
       end
     end
+    lane_step = lane_step && lane_active;
   end
+
+  assign step = pay_start ? start_valid : lane_step;
+  assign beat_last = pay_start ? start_last : lane_last;
+  assign beat_abort = pay_start ? start_abort : lane_abort;
+  assign beat_nbytes = pay_start ? start_nbytes : lane_nbytes;
 
   // BEAT SELECT BY GROUP
   // Each 64-bit group has its own copy of the lane's tap select, so that no
@@ -247,12 +290,16 @@ module realigner
     assign beat[64*g +: 64] = group_beat;
   end
 
-  assign beat_valid = |watch_valid;
-  assign step = (pay_start || lane_active) && beat_valid;
-  assign shift = pay_start ? rec_pay_shift_sel : lane_shift;
+  // LANE MOVE
+  // The moved line and offset are formed for a start and for the lane
+  // apart, each from its own beat flag, and pay_start picks one of them.
+  assign start_line_moved = start_valid ? start_line_next : start_line;
+  assign lane_line_moved = lane_step ? lane_line_next : lane_line;
+  assign start_pos_moved = start_valid ? start_pos + 16'sd64 : start_pos;
+  assign lane_pos_moved = lane_step ? lane_pos + 16'sd64 : lane_pos;
+
   assign first = pay_start || lane_first;
   assign line = pay_start ? start_line : lane_line;
-  assign line_next = pay_start ? start_line_next : lane_line_next;
   assign pos = pay_start ? start_pos : lane_pos;
 
   // LANE STATE
@@ -260,8 +307,8 @@ module realigner
     if (rst) begin
       lane_active <= 1'b0;
     end else if (pay_start) begin
-      lane_active <= !(step && (beat_last || beat_abort));
-    end else if (step && (beat_last || beat_abort)) begin
+      lane_active <= !(start_valid && (start_last || start_abort));
+    end else if (lane_step && (lane_last || lane_abort)) begin
       lane_active <= 1'b0;
     end
   end
@@ -278,7 +325,7 @@ module realigner
 
   clock_gate u_move_gate (
     .clk     (clk),
-    .en      (pay_start || step),
+    .en      (pay_start || lane_step),
     .test_en (scan_en),
     .gclk    (move_clk)
   );
@@ -287,6 +334,13 @@ module realigner
     (* keep *)
     always_ff @(posedge lane_clk) begin
       lane_watch_copy[g] <= start_watch;
+    end
+  end
+
+  for (genvar g = 0; g < SHIFT_GROUPS; g++) begin : gen_shift_copy
+    (* keep *)
+    always_ff @(posedge lane_clk) begin
+      lane_shift_copy[g] <= rec_pay_shift_sel;
     end
   end
 
@@ -301,17 +355,19 @@ module realigner
   end
 
   always_ff @(posedge move_clk) begin
-    lane_first <= first && !step;
-    lane_line <= step ? line_next : line;
-    lane_pos <= step ? pos + 16'sd64 : pos;
+    lane_first <= pay_start ? !start_valid : lane_first && !lane_step;
+    lane_line <= pay_start ? start_line_moved : lane_line_moved;
+    lane_pos <= pay_start ? start_pos_moved : lane_pos_moved;
   end
 
   // HIGH PART INCREMENT
   // Formed in two halves over two cycles. The high part changes only at a
   // start or when the low six bits wrap, and the increment is next needed
-  // when they reach 63 again, so it may lag two cycles behind the lane. A
-  // start loads it directly and holds it for the cycle the halves still
-  // show the previous packet.
+  // when they reach 63 again, so it may lag two cycles behind the lane. For
+  // the two cycles after a start, while the halves still show the previous
+  // packet, the start's own increment is used instead. It is registered
+  // every cycle and taken up a cycle late, so that pay_start selects none
+  // of the 52 bits.
   always_ff @(posedge clk) begin
     high_low_up <= half_increment(lane_line[31:6]);
     high_low_full <= &lane_line[31:6];
@@ -319,38 +375,42 @@ module realigner
     high_top_up <= half_increment(lane_line[57:32]);
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      start_held <= 1'b0;
-    end else begin
-      start_held <= pay_start;
+  for (genvar c = 0; c < 2; c++) begin : gen_start_held
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        start_held[c] <= 1'b0;
+      end else begin
+        start_held[c] <= pay_start;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pay_start) begin
-      lane_high_up <= start_high_up;
-    end else if (!start_held) begin
+    start_high_held <= start_high_up;
+    if (start_held[0]) begin
+      lane_high_up <= start_high_held;
+    end else begin
       lane_high_up <= {high_low_full ? high_top_up : high_top, high_low_up};
     end
   end
 
+  assign high_up = start_held[1] ? start_high_held : lane_high_up;
+
   // SELECT STAGE REGISTER
+  // The packet's own fields, the shift and the split are read from the lane
+  // registers in the line stage. They were loaded at the start, and the
+  // next start loads them only at the end of that stage. The next line and
+  // the offset one beat on are lane_line and lane_pos there for the same
+  // reason.
   logic                 s1_valid;
   logic [511:0]         s1_data;
-  logic [5:0]           s1_shift;              // byte ranges only
-  logic [SHIFT_GROUPS-1:0][5:0] s1_shift_copy; // rotation and merge
-  logic [5:0]           s1_low;
+  logic                 s1_first;
   logic [6:0]           s1_count;
   logic                 s1_last;
   logic                 s1_abort;
   logic [57:0]          s1_line;
-  logic [57:0]          s1_line_next;
   logic signed [15:0]   s1_pos;
-  logic [5:0]           s1_record;
-  logic [7:0]           s1_steer;
-  logic                 s1_tph_en;
-  logic [13:0]          s1_stash;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -369,27 +429,14 @@ module realigner
     .gclk    (s1_clk)
   );
 
-  for (genvar g = 0; g < SHIFT_GROUPS; g++) begin : gen_shift_copy
-    (* keep *)
-    always_ff @(posedge s1_clk) begin
-      s1_shift_copy[g] <= shift;
-    end
-  end
-
   always_ff @(posedge s1_clk) begin
     s1_data <= beat;
-    s1_shift <= shift;
-    s1_low <= first ? (pay_start ? start_split : lane_split) : 6'd0;
+    s1_first <= first;
     s1_count <= beat_abort ? 7'd0 : (beat_nbytes == 6'd0 ? 7'd64 : {1'b0, beat_nbytes});
     s1_last <= beat_last || beat_abort;
     s1_abort <= beat_abort;
     s1_line <= line;
-    s1_line_next <= line_next;
     s1_pos <= pos;
-    s1_record <= pay_start ? alloc_record : lane_record;
-    s1_steer <= pay_start ? rec_steer : lane_steer;
-    s1_tph_en <= pay_start ? rec_tph_en : lane_tph_en;
-    s1_stash <= pay_start ? rec_pay_stash : lane_stash;
   end
 
   // ==========================================================================
@@ -410,6 +457,7 @@ module realigner
   logic [63:0]          from_previous;
   logic [511:0]         merged;
   logic signed [15:0]   tail_pos;
+  logic [5:0]           s1_low;
 
   logic                 prev_valid;            // lower part of the previous beat is waiting in the tail register
   logic [5:0]           prev_first;
@@ -445,27 +493,28 @@ module realigner
     assign rolled = {rotate_step[k + 1][511-AMOUNT:0], rotate_step[k + 1][511:512-AMOUNT]};
 
     for (genvar g = 0; g < SHIFT_GROUPS; g++) begin : gen_group
-      assign rotate_step[k][32*g +: 32] = s1_shift_copy[g][k] ? rolled[32*g +: 32] : rotate_step[k + 1][32*g +: 32];
+      assign rotate_step[k][32*g +: 32] = lane_shift_copy[g][k] ? rolled[32*g +: 32] : rotate_step[k + 1][32*g +: 32];
     end
   end
 
   assign rotated = rotate_step[0];
 
   // BYTE RANGES
+  assign s1_low = s1_first ? lane_split : 6'd0;
   assign has_bytes = s1_count > {1'b0, s1_low};
-  assign low_pos = {1'b0, s1_low} + {1'b0, s1_shift};
-  assign high_pos = s1_count - 7'd1 + {1'b0, s1_shift};
+  assign low_pos = {1'b0, s1_low} + {1'b0, lane_shift};
+  assign high_pos = s1_count - 7'd1 + {1'b0, lane_shift};
   assign upper_valid = has_bytes && !low_pos[6];
   assign upper_first = low_pos[5:0];
   assign upper_last = high_pos[6] ? 6'd63 : high_pos[5:0];
   assign lower_valid = has_bytes && high_pos[6];
   assign lower_first = low_pos[6] ? low_pos[5:0] : 6'd0;
   assign lower_last = high_pos[5:0];
-  assign tail_pos = s1_pos + 16'sd64;
+  assign tail_pos = lane_pos;
 
   // MERGE WITH THE PREVIOUS BEAT
   for (genvar b = 0; b < 64; b++) begin : gen_merge
-    assign from_previous[b] = 7'(b) < {1'b0, s1_shift_copy[b / 4]};
+    assign from_previous[b] = 7'(b) < {1'b0, lane_shift_copy[b / 4]};
     assign merged[8*b +: 8] = from_previous[b] ? tail_data_q[8*b +: 8] : rotated[8*b +: 8];
   end
 
@@ -479,9 +528,9 @@ module realigner
       if (s1_valid) begin
         prev_valid <= lower_valid && !s1_last;
       end
-      main_valid_q <= s1_valid && (prev_valid || upper_valid);
-      tail_valid_q <= s1_valid && s1_last && lower_valid;
-      done_q <= s1_valid && s1_last;
+      main_valid_q <= s1_valid && (prev_valid || upper_valid) && !rst_next;
+      tail_valid_q <= s1_valid && s1_last && lower_valid && !rst_next;
+      done_q <= s1_valid && s1_last && !rst_next;
     end
   end
 
@@ -501,24 +550,24 @@ module realigner
     main_addr_q <= s1_line;
     main_first_q <= prev_valid ? prev_first : upper_first;
     main_last_q <= upper_valid ? upper_last : prev_last;
-    main_tph_q <= s1_tph_en && s1_stash != 14'd0 && s1_pos < $signed({2'd0, s1_stash});
+    main_tph_q <= lane_tph_en && lane_stash != 14'd0 && s1_pos < $signed({2'd0, lane_stash});
     tail_data_q <= rotated;
-    tail_addr_q <= s1_line_next;
+    tail_addr_q <= lane_line;
     tail_first_q <= lower_first;
     tail_last_q <= lower_last;
-    tail_tph_q <= s1_tph_en && s1_stash != 14'd0 && tail_pos < $signed({2'd0, s1_stash});
-    steer_q <= s1_steer;
-    record_q <= s1_record;
+    tail_tph_q <= lane_tph_en && lane_stash != 14'd0 && tail_pos < $signed({2'd0, lane_stash});
+    steer_q <= lane_steer;
+    record_q <= lane_record;
     truncated_q <= s1_abort;
   end
 
-  assign pay_main_valid = main_valid_q && !rst;
+  assign pay_main_valid = main_valid_q;
   assign pay_main_data = main_data_q;
   assign pay_main_addr = main_addr_q;
   assign pay_main_first = main_first_q;
   assign pay_main_last = main_last_q;
   assign pay_main_tph = main_tph_q;
-  assign pay_tail_valid = tail_valid_q && !rst;
+  assign pay_tail_valid = tail_valid_q;
   assign pay_tail_data = tail_data_q;
   assign pay_tail_addr = tail_addr_q;
   assign pay_tail_first = tail_first_q;
@@ -526,7 +575,7 @@ module realigner
   assign pay_tail_tph = tail_tph_q;
   assign pay_steer = steer_q;
   assign pay_record = record_q;
-  assign pay_done = done_q && !rst;
+  assign pay_done = done_q;
   assign pay_truncated = truncated_q;
 
   // ==========================================================================
@@ -780,6 +829,8 @@ module realigner
   logic [5:0]           h1_full;               // 8-bit segments of h1_line[49:2] all ones
   logic [6:0]           segment_carry;
   logic [57:0]          beat_line;
+  logic [6:0]           segment_carry_next;
+  logic [57:0]          beat_line_next;        // beat_line + 1
   logic [5:0]           h1_start;
   logic [SHIFT_GROUPS-1:0][5:0] h1_start_copy; // rotation
   logic [6:0]           h1_count;
@@ -793,6 +844,7 @@ module realigner
   logic                 h2_valid;
   logic [511:0]         h2_data;
   logic [57:0]          h2_line;
+  logic [57:0]          h2_line_next;
   logic [5:0]           h2_start;
   logic [6:0]           h2_count;
   logic [8:0]           h2_queue;
@@ -936,6 +988,19 @@ module realigner
     assign segment_carry[k + 1] = segment_carry[k] && h1_full[k];
   end
 
+  // The line after it, for a piece that spans a line end, is formed the
+  // same way. The low two bits take at most one carry, because h1_line[1:0]
+  // plus h1_beat plus one is at most 7.
+  assign {segment_carry_next[0], beat_line_next[1:0]} = {1'b0, h1_line[1:0]} + {1'b0, h1_beat} + 3'd1;
+
+  for (genvar k = 0; k < 7; k++) begin : gen_line_next_segment
+    assign beat_line_next[2 + 8*k +: 8] = h1_line[2 + 8*k +: 8] + {7'd0, segment_carry_next[k]};
+  end
+
+  for (genvar k = 0; k < 6; k++) begin : gen_segment_carry_next
+    assign segment_carry_next[k + 1] = segment_carry_next[k] && h1_full[k];
+  end
+
   // ROTATE BY THE HEADER ADDRESS
   assign h1_step[6] = h1_data;
 
@@ -953,7 +1018,7 @@ module realigner
   assign h1_rotated = h1_step[0];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rst_next) begin
       h2_valid <= 1'b0;
     end else if (h1_move || hdr_piece_ready) begin
       h2_valid <= h1_move;
@@ -972,6 +1037,7 @@ module realigner
   always_ff @(posedge h2_clk) begin
     h2_data <= h1_rotated;
     h2_line <= beat_line;
+    h2_line_next <= beat_line_next;
     h2_start <= h1_start;
     h2_count <= h1_count;
     h2_queue <= h1_queue;
@@ -981,9 +1047,10 @@ module realigner
     h2_steer <= h1_steer;
   end
 
-  assign hdr_piece_valid = h2_valid && !rst;
+  assign hdr_piece_valid = h2_valid;
   assign hdr_piece_data = h2_data;
   assign hdr_piece_line = h2_line;
+  assign hdr_piece_line_next = h2_line_next;
   assign hdr_piece_start = h2_start;
   assign hdr_piece_count = h2_count;
   assign hdr_piece_queue = h2_queue;
@@ -1003,7 +1070,7 @@ module realigner
       drop_low_full <= 1'b0;
       credit_q <= 1'b0;
     end else begin
-      result_valid_q <= response_take;
+      result_valid_q <= response_take && !rst_next;
 
       // Counted from the result register, a cycle after the response is
       // taken, to keep the drop test off the queue read path. The upper
@@ -1035,7 +1102,7 @@ module realigner
     result_truncated_q <= head.truncated;
   end
 
-  assign hdr_result_valid = result_valid_q && !rst;
+  assign hdr_result_valid = result_valid_q;
   assign hdr_result_record = result_record_q;
   assign hdr_result_addr = result_addr_q;
   assign hdr_result_drop = result_drop_q;

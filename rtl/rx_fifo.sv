@@ -375,11 +375,44 @@ module rx_fifo
   assign walk_load = walk_ready && walk_at_start && (!announce_valid || announce_taken);
   assign walk_step = walk_load || (walk_ready && !walk_at_start);
 
-  always_ff @(posedge core_clk) begin
-    if (select_clear) begin
-      walk_select <= DEPTH'(1);
-    end else if (walk_step) begin
-      walk_select <= rotate(walk_select, 1);
+  // WALK SELECT GROUPS
+  // The one-hot walk select moves in four groups of 16, each stepped from
+  // its own copies of the walker flags. The late announce_taken then meets
+  // four small gates instead of one 64-load enable.
+  localparam int WALK_GROUPS = 4;
+  localparam int GROUP_BITS = DEPTH / WALK_GROUPS;
+
+  logic [WALK_GROUPS-1:0] walk_at_start_held;
+  logic [WALK_GROUPS-1:0] announce_held;
+  logic [WALK_GROUPS-1:0] group_step;
+  logic [DEPTH-1:0]       walk_rotated;
+
+  assign walk_rotated = rotate(walk_select, 1);
+
+  for (genvar g = 0; g < WALK_GROUPS; g++) begin : g_walk_group
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (fifo_in_reset) begin
+        walk_at_start_held[g] <= 1'b1;
+        announce_held[g] <= 1'b0;
+      end else begin
+        if (walk_step)
+          walk_at_start_held[g] <= walk_side[SIDE_LAST];
+        if (walk_load)
+          announce_held[g] <= 1'b1;
+        else if (announce_taken)
+          announce_held[g] <= 1'b0;
+      end
+    end
+
+    assign group_step[g] = walk_ready && (!walk_at_start_held[g] || !announce_held[g] || announce_taken);
+
+    always_ff @(posedge core_clk) begin
+      if (select_clear) begin
+        walk_select[GROUP_BITS*g +: GROUP_BITS] <= GROUP_BITS'(g == 0);
+      end else if (group_step[g]) begin
+        walk_select[GROUP_BITS*g +: GROUP_BITS] <= walk_rotated[GROUP_BITS*g +: GROUP_BITS];
+      end
     end
   end
 

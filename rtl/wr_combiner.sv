@@ -4,6 +4,7 @@ module wr_combiner
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                rst_next,
   input  logic                scan_en,
   input  logic [15:0]         flush_timeout,
 
@@ -12,6 +13,7 @@ module wr_combiner
   output logic                hdr_piece_ready,
   input  logic [511:0]        hdr_piece_data,
   input  logic [57:0]         hdr_piece_line,
+  input  logic [57:0]         hdr_piece_line_next,
   input  logic [5:0]          hdr_piece_start,
   input  logic [6:0]          hdr_piece_count,
   input  logic [8:0]          hdr_piece_queue,
@@ -124,23 +126,8 @@ module wr_combiner
 
   assign first_end = spans ? 7'd64 : piece_end;
 
-  // LINE INCREMENT
-  // The carries are a prefix AND in six levels, written out because the
-  // adder that synthesis builds lets bit 0 ripple up to bit 57.
-  logic [57:0]          carry [7];
-
-  always_comb begin
-    carry[0] = hdr_piece_line;
-    for (int d = 0; d < 6; d++) begin
-      for (int k = 0; k < 58; k++) begin
-        carry[d+1][k] = (k >= (1 << d)) ? carry[d][k] && carry[d][k - (1 << d)] : carry[d][k];
-      end
-    end
-    second_line[0] = !hdr_piece_line[0];
-    for (int k = 1; k < 58; k++) begin
-      second_line[k] = hdr_piece_line[k] ^ carry[6][k-1];
-    end
-  end
+  // The realigner forms the next line a stage early, so no carry runs here.
+  assign second_line = hdr_piece_line_next;
 
   // A line that times out takes no more bytes, and the header opens a new one.
   always_comb begin
@@ -502,7 +489,7 @@ module wr_combiner
       output_valid <= 1'b0;
     end else begin
       output_mask <= mask_next;
-      output_valid <= |closed_next;
+      output_valid <= |closed_next && !rst_next;
     end
   end
 
@@ -570,7 +557,7 @@ module wr_combiner
     end
   end
 
-  assign hdr_line_valid = output_valid && !rst;
+  assign hdr_line_valid = output_valid;
   assign hdr_line_data = output_data;
   assign hdr_line_addr = output_line;
   assign hdr_line_first = output_first;

@@ -285,6 +285,7 @@ module tb_back;
   logic                hdr_piece_ready;
   logic [511:0]        hdr_piece_data;
   logic [57:0]         hdr_piece_line;
+  logic [57:0]         hdr_piece_line_next;
   logic [5:0]          hdr_piece_start;
   logic [6:0]          hdr_piece_count;
   logic [8:0]          hdr_piece_queue;
