@@ -42,31 +42,148 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-# CFG TREE LATENCY
-# cfg_clk and core_clk are timed as related clocks, but the tree builder
-# balances each clock alone, and the small cfg_clk tree comes out far ahead
-# of the core tree. Buffers at its root bring its mean latency at the slow
-# corner up to the core tree's.
-set target [mean_clock_arrival core_clk slow]
-set start [mean_clock_arrival cfg_clk slow]
-proc delay_cfg_tree {count} {
-  for {set index 0} {$index < $count} {incr index} {
-    set name cfg_tree_delay_$::cfg_tree_delays
-    insert_buffer -net [get_nets cfg_tree_clk] -buffer_cell BUFx2_ASAP7_75t_SL \
-      -buffer_name $name -net_name ${name}_net
-    incr ::cfg_tree_delays
+# CLOCK BALANCE
+# The tree is built without the builder's own balancing, so the gated and the
+# free registers of a domain, and the small cfg_clk tree, land up to 350 ps
+# apart. Top down, every branch whose registers all arrive early is delayed
+# by a chain of small buffers ahead of its driver, until it lands within
+# 40 ps below the latest arrival of its group (rx_clk alone, core_clk with
+# cfg_clk). One pass only: padding single registers as well, in three
+# passes, raised the latest core arrival from 485 to 758 ps (run 10).
+proc clock_arrival {pin} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
+      set time [expr {1e12 * ([$path arrival] - [[sta::find_clock $clock] time rise])}]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
   }
-  estimate_parasitics -placement
+  $paths finish
+  return $latest
 }
-set ::cfg_tree_delays 0
-if {$start < $target - 15} {
-  delay_cfg_tree 1
-  set step [expr {max(5.0, [mean_clock_arrival cfg_clk slow] - $start)}]
-  delay_cfg_tree [expr {min(40, int(($target - [mean_clock_arrival cfg_clk slow]) / $step))}]
+
+# Tree cells below a net, with the registers under each, as ::clock_children
+# (cell to cells) and ::clock_registers (cell to register arrivals).
+proc clock_subtree {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[dict exists $::clock_sinks $iterm]} {
+      set pin [dict get $::clock_sinks $iterm]
+      set arrival [clock_arrival $pin]
+      if {$arrival ne ""} {
+        lappend cells [list register $arrival $pin]
+      }
+    } elseif {[regexp {^(BUF|HB)} $master] || ([string match ICG* $master] && $pin eq "CLK")} {
+      set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+      set below [[$inst findITerm $output] getNet]
+      if {$below eq "NULL"} continue
+      set children [clock_subtree $below]
+      set arrivals {}
+      foreach child $children {
+        lassign $child kind value
+        if {$kind eq "register"} {
+          lappend arrivals $value
+        } else {
+          lappend arrivals {*}[dict get $::clock_registers $value]
+        }
+      }
+      if {![llength $arrivals]} continue
+      dict set ::clock_children $iterm $children
+      dict set ::clock_registers $iterm [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+      lappend cells [list cell $iterm]
+    }
+  }
+  return $cells
 }
-set added $::cfg_tree_delays
-puts [format "cfg_clk tree: %d delay buffers, mean latency %.1f ps against core_clk %.1f ps" \
-  $added [mean_clock_arrival cfg_clk slow] $target]
+
+# Delay one cell's input by count buffers, placed at the cell.
+proc delay_clock_input {iterm count} {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  for {set index 0} {$index < $count} {incr index} {
+    set name clock_balance_$::clock_balance_count
+    insert_buffer -buffer_cell $::clock_balance_cell -load_pins $pin -location $location \
+      -buffer_name $name -net_name ${name}_net
+    incr ::clock_balance_count
+  }
+}
+
+proc balance_below {children added} {
+  foreach child $children {
+    lassign $child kind iterm
+    if {$kind ne "cell"} continue
+    lassign [dict get $::clock_registers $iterm] earliest latest
+    set earliest [expr {$earliest + $added}]
+    set latest [expr {$latest + $added}]
+    set count 0
+    if {$earliest < $::clock_target - $::clock_window} {
+      set room [expr {$::clock_target - $::clock_window / 2.0 - $latest}]
+      set count [expr {max(0, int(floor($room / $::clock_balance_step)))}]
+      set count [expr {min($count, int(ceil(($::clock_target - $::clock_window / 2.0 - $earliest) / $::clock_balance_step)))}]
+    }
+    if {$count > 0} {
+      delay_clock_input $iterm $count
+    }
+    balance_below [dict get $::clock_children $iterm] [expr {$added + $count * $::clock_balance_step}]
+  }
+}
+
+# One pass over the trees of one group of roots. Returns the spread found.
+proc balance_clock_group {roots {insert 1}} {
+  set block [ord::get_db_block]
+  set ::clock_children [dict create]
+  set ::clock_registers [dict create]
+  set tops {}
+  set arrivals {}
+  foreach root $roots {
+    lassign [split $root /] inst_name pin_name
+    set children [clock_subtree [[[$block findInst $inst_name] findITerm $pin_name] getNet]]
+    lappend tops $children
+    foreach child $children {
+      lassign $child kind value
+      if {$kind eq "register"} {
+        lappend arrivals $value
+      } else {
+        lappend arrivals {*}[dict get $::clock_registers $value]
+      }
+    }
+  }
+  set ::clock_target [tcl::mathfunc::max {*}$arrivals]
+  set spread [expr {$::clock_target - [tcl::mathfunc::min {*}$arrivals]}]
+  set before $::clock_balance_count
+  if {$insert} {
+    foreach children $tops {
+      balance_below $children 0.0
+    }
+  }
+  puts [format "clock balance %s: latest %.1f ps, spread %.1f ps, %d buffers added" \
+    [join $roots ,] $::clock_target $spread [expr {$::clock_balance_count - $before}]]
+  return $spread
+}
+
+set ::clock_sinks [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set ::clock_sinks [sta::sta_to_db_pin $pin] $pin
+}
+set ::clock_balance_cell BUFx2_ASAP7_75t_SL
+set ::clock_balance_count 0
+set ::clock_window 40.0
+set ::clock_balance_step 18.0
+sta::worst_slack_cmd max
+balance_clock_group {u_occ_rx.u_clock_out/Y}
+balance_clock_group {u_occ_core.u_clock_out/Y u_cfg_clock_ctrl.u_clock_out/Y}
+estimate_parasitics -placement
+
 write_db $::env(RESULTS_DIR)/4_1_cts_balanced.odb
 
 # TIMING REPAIR

@@ -121,6 +121,26 @@ those figures are estimates.
      - not run
      - 51.3%, +1.5% hold buffers when stopped
      - :doc:`08_stitched_placement`
+   * - 9
+     - RTL of 7cf7c61
+     - tree without repair, global route; detailed route stopped (out of memory)
+     - -954.2 after the tree
+     - -2,484
+     - not repaired
+     - 0
+     - not reached
+     - 26.8% routing usage
+     - :doc:`09_first_route`
+   * - 10
+     - RTL of efa8e1e, 133,790 cells
+     - placement, then a tree with split clock gates
+     - -996.5
+     - -639
+     - +10.8
+     -
+     - not run
+     - see record
+     - :doc:`10_select_copies`
 
 WNS, TNS and hold are those of the functional mode. At synthesis they come
 from the netlist with no wires, and hold there is before any repair. Area
