@@ -44,15 +44,20 @@ Detailed routing
 Detailed routing on 8 threads was stopped by the machine's out-of-memory
 killer after 45 minutes, 40% through its first iteration with 18,381
 violations counted so far. Its memory rose to 38.6 GB within 18 minutes
-and peaked at 45.7 GB on a 47 GB machine. A second attempt on 4 threads,
-with nothing else of the flow running beside it, was started from the
-global-routing database.
+and peaked at 45.7 GB on a 47 GB machine. A second attempt on 4 threads
+from the global-routing database spent 35 minutes in pin access again and
+reached 10% of its first iteration after another 45 minutes, at 37.2 GB,
+so the memory does not come from the threads. It was stopped to leave the
+memory to the next placement run.
 
 What this run leaves open
 -------------------------
 
 - Detailed routing of the flat block needs close to the machine's memory
-  at 8 threads, so routing runs must go alone and on fewer threads.
+  at any thread count and about two hours for its first iteration, so it
+  must run alone. Where the memory goes (the 18,381 first-iteration
+  violations, the pin access of 2,257 macro access points, or the
+  7 million V1 shapes) has not been found.
 - No GDS, no extracted timing and no full sign-off run came out of it.
 - Setup and hold were not repaired, so no timing figure here is a sign-off
   figure.

@@ -123,7 +123,7 @@ those figures are estimates.
      - :doc:`08_stitched_placement`
    * - 9
      - RTL of 7cf7c61
-     - tree without repair, global route; detailed route stopped (out of memory)
+     - tree without repair, global route; detailed route stopped (memory)
      - -954.2 after the tree
      - -2,484
      - not repaired
@@ -141,6 +141,16 @@ those figures are estimates.
      - not run
      - see record
      - :doc:`10_select_copies`
+   * - 11
+     - RTL of 0a261e6, 135,739 cells
+     - placement, then a tree with one balancing pass
+     - -435.9
+     - -317
+     - +11.2
+     -
+     - not run
+     - see record
+     - :doc:`11_registered_paths`
 
 WNS, TNS and hold are those of the functional mode. At synthesis they come
 from the netlist with no wires, and hold there is before any repair. Area
