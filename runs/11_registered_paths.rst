@@ -93,6 +93,51 @@ select: two load-slew chains of four and nine buffers on nets of 100 to
 of its 1,318 ps. The rx_fifo and policy paths, which grew, start at the
 core reset copy; their paths were not read in detail for this record.
 
+Clock tree
+----------
+
+The tree hooks of commit 3b3cf02 split 364 clock gates into 1,694 more
+copies and the single balancing pass added 27 buffers on rx_clk and 1,291
+on core_clk and cfg_clk. The project's clock check on the balanced
+database (``checks/clock/run.sh``, wires estimated, no hold repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, mode
+     - rx insertion (ps)
+     - rx skew (ps)
+     - core insertion (ps)
+     - core with cfg skew (ps)
+   * - SS, func, run 10
+     - 332.5
+     - 85.9
+     - 757.7
+     - 187.3
+   * - SS, func
+     - 305.1
+     - 87.8
+     - 482.0
+     - 103.0
+   * - SS, capture
+     - 309.3
+     - 87.8
+     - 486.5
+     - 103.0
+   * - FF, func
+     - 189.4
+     - 57.4
+     - 302.7
+     - 68.2
+   * - FF, shift
+     - not limited
+     - 57.4
+     - not limited
+     - 78.0
+
+Every limit holds at FF. At SS core insertion and both skews miss. Hold
+repair, setup repair after the tree and routing were not run.
+
 Next
 ----
 

@@ -143,13 +143,13 @@ those figures are estimates.
      - :doc:`10_select_copies`
    * - 11
      - RTL of 0a261e6, 135,739 cells
-     - placement, then a tree with one balancing pass
+     - placement, then a tree with one balancing pass (no repair)
      - -435.9
      - -317
      - +11.2
      -
      - not run
-     - see record
+     - 48.3% at global placement
      - :doc:`11_registered_paths`
 
 WNS, TNS and hold are those of the functional mode. At synthesis they come

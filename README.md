@@ -18,9 +18,9 @@ Layout figures come from run 11, which built the RTL of commit `0a261e6` with th
 | core_clk setup, capture, SS, placed | -47 ps | -435.9 ps (TNS -301 ns) | run 11 | open |
 | rx_clk and cfg_clk setup, placed | -64 ps, -94 ps | met, cfg_clk +309.9 ps (func) | run 11 | met at placement |
 | shift mode setup, placed | | met | run 11 | met at placement |
-| clock insertion delay, rx_clk and core_clk | 350 ps | rx 332.5 ps, core 757.7 ps at SS; rx 205.8, core 462.2 at FF (estimated wires) | run 10, `checks/clock/run.sh` | rx met, core open |
-| clock skew per domain, core with cfg | 80 ps | rx 85.9 ps, core with cfg 187.3 ps at SS; 54.1 and 109.9 at FF | run 10 | open |
-| hold at FF | 0 ps | not repaired on the current tree | run 10 | open |
+| clock insertion delay, rx_clk and core_clk | 350 ps | rx 305.1 ps, core 482.0 ps at SS; rx 189.4, core 302.7 at FF (estimated wires) | run 11, `checks/clock/run.sh` | rx met, core open at SS |
+| clock skew per domain, core with cfg | 80 ps | rx 87.8 ps, core with cfg 103.0 ps at SS; 57.4 and 68.2 at FF (78.0 in shift) | run 11 | met at FF, open at SS |
+| hold at FF | 0 ps | not repaired on the current tree | run 11 | open |
 | routing | no overflow, no DRC | global route: no overflow, 26.8% of resources; detailed route stopped at 37 to 46 GB of memory | run 9 | open |
 | throughput, beats per cycle | 0.995 | 1.000 | `signoff --only bench`, +test=beats | met |
 | throughput, packets per cycle | 0.995 | 1.000 | +test=packets | met |
@@ -45,7 +45,7 @@ Closed: the full RTL at size with a passing 12-run testbench, the specification 
 Open:
 
 - Placed core timing misses by 0.44 ns (run 11), down from 0.91 ns (run 8), after the wide selects were copied per 64 bits, nets of over 200 loads got buffer trees, and the paths that ABC had turned back into ripples were cut by registers. The worst paths left are the realigner's payload valids into the line buffer, where placement repair still strings load-slew buffers on nets of 100 to 200 loads, policy's record fields into the realigner, and the core reset copy into rx_fifo and policy (runs/11_registered_paths.rst).
-- The core clock tree misses insertion delay (757.7 ps at SS) and both domains miss skew at SS (run 10). The balancing after the tree is cut down to one pass over branches; that form is not yet measured with the project's check. Hold has not been repaired on the current tree.
+- The clock trees meet insertion and skew at FF in every mode, and rx_clk meets insertion at SS, but at SS core_clk insertion is 482.0 ps (limit 350) and skew is 87.8 ps (rx) and 103.0 ps (core with cfg) against 80 (run 11, estimated wires). Most of the core insertion is the controller (about 80 ps) and seven tree levels from the core's centre to its corners. Hold has not been repaired on the current tree.
 - Detailed routing of the flat block ran out of memory (45.7 GB peak at 8 threads, 37 GB at 4) in its first iteration (run 9). No GDS, extracted timing, full sign-off run, IR drop, DRC or LVS exists yet, so `make signoff` has not been run to its end.
 - Mutants miss the 26-of-30 bar on the current RTL (22 caught; 27 on the RTL before the timing changes, whose draw differed). Among the survivors the completion tracker's line-count zero test stuck at 1 is a real fault that the bench does not see; each reachable survivor needs a better test (`signoff/pending`).
 - Three mutant survivors sit in logic that cannot be reached at the ports: the request-queue write guard when full (at most 15 entries wait), the truncated-header status (the abort always reaches the split stage first) and the one-cycle flush hold in policy. They stay in the RTL and will keep leaving survivors in future draws.
