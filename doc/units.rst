@@ -123,7 +123,9 @@ straight from the macros; the other fields from flops.
      - one cycle; the FIFO was reset while a packet was partly read, so
        the pipeline ends that packet with status ``STATUS_TRUNCATED``
    * - ``fifo_in_reset``
-     - the core side of the FIFO is held in reset
+     - the core side of the FIFO is held in reset. After ``core_rst_n`` it
+       rises one cycle after the unit's copy of the reset, while ``policy``
+       is already in reset, and it falls with the handshake as before
 
 beat_pipe taps
 --------------
@@ -206,6 +208,21 @@ beat 0 of the packet is in tap 8, beat 1 in tap 7 and beat 2 in tap 6.
      - the parser flagged a header beyond the window
    * - ``rec_abort``
      - the packet was ended by a FIFO reset
+   * - ``rec_pay_expected``
+     - payload lines follow: not ``rec_abort``, and kind 2, or kind 0 with
+       ``rec_len`` > ``rec_hdr_len``
+   * - ``rec_hdr_expected``
+     - header bytes follow: not ``rec_abort``, kind 0 or 1, and
+       ``rec_hdr_len`` > 0
+   * - ``rec_start_wrap``
+     - ``rec_pay_addr`` mod 64 < ``rec_hdr_len`` mod 64, and kind is not 2
+
+The last three fields repeat tests on the other fields. They are formed at
+the split stage on every candidate split point, so that a unit that reads
+them in its first stage starts from a flop. ``realigner`` takes all three
+and ``cpl_tracker`` takes the two ``_expected`` flags, and neither repeats
+the length or offset compares. ``realigner`` does not take ``rec_len`` or
+``rec_abort``.
 
 The header space request for a packet with ``rec_hdr_len`` > 0 and kind 0 or
 1 leaves ``policy`` on ``desc_hdr_req_*`` from the split stage. Its response
@@ -289,7 +306,9 @@ the unit is in reset.
        ``wr_combiner``, ``line_buffer``, two for ``cpl_tracker``, and
        ``core_in_reset`` of ``cfg_regs``
      - ``policy`` (``desc_rsp_ready``, and ``desc_req_valid`` and
-       ``desc_hdr_req_valid`` in its two ``policy_queue`` stages),
+       ``desc_hdr_req_valid`` in its two ``policy_queue`` stages, and the
+       internal ``start_allow``, flush permission, ``rec_valid`` and the
+       flop that gates ``ahead_take``),
        ``realigner`` (``desc_hdr_rsp_ready``), ``line_buffer``
        (``wr_req_valid``), ``cpl_tracker`` (``cpl_valid``)
    * - ``cfg_clk``

@@ -21,6 +21,8 @@ module cpl_tracker
   input  logic [15:0]         rec_tag,
   input  logic                rec_beyond,
   input  logic                rec_abort,
+  input  logic                rec_pay_expected,
+  input  logic                rec_hdr_expected,
   output logic [5:0]          alloc_record,
 
   // HEADER RESULT FROM THE REALIGNER
@@ -105,8 +107,6 @@ module cpl_tracker
   // ALLOCATION
   // ==========================================================================
 
-  logic                 payload_expected;
-  logic                 header_expected;
   logic [RECORDS-1:0]   same_queue;
   logic                 older_found;
   logic [5:0]           older_index;
@@ -125,9 +125,6 @@ module cpl_tracker
   logic                 fresh_found;           // it had an older record of its queue
   logic                 fresh_release;         // its older record was granted then
   logic [RECORDS-1:0]   fresh;
-
-  assign payload_expected = !rec_abort && (rec_kind == 2'd2 || (rec_kind == 2'd0 && rec_len > {6'd0, rec_hdr_len}));
-  assign header_expected = !rec_abort && (rec_kind == 2'd0 || rec_kind == 2'd1) && rec_hdr_len != 8'd0;
 
   always_comb begin
     older_found = 1'b0;
@@ -201,7 +198,6 @@ module cpl_tracker
   logic [2*RECORDS-1:0] request_before;
   logic [2*RECORDS-1:0] request_first;
   logic                 hold_valid;
-  logic                 hold_valid_next;
   logic                 skid_valid_next;
   logic                 hold_move;
   logic                 skid_valid;
@@ -218,7 +214,7 @@ module cpl_tracker
   localparam int OPEN_POINTER = SELECT_COPIES + 1;
 
   logic [SELECT_COPIES-1:0][RECORDS-1:0] hold_select;
-  logic [SELECT_COPIES+1:0] hold_open;         // !hold_valid || !skid_valid
+  logic [SELECT_COPIES+1:0] hold_open;         // the holding stage can take a grant
 
   // RELEASE COPIES
   // The grant is registered one-hot and encoded in the next cycle, so that no
@@ -327,8 +323,21 @@ module cpl_tracker
 
   assign hold_move = hold_valid && !skid_valid;
   assign grant_fire = grant_found && hold_open[OPEN_ORDER];
-  assign hold_valid_next = grant_fire || (hold_valid && skid_valid);
   assign skid_valid_next = !out_load && (hold_valid || skid_valid);
+
+  // HOLD STAGE ROOM
+  // The stage is full next cycle when the skid will be full and the stage
+  // keeps its record or takes one. Whether it takes one is bounded here
+  // without the successor compare, which is the deepest part of the grant:
+  // a grant in the last cycle may leave a successor, so the stage is then
+  // taken as full. That closes it for one cycle at most, and only while the
+  // completion port is stalled. The grant itself is still gated by the
+  // exact flag.
+  logic                 take_bound;
+  logic                 full_bound;
+
+  assign take_bound = hold_open[OPEN_ORDER] && (ready_found || released_valid);
+  assign full_bound = (take_bound || (hold_valid && skid_valid)) && skid_valid_next;
 
   for (genvar c = 0; c <= OPEN_POINTER; c++) begin : gen_hold_open
     (* keep *)
@@ -336,7 +345,7 @@ module cpl_tracker
       if (rst) begin
         hold_open[c] <= 1'b1;
       end else begin
-        hold_open[c] <= !hold_valid_next || !skid_valid_next;
+        hold_open[c] <= !full_bound;
       end
     end
   end
@@ -511,8 +520,8 @@ module cpl_tracker
       // The record's wait is settled in the next cycle from fresh_found.
       if (allocate[i]) begin
         waiting[i] <= 1'b1;
-        payload_done[i] <= !payload_expected;
-        header_done[i] <= !header_expected;
+        payload_done[i] <= !rec_pay_expected;
+        header_done[i] <= !rec_hdr_expected;
         addr_valid[i] <= 1'b0;
         header_cut[i] <= 1'b0;
         lines[i] <= '0;

@@ -331,6 +331,9 @@ module kithara_hse
   logic               rec_tph_en;
   logic               rec_beyond;
   logic               rec_abort;
+  logic               rec_pay_expected;
+  logic               rec_hdr_expected;
+  logic               rec_start_wrap;
 
   logic               tbl_req;
   logic               tbl_write;
@@ -396,6 +399,9 @@ module kithara_hse
     .rec_tph_en         (rec_tph_en),
     .rec_beyond         (rec_beyond),
     .rec_abort          (rec_abort),
+    .rec_pay_expected   (rec_pay_expected),
+    .rec_hdr_expected   (rec_hdr_expected),
+    .rec_start_wrap     (rec_start_wrap),
     .desc_req_valid     (desc_req_valid),
     .desc_req_ready     (desc_req_ready),
     .desc_req_queue     (desc_req_queue),
@@ -435,6 +441,8 @@ module kithara_hse
   logic [7:0]   hdr_piece_steer;
 
   logic         pay_main_valid;
+  logic [18:0]  pay_main_held;
+  logic [18:0]  pay_tail_held;
   logic [511:0] pay_main_data;
   logic [57:0]  pay_main_addr;
   logic [5:0]   pay_main_first;
@@ -469,7 +477,6 @@ module kithara_hse
     .tap_data             (tap_data),
     .rec_valid            (rec_valid),
     .rec_queue            (rec_queue),
-    .rec_len              (rec_len),
     .rec_kind             (rec_kind),
     .rec_hdr_len          (rec_hdr_len),
     .rec_pay_addr         (rec_pay_addr),
@@ -479,7 +486,9 @@ module kithara_hse
     .rec_pay_stash        (rec_pay_stash),
     .rec_steer            (rec_steer),
     .rec_tph_en           (rec_tph_en),
-    .rec_abort            (rec_abort),
+    .rec_pay_expected     (rec_pay_expected),
+    .rec_hdr_expected     (rec_hdr_expected),
+    .rec_start_wrap       (rec_start_wrap),
     .alloc_record         (alloc_record),
     .desc_hdr_rsp_valid   (desc_hdr_rsp_valid),
     .desc_hdr_rsp_ready   (desc_hdr_rsp_ready),
@@ -498,6 +507,8 @@ module kithara_hse
     .hdr_piece_tph        (hdr_piece_tph),
     .hdr_piece_steer      (hdr_piece_steer),
     .pay_main_valid       (pay_main_valid),
+    .pay_main_held        (pay_main_held),
+    .pay_tail_held        (pay_tail_held),
     .pay_main_data        (pay_main_data),
     .pay_main_addr        (pay_main_addr),
     .pay_main_first       (pay_main_first),
@@ -587,6 +598,8 @@ module kithara_hse
     .tap_valid        (tap_valid),
     .tap_last         (tap_last),
     .pay_main_valid   (pay_main_valid),
+    .pay_main_held    (pay_main_held),
+    .pay_tail_held    (pay_tail_held),
     .pay_main_data    (pay_main_data),
     .pay_main_addr    (pay_main_addr),
     .pay_main_first   (pay_main_first),
@@ -639,6 +652,8 @@ module kithara_hse
     .rec_tag              (rec_tag),
     .rec_beyond           (rec_beyond),
     .rec_abort            (rec_abort),
+    .rec_pay_expected     (rec_pay_expected),
+    .rec_hdr_expected     (rec_hdr_expected),
     .alloc_record         (alloc_record),
     .hdr_result_valid     (hdr_result_valid),
     .hdr_result_record    (hdr_result_record),

@@ -13,6 +13,8 @@ module line_buffer
 
   // PAYLOAD LINES FROM THE REALIGNER
   input  logic                pay_main_valid,
+  input  logic [18:0]         pay_main_held,   // copies of the valids, one per select group
+  input  logic [18:0]         pay_tail_held,
   input  logic [511:0]        pay_main_data,
   input  logic [57:0]         pay_main_addr,
   input  logic [5:0]          pay_main_first,
@@ -132,21 +134,29 @@ module line_buffer
   // ==========================================================================
 
   // The egress input and the bank write data are selected over 512 bits by
-  // flags held in flops. Each flag is held in one copy per 64 data bits
-  // (copies 0 to 7) and one for the address and sideband (copy 8), so that
-  // every select is formed next to its bits from a flop of its own.
-  localparam int COPIES = 9;
+  // flags held in flops. Each flag is held in one copy per 32 data bits
+  // (copies 0 to 15), two for the address halves (copies 16 and 17) and
+  // one for the rest of the sideband (copy 18), so that every select is
+  // formed next to its bits from a flop of its own.
+  localparam int GROUPS = 16;
+  localparam int WIDTH = 512 / GROUPS;
+  localparam int ADDR = GROUPS;
+  localparam int SIDE = GROUPS + 2;
+  localparam int COPIES = GROUPS + 3;
 
-  // The skid flag selects 650 egress bits, so it has one more copy, for
-  // the byte enables. Its copies 0 to 7 serve the data, 8 the byte enables
-  // and 9 the address and sideband.
-  localparam int SKID_COPIES = 10;
+  // The skid flag selects 650 egress bits, so it has more copies: 0 to 15
+  // serve the data, 16 and 17 the byte enables, 18 and 19 the address and
+  // 20 the rest of the sideband.
+  localparam int SKID_BE = GROUPS;
+  localparam int SKID_ADDR = GROUPS + 2;
+  localparam int SKID_SIDE = GROUPS + 4;
+  localparam int SKID_COPIES = GROUPS + 5;
 
   logic [SKID_COPIES-1:0] skid_held;           // skid_valid
   logic [COPIES-1:0]    prefetch_held;         // prefetch_valid
   logic [COPIES-1:0]    draining_held;         // draining
   logic [COPIES-1:0]    prefetch_from;         // prefetch_bank
-  logic [7:0]           single_held;           // single_bank, data copies only
+  logic [GROUPS-1:0]    single_held;           // single_bank, data copies only
 
   // ==========================================================================
   // EGRESS CHOICE
@@ -180,15 +190,17 @@ module line_buffer
   assign write_main = pay_main_valid && !take_main;
   assign write_tail = pay_tail_valid && !take_tail;
 
-  // take_prefetch again in each copy's group, skid copy 9 serving copy 8
+  // take_prefetch again in each copy's group, from skid copies 0 to 15 and 18 to 20
   logic [COPIES-1:0]    prefetch_go;
   logic [COPIES-1:0]    skid_group;
 
-  assign skid_group = {skid_held[9], skid_held[7:0]};
+  assign skid_group = {skid_held[SKID_SIDE], skid_held[SKID_ADDR+1:SKID_ADDR], skid_held[GROUPS-1:0]};
 
   always_comb begin
     for (int c = 0; c < COPIES; c++) begin
-      prefetch_go[c] = !skid_group[c] && prefetch_held[c] && ((draining_held[c] && !both_payload) || !any_new);
+      prefetch_go[c] = !skid_group[c] && prefetch_held[c]
+                       && ((draining_held[c] && !(pay_main_held[c] && pay_tail_held[c]))
+                           || !(pay_main_held[c] || pay_tail_held[c] || hdr_line_valid));
     end
   end
 
@@ -261,18 +273,18 @@ module line_buffer
   // Formed in each copy's group from its own flags. A main line and its
   // tail always go to different banks, so the three sources form a one-hot
   // AND-OR.
-  logic [1:0]           main_to [8];           // by group, bank bit
-  logic [1:0]           tail_to [8];
-  logic [1:0]           header_to [8];
+  logic [1:0]           main_to [GROUPS];      // by group, bank bit
+  logic [1:0]           tail_to [GROUPS];
+  logic [1:0]           header_to [GROUPS];
 
-  for (genvar g = 0; g < 8; g++) begin : gen_write_select
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_write_select
     logic               group_main;
     logic               group_tail;
     logic               group_main_bank;
     logic               group_tail_bank;
 
-    assign group_main = pay_main_valid && (skid_held[g] || prefetch_go[g]);
-    assign group_tail = pay_tail_valid && (skid_held[g] || prefetch_go[g] || pay_main_valid);
+    assign group_main = pay_main_held[g] && (skid_held[g] || prefetch_go[g]);
+    assign group_tail = pay_tail_held[g] && (skid_held[g] || prefetch_go[g] || pay_main_held[g]);
     assign group_main_bank = group_tail ? 1'b0 : single_held[g];
     assign group_tail_bank = group_main ? 1'b1 : single_held[g];
     assign main_to[g] = {group_main && group_main_bank, group_main && !group_main_bank};
@@ -302,11 +314,11 @@ module line_buffer
       .gclk    (stage_clk)
     );
 
-    for (genvar g = 0; g < 8; g++) begin : gen_group
+    for (genvar g = 0; g < GROUPS; g++) begin : gen_group
       always_ff @(posedge stage_clk) begin
-        stage_data[64*g +: 64] <= ({64{main_to[g][b]}} & pay_main_data[64*g +: 64])
-                                  | ({64{tail_to[g][b]}} & pay_tail_data[64*g +: 64])
-                                  | ({64{header_to[g][b]}} & hdr_line_data[64*g +: 64]);
+        stage_data[WIDTH*g +: WIDTH] <= ({WIDTH{main_to[g][b]}} & pay_main_data[WIDTH*g +: WIDTH])
+                                        | ({WIDTH{tail_to[g][b]}} & pay_tail_data[WIDTH*g +: WIDTH])
+                                        | ({WIDTH{header_to[g][b]}} & hdr_line_data[WIDTH*g +: WIDTH]);
       end
     end
 
@@ -377,12 +389,34 @@ module line_buffer
   logic                 first_header;
   logic                 second_valid;
 
+  // The line address is picked in halves, each by the write flags formed
+  // again from its own address select copies, so that no pick reaches more
+  // than about 60 flops.
+  logic [1:0]           addr_main;             // write_main, by address half
+  logic [1:0]           addr_tail;
+
+  for (genvar h = 0; h < 2; h++) begin : gen_address_write
+    assign addr_main[h] = pay_main_held[ADDR + h] && (skid_group[ADDR + h] || prefetch_go[ADDR + h]);
+    assign addr_tail[h] = pay_tail_held[ADDR + h] && (skid_group[ADDR + h] || prefetch_go[ADDR + h] || pay_main_held[ADDR + h]);
+  end
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      if (addr_main[h]) begin
+        first_addr[29*h +: 29] = pay_main_addr[29*h +: 29];
+      end else if (addr_tail[h]) begin
+        first_addr[29*h +: 29] = pay_tail_addr[29*h +: 29];
+      end else begin
+        first_addr[29*h +: 29] = hdr_line_addr[29*h +: 29];
+      end
+    end
+  end
+
   always_comb begin
     first_valid = write_main || write_tail || write_header;
     first_header = !write_main && !write_tail;
     if (write_main) begin
       first_bank = main_bank;
-      first_addr = pay_main_addr;
       first_first = pay_main_first;
       first_last = pay_main_last;
       first_tph = pay_main_tph;
@@ -390,7 +424,6 @@ module line_buffer
       first_record = pay_record;
     end else if (write_tail) begin
       first_bank = tail_bank;
-      first_addr = pay_tail_addr;
       first_first = pay_tail_first;
       first_last = pay_tail_last;
       first_tph = pay_tail_tph;
@@ -398,7 +431,6 @@ module line_buffer
       first_record = pay_record;
     end else begin
       first_bank = header_bank;
-      first_addr = hdr_line_addr;
       first_first = hdr_line_first;
       first_last = hdr_line_last;
       first_tph = hdr_line_tph;
@@ -452,16 +484,19 @@ module line_buffer
     end
   end
 
-  // The read of the array takes its row from two copies, one per half.
+  // The reads of the array take their rows from two copies, one per half.
   logic [1:0][5:0]      order_next_half;
+  logic [1:0][5:0]      order_second_half;
 
   for (genvar c = 0; c < 2; c++) begin : gen_head_copy
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
         order_next_half[c] <= 6'd1;
+        order_second_half[c] <= 6'd2;
       end else if (read_go) begin
         order_next_half[c] <= order_next_half[c] + 6'd1;
+        order_second_half[c] <= order_second_half[c] + 6'd1;
       end
     end
   end
@@ -533,7 +568,8 @@ module line_buffer
   logic                 read_likely_next;
   logic [1:0]           single_case;           // without and with a header write
 
-  assign second_bank = order_bank[order_second_head];
+  assign second_bank = order_second_head[6] ? order_bank[{1'b1, order_second_half[1]}]
+                                             : order_bank[{1'b0, order_second_half[0]}];
   assign read_likely_next = !(read_go ? order_count == 8'd1 : order_count == 8'd0)
                             && (!prefetch_valid_next || (!skid_next && draining_next));
   assign expected_bank_next = read_likely_next ? (read_go ? second_bank : after_head_bank) : read_bank_next;
@@ -568,7 +604,7 @@ module line_buffer
     end
   end
 
-  for (genvar c = 0; c < 8; c++) begin : gen_single_copy
+  for (genvar c = 0; c < GROUPS; c++) begin : gen_single_copy
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -585,6 +621,7 @@ module line_buffer
 
   logic                 extend;
   logic                 open;
+  logic                 last_of_segment;
   logic [4:0]           newest;
   logic [7:0]           run_lines;
   logic [5:0]           run_last;
@@ -612,8 +649,12 @@ module line_buffer
   logic                 extend_main;
   logic                 extend_tail;
 
+  // A head segment whose last stored line may be read in this cycle is not
+  // extended, and the line opens a segment of its own. The pop of the head
+  // then does not wait for the address compare.
   assign extend_ready = segment_count != 6'd0 && !newest_header && newest_record == pay_record
-                        && newest_steer == pay_steer && newest_lines < 8'd254;
+                        && newest_steer == pay_steer && newest_lines < 8'd254
+                        && !(last_of_segment && newest == segment_head);
   assign extend_main = extend_ready && pay_main_first == 6'd0 && pay_main_addr == newest_next
                        && (!pay_main_tph || newest_hinted);
   assign extend_tail = extend_ready && pay_tail_first == 6'd0 && pay_tail_addr == newest_next
@@ -659,12 +700,14 @@ module line_buffer
   assign header_plus_one = line_increment(hdr_line_addr);
 
   always_comb begin
-    if (write_main) begin
-      first_addr_next = write_tail ? main_plus_two : main_plus_one;
-    end else if (write_tail) begin
-      first_addr_next = tail_plus_one;
-    end else begin
-      first_addr_next = header_plus_one;
+    for (int h = 0; h < 2; h++) begin
+      if (addr_main[h]) begin
+        first_addr_next[29*h +: 29] = addr_tail[h] ? main_plus_two[29*h +: 29] : main_plus_one[29*h +: 29];
+      end else if (addr_tail[h]) begin
+        first_addr_next[29*h +: 29] = tail_plus_one[29*h +: 29];
+      end else begin
+        first_addr_next[29*h +: 29] = header_plus_one[29*h +: 29];
+      end
     end
   end
 
@@ -793,40 +836,62 @@ module line_buffer
   end
 
   // AND-OR read of the head segment, from one-hot copies of segment_head,
-  // one for the keys and one for the sizes
-  logic [1:0][SEGMENTS-1:0] head_select;
-  logic                 last_of_segment;
+  // two for the halves of the key and one for the sizes
+  localparam int KEY_BITS = $bits(segment_key_t);
+  localparam int KEY_HALF = KEY_BITS / 2;
+
+  logic [2:0][SEGMENTS-1:0] head_select;
   logic                 segment_pop;
+  logic [5:0]           pop_group;             // segment_pop by 16 head_select bits
 
   always_comb begin
     head_key = '0;
     head_size = '0;
     for (int k = 0; k < SEGMENTS; k++) begin
       if (head_select[0][k]) begin
-        head_key = head_key | segment_key[k];
+        head_key[KEY_HALF-1:0] = head_key[KEY_HALF-1:0] | segment_key[k][KEY_HALF-1:0];
       end
       if (head_select[1][k]) begin
+        head_key[KEY_BITS-1:KEY_HALF] = head_key[KEY_BITS-1:KEY_HALF] | segment_key[k][KEY_BITS-1:KEY_HALF];
+      end
+      if (head_select[2][k]) begin
         head_size = head_size | segment_size[k];
       end
     end
   end
 
-  for (genvar c = 0; c < 2; c++) begin : gen_head_select
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        head_select[c] <= SEGMENTS'(1);
-      end else if (segment_pop) begin
-        head_select[c] <= {head_select[c][SEGMENTS-2:0], head_select[c][SEGMENTS-1]};
+  // Each half of a copy rotates on its own pop signal, formed from the
+  // prefetch and skid flag copies of data groups 0 to 5. The six are then
+  // different logic that synthesis cannot merge, and no pop net reaches
+  // more than 16 of these flops.
+  for (genvar c = 0; c < 3; c++) begin : gen_head_select
+    for (genvar h = 0; h < 2; h++) begin : gen_half
+      localparam int LOW = h * SEGMENTS / 2;
+      localparam int HIGH = LOW + SEGMENTS / 2 - 1;
+      localparam int BELOW = (LOW + SEGMENTS - 1) % SEGMENTS;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          head_select[c][HIGH:LOW] <= (h == 0) ? (SEGMENTS / 2)'(1) : '0;
+        end else if (pop_group[2 * c + h]) begin
+          head_select[c][HIGH:LOW] <= {head_select[c][HIGH-1:LOW], head_select[c][BELOW]};
+        end
       end
     end
   end
 
   // READ SIDE
+  logic                 pop_allowed;
 
   assign last_of_segment = segment_read == head_size.lines - 8'd1;
-  assign segment_pop = read_go && last_of_segment && !(extend && newest == segment_head)
-                       && !(size_write_q && record_slot_q == segment_head);
+  assign pop_allowed = last_of_segment && !(size_write_q && record_slot_q == segment_head);
+  assign segment_pop = read_go && pop_allowed;
+
+  for (genvar p = 0; p < 6; p++) begin : gen_pop_group
+    assign pop_group[p] = order_count != 8'd0 && (!prefetch_held[p] || prefetch_go[p])
+                          && !stage_write[read_bank] && pop_allowed;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -958,33 +1023,37 @@ module line_buffer
   for (genvar c = 0; c < COPIES; c++) begin : gen_egress_select
     assign in_from[c][0] = prefetch_go[c] && !prefetch_from[c];
     assign in_from[c][1] = prefetch_go[c] && prefetch_from[c];
-    assign in_from[c][2] = !prefetch_go[c] && pay_main_valid;
-    assign in_from[c][3] = !prefetch_go[c] && !pay_main_valid && pay_tail_valid;
-    assign in_from[c][4] = !prefetch_go[c] && !pay_main_valid && !pay_tail_valid;
+    assign in_from[c][2] = !prefetch_go[c] && pay_main_held[c];
+    assign in_from[c][3] = !prefetch_go[c] && !pay_main_held[c] && pay_tail_held[c];
+    assign in_from[c][4] = !prefetch_go[c] && !pay_main_held[c] && !pay_tail_held[c];
   end
 
-  for (genvar g = 0; g < 8; g++) begin : gen_egress_data
-    assign in_data[64*g +: 64] = ({64{in_from[g][0]}} & bank_rdata[0][64*g +: 64])
-                                 | ({64{in_from[g][1]}} & bank_rdata[1][64*g +: 64])
-                                 | ({64{in_from[g][2]}} & pay_main_data[64*g +: 64])
-                                 | ({64{in_from[g][3]}} & pay_tail_data[64*g +: 64])
-                                 | ({64{in_from[g][4]}} & hdr_line_data[64*g +: 64]);
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_egress_data
+    assign in_data[WIDTH*g +: WIDTH] = ({WIDTH{in_from[g][0]}} & bank_rdata[0][WIDTH*g +: WIDTH])
+                                       | ({WIDTH{in_from[g][1]}} & bank_rdata[1][WIDTH*g +: WIDTH])
+                                       | ({WIDTH{in_from[g][2]}} & pay_main_data[WIDTH*g +: WIDTH])
+                                       | ({WIDTH{in_from[g][3]}} & pay_tail_data[WIDTH*g +: WIDTH])
+                                       | ({WIDTH{in_from[g][4]}} & hdr_line_data[WIDTH*g +: WIDTH]);
   end
 
   always_comb begin
     in_valid = take_prefetch || take_main || take_tail || take_header;
-    in_addr = ({58{prefetch_go[8]}} & prefetch_addr) | ({58{in_from[8][2]}} & pay_main_addr)
-              | ({58{in_from[8][3]}} & pay_tail_addr) | ({58{in_from[8][4]}} & hdr_line_addr);
-    in_first = ({6{prefetch_go[8]}} & prefetch_first) | ({6{in_from[8][2]}} & pay_main_first)
-               | ({6{in_from[8][3]}} & pay_tail_first) | ({6{in_from[8][4]}} & hdr_line_first);
-    in_last = ({6{prefetch_go[8]}} & prefetch_last) | ({6{in_from[8][2]}} & pay_main_last)
-              | ({6{in_from[8][3]}} & pay_tail_last) | ({6{in_from[8][4]}} & hdr_line_last);
-    in_tph = (prefetch_go[8] && prefetch_tph) || (in_from[8][2] && pay_main_tph)
-             || (in_from[8][3] && pay_tail_tph) || (in_from[8][4] && hdr_line_tph);
-    in_steer = ({8{prefetch_go[8] && prefetch_tph}} & prefetch_steer) | ({8{in_from[8][2] && pay_main_tph}} & pay_steer)
-               | ({8{in_from[8][3] && pay_tail_tph}} & pay_steer) | ({8{in_from[8][4] && hdr_line_tph}} & hdr_line_steer);
-    in_record = ({6{prefetch_go[8]}} & prefetch_record) | ({6{in_from[8][2] || in_from[8][3]}} & pay_record)
-                | ({6{in_from[8][4]}} & hdr_line_record);
+    for (int h = 0; h < 2; h++) begin
+      in_addr[29*h +: 29] = ({29{prefetch_go[ADDR + h]}} & prefetch_addr[29*h +: 29])
+                            | ({29{in_from[ADDR + h][2]}} & pay_main_addr[29*h +: 29])
+                            | ({29{in_from[ADDR + h][3]}} & pay_tail_addr[29*h +: 29])
+                            | ({29{in_from[ADDR + h][4]}} & hdr_line_addr[29*h +: 29]);
+    end
+    in_first = ({6{prefetch_go[SIDE]}} & prefetch_first) | ({6{in_from[SIDE][2]}} & pay_main_first)
+               | ({6{in_from[SIDE][3]}} & pay_tail_first) | ({6{in_from[SIDE][4]}} & hdr_line_first);
+    in_last = ({6{prefetch_go[SIDE]}} & prefetch_last) | ({6{in_from[SIDE][2]}} & pay_main_last)
+              | ({6{in_from[SIDE][3]}} & pay_tail_last) | ({6{in_from[SIDE][4]}} & hdr_line_last);
+    in_tph = (prefetch_go[SIDE] && prefetch_tph) || (in_from[SIDE][2] && pay_main_tph)
+             || (in_from[SIDE][3] && pay_tail_tph) || (in_from[SIDE][4] && hdr_line_tph);
+    in_steer = ({8{prefetch_go[SIDE] && prefetch_tph}} & prefetch_steer) | ({8{in_from[SIDE][2] && pay_main_tph}} & pay_steer)
+               | ({8{in_from[SIDE][3] && pay_tail_tph}} & pay_steer) | ({8{in_from[SIDE][4] && hdr_line_tph}} & hdr_line_steer);
+    in_record = ({6{prefetch_go[SIDE]}} & prefetch_record) | ({6{in_from[SIDE][2] || in_from[SIDE][3]}} & pay_record)
+                | ({6{in_from[SIDE][4]}} & hdr_line_record);
     for (int b = 0; b < 64; b++) begin
       in_be[b] = 6'(b) >= in_first && 6'(b) <= in_last;
     end
@@ -1043,14 +1112,16 @@ module line_buffer
   end
 
   always_ff @(posedge out_clk) begin
-    for (int g = 0; g < 8; g++) begin
-      out_data[64*g +: 64] <= skid_held[g] ? skid_data[64*g +: 64] : in_data[64*g +: 64];
+    for (int g = 0; g < GROUPS; g++) begin
+      out_data[WIDTH*g +: WIDTH] <= skid_held[g] ? skid_data[WIDTH*g +: WIDTH] : in_data[WIDTH*g +: WIDTH];
     end
-    out_be <= skid_held[8] ? skid_be : in_be;
-    out_addr <= skid_held[9] ? skid_addr : in_addr;
-    out_tph <= skid_held[9] ? skid_tph : in_tph;
-    out_steer <= skid_held[9] ? skid_steer : in_steer;
-    out_record <= skid_held[9] ? skid_record : in_record;
+    out_be[31:0] <= skid_held[SKID_BE] ? skid_be[31:0] : in_be[31:0];
+    out_be[63:32] <= skid_held[SKID_BE + 1] ? skid_be[63:32] : in_be[63:32];
+    out_addr[28:0] <= skid_held[SKID_ADDR] ? skid_addr[28:0] : in_addr[28:0];
+    out_addr[57:29] <= skid_held[SKID_ADDR + 1] ? skid_addr[57:29] : in_addr[57:29];
+    out_tph <= skid_held[SKID_SIDE] ? skid_tph : in_tph;
+    out_steer <= skid_held[SKID_SIDE] ? skid_steer : in_steer;
+    out_record <= skid_held[SKID_SIDE] ? skid_record : in_record;
   end
 
   always_ff @(posedge skid_clk) begin

@@ -64,6 +64,9 @@ module policy
   output logic                    rec_tph_en,
   output logic                    rec_beyond,
   output logic                    rec_abort,
+  output logic                    rec_pay_expected,  // payload lines follow
+  output logic                    rec_hdr_expected,  // header bytes follow
+  output logic                    rec_start_wrap,    // buffer offset below the split's line offset
 
   // BUFFER REQUEST AND RESPONSE
   output logic                    desc_req_valid,
@@ -144,10 +147,22 @@ module policy
   logic [LEN_W-1:0]     l1_len;
   logic [SLOT_W-1:0]    l1_slot;
 
-  assign tbl_start = tbl_req & ~tbl_busy & ~rst;
+  // RESET COPY FOR THE TAKE
+  // The take and the table start are gated by a flop that loads rst_next
+  // beside the unit's copy. It switches in the same cycle as rst and keeps
+  // the unit's reset net, which reaches every flop here, off the walker's
+  // step path in rx_fifo.
+  logic                 take_rst;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    take_rst <= rst_next;
+  end
+
+  assign tbl_start = tbl_req & ~tbl_busy & ~take_rst;
   // ahead_valid is already low while the FIFO is in reset, so the take
   // leaves fifo_in_reset out and stays short on the walker's step path.
-  assign ahead_take = ahead_valid & room & ~tbl_start & ~rst;
+  assign ahead_take = ahead_valid & room & ~tbl_start & ~take_rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -359,7 +374,35 @@ module policy
     end
   end
 
-  assign used_next = used + (SLOT_W + 1)'(ahead_take) - (SLOT_W + 1)'(start);
+  // The count, and whether it leaves room, are formed for each step before
+  // the late take and start pick one.
+  logic                 room_next;
+  logic                 below_full;
+  logic                 below_full_less;
+  logic [SLOT_W:0]      used_up;
+  logic [SLOT_W:0]      used_down;
+
+  assign below_full = used < (SLOT_W + 1)'(RECORDS);
+  assign below_full_less = used < (SLOT_W + 1)'(RECORDS - 1);
+  assign used_up = used + 1'b1;
+  assign used_down = used - 1'b1;
+
+  always_comb begin
+    case ({ahead_take, start})
+      2'b10: begin
+        used_next = used_up;
+        room_next = below_full_less;
+      end
+      2'b01: begin
+        used_next = used_down;
+        room_next = 1'b1;
+      end
+      default: begin
+        used_next = used;
+        room_next = below_full;
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -375,7 +418,7 @@ module policy
         head_select <= {head_select[RECORDS-2:0], head_select[RECORDS-1]};
       end
       used <= used_next;
-      room <= used_next < (SLOT_W + 1)'(RECORDS);
+      room <= room_next;
     end
   end
 
@@ -459,11 +502,23 @@ module policy
 
   // The ready flop clears a cycle ahead of rst, so desc_rsp_ready is low in
   // every cycle of the reset without a gate behind the flop.
+  // The input valid and the late start only pick between compares of the
+  // registered count.
+  logic                 rsp_ready_next;
+
+  always_comb begin
+    case ({rsp_push, rsp_pop})
+      2'b10:   rsp_ready_next = rsp_count < (RSP_W + 1)'(RSP_DEPTH - 1);
+      2'b01:   rsp_ready_next = 1'b1;
+      default: rsp_ready_next = rsp_count < (RSP_W + 1)'(RSP_DEPTH);
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst || rst_next) begin
       rsp_ready_q <= 1'b0;
     end else begin
-      rsp_ready_q <= rsp_count_next < (RSP_W + 1)'(RSP_DEPTH);
+      rsp_ready_q <= rsp_ready_next;
     end
   end
 
@@ -471,11 +526,16 @@ module policy
   // Records held while the FIFO is reset belong to packets that were lost,
   // so they leave as flush beats. The first cycle of the FIFO reset is
   // skipped to keep a flush beat clear of the abort beat from rx_fifo.
+  // While the FIFO is in reset it offers no announcement and starts no
+  // packet, so used then changes by the flush alone. Writing that out keeps
+  // ahead_take and start_taken off these flops and the start permission.
   logic                 reset_seen;
   logic [SLOT_W:0]      stale;
   logic [SLOT_W:0]      stale_next;
+  logic [SLOT_W:0]      stale_base;
 
-  assign stale_next = fifo_in_reset ? used_next : stale - (SLOT_W + 1)'(flush_go);
+  assign stale_base = fifo_in_reset ? used : stale;
+  assign stale_next = stale_base - (SLOT_W + 1)'(flush_go);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -519,18 +579,20 @@ module policy
   assign head_ready_next = start ? second_ready : head_ready;
   assign credit_ok = line_credit & hdr_credit & cpl_credit;
 
+  // Both permission flops clear on rst_next too, so they are low in every
+  // cycle of the reset without a gate behind them.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rst_next) begin
       start_allow_q <= 1'b0;
       flush_allow_q <= 1'b0;
     end else begin
-      start_allow_q <= head_ready_next & credit_ok & hdr_room & (stale_next == '0) & ~fifo_in_reset;
+      start_allow_q <= head_ready_next & credit_ok & hdr_room & (stale == (SLOT_W + 1)'(flush_go)) & ~fifo_in_reset;
       flush_allow_q <= head_ready_next & credit_ok & hdr_room & (stale_next != '0) & ~(fifo_in_reset & ~reset_seen);
     end
   end
 
-  assign start_allow = start_allow_q & ~rst;
-  assign flush_go = flush_allow_q & ~rst;
+  assign start_allow = start_allow_q;
+  assign flush_go = flush_allow_q;
   assign start = start_taken | flush_go;
 
   // PACKETS IN FLIGHT, CYCLES 1 TO 8
@@ -689,6 +751,35 @@ module policy
     end
   end
 
+  // RECORD FLAGS
+  // The back end tests the record's lengths and offsets in its first stage.
+  // The same tests are made here on every candidate split point beside the
+  // selects, and the selects then pick finished results.
+  logic [7:1]           len_over_level;
+  logic [7:1]           offset_below_level;
+  logic                 len_over_split;
+  logic                 offset_below_split;
+  logic                 pay_expected;
+  logic                 hdr_expected;
+  logic                 start_wrap;
+
+  always_comb begin
+    for (int k = 1; k <= 7; k++) begin
+      len_over_level[k] = pkt.rec.len[7:0] > level_end[k];
+      offset_below_level[k] = pay_offset < level_low[k];
+    end
+  end
+
+  assign len_over_split = mode_fixed ? pkt.rec.len[7:0] > pkt.rec.fixed : |(level_sel & len_over_level);
+  assign offset_below_split = mode_fixed ? pay_offset < pkt.rec.fixed[5:0] : |(level_sel & offset_below_level);
+
+  assign pay_expected = ~pkt.flush & ~abort_seen & ~pkt.drop & ~pkt.whole
+                        & (~split_nonzero | (pkt.rec.len[13:8] != '0) | len_over_split);
+  assign hdr_expected = ~pkt.flush & ~abort_seen & ~pkt.drop
+                        & (pkt.whole ? pkt.rec.len[7:0] != '0 : split_nonzero & split != '0);
+  assign start_wrap = ~pkt.flush & ~abort_seen & ~pkt.drop
+                      & (pkt.whole ? pay_offset < pkt.rec.len[5:0] : split_nonzero & offset_below_split);
+
   // FIFO RESET SEEN BEHIND BEAT 0
   // Beat 0 sits in tap 7. An abort beat ahead of any other last beat ends
   // this packet.
@@ -714,7 +805,7 @@ module policy
   logic                 rec_valid_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rst_next) begin
       rec_valid_q <= 1'b0;
     end else begin
       rec_valid_q <= flight_valid[8];
@@ -736,9 +827,12 @@ module policy
     rec_tph_en <= pkt.rec.tph_en;
     rec_beyond <= beyond & ~pkt.flush;
     rec_abort <= pkt.flush | abort_seen;
+    rec_pay_expected <= pay_expected;
+    rec_hdr_expected <= hdr_expected;
+    rec_start_wrap <= start_wrap;
   end
 
-  assign rec_valid = rec_valid_q & ~rst;
+  assign rec_valid = rec_valid_q;
 
   // HEADER SPACE REQUESTS
   // Requests are queued from the split record registers, so the split
@@ -816,15 +910,19 @@ module policy
 
   assign count_event = {drop_counted, packet_read};
 
+  function automatic logic [3:0] byte_carry(input logic count, input logic [3:0] full);
+    logic [3:0] result;
+    result[0] = count;
+    for (int j = 1; j < 4; j++) begin
+      result[j] = result[j-1] & full[j-1];
+    end
+    return result;
+  endfunction
+
   for (genvar c = 0; c < 2; c++) begin : gen_counter
     logic [3:0]         carry;
 
-    always_comb begin
-      carry[0] = count_event[c];
-      for (int j = 1; j < 4; j++) begin
-        carry[j] = carry[j-1] & byte_full[c][j-1];
-      end
-    end
+    assign carry = byte_carry(count_event[c], byte_full[c]);
 
     always_ff @(posedge clk) begin
       for (int j = 0; j < 4; j++) begin

@@ -19,7 +19,6 @@ module realigner
   // SPLIT RECORD
   input  logic                rec_valid,
   input  logic [8:0]          rec_queue,
-  input  logic [13:0]         rec_len,
   input  logic [1:0]          rec_kind,
   input  logic [7:0]          rec_hdr_len,
   input  logic [63:0]         rec_pay_addr,
@@ -29,7 +28,9 @@ module realigner
   input  logic [13:0]         rec_pay_stash,
   input  logic [7:0]          rec_steer,
   input  logic                rec_tph_en,
-  input  logic                rec_abort,
+  input  logic                rec_pay_expected,
+  input  logic                rec_hdr_expected,
+  input  logic                rec_start_wrap,
   input  logic [5:0]          alloc_record,
 
   // HEADER SPACE RESPONSE
@@ -54,6 +55,8 @@ module realigner
 
   // PAYLOAD LINES
   output logic                pay_main_valid,
+  output logic [18:0]         pay_main_held,   // copies of pay_main_valid, one per line buffer select group
+  output logic [18:0]         pay_tail_held,
   output logic [511:0]        pay_main_data,
   output logic [57:0]         pay_main_addr,
   output logic [5:0]          pay_main_first,
@@ -90,8 +93,14 @@ module realigner
   localparam int PACKET_SLOTS = 24;
   localparam int IN_FLIGHT = 12;
   localparam int GROUPS = 8;                   // select copies, one per 64 data bits
-  localparam int SHIFT_GROUPS = 16;            // rotation copies, one per 32 data bits
+  localparam int SHIFT_GROUPS = 32;            // rotation copies, one per 16 data bits
+  localparam int SHIFT_WIDTH = 512 / SHIFT_GROUPS;
   localparam int HIGH_SEGMENTS = 7;            // of a line's high part, the last one 4 bits
+  localparam int LINE_COPY = GROUPS;           // two lane_active copies for the s1_line halves
+  localparam int FIELD_COPY = GROUPS + 2;      // s1 flags, count and offset
+  localparam int MOVE_COPY = GROUPS + 3;       // two for the lane_line halves
+  localparam int STATE_COPY = GROUPS + 5;      // lane_first and lane_pos
+  localparam int ACTIVE_COPIES = GROUPS + 6;
 
   // ==========================================================================
   // PAYLOAD LANE, SELECT STAGE (cycle of the split record)
@@ -106,6 +115,7 @@ module realigner
   logic [PAY_TAPS-1:0]  start_watch;
 
   logic                 lane_active;
+  logic [ACTIVE_COPIES-1:0] lane_held;         // lane_active, by load group
   logic [PAY_TAPS-1:0]  lane_watch;            // bit j watches tap 8 - j
   logic [5:0]           lane_shift;
   logic                 lane_first;
@@ -129,7 +139,7 @@ module realigner
   logic                 high_low_full;
   logic [25:0]          high_top;
   logic [25:0]          high_top_up;           // lane_line[57:32] + 1
-  logic [1:0]           start_held;            // copies for lane_high_up and high_up
+  logic [3:0]           start_held;            // copies for the halves of lane_high_up and high_up
   logic signed [15:0]   lane_pos;              // payload offset of that line's byte 0
   logic [5:0]           lane_record;
   logic [7:0]           lane_steer;
@@ -168,12 +178,11 @@ module realigner
     return value ^ {ones[24:0], 1'b1};
   endfunction
 
-  // A payload bigger than the header. The upper length bits are tested on
-  // their own, so the compare is only eight bits wide.
-  assign pay_start = rec_valid && !rec_abort
-                     && (rec_kind == 2'd2 || (rec_kind == 2'd0 && (rec_len[13:8] != 6'd0 || rec_len[7:0] > rec_hdr_len)));
+  // The policy makes the length and offset compares a cycle ahead, so that
+  // pay_start and start_wrap come straight from its flops.
+  assign pay_start = rec_valid && rec_pay_expected;
   assign start_split = (rec_kind == 2'd2) ? 6'd0 : rec_hdr_len[5:0];
-  assign start_wrap = rec_pay_addr[5:0] < start_split;
+  assign start_wrap = rec_start_wrap;
 
   // START LINE STEPS
   // The record's line plus and minus one, with the high part in 8-bit
@@ -232,7 +241,7 @@ module realigner
 
   // BEAT FLAGS
   // Formed for the record's tap and the lane's tap side by side, so that
-  // pay_start only picks between finished values.
+  // the last pick is between finished values.
   always_comb begin
     start_valid = 1'b0;
     start_last = 1'b0;
@@ -259,10 +268,14 @@ module realigner
     lane_step = lane_step && lane_active;
   end
 
+  // A start always finds the lane idle, because the previous packet's
+  // beats pass the lane's tap ahead of the new packet's first beat. The
+  // stage registers load only on a step, so every field below is picked by
+  // a copy of lane_active rather than by the late pay_start.
   assign step = pay_start ? start_valid : lane_step;
-  assign beat_last = pay_start ? start_last : lane_last;
-  assign beat_abort = pay_start ? start_abort : lane_abort;
-  assign beat_nbytes = pay_start ? start_nbytes : lane_nbytes;
+  assign beat_last = lane_held[FIELD_COPY] ? lane_last : start_last;
+  assign beat_abort = lane_held[FIELD_COPY] ? lane_abort : start_abort;
+  assign beat_nbytes = lane_held[FIELD_COPY] ? lane_nbytes : start_nbytes;
 
   // BEAT SELECT BY GROUP
   // Each 64-bit group has its own copy of the lane's tap select, so that no
@@ -272,7 +285,7 @@ module realigner
     logic [PAY_TAPS-1:0][63:0] group_taps;
     logic [63:0]         group_beat;
 
-    assign group_watch = pay_start ? start_watch : lane_watch_copy[g];
+    assign group_watch = lane_held[g] ? lane_watch_copy[g] : start_watch;
 
     for (genvar j = 0; j < PAY_TAPS; j++) begin : gen_tap
       assign group_taps[j] = tap_data[8 - j][64*g +: 64];
@@ -292,15 +305,16 @@ module realigner
 
   // LANE MOVE
   // The moved line and offset are formed for a start and for the lane
-  // apart, each from its own beat flag, and pay_start picks one of them.
+  // apart, each from its own beat flag, and a lane_active copy picks one.
   assign start_line_moved = start_valid ? start_line_next : start_line;
   assign lane_line_moved = lane_step ? lane_line_next : lane_line;
   assign start_pos_moved = start_valid ? start_pos + 16'sd64 : start_pos;
   assign lane_pos_moved = lane_step ? lane_pos + 16'sd64 : lane_pos;
 
-  assign first = pay_start || lane_first;
-  assign line = pay_start ? start_line : lane_line;
-  assign pos = pay_start ? start_pos : lane_pos;
+  assign first = !lane_held[FIELD_COPY] || lane_first;
+  assign line[28:0] = lane_held[LINE_COPY] ? lane_line[28:0] : start_line[28:0];
+  assign line[57:29] = lane_held[LINE_COPY + 1] ? lane_line[57:29] : start_line[57:29];
+  assign pos = lane_held[FIELD_COPY] ? lane_pos : start_pos;
 
   // LANE STATE
   always_ff @(posedge clk) begin
@@ -310,6 +324,19 @@ module realigner
       lane_active <= !(start_valid && (start_last || start_abort));
     end else if (lane_step && (lane_last || lane_abort)) begin
       lane_active <= 1'b0;
+    end
+  end
+
+  for (genvar c = 0; c < ACTIVE_COPIES; c++) begin : gen_active_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        lane_held[c] <= 1'b0;
+      end else if (pay_start) begin
+        lane_held[c] <= !(start_valid && (start_last || start_abort));
+      end else if (lane_step && (lane_last || lane_abort)) begin
+        lane_held[c] <= 1'b0;
+      end
     end
   end
 
@@ -355,9 +382,10 @@ module realigner
   end
 
   always_ff @(posedge move_clk) begin
-    lane_first <= pay_start ? !start_valid : lane_first && !lane_step;
-    lane_line <= pay_start ? start_line_moved : lane_line_moved;
-    lane_pos <= pay_start ? start_pos_moved : lane_pos_moved;
+    lane_first <= lane_held[STATE_COPY] ? lane_first && !lane_step : !start_valid;
+    lane_line[28:0] <= lane_held[MOVE_COPY] ? lane_line_moved[28:0] : start_line_moved[28:0];
+    lane_line[57:29] <= lane_held[MOVE_COPY + 1] ? lane_line_moved[57:29] : start_line_moved[57:29];
+    lane_pos <= lane_held[STATE_COPY] ? lane_pos_moved : start_pos_moved;
   end
 
   // HIGH PART INCREMENT
@@ -375,7 +403,7 @@ module realigner
     high_top_up <= half_increment(lane_line[57:32]);
   end
 
-  for (genvar c = 0; c < 2; c++) begin : gen_start_held
+  for (genvar c = 0; c < 4; c++) begin : gen_start_held
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -389,13 +417,19 @@ module realigner
   always_ff @(posedge clk) begin
     start_high_held <= start_high_up;
     if (start_held[0]) begin
-      lane_high_up <= start_high_held;
+      lane_high_up[25:0] <= start_high_held[25:0];
     end else begin
-      lane_high_up <= {high_low_full ? high_top_up : high_top, high_low_up};
+      lane_high_up[25:0] <= high_low_up;
+    end
+    if (start_held[1]) begin
+      lane_high_up[51:26] <= start_high_held[51:26];
+    end else begin
+      lane_high_up[51:26] <= high_low_full ? high_top_up : high_top;
     end
   end
 
-  assign high_up = start_held[1] ? start_high_held : lane_high_up;
+  assign high_up[25:0] = start_held[2] ? start_high_held[25:0] : lane_high_up[25:0];
+  assign high_up[51:26] = start_held[3] ? start_high_held[51:26] : lane_high_up[51:26];
 
   // SELECT STAGE REGISTER
   // The packet's own fields, the shift and the split are read from the lane
@@ -493,7 +527,8 @@ module realigner
     assign rolled = {rotate_step[k + 1][511-AMOUNT:0], rotate_step[k + 1][511:512-AMOUNT]};
 
     for (genvar g = 0; g < SHIFT_GROUPS; g++) begin : gen_group
-      assign rotate_step[k][32*g +: 32] = lane_shift_copy[g][k] ? rolled[32*g +: 32] : rotate_step[k + 1][32*g +: 32];
+      assign rotate_step[k][SHIFT_WIDTH*g +: SHIFT_WIDTH] = lane_shift_copy[g][k] ? rolled[SHIFT_WIDTH*g +: SHIFT_WIDTH]
+                                                                            : rotate_step[k + 1][SHIFT_WIDTH*g +: SHIFT_WIDTH];
     end
   end
 
@@ -514,7 +549,7 @@ module realigner
 
   // MERGE WITH THE PREVIOUS BEAT
   for (genvar b = 0; b < 64; b++) begin : gen_merge
-    assign from_previous[b] = 7'(b) < {1'b0, lane_shift_copy[b / 4]};
+    assign from_previous[b] = 7'(b) < {1'b0, lane_shift_copy[8 * b / SHIFT_WIDTH]};
     assign merged[8*b +: 8] = from_previous[b] ? tail_data_q[8*b +: 8] : rotated[8*b +: 8];
   end
 
@@ -542,6 +577,20 @@ module realigner
     .test_en (scan_en),
     .gclk    (line_clk)
   );
+
+  // Copies of the two valids, one for each select group of the line buffer
+  for (genvar c = 0; c < 19; c++) begin : gen_valid_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pay_main_held[c] <= 1'b0;
+        pay_tail_held[c] <= 1'b0;
+      end else begin
+        pay_main_held[c] <= s1_valid && (prev_valid || upper_valid) && !rst_next;
+        pay_tail_held[c] <= s1_valid && s1_last && lower_valid && !rst_next;
+      end
+    end
+  end
 
   always_ff @(posedge line_clk) begin
     prev_first <= lower_first;
@@ -594,6 +643,7 @@ module realigner
   logic [GROUPS-1:0][3:0] beat_read_copy;      // slot read select, one per 64 data bits
   logic [4:0]           beat_written;          // pushed and not yet taken
   logic [4:0]           beat_count;            // taken up, including beats still to push
+  logic [4:0]           beat_taken;            // beats taken up since reset, modulo 32
   logic [4:0]           beat_pop;
   logic                 beat_push;
   logic [1:0]           push_left;
@@ -637,7 +687,7 @@ module realigner
   logic                 response_take;
   logic                 response_push;
 
-  assign hdr_expected = rec_valid && !rec_abort && (rec_kind == 2'd0 || rec_kind == 2'd1) && rec_hdr_len != 8'd0;
+  assign hdr_expected = rec_valid && rec_hdr_expected;
   assign hdr_beats = {1'b0, rec_hdr_len[7:6]} + {2'd0, rec_hdr_len[5:0] != 6'd0};
   assign hdr_room = {2'd0, hdr_beats} <= 5'(BEAT_SLOTS) - beat_count;
   assign hdr_keep = hdr_room && !hdr_truncated;
@@ -656,6 +706,10 @@ module realigner
   // cycle after the split record and every slot loads from tap 8 alone.
   assign beat_push = (hdr_expected && hdr_keep) || push_left != 2'd0;
   assign beat_written = beat_write - beat_read;
+
+  // The count is the difference of two running totals, so the record's
+  // beats and the head's pops are added in separate registers.
+  assign beat_count = beat_taken - beat_read;
 
   for (genvar s = 0; s < BEAT_SLOTS; s++) begin : gen_beat_slot
     logic               slot_clk;
@@ -680,7 +734,7 @@ module realigner
       push_left <= '0;
       beat_write <= '0;
       beat_read <= '0;
-      beat_count <= '0;
+      beat_taken <= '0;
     end else begin
       if (hdr_expected && hdr_keep) begin
         push_left <= 2'(hdr_beats - 3'd1);
@@ -691,7 +745,9 @@ module realigner
         beat_write <= beat_write + 5'd1;
       end
       beat_read <= beat_read + beat_pop;
-      beat_count <= beat_count + ((hdr_expected && hdr_keep) ? {2'd0, hdr_beats} : 5'd0) - beat_pop;
+      if (hdr_expected && hdr_keep) begin
+        beat_taken <= beat_taken + {2'd0, hdr_beats};
+      end
     end
   end
 
@@ -813,6 +869,7 @@ module realigner
 
   logic                 head_valid;
   logic [1:0]           head_beat;              // next beat of the head packet
+  logic [1:0]           head_zero;              // head_beat is 0, one copy per 32 address bits
   logic [63:0]          head_addr;
   logic                 head_discard;
   logic                 head_last_beat;
@@ -869,7 +926,8 @@ module realigner
   assign head_valid = packet_count != 5'd0;
   assign head_discard = head.dropped || head.truncated || response_head.drop;
   assign head_last_beat = {1'b0, head_beat} == head.beats - 3'd1;
-  assign piece_addr = (head_beat == 2'd0) ? response_head.addr : head_addr;
+  assign piece_addr[31:0] = head_zero[0] ? response_head.addr[31:0] : head_addr[31:0];
+  assign piece_addr[63:32] = head_zero[1] ? response_head.addr[63:32] : head_addr[63:32];
   assign piece_offset = {head_beat, 6'd0};
   assign piece_count = head_last_beat ? 7'(head.len - piece_offset) : 7'd64;
 
@@ -888,6 +946,17 @@ module realigner
       head_beat <= '0;
     end else if (issue) begin
       head_beat <= head_last_beat ? 2'd0 : head_beat + 2'd1;
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : gen_head_zero
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        head_zero[c] <= 1'b1;
+      end else if (issue) begin
+        head_zero[c] <= head_last_beat;
+      end
     end
   end
 
@@ -1011,7 +1080,8 @@ module realigner
     assign rolled = {h1_step[k + 1][511-AMOUNT:0], h1_step[k + 1][511:512-AMOUNT]};
 
     for (genvar g = 0; g < SHIFT_GROUPS; g++) begin : gen_group
-      assign h1_step[k][32*g +: 32] = h1_start_copy[g][k] ? rolled[32*g +: 32] : h1_step[k + 1][32*g +: 32];
+      assign h1_step[k][SHIFT_WIDTH*g +: SHIFT_WIDTH] = h1_start_copy[g][k] ? rolled[SHIFT_WIDTH*g +: SHIFT_WIDTH]
+                                                                      : h1_step[k + 1][SHIFT_WIDTH*g +: SHIFT_WIDTH];
     end
   end
 

@@ -77,9 +77,31 @@ module rx_fifo
     rx_request <= rx_rst || (rx_request && !core_answer_rx);
   end
 
-  always_ff @(posedge core_clk) begin
-    core_request <= core_rst || (core_request && !rx_answer_core);
+  // CORE VIEW OF THE FIFO RESET
+  // The core side's unit copy of the reset is left out of fifo_in_reset.
+  // core_request follows it one cycle later and holds until the answer, and
+  // every core unit is in reset in that first cycle anyway, so the FIFO
+  // enters its reset one cycle behind the copy and leaves it in the same
+  // cycle as before. This keeps the copy's net off the read, walker and
+  // lookahead logic. core_request is kept in one copy per group of users.
+  localparam int REQUEST_COPIES = 3;
+  localparam int FOR_READ = 0;
+  localparam int FOR_WALK = 1;
+  localparam int FOR_PORT = 2;
+
+  logic [REQUEST_COPIES-1:0] request_copy;
+  logic [REQUEST_COPIES-1:0] in_reset;
+
+  for (genvar c = 0; c < REQUEST_COPIES; c++) begin : g_request_copy
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      request_copy[c] <= core_rst || (request_copy[c] && !rx_answer_core);
+    end
+
+    assign in_reset[c] = request_copy[c] || rx_answer_core || core_answer;
   end
+
+  assign core_request = request_copy[FOR_PORT];
 
   sync_bit u_sync_rx_request (
     .clk (core_clk),
@@ -115,7 +137,7 @@ module rx_fifo
     fifo_reset_rx <= fifo_reset_rx_next;
   end
 
-  assign fifo_in_reset = core_rst || core_request || rx_answer_core || core_answer;
+  assign fifo_in_reset = in_reset[FOR_PORT];
 
   // WRITE POINTER
   logic [PTR_W-1:0] wr_ptr;
@@ -237,7 +259,7 @@ module rx_fifo
 
   always_comb begin
     read_now = 1'b0;
-    if (!fifo_in_reset && rd_ptr != wr_ptr_core) begin
+    if (!in_reset[FOR_READ] && rd_ptr != wr_ptr_core) begin
       if (rd_at_start)
         read_now = start_allow && gate_open;
       else
@@ -276,22 +298,37 @@ module rx_fifo
   // The 128 one-hot select flops clear a cycle behind the FIFO reset, which
   // keeps them off the late reset net. Neither pointer moves in that cycle,
   // because the window gate and the walker both wait for select_clear.
-  logic select_clear;
+  // The clear is kept in one copy per quarter of both selects.
+  localparam int CLEAR_COPIES = 4;
+  localparam int QUARTER = DEPTH / CLEAR_COPIES;
+
+  logic                    select_clear;
+  logic [CLEAR_COPIES-1:0] clear_copy;
+  logic [DEPTH-1:0]        rd_rotated;
 
   always_ff @(posedge core_clk) begin
     select_clear <= fifo_in_reset;
   end
 
-  always_ff @(posedge core_clk) begin
-    if (select_clear) begin
-      rd_select <= DEPTH'(1);
-    end else if (read_now) begin
-      rd_select <= rotate(rd_select, 1);
+  assign rd_rotated = rotate(rd_select, 1);
+
+  for (genvar q = 0; q < CLEAR_COPIES; q++) begin : g_clear_copy
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      clear_copy[q] <= in_reset[FOR_WALK];
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (clear_copy[q]) begin
+        rd_select[QUARTER*q +: QUARTER] <= QUARTER'(q == 0);
+      end else if (read_now) begin
+        rd_select[QUARTER*q +: QUARTER] <= rd_rotated[QUARTER*q +: QUARTER];
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (fifo_in_reset) begin
+    if (in_reset[FOR_READ]) begin
       rd_ptr <= '0;
       rd_gray <= '0;
       rd_at_start <= 1'b1;
@@ -318,10 +355,10 @@ module rx_fifo
   logic abort_now;
 
   always_ff @(posedge core_clk) begin
-    in_reset_seen <= fifo_in_reset;
+    in_reset_seen <= in_reset[FOR_READ];
   end
 
-  assign abort_now = fifo_in_reset && !in_reset_seen && !core_rst && !rd_at_start;
+  assign abort_now = in_reset[FOR_READ] && !in_reset_seen && !core_rst && !rd_at_start;
 
   // BEAT OUTPUT
   always_ff @(posedge core_clk) begin
@@ -392,7 +429,7 @@ module rx_fifo
   for (genvar g = 0; g < WALK_GROUPS; g++) begin : g_walk_group
     (* keep *)
     always_ff @(posedge core_clk) begin
-      if (fifo_in_reset) begin
+      if (in_reset[FOR_WALK]) begin
         walk_at_start_held[g] <= 1'b1;
         announce_held[g] <= 1'b0;
       end else begin
@@ -408,7 +445,7 @@ module rx_fifo
     assign group_step[g] = walk_ready && (!walk_at_start_held[g] || !announce_held[g] || announce_taken);
 
     always_ff @(posedge core_clk) begin
-      if (select_clear) begin
+      if (clear_copy[g]) begin
         walk_select[GROUP_BITS*g +: GROUP_BITS] <= GROUP_BITS'(g == 0);
       end else if (group_step[g]) begin
         walk_select[GROUP_BITS*g +: GROUP_BITS] <= walk_rotated[GROUP_BITS*g +: GROUP_BITS];
@@ -417,7 +454,7 @@ module rx_fifo
   end
 
   always_ff @(posedge core_clk) begin
-    if (fifo_in_reset) begin
+    if (in_reset[FOR_WALK]) begin
       walk_ptr <= '0;
       walk_at_start <= 1'b1;
       announce_valid <= 1'b0;

@@ -114,13 +114,15 @@ module wr_combiner
   logic [SLOTS-1:0]     open_slot;
   logic [SLOTS-1:0]     timed_out;
   logic [SLOTS-1:0]     same_queue;
+  logic [SLOTS-1:0]     fits;                  // continues the open line if the line matches
+  logic [SLOTS-1:0]     line_equal;
+  logic                 merge;                 // the piece continues its queue's open line
   logic [SLOTS-1:0]     continues;
   logic [SLOTS-1:0]     free;
   logic [SLOTS-1:0]     first_free;
   logic [SLOTS-1:0]     second_free;
   logic                 need_first;
   logic                 need_second;
-  logic [SLOTS-1:0]     open_first;
   logic [SLOTS-1:0]     open_second;
   logic [SLOTS-1:0]     stop;                  // the queue moved on, so its line closes
 
@@ -135,12 +137,36 @@ module wr_combiner
       open_slot[i] = state[i] == SLOT_OPEN;
       timed_out[i] = open_slot[i] && aged[i];
       same_queue[i] = open_slot[i] && queue[i] == hdr_piece_queue;
-      continues[i] = same_queue[i] && !aged[i] && line[i] == hdr_piece_line && next[i] == {1'b0, hdr_piece_start};
+      fits[i] = same_queue[i] && !aged[i] && next[i] == {1'b0, hdr_piece_start};
       free[i] = state[i] == SLOT_FREE;
     end
   end
 
-  assign need_first = !(|continues);
+  // LINE COMPARE
+  // Each slot compares its line in eight parts, kept as separate nets, so
+  // that synthesis builds a balanced tree instead of a chain of wide ORs.
+  localparam int PARTS = 8;
+  localparam int PART_BITS = 8;
+
+  for (genvar i = 0; i < SLOTS; i++) begin : gen_line_compare
+    (* keep *) logic [PARTS-1:0] part_equal;
+
+    for (genvar p = 0; p < PARTS; p++) begin : gen_part
+      localparam int LOW = PART_BITS * p;
+      localparam int WIDTH = (p == PARTS - 1) ? 58 - LOW : PART_BITS;
+
+      assign part_equal[p] = line[i][LOW +: WIDTH] == hdr_piece_line[LOW +: WIDTH];
+    end
+
+    assign line_equal[i] = &part_equal;
+  end
+
+  // The line compare arrives last. A queue has at most one open line, so
+  // the match is one bit. The slot update and the output pick are formed
+  // for both outcomes below, and the match only picks between them.
+  assign merge = |(fits & line_equal);
+  assign continues = merge ? fits : '0;
+  assign need_first = !merge;
   assign need_second = spans;
   assign stop = same_queue & ~continues;
 
@@ -157,8 +183,11 @@ module wr_combiner
     end
   end
 
-  assign open_first = need_first ? first_free : '0;
-  assign open_second = need_second ? (need_first ? second_free : first_free) : '0;
+  // The second line of a piece always goes to the second free slot, also
+  // when the first line continues an open one. A spanning piece is taken
+  // only with two free slots, so that slot exists, and each candidate's
+  // role is then known from registered state.
+  assign open_second = need_second ? second_free : '0;
 
   // Every valid piece is written into both candidate slots, whether or not
   // it opens them, so their gate enables come from registered state only.
@@ -167,7 +196,7 @@ module wr_combiner
   logic [SLOTS-1:0]     second_role;           // a candidate opened here takes the second line
 
   assign candidate = first_free | second_free;
-  assign second_role = second_free | (need_first ? '0 : first_free);
+  assign second_role = second_free;
 
   // ==========================================================================
   // EVICTION
@@ -199,44 +228,82 @@ module wr_combiner
   // SLOT UPDATE
   // ==========================================================================
 
+  // Outcome 0 is a piece that opens its first line (or none is valid),
+  // outcome 1 a piece that merges into its queue's open line.
+  localparam int OUTCOMES = 2;
+
   logic [SLOTS-1:0]     leave;
   logic [SLOTS-1:0]     made_open;
-  logic [SLOTS-1:0]     closed_next;
-  logic [SLOTS-1:0]     open_next;
   slot_state_t          state_next [SLOTS];
+  slot_state_t          outcome_state [OUTCOMES][SLOTS];
+  logic [OUTCOMES-1:0][SLOTS-1:0] outcome_closed;
+  logic [OUTCOMES-1:0][SLOTS-1:0] outcome_open;
 
   assign leave = (output_valid && hdr_line_ready) ? output_select[OUTPUT_COPIES-1] : '0;
 
+  // Each outcome is formed in its own variables and handed out by
+  // continuous assignments, so that no process reads an array that
+  // another process writes.
+  for (genvar m = 0; m < OUTCOMES; m++) begin : gen_outcome
+    logic [SLOTS-1:0]   merging;
+    logic [SLOTS-1:0]   opening;
+    slot_state_t        next_state [SLOTS];
+    logic [SLOTS-1:0]   next_closed;
+    logic [SLOTS-1:0]   next_open;
+
+    assign merging = (m == 1) ? fits : '0;
+    assign opening = (m == 1) ? '0 : first_free;
+
+    always_comb begin
+      for (int i = 0; i < SLOTS; i++) begin
+        next_state[i] = state[i];
+        if (state[i] == SLOT_OPEN && (timed_out[i] || evict[i])) begin
+          next_state[i] = SLOT_CLOSED;
+        end
+        if (leave[i]) begin
+          next_state[i] = SLOT_FREE;
+        end
+        if (accept_slot[i]) begin
+          if (same_queue[i] && !merging[i]) begin
+            next_state[i] = SLOT_CLOSED;
+          end
+          if (merging[i] && first_end == 7'd64) begin
+            next_state[i] = SLOT_CLOSED;
+          end
+          if (opening[i] && first_end == 7'd64) begin
+            next_state[i] = SLOT_CLOSED;
+          end else if (opening[i]) begin
+            next_state[i] = SLOT_OPEN;
+          end
+          if (open_second[i]) begin
+            next_state[i] = SLOT_OPEN;
+          end
+        end
+        next_closed[i] = next_state[i] == SLOT_CLOSED;
+        next_open[i] = next_state[i] == SLOT_OPEN;
+      end
+    end
+
+    for (genvar i = 0; i < SLOTS; i++) begin : gen_slot_out
+      assign outcome_state[m][i] = next_state[i];
+    end
+
+    assign outcome_closed[m] = next_closed;
+    assign outcome_open[m] = next_open;
+  end
+
+  // The order flags and timers of the first free slot are written as if
+  // the piece opened it. When the piece merges instead, that slot stays
+  // free, and its flags and timers are written again when it opens, so the
+  // match stays off them.
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      state_next[i] = state[i];
-      made_open[i] = 1'b0;
-      if (state[i] == SLOT_OPEN && (timed_out[i] || evict[i])) begin
-        state_next[i] = SLOT_CLOSED;
+      if (merge) begin
+        state_next[i] = outcome_state[1][i];
+      end else begin
+        state_next[i] = outcome_state[0][i];
       end
-      if (leave[i]) begin
-        state_next[i] = SLOT_FREE;
-      end
-      if (accept_slot[i]) begin
-        if (stop[i]) begin
-          state_next[i] = SLOT_CLOSED;
-        end
-        if (continues[i] && first_end == 7'd64) begin
-          state_next[i] = SLOT_CLOSED;
-        end
-        if (open_first[i] && first_end == 7'd64) begin
-          state_next[i] = SLOT_CLOSED;
-        end else if (open_first[i]) begin
-          state_next[i] = SLOT_OPEN;
-          made_open[i] = 1'b1;
-        end
-        if (open_second[i]) begin
-          state_next[i] = SLOT_OPEN;
-          made_open[i] = 1'b1;
-        end
-      end
-      closed_next[i] = state_next[i] == SLOT_CLOSED;
-      open_next[i] = state_next[i] == SLOT_OPEN;
+      made_open[i] = accept_slot[i] && ((first_free[i] && first_end != 7'd64) || open_second[i]);
     end
   end
 
@@ -285,7 +352,7 @@ module wr_combiner
         next[i] <= first_end;
         tph[i] <= tph[i] || hdr_piece_tph[0];
       end
-      if (accept_slot[i] && open_first[i]) begin
+      if (accept_slot[i] && first_free[i]) begin
         next[i] <= first_end;
         age[i] <= '0;
         tph[i] <= hdr_piece_tph[0];
@@ -374,10 +441,6 @@ module wr_combiner
   logic                 one_next;
   logic [3:0]           free_count;
   logic [4:0]           free_after;            // free now plus a leaving line
-  logic [1:0]           opened;
-  logic                 shut_one;
-  logic                 shut_two;
-  logic                 shut_three;
 
   always_comb begin
     free_count = '0;
@@ -387,34 +450,58 @@ module wr_combiner
   end
 
   assign free_after = {1'b0, free_count} + {4'd0, output_valid && hdr_line_ready};
-  assign opened = (hdr_piece_valid && (port_room_two || (port_room_one && !spans)))
-                  ? {1'b0, need_first} + {1'b0, need_second} : 2'd0;
 
-  always_comb begin
-    case (opened)
-      2'd0:    two_next = free_after >= 5'd2;
-      2'd1:    two_next = free_after >= 5'd3;
-      default: two_next = free_after >= 5'd4;
-    endcase
-    case (opened)
-      2'd0:    one_next = free_after >= 5'd1;
-      2'd1:    one_next = free_after >= 5'd2;
-      default: one_next = free_after >= 5'd3;
-    endcase
-  end
+  // The lines that the piece opens, and so the room, are formed for both
+  // outcomes too.
+  (* keep *) logic [OUTCOMES-1:0] outcome_two;
+  (* keep *) logic [OUTCOMES-1:0] outcome_one;
+  (* keep *) logic [OUTCOMES-1:0] outcome_shut;  // three or more slots not open
 
-  // At most eight lines are open, so eight are open exactly when no more
-  // than two of the ten slots are not. A threshold is shallower than a count.
-  always_comb begin
-    shut_one = 1'b0;
-    shut_two = 1'b0;
-    shut_three = 1'b0;
-    for (int i = 0; i < SLOTS; i++) begin
-      shut_three = shut_three || (shut_two && !open_next[i]);
-      shut_two = shut_two || (shut_one && !open_next[i]);
-      shut_one = shut_one || !open_next[i];
+  for (genvar m = 0; m < OUTCOMES; m++) begin : gen_outcome_room
+    logic [1:0]         opened;
+    logic               shut_one;
+    logic               shut_two;
+    logic               shut_three;
+
+    logic               room_two_next;
+    logic               room_one_next;
+
+    always_comb begin
+      opened = (hdr_piece_valid && (port_room_two || (port_room_one && !spans)))
+               ? {1'b0, m == 0} + {1'b0, need_second} : 2'd0;
+      case (opened)
+        2'd0:    room_two_next = free_after >= 5'd2;
+        2'd1:    room_two_next = free_after >= 5'd3;
+        default: room_two_next = free_after >= 5'd4;
+      endcase
+      case (opened)
+        2'd0:    room_one_next = free_after >= 5'd1;
+        2'd1:    room_one_next = free_after >= 5'd2;
+        default: room_one_next = free_after >= 5'd3;
+      endcase
     end
+
+    assign outcome_two[m] = room_two_next;
+    assign outcome_one[m] = room_one_next;
+
+    // At most eight lines are open, so eight are open exactly when no more
+    // than two of the ten slots are not. A threshold is shallower than a count.
+    always_comb begin
+      shut_one = 1'b0;
+      shut_two = 1'b0;
+      shut_three = 1'b0;
+      for (int i = 0; i < SLOTS; i++) begin
+        shut_three = shut_three || (shut_two && !outcome_open[m][i]);
+        shut_two = shut_two || (shut_one && !outcome_open[m][i]);
+        shut_one = shut_one || !outcome_open[m][i];
+      end
+    end
+
+    assign outcome_shut[m] = shut_three;
   end
+
+  assign two_next = merge ? outcome_two[1] : outcome_two[0];
+  assign one_next = merge ? outcome_one[1] : outcome_one[0];
 
   for (genvar c = 0; c < COPIES; c++) begin : gen_room
     (* keep *)
@@ -438,7 +525,7 @@ module wr_combiner
     end else begin
       port_room_two <= two_next;
       port_room_one <= one_next;
-      all_open <= !shut_three;
+      all_open <= !(merge ? outcome_shut[1] : outcome_shut[0]);
     end
   end
 
@@ -462,26 +549,38 @@ module wr_combiner
     end
   end
 
-  // Both lowest-slot picks are formed in parallel, then one is taken.
-  logic [SLOTS-1:0]     closed_after;
-  logic [SLOTS-1:0]     pick_after;
-  logic [SLOTS-1:0]     pick_any;
-
   assign mask_next = (output_valid && hdr_line_ready) ? after_select : output_mask;
-  assign closed_after = closed_next & mask_next;
 
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      pick_after[i] = closed_after[i];
-      pick_any[i] = closed_next[i];
-      for (int j = 0; j < i; j++) begin
-        pick_after[i] = pick_after[i] && !closed_after[j];
-        pick_any[i] = pick_any[i] && !closed_next[j];
+  // Both lowest-slot picks are formed in parallel, then one is taken, and
+  // this is done for both outcomes of the piece match. The keep holds the
+  // outcome select as the last gate ahead of the select copies, because
+  // synthesis otherwise folds the late match back into the pick.
+  (* keep *) logic [OUTCOMES-1:0][SLOTS-1:0] outcome_pick;
+  (* keep *) logic [OUTCOMES-1:0] outcome_any;
+
+  for (genvar m = 0; m < OUTCOMES; m++) begin : gen_outcome_pick
+    logic [SLOTS-1:0]   closed_after;
+    logic [SLOTS-1:0]   pick_after;
+    logic [SLOTS-1:0]   pick_any;
+
+    assign closed_after = outcome_closed[m] & mask_next;
+
+    always_comb begin
+      for (int i = 0; i < SLOTS; i++) begin
+        pick_after[i] = closed_after[i];
+        pick_any[i] = outcome_closed[m][i];
+        for (int j = 0; j < i; j++) begin
+          pick_after[i] = pick_after[i] && !closed_after[j];
+          pick_any[i] = pick_any[i] && !outcome_closed[m][j];
+        end
       end
     end
+
+    assign outcome_pick[m] = (|closed_after) ? pick_after : pick_any;
+    assign outcome_any[m] = |outcome_closed[m];
   end
 
-  assign pick = (|closed_after) ? pick_after : pick_any;
+  assign pick = merge ? outcome_pick[1] : outcome_pick[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -489,7 +588,7 @@ module wr_combiner
       output_valid <= 1'b0;
     end else begin
       output_mask <= mask_next;
-      output_valid <= |closed_next && !rst_next;
+      output_valid <= (merge ? outcome_any[1] : outcome_any[0]) && !rst_next;
     end
   end
 

@@ -217,6 +217,9 @@ module tb_back;
   logic                rec_tph_en;
   logic                rec_beyond;
   logic                rec_abort;
+  logic                rec_pay_expected;
+  logic                rec_hdr_expected;
+  logic                rec_start_wrap;
   int                  rec_id;
 
   always_comb begin
@@ -236,6 +239,9 @@ module tb_back;
     rec_tph_en = p_tph_en[rec_id] != 0;
     rec_beyond = (rec_id % 7) == 3;
     rec_abort = 1'b0;
+    rec_pay_expected = !rec_abort && (rec_kind == 2'd2 || (rec_kind == 2'd0 && rec_len > 14'(rec_hdr_len)));
+    rec_hdr_expected = !rec_abort && (rec_kind == 2'd0 || rec_kind == 2'd1) && rec_hdr_len != 8'd0;
+    rec_start_wrap = rec_pay_addr[5:0] < ((rec_kind == 2'd2) ? 6'd0 : rec_hdr_len[5:0]);
   end
 
   // ==========================================================================
@@ -306,6 +312,8 @@ module tb_back;
   logic [5:0]          pay_tail_first;
   logic [5:0]          pay_tail_last;
   logic                pay_tail_tph;
+  logic [18:0]         pay_main_held;
+  logic [18:0]         pay_tail_held;
   logic [7:0]          pay_steer;
   logic [5:0]          pay_record;
   logic                pay_done;
