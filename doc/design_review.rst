@@ -7,7 +7,8 @@ are the findings of that review. Rows 16 to 19 are faults found later in the
 same way, row 20 is the review of the one architecture change since, rows
 21 and 22 came out of the derivations in the specification, row 23 came out
 of the first synthesis, rows 24 and 25 are faults that the testbench found,
-and rows 26 and 27 came out of placement and the first clock tree. Every fix
+rows 26 and 27 came out of placement and the first clock tree, and row 28
+came out of the mutant runs. Every fix
 is in the specification or the interface note. Runs named ``+test=NAME`` are
 testbench runs.
 
@@ -271,3 +272,20 @@ testbench runs.
      - Partly fixed: the cfg_clk root is delayed to the core tree's mean
        latency. Insertion and skew are still open.
      - clock tree runs 7a and 8a in ``runs/``
+   * - 28
+     - Mutants in four places survive every run, because the logic cannot
+       change an output. The completion tracker's held fields are an OR over
+       a one-hot select, so one record's input to the OR is always 0 when it
+       is selected. The request queue holds at most 15 entries, since one
+       request always sits in policy's output stage, so its full guard never
+       acts. The truncated-header status needs a header beat missing from
+       the realigner's taps that policy has not already marked as aborted a
+       cycle earlier. The realigner's record end count matters only where
+       the start beat is missing from its tap, which the window gate
+       prevents.
+     - minor
+     - None: each is redundant logic kept for clarity, and the RTL is not
+       changed to remove a mutant. Two further survivors, the line buffer's
+       full flag and bank-room select, need bank 1 to fill, which no run has
+       reached yet.
+     - mutant runs of ``signoff`` (``signoff/pending``)

@@ -649,6 +649,7 @@ module kithara_hse_tb;
   task automatic test_backpressure();
     int queues[$] = '{0, 1, 2, 3, 4, 5};
     int latencies[2] = '{8, 16};
+    int held;
     real rate;
     longint beats;
     for (int q = 0; q < 6; q++)
@@ -682,6 +683,33 @@ module kithara_hse_tb;
       board.knobs.desc_ready_percent = 100;
       drain("held buffer requests", 600);
     end
+
+    // Queue 13's completions wait behind its first header line, which stays
+    // open until the timeout, so that its records hold the lowest 33 and
+    // the packets after them take the high records. The write port then
+    // stalls whenever it has just run dry, so the last line of a packet
+    // that follows a gap waits while its completion could leave early.
+    board.knobs = new();
+    table_write(13, make_entry(MODE_L4, 0, 0, 0, 0, 0, 0));
+    set_timeout(1200);
+    held = board.completions_of[13];
+    send(make_packet(13, plain_layout(4, 6, 20)));
+    for (int n = 0; n < 32; n++)
+      send(builder.raw(13, board.random.range(1, 13)));
+    while (board.mac_queue.size() > 0 || board.mac_beat != 0)
+      core_cycles(1);
+    core_cycles(60);
+    board.knobs.mac_gap_percent = 30;
+    board.knobs.wr_hold_percent = 60;
+    board.knobs.wr_hold_cycles = 6;
+    for (int n = 0; n < 40; n++)
+      send(builder.raw(8 + n % 4, board.random.range(150, 700)));
+    while (board.mac_queue.size() > 0 || board.mac_beat != 0)
+      core_cycles(1);
+    core_cycles(200);
+    check(board.completions_of[13] == held, "bench fault: queue 13 completed before its header line timed out");
+    set_timeout(default_timeout);
+    drain("stalls after a dry port");
 
     // Fixed response latencies with every ready high: one packet per cycle
     // must hold up to eight cycles.

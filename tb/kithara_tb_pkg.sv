@@ -538,6 +538,8 @@ package kithara_tb_pkg;
     bit aligned_rings;
     int rsp_ready_percent;
     int bready_percent;
+    int wr_hold_percent;       // chance of a stall when the write port runs dry
+    int wr_hold_cycles;
 
     function new();
       mac_gap_percent = 0;
@@ -556,6 +558,8 @@ package kithara_tb_pkg;
       aligned_rings = 0;
       rsp_ready_percent = 100;
       bready_percent = 100;
+      wr_hold_percent = 0;
+      wr_hold_cycles = 0;
     endfunction
   endclass
 
