@@ -556,8 +556,8 @@ of 1.6:1, wider than tall.
 
 Utilization here means standard cells and taps (without fill and decap) plus
 macros over the core area, measured by the project's script on the final
-layout. The outline is recomputed from the first synthesis and fixed at RTL
-freeze. Until then the plan's 264 x 165 um stands for the scripts.
+layout. The outline grew with the corrected size and is fixed at RTL freeze
+(see RTL freeze below).
 
 Data flows from west to east in a middle band that is kept free of macros,
 because the FIFO output bus and the combiner-to-egress bus are each 512 bits
@@ -750,8 +750,11 @@ The bench has twelve runs, named after their plusargs:
        that ``s_axis_tready`` holds the MAC back.
    * - ``+test=backpressure``
      - random ready on every port with responses of up to 20 cycles and
-       drops, then buffer responses fixed at 8 and 16 cycles, printing
-       packets per cycle and requiring one per cycle at 8
+       drops, then completions held behind an open header line so that
+       later packets take the high completion records, while the write
+       port stalls for 6 cycles whenever it has just run dry, then buffer
+       responses fixed at 8 and 16 cycles, printing packets per cycle and
+       requiring one per cycle at 8
    * - ``+test=reset_rx``
      - rx resets in mid-packet and at a random point, with the MAC
        restarting at a new packet, checking the truncated status
@@ -803,6 +806,17 @@ and uncontended, the packets of ``tests/cases/latency_points.json``:
 The project's own scripts also cover the clock-controller simulation,
 scan shift through every chain, a four-state Icarus run after reset, skew,
 insertion delay, SLVT share, utilization, and the pin and floorplan rules.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``65b5666``. The core outline at freeze is
+341.604 x 213.57 um (72,956 um²) inside a die of 345.924 x 217.89 um
+(75,373 um²). The testbench, coverage and mutants run in CI from the freeze
+on. A later RTL change needs a reason from a report, a review finding or a
+failing test, and its commit message and run record name that reason. Placed
+core timing still misses its target (see the README), so such changes are
+expected on the paths that the run records list.
 
 Decisions
 ---------
