@@ -44,7 +44,7 @@ INPUTS_floorplan = flow/floorplan.mk flow/pins.tcl flow/scan_swap.tcl flow/macro
 INPUTS_place = flow/place.mk flow/global_place_post.tcl flow/controllers.tcl \
 	flow/scan_stitch.tcl flow/placed_check.tcl flow/scan_enable.tcl \
 	flow/fanout_trees.tcl flow/resize_pre.tcl
-INPUTS_cts = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+INPUTS_cts = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_pins.tcl
 INPUTS_route = flow/route.mk flow/final_pre.tcl
 
 $(STAMPS)/%.sha: FORCE
@@ -119,7 +119,7 @@ corner_libs = $(shell $(ORFS) print-$(1)_LIB_FILES | sed 's/^[^:]*: //')
 PARASITICS ?= build/signoff/$(DESIGN)/parasitics
 FINAL_ODB = $(RESULTS)/6_final.odb
 
-.PHONY: check-clock check-cells check-final check-scan check-function handoff \
+.PHONY: check-clock check-clock-pins check-cells check-final check-scan check-function handoff \
 	faults-clock faults-cells
 
 check-clock:
@@ -129,6 +129,9 @@ check-clock:
 
 check-cells:
 	ODB=$(FINAL_ODB) openroad -exit -no_splash checks/cells/check.tcl
+
+check-clock-pins:
+	ODB=$(RESULTS)/$(STAGE).odb openroad -exit -no_splash flow/clock_pins.tcl
 
 check-final:
 	ODB=$(FINAL_ODB) openroad -exit -no_splash checks/floorplan/check.tcl

@@ -185,6 +185,8 @@ balance_clock_group {u_occ_core.u_clock_out/Y u_cfg_clock_ctrl.u_clock_out/Y}
 estimate_parasitics -placement
 
 write_db $::env(RESULTS_DIR)/4_1_cts_balanced.odb
+source [file join [file dirname [info script]] clock_pins.tcl]
+check_clock_pins
 
 # TIMING REPAIR
 # Setup and hold repair can be left out of a trial pass while the RTL still

@@ -120,3 +120,8 @@ foreach inst [$block getInsts] {
 }
 global_connect
 puts "clock gates split: $gates_split into $copies more copies of at most $group_size registers"
+
+# Copies of gates that clock the same area land on the same point, and the
+# tree builder then connects only one of them (run 12: three copies, 48
+# registers without a clock). They are legalized before the tree is built.
+detailed_placement

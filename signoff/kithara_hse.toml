@@ -81,8 +81,8 @@ model = ["models/fakeram_256x64.v"]
 # CLOCK DOMAIN CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_fifo.wr_gray*", "u_rx_fifo.rd_gray*"]
-reason = "FIFO pointers in Gray code, one bit changing per write or read, each bit through a two-flop synchronizer"
+from = ["u_rx_fifo.wr_gray*", "u_rx_fifo.rd_gray*", "u_rx_fifo.rd_ptr[6]"]
+reason = "FIFO pointers in Gray code, one bit changing per write or read, each bit through a two-flop synchronizer; the read pointer's top Gray bit equals its binary top bit, and synthesis keeps one register for both"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -187,3 +187,26 @@ sources.VSS = [
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the next, stitched in placement"
+
+[[allow]]
+what = "constant_output"
+names = ["cpl_data[51]", "cpl_data[52]", "cpl_data[53]", "cpl_data[54]", "cpl_data[55]",
+  "cpl_data[56]", "cpl_data[57]", "cpl_data[58]", "cpl_data[59]", "cpl_data[60]",
+  "cpl_data[61]", "cpl_data[62]", "cpl_data[63]"]
+reason = "completion bits 63:51 are reserved and always 0 (interface note, Completion)"
+
+[[allow]]
+what = "constant_output"
+names = ["desc_hdr_req_len[8]", "desc_hdr_req_len[9]", "desc_hdr_req_len[10]",
+  "desc_hdr_req_len[11]", "desc_hdr_req_len[12]", "desc_hdr_req_len[13]"]
+reason = "a header part is at most HDR_WINDOW_BYTES (128) long, so the upper bits of the 14-bit length stay 0"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]", "s_axil_rresp[1]"]
+reason = "writes answer OKAY or SLVERR and reads always OKAY, so these response bits stay 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits below bit 2 are not decoded"
