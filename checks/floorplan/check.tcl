@@ -216,13 +216,36 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# A routed wire is read path by path. After a via the wire goes on in the
+# via's upper layer without a new path.
+set ::wire_decoder [odb::dbWireDecoder]
+proc highest_wire_layer {wire} {
+  set decoder $::wire_decoder
+  $decoder begin $wire
+  set top ""
+  set top_level 0
+  while {[set code [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    set layer ""
+    if {$code in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+        $::odb::dbWireDecoder_SHORT]} {
+      set layer [$decoder getLayer]
+    } elseif {$code == $::odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$code == $::odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    }
+    if {$layer ne "" && [$layer getRoutingLevel] > $top_level} {
+      set top $layer
+      set top_level [$layer getRoutingLevel]
+    }
+  }
+  return $top
+}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-      lappend high "net [$net getName] on [[$shape getTechLayer] getName]"
-      break
-    }
+  set layer [highest_wire_layer [$net getWire]]
+  if {$layer ne "" && [$layer getRoutingLevel] > $top_level} {
+    lappend high "net [$net getName] on [$layer getName]"
   }
 }
 rule routing_layers [expr {![llength $high]}] \
