@@ -151,6 +151,26 @@ those figures are estimates.
      - not run
      - 48.3% at global placement
      - :doc:`11_registered_paths`
+   * - 12
+     - RTL of 0a261e6, run 11's tree
+     - global and detailed route, GDS, full sign-off run (no repair)
+     - -907.8 routed, SS
+     - -971.5
+     - -82.7 at FF
+     - 0
+     - 1 from the router; deck clean
+     - 26.8% routing usage
+     - :doc:`12_first_gds`
+   * - 13
+     - RTL of 65b5666, 137,801 cells
+     - placement
+     - -343.2
+     - -62.4
+     - +11.0
+     -
+     - not run
+     - 48.9% at global placement
+     - :doc:`13_record_flags`
 
 WNS, TNS and hold are those of the functional mode. At synthesis they come
 from the netlist with no wires, and hold there is before any repair. Area
