@@ -73,3 +73,11 @@ min = 0.995
 [[goal]]
 figure = "bench_lines_per_cycle"
 min = 0.995
+
+# OUTLINE AT RTL FREEZE
+# 56% utilization of a 1.6:1 core holding the frozen design's 38,127 um2 of
+# cells, taps and macros (final layout of run 12) and 3% more cell area for
+# tree and hold cells, inside a 2.16 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 72000
