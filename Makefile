@@ -129,6 +129,7 @@ picture:
 	flow/picture.sh $(RESULTS)/$(STAGE).odb doc/layout.png
 
 check-floorplan: global_place
+	python3 flow/power_sources.py --check
 	ODB=$(RESULTS)/3_3_place_gp.odb openroad -exit -no_splash checks/floorplan/check.tcl
 
 # CI runs the flow through global placement and the checks on its result.
@@ -154,7 +155,7 @@ check-clock-pins:
 	ODB=$(RESULTS)/$(STAGE).odb openroad -exit -no_splash flow/clock_pins.tcl
 
 check-final:
-	ODB=$(FINAL_ODB) openroad -exit -no_splash checks/floorplan/check.tcl
+	FINAL=1 ODB=$(FINAL_ODB) openroad -exit -no_splash checks/floorplan/check.tcl
 
 check-scan:
 	checks/scan/run.sh $(FINAL_ODB) $(RESULTS)/scan_chains.txt $(BUILD_DIR)/checks/scan

@@ -33,7 +33,8 @@ rule outline [expr {abs($ratio - 1.6) <= 0.016}] \
 
 # UTILIZATION
 # Standard cells and taps plus macros over the core area, fill and decap left
-# out. 56% is the ceiling on the final layout.
+# out. 56% is the ceiling, and the final layout may fall at most one point
+# below it, since the outline was sized for 56%.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -48,8 +49,14 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-rule utilization [expr {$utilization <= 56.0}] \
-  [format "%.1f%% (cells %.0f um2, macros %.0f um2, at most 56%%)" $utilization $cell_area $macro_area]
+if {[info exists ::env(FINAL)] && $::env(FINAL)} {
+  rule utilization [expr {$utilization >= 55.0 && $utilization <= 56.0}] \
+    [format "%.1f%% (cells %.0f um2, macros %.0f um2, 55%% to 56%% on the final layout)" \
+      $utilization $cell_area $macro_area]
+} else {
+  rule utilization [expr {$utilization <= 56.0}] \
+    [format "%.1f%% (cells %.0f um2, macros %.0f um2, at most 56%%)" $utilization $cell_area $macro_area]
+}
 
 # MACRO ORIENTATION
 # Every fakeram has its pins on its west edge, so a macro may be mirrored
