@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	VERILOG_FILES='$(VERILOG_FILES)' \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: FORCE picture all synth floorplan global_place place cts route finish \
+.PHONY: FORCE picture stage-times all synth floorplan global_place place cts route finish \
 	early timing check-floorplan ci signoff clean
 
 all: finish
@@ -78,6 +78,8 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 # The flow's tree step builds and balances the tree. Setup and hold repair
 # in the functional constraints, and hold repair in shift, follow as steps
 # of their own, each saving its database.
+# The project's own steps log time and peak memory as the flow's steps do.
+TIME = /usr/bin/time -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.'
 orfs_setting = $(shell $(ORFS) print-$(1) | sed 's/^[^:]*: //')
 REPAIR_ENV = SLOW_LIBS='$(call corner_libs,SLOW)' FAST_LIBS='$(call corner_libs,FAST)' \
 	DONT_USE='$(DONT_USE)'
@@ -90,13 +92,13 @@ $(RESULTS)/4_2_cts_repair.odb: $(RESULTS)/4_1_cts.odb
 		HOLD_SLACK_MARGIN=$(call orfs_setting,HOLD_SLACK_MARGIN) \
 		TNS_END_PERCENT=$(call orfs_setting,TNS_END_PERCENT) \
 		ODB=$< OUT_ODB=$@ OUT_SDC=$(RESULTS)/4_cts.sdc \
-		openroad -exit -no_splash -threads $(NUM_CORES) flow/cts_repair.tcl \
-		> $(BUILD_DIR)/logs/asap7/$(DESIGN)/base/4_2_cts_repair.log
+		$(TIME) openroad -exit -no_splash -threads $(NUM_CORES) flow/cts_repair.tcl \
+		> $(BUILD_DIR)/logs/asap7/$(DESIGN)/base/4_2_cts_repair.log 2>&1
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/4_2_cts_repair.odb
 	$(REPAIR_ENV) ODB=$< OUT_ODB=$@ \
-		openroad -exit -no_splash -threads $(NUM_CORES) flow/shift_hold.tcl \
-		> $(BUILD_DIR)/logs/asap7/$(DESIGN)/base/4_3_shift_hold.log
+		$(TIME) openroad -exit -no_splash -threads $(NUM_CORES) flow/shift_hold.tcl \
+		> $(BUILD_DIR)/logs/asap7/$(DESIGN)/base/4_3_shift_hold.log 2>&1
 
 # ROUTING
 route: $(RESULTS)/5_route.odb
@@ -123,6 +125,10 @@ timing: $(RESULTS)/$(STAGE).odb
 		ODB=$(RESULTS)/$(STAGE).odb MODE=$$mode openroad -exit -no_splash \
 			-threads $(NUM_CORES) flow/timing.tcl > $(REPORTS)/timing_$(STAGE)_$$mode.rpt || exit 1; \
 	done
+
+# Elapsed time and peak memory of each step that has run.
+stage-times:
+	python3 flow/stage_times.py $(BUILD_DIR)/logs/asap7/$(DESIGN)/base
 
 # The README's layout picture, from the database of one stage.
 picture:
