@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	VERILOG_FILES='$(VERILOG_FILES)' \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: FORCE picture stage-times all synth floorplan global_place place cts route finish \
+.PHONY: FORCE picture stage-times unit-sizes all synth floorplan global_place place cts route finish \
 	early timing check-floorplan ci signoff clean
 
 all: finish
@@ -125,6 +125,12 @@ timing: $(RESULTS)/$(STAGE).odb
 		ODB=$(RESULTS)/$(STAGE).odb MODE=$$mode openroad -exit -no_splash \
 			-threads $(NUM_CORES) flow/timing.tcl > $(REPORTS)/timing_$(STAGE)_$$mode.rpt || exit 1; \
 	done
+
+# Cells, flops, buffers and area of each unit, on the synthesized netlist
+# unless STAGE names another database.
+UNITS_STAGE ?= 1_synth
+unit-sizes:
+	ODB=$(RESULTS)/$(UNITS_STAGE).odb openroad -exit -no_splash flow/unit_sizes.tcl
 
 # Elapsed time and peak memory of each step that has run.
 stage-times:

@@ -229,82 +229,135 @@ Units
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 8 56 10 10
+   :widths: 14 7 39 8 8 8 8 8
 
    * - unit
      - clock
      - job
-     - flops
      - cells (est.)
+     - flops
+     - cells
+     - buffers
+     - area (um²)
    * - ``rx_ingress``
      - rx
      - register the beat, ``tkeep`` to a 6-bit byte count, write the FIFO,
        ``s_axis_tready``, discard after a FIFO reset that rx did not share
-     - 620
      - 1.5k
+     - 1,228
+     - 2,636
+     - 138
+     - 488
    * - ``rx_fifo``
      - rx / core
      - 64 beats in eight 64x64 two-clock macros, 64 x 30-bit sideband in
        flops, Gray pointers, reset handshake, lookahead walker, window gate
-     - 2,000
      - 4.5k
+     - 2,252
+     - 5,439
+     - 264
+     - 990
    * - ``beat_pipe``
      - core
      - nine beat registers, data and sideband
-     - 4,900
      - 5.5k
+     - 4,176
+     - 4,785
+     - 5
+     - 1,246
    * - ``hdr_parser``
      - core
      - six stages over the window
-     - 600
      - 8k
+     - 201
+     - 1,880
+     - 116
+     - 234
    * - ``policy``
      - core
      - table lookup, 16 lookahead records, descriptor requests,
        split point, shift amounts, table commands
-     - 2,000
      - 4.5k
+     - 3,529
+     - 7,167
+     - 289
+     - 1,393
    * - ``realigner``
      - core
      - header and payload funnels with previous-beat registers, 16-beat
        header queue
-     - 7,600
      - 13.7k
+     - 13,432
+     - 41,783
+     - 2,410
+     - 6,682
    * - ``wr_combiner``
      - core
      - ten line slots with at most eight lines open, one-cycle byte-valid
        merge, timeout flush
-     - 7,000
      - 9k
+     - 6,490
+     - 14,012
+     - 612
+     - 2,737
    * - ``line_buffer``
      - core
      - 128 lines in four 64x256 macros, 32 segment records, egress skid,
        bypass when empty
-     - 4,700
      - 6k
+     - 6,328
+     - 29,638
+     - 2,411
+     - 4,192
    * - ``cpl_tracker``
      - core
      - 64 compact completion records, release in order within each queue
-     - 4,400
      - 6k
+     - 9,666
+     - 29,013
+     - 1,795
+     - 4,942
    * - ``cfg_regs``
      - cfg
      - AXI4-Lite slave, registers, indirect table access, counters
-     - 600
      - 1.5k
+     - 269
+     - 1,313
+     - 103
+     - 180
    * - controllers and synchronizers
      - mixed
      - ``occ_rx``, ``occ_core``, ``cfg_clock_ctrl``, reset synchronizers
-     - 60
      - 0.2k
+     - 37
+     - 121
+     - 41
+     - 18
 
-The sum is about 34,500 flops and 62,000 cells, every flop a scan flop.
-Against the plan's count we added the header queue and more policy records
-with the split-stage registers. ``HDR_WINDOW_BYTES`` sets the parser's
-byte-extraction muxes and was to be chosen after the first synthesis,
-between 96 and 192, to bring the total nearest 50,000. If the count stayed
-far off with the window at a bound, the planned size was to be corrected,
-with no logic padded or cut.
+The estimate column is our count before the first synthesis, 62,000 cells
+against the plan's 54,000, after we added the header queue and more policy
+records with the split-stage registers. The other figures are those of the
+synthesized netlist of the frozen RTL (commit ``65b5666``, run 13), which
+also holds the 14 macros. They are counted before the scan swap, so every
+flop is still a plain flop, and the buffers are those that ABC left, which
+the floorplan step removes. Area is the standard-cell area from the kit's
+cell sizes. ``flow/unit_sizes.tcl`` prints the table from the synthesis
+database::
+
+   make unit-sizes
+
+Flattening keeps the hierarchical names of registers, macros and most
+wires, but not of the gates that ABC makes. The script counts such a gate
+in the unit of the net it drives, or else in the unit that most of its
+loads belong to, so logic between two units is counted with the registers
+that it feeds. In this netlist 55,873 cells were assigned by their own
+name or that of their output net, 81,124 by their loads and 804 by their
+drivers.
+
+``HDR_WINDOW_BYTES`` sets the parser's byte-extraction muxes and was to be
+chosen after the first synthesis, between 96 and 192, to bring the total
+nearest 50,000. If the count stayed far off with the window at a bound, the
+planned size was to be corrected, with no logic padded or cut.
 
 The first synthesis settled this. The window moves the parser by only about
 400 cells, and the back end (realigner, completion tracker, line buffer and
@@ -317,18 +370,27 @@ the planned size of about 50,000 cells is replaced by the synthesized one:
    * - netlist
      - cells
      - flops
-     - standard cell area (um2)
-   * - first synthesis
-     - 241,837 (22,942 of them buffers)
+     - buffers
+     - standard-cell area (um²)
+   * - first synthesis (run 2)
+     - 241,837
      - 43,361
+     - 22,942
      - 30,551
-   * - after clock gating and decoded reads
-     - about 116,700 logic cells (124,800 with buffers and ties)
-     - 43,500
-     - about 30,400
+   * - frozen RTL, synthesis (run 13)
+     - 137,787
+     - 47,608
+     - 8,184
+     - 23,103
+   * - frozen RTL, placed with scan flops and setup repair (run 14)
+     - 141,930, and 9,322 taps
+     - 47,604
+     - 11,815
+     - 27,628, and 272 of taps
 
-Storage that is loaded rarely sits behind 890 clock gates in place of
-enables.
+The placed figures come from the same script on run 14's placement
+(``3_place.odb``). Storage that is loaded rarely sits behind 1,026 clock
+gates in place of enables.
 
 The main rules of each unit that the ports do not show:
 
@@ -529,40 +591,60 @@ Floorplan
 ---------
 
 The outline follows from the cell area at 56% utilization and an aspect ratio
-of 1.6:1, wider than tall.
+of 1.6:1, wider than tall. Utilization here means standard cells and taps
+(without fill and decap) plus macros over the core area, measured by the
+project's script on the final layout.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - plan count
-     - our recount
-   * - scan flops at 0.3645 um²
-     - 27,700
-     - 32,900
-   * - other cells at 0.09 um²
-     - 26,300
-     - 27,300
+     - plan
+     - frozen RTL
+   * - flops
+     - 27,700 scan flops at 0.3645 um²
+     - 47,608 at synthesis (run 13)
+   * - other cells
+     - 26,300 at 0.09 um²
+     - 90,179 at synthesis (run 13)
    * - standard-cell area
      - 12,500 um²
-     - 14,400 um²
-   * - with 20% for tree, hold and repair buffers
-     - 15,000 um²
-     - 17,300 um²
-   * - with 9,500 um² of macros
-     - 24,500 um²
-     - 26,800 um²
+     - 23,103 um² at synthesis, 28,625 um² of cells and taps on run 12's
+       final layout
+   * - with tree, hold and repair cells
+     - 15,000 um² (20%)
+     - 29,484 um² (3% of the final layout's cell area)
+   * - with macros
+     - 24,500 um² (9,500 um² of macros)
+     - 38,986 um² (9,502 um² of macros)
    * - core area at 56%
      - 43,700 um²
-     - 47,900 um²
+     - 69,617 um²
    * - core outline at 1.6:1
      - 264 x 165 um
-     - 277 x 173 um
+     - 333.72 x 208.44 um (69,561 um²)
+   * - die
+     - not set
+     - 338.04 x 212.76 um (71,921 um²)
 
-Utilization here means standard cells and taps (without fill and decap) plus
-macros over the core area, measured by the project's script on the final
-layout. The outline grew with the corrected size and is fixed at RTL freeze
-(see RTL freeze below).
+We take the cell area from a final layout rather than from synthesis,
+because repair in placement and after the tree adds cells that synthesis
+does not show, and the scan swap enlarges every flop. Run 12 gives the only
+final layout so far. It has the RTL of ``0a261e6``, whose netlist was 2,062
+cells smaller than the frozen one, and its cells, taps and macros filled
+52.26% of the 72,956 um² core that was fixed at freeze. Its tree has since
+been mended, and it had no hold repair, so we add 3% of the cell area for
+tree and hold cells.
+
+The core lies on the site grid (0.054 um sites, 0.27 um rows) inside a
+2.16 um margin, and the specification limits the die to 72,000 um². The
+outline in the table is the largest 1.6:1 one on that grid whose die stays
+within the limit, 6,180 sites by 772 rows (1.601:1). It is 57 um² short of
+the 56% core, so tree and hold cells can take 827 um² (2.9% of run 12's
+cell area) before the final layout passes 56%. Run 19 held 30,752 um² of
+standard cells and taps after the tree and its repairs, which is 57.9% of
+the new core, so tree and hold cells must shrink from what run 19 used. The
+project's utilization check holds the final layout between 55% and 56%.
 
 Data flows from west to east in a middle band that is kept free of macros,
 because the FIFO output bus and the combiner-to-egress bus are each 512 bits
@@ -612,11 +694,12 @@ Pins by edge:
 
 At one pin per fourth track (0.192 um on M4, 0.256 um on M6) an east or west
 edge carries 9.1 pins per um, so the 775 east pins need 85 um and the 604
-west pins 66 um, centred on the middle band of a 165 um edge. Each clock pin
-sits at the middle of its edge. Signal routing uses M1 to M7. The power grid
-uses M1 and M2 rails, M5 and M6 straps over cells and macros, and M8 and M9
-straps for the supply only, with feed points at a 40 um bump pitch given to
-signoff as ``power.sources``. The IR limit is 3% of the supply on each rail.
+west pins 66 um, centred on the middle band of the 208.44 um edge. Each
+clock pin sits at the middle of its edge. Signal routing uses M1 to M7. The
+power grid uses M1 and M2 rails, M5 and M6 straps over cells and macros, and
+M8 and M9 straps for the supply only, with feed points at a 40 um bump pitch
+given to signoff as ``power.sources``. The IR limit is 3% of the supply on
+each rail.
 
 Clock trees and scan
 --------------------
@@ -815,13 +898,16 @@ insertion delay, SLVT share, utilization, and the pin and floorplan rules.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``65b5666``. The core outline at freeze is
-341.604 x 213.57 um (72,956 um²) inside a die of 345.924 x 217.89 um
-(75,373 um²). The testbench, coverage and mutants run in CI from the freeze
-on. A later RTL change needs a reason from a report, a review finding or a
-failing test, and its commit message and run record name that reason. Placed
-core timing still misses its target (see the README), so such changes are
-expected on the paths that the run records list.
+The RTL is frozen at commit ``65b5666``. The outline is a core of
+333.72 x 208.44 um inside a die of 338.04 x 212.76 um, as derived under
+Floorplan. It replaces the one fixed at freeze, a core of
+341.604 x 213.57 um (72,956 um²) inside a die of 345.924 x 217.89 um (75,373 um²), because run 12's final
+layout filled only 52.26% of that core, below the required 56%. The
+testbench, coverage and mutants run in CI from the freeze on. A later RTL
+change needs a reason from a report, a review finding or a failing test, and
+its commit message and run record name that reason. Placed core timing still
+misses its target (see the README), so such changes are expected on the
+paths that the run records list.
 
 Decisions
 ---------
