@@ -127,7 +127,7 @@ timing: $(RESULTS)/$(STAGE).odb
 	done
 
 # Cells, flops, buffers and area of each unit, on the synthesized netlist
-# unless STAGE names another database.
+# unless UNITS_STAGE names another database.
 UNITS_STAGE ?= 1_synth
 unit-sizes:
 	ODB=$(RESULTS)/$(UNITS_STAGE).odb openroad -exit -no_splash flow/unit_sizes.tcl
