@@ -7,8 +7,9 @@ are the findings of that review. Rows 16 to 19 are faults found later in the
 same way, row 20 is the review of the one architecture change since, rows
 21 and 22 came out of the derivations in the specification, row 23 came out
 of the first synthesis, rows 24 and 25 are faults that the testbench found,
-rows 26 and 27 came out of placement and the first clock tree, and row 28
-came out of the mutant runs. Every fix
+rows 26 and 27 came out of placement and the first clock tree, row 28
+came out of the mutant runs, and rows 30 to 42 came out of the review of
+the structural clock tree and the smaller outline. Every fix
 is in the specification or the interface note. Runs named ``+test=NAME`` are
 testbench runs.
 
@@ -305,3 +306,137 @@ testbench runs.
        from the all-zero start only). Later resets are judged from their
        third edge.
      - gate-level runs of ``signoff`` (gatesim, synthesised netlist)
+   * - 30
+     - The smaller outline leaves 1,566 um² for every cell added after
+       placement (0.56 x 69,561 um² less 9,502 um² of macros and the
+       27,887 um² placed), but run 19 added 2,853 um² by the end of
+       functional hold repair (tree 1,024, 17,142 hold cells 1,750) and
+       run 16's shift repair another 300. The structural tree as planned
+       states no area budget.
+     - serious
+     - Open. The tree and gate copies get at most about 650 um² and all
+       hold repair, shift and post-route included, about 840 um². Hold
+       repair is run on the trial tree before the tree is adopted.
+     - ``make check-cells`` on the tree stage's last database and on the
+       final layout, with the added area listed by class in the run record
+   * - 31
+     - The clock pin slew limit at TT (60 ps) is missed only behind clock
+       gate copies. On run 19's tree, with estimated wires, 315 of 47,620
+       register clock pins are over it (worst 83.2 ps), 221 of them behind
+       the FIFO sideband gates, because copies are split by count only and
+       16 registers can spread over 70 um.
+     - serious
+     - Open. Gate copies get a span limit like the free leaves. Fewer
+       registers per copy would cost area against row 30.
+     - sign-off ``clocks`` (clock pin slew) on the routed layout, and the
+       TT slew read on the trial tree
+   * - 32
+     - The rx tree was planned as shallow because its flops lie near the
+       pin. On run 19 they reach 157.7 um from ``occ_rx``, 1,847 of 3,277
+       beyond 100 um (the FIFO sideband registers), and rx insertion in
+       capture is 302.8 ps.
+     - serious
+     - Open. The rx tree gets a stage budget of its own, in capture.
+     - ``checks/clock/run.sh``, rx in func and capture at SS and FF
+   * - 33
+     - The core insertion budget covers about 240 um beyond the core's
+       centre where the far corners are 271 um away. The root goes to the
+       centre of the top drivers rather than of the core, and trunk nets
+       may span 400 um. Run 19's longest tree path is 473.6 um for a
+       farthest register at 351.6 um, 13 cells deep. The margin is 51 ps
+       at SS on estimated wires.
+     - serious
+     - Open. No tree net spans more than 150 um without a repeater, and
+       the budget is redone for the path through the real root.
+     - ``checks/clock/run.sh`` in capture at SS on the new outline, with
+       the latest register's tree path length
+   * - 34
+     - The trunk on M6 and M7 with a non-default rule is set nowhere in
+       the flow, and clock wires are estimated at M5. ASAP7 allows only
+       the widths 0.032, 0.16, 0.288, 0.416 and 0.544 um on M6 and M7, so
+       a double-width rule is illegal. A clock layer range applies to
+       every clock net, leaves included.
+     - serious
+     - Open. The rule is 0.16 um wide, or single width with double
+       spacing, and it is applied to the feed, root and trunk nets only.
+     - layer use of the clock nets after global routing, DRC after
+       detailed routing, ``checks/clock/run.sh`` on extracted parasitics
+   * - 35
+     - The cfg_clk tree reaches the core latency through a chain of
+       buffers, which shrinks at FF while the core tree's wire delay does
+       not, since ASAP7 has one RC set. The two trees share no path, so
+       the 5% derates act on both whole trees (about 30 ps) on every path
+       between the two clocks. Run 12 gave 121.4 ps at SS and 82.6 ps at
+       FF between core and cfg registers.
+     - serious
+     - Open. The pad is checked at FF, and hold between the two clocks is
+       counted in row 30.
+     - ``checks/clock/run.sh`` at FF on extracted parasitics, and hold
+       slack at FF on the table write paths from cfg_clk
+   * - 36
+     - In shift, ``scan_clk`` reaches the three controllers on one
+       unbuffered net of about 370 um from the south pin. No stage repairs
+       it, because the tree builder leaves it out and every slew repair
+       runs in func, where ``scan_clk`` is held at 0. On run 19, with
+       estimated wires at SS, its slew is 770.7 ps at ``occ_rx`` and
+       679.4 ps at the north controllers, against Liberty's 320 ps. The
+       core tree also passes the scan gate and cfg does not, while the cfg
+       pad is set in func. In shift on the same tree, core and cfg
+       registers spread over 103.0 ps, and core lands 61 to 205 ps after
+       rx, so run 19's shift hold started at -171.9 ps.
+     - serious
+     - Open. The ``scan_clk`` net gets buffers of its own from the pin to
+       each controller, and the pad is checked in shift.
+     - sign-off ``electrical`` in shift, ``checks/clock/run.sh`` in shift
+       at SS and FF, and the shift hold cell count
+   * - 37
+     - Registers on port paths must sit within 5% of the period of the
+       mean arrival at every corner (47.1 ps on core_clk), which a 60 ps
+       skew target does not ensure. Run 12 missed it with 61.2 ps on 13 of
+       1,429 core port registers.
+     - minor
+     - Open. The trim balance takes the port registers first.
+     - sign-off ``clocks`` (port skew) at SS and FF
+   * - 38
+     - Leaf buffers of free registers are sized to match the gate copies
+       at SS in func only. Gate and buffer delays scale differently with
+       corner and load, so the gap between chain neighbours that run 19's
+       hold cells paid for can return at FF.
+     - minor
+     - Open.
+     - arrival difference of every scan-linked pair at SS and FF on the
+       trial tree, before hold repair
+   * - 39
+     - The outline's own rule needs a core of 69,617 um², but
+       333.72 x 208.44 um is 69,561 um² (56.05%). Its basis, run 12, is
+       not the frozen RTL and had no hold repair, and the 3% allowance
+       (859 um²) stands against the 2,853 um² of row 30. The utilization
+       check has no floor.
+     - minor
+     - Open. The sizing comments take run 19 as basis. A floor, if wanted,
+       goes into the check with a fault case.
+     - ``make check-cells``
+   * - 40
+     - The specification fixes the outline at RTL freeze and records
+       there a die of 75,373 um², but the locked die-area goal of
+       72,000 um² fails that outline, and the new outline is smaller.
+     - serious
+     - Open. The specification's RTL freeze section takes the new outline
+       with its reason, or the goal is dropped.
+     - ``signoff run --only lock,goals`` (``die_area_um2``)
+   * - 41
+     - In the new outline the ``cfg_clk`` pin on M5 (x 170.108 to
+       170.140 um) overlaps the x span of a VDD strap on M5 that ends
+       2.2 um inside the die edge, so the pin cannot leave straight down
+       on M5.
+     - minor
+     - Open. The clock pins are placed between straps.
+     - DRC after detailed routing near the pin
+   * - 42
+     - Macro clock pins are in no insertion or skew check, yet FIFO write
+       data (-94.3 ps at FF in run 15) and a line-buffer write enable
+       (run 17's worst hold) are timed against them.
+     - minor
+     - Open. The clock check lists macro clock arrivals against their
+       domain's window, with a fault case.
+     - ``checks/clock/run.sh``
