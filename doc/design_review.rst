@@ -413,16 +413,19 @@ testbench runs.
        (859 um²) stands against the 2,853 um² of row 30. The utilization
        check has no floor.
      - minor
-     - Open. The sizing comments take run 19 as basis. A floor, if wanted,
-       goes into the check with a fault case.
+     - Open for the basis. The utilization check on the final layout now
+       holds it between 55% and 56% (``make check-final``; run 12's final
+       layout fails it at 52.3%), so tree and hold cells must come down to
+       the allowance or the miss shows.
      - ``make check-cells``
    * - 40
      - The specification fixes the outline at RTL freeze and records
        there a die of 75,373 um², but the locked die-area goal of
        72,000 um² fails that outline, and the new outline is smaller.
      - serious
-     - Open. The specification's RTL freeze section takes the new outline
-       with its reason, or the goal is dropped.
+     - Closed in the documents. The RTL freeze section gives the new
+       outline and the reason it replaces the one fixed at freeze; the
+       goal is judged on the final layout.
      - ``signoff run --only lock,goals`` (``die_area_um2``)
    * - 41
      - In the new outline the ``cfg_clk`` pin on M5 (x 170.108 to
