@@ -27,15 +27,21 @@ set_output_delay {*}[at_mean_arrival rx_clk] -max 200 [matching get_ports {scan_
 set_output_delay {*}[at_mean_arrival rx_clk] -min 0 [matching get_ports {scan_out[0]}]
 set_output_delay {*}[at_mean_arrival core_clk] -max 200 $chain_ends_core
 set_output_delay {*}[at_mean_arrival core_clk] -min 0 $chain_ends_core
+# The tester reads the chain ends in shift only, so outside shift they keep
+# the budgets above but no path to them is timed.
 set_false_path -to [matching get_ports scan_out*]
 # The lockup latch where a chain passes from rx_clk to core_clk reaches only
 # the scan input of the next register, which scan_en low deselects outside
-# shift. Its path into core_clk is bounded to one core period like the
-# other rx_clk to core_clk paths, with no hold check between the two
-# clocks. The latches are added in placement, so these apply from then on.
+# shift. The latches are added in placement, so these apply from then on.
+# A latch where a chain passes from core_clk to cfg_clk is matched too,
+# but it has no path into core_clk and keeps its ordinary timing.
 set scan_lockups [get_cells -quiet scan_lockup_*]
 if {[llength $scan_lockups]} {
+  # Bounded to one core period like the other rx_clk to core_clk paths in
+  # place of a false path, because every path between unrelated clocks
+  # must keep a bound.
   set_max_delay -ignore_clock_latency 941 -from $scan_lockups -to [get_clocks core_clk]
+  # The two clocks have no phase relation, so no hold check.
   set_false_path -hold -from $scan_lockups -to [get_clocks core_clk]
 }
 # The pulse gates of the clock controllers open only in capture, since

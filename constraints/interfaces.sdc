@@ -15,6 +15,8 @@ set_output_delay {*}$rx_outside -min 0 $mac_outputs
 set core_outside [at_mean_arrival core_clk]
 set write_inputs [matching get_ports wr_req_ready]
 set write_outputs [matching {get_ports -filter "direction == output"} wr_req_*]
+# The specification budgets only the outputs of this port. The 420 ps on
+# wr_req_ready is the project's own figure, taken over from the outputs.
 set_input_delay {*}$core_outside -max 420 $write_inputs
 set_input_delay {*}$core_outside -min 0 $write_inputs
 set_output_delay {*}$core_outside -max 420 $write_outputs
@@ -23,6 +25,8 @@ set_output_delay {*}$core_outside -min 0 $write_outputs
 # COMPLETIONS (core_clk, east) AND DESCRIPTORS (core_clk, north)
 set host_inputs [matching {get_ports -filter "direction == input"} {cpl_* desc_*}]
 set host_outputs [matching {get_ports -filter "direction == output"} {cpl_* desc_*}]
+# The 380 ps on these inputs is likewise the project's own figure, taken
+# over from the outputs, which are the only ones the specification budgets.
 set_input_delay {*}$core_outside -max 380 $host_inputs
 set_input_delay {*}$core_outside -min 0 $host_inputs
 set_output_delay {*}$core_outside -max 380 $host_outputs

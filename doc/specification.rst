@@ -14,7 +14,8 @@ The block is ``kithara_hse``, closed flat on ASAP7 at 1.0625 GHz (SS,
 0.63 V, 100 C). What is seen at its ports and registers is given in
 *Kithara-HSE interface*, called the interface note below, and the signals
 between units with their cycles in *Unit interfaces*. This note covers how the
-block is built and why.
+block is built and why. How the NIC top level places, clocks, resets, tests
+and times the block is given in *Kithara-HSE integration notes*.
 
 Function
 --------
@@ -584,7 +585,7 @@ Every macro sits behind its own wrapper. The kit ships no usable simulation
 model for these three, so the project writes behavioural models from the
 Liberty pins, with one cycle of read latency. Their Liberty is a typical-only
 view, so they carry the 10% derate, and any figure that depends on them is an
-estimate. For IR analysis they count 1.5 mW, 3 mW and 2 mW each, 26 mW in
+estimate. For IR analysis they count 1.5 mW, 3 mW and 2 mW each, 28 mW in
 all.
 
 Floorplan
@@ -745,22 +746,87 @@ in ps. Port delays count from the mean clock arrival at the registers
 (``at_mean_arrival``), and the SDC is sourced again after the tree is
 built. Every port is driven by ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF.
 
-Exceptions between domains, each with its reason in the SDC:
+Every exception in the constraints is listed below with its reason, which
+the SDC repeats beside the command. A maximum delay always carries
+``-ignore_clock_latency`` and comes with ``set_false_path -hold`` on the same
+paths. Bounds are in ps.
 
-- Gray pointers in both directions, reset synchronizer inputs, and the
-  sideband flops that the core side reads (by the read pointer and by the
-  lookahead walker), between ``rx_clk`` and ``core_clk``. These carry
-  ``set_max_delay -ignore_clock_latency`` of 0.941 ns, the shorter period, so
-  that no two pointer bits land a core cycle apart, and ``set_false_path
-  -hold``. The FIFO macros have no arc from write to read, so no exception
-  names them.
-- Nothing between ``core_clk`` and ``cfg_clk``, which are timed as
-  synchronous.
-- Case analysis on ``scan_mode`` and ``scan_en`` in each mode, and on the
-  controllers' select pins.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
 
-No multicycle or false path lies inside one clock unless this note proves it
-or the testbench asserts it.
+   * - exception
+     - modes
+     - reason
+   * - case analysis on ``scan_mode`` (0, 1, 1) and ``scan_en`` (0, 1, 0)
+     - ``func``, ``shift``, ``capture``
+     - they select the mode
+   * - case analysis 0 on ``scan_clk``
+     - ``func``, ``capture``
+     - the tester holds ``scan_clk`` low outside shift
+   * - case analysis 0 on ``scan_in``
+     - ``func``, ``capture``
+     - the inputs are tied low outside test, and in capture the tester holds
+       them while ``scan_en`` low keeps them unread
+   * - case analysis 0 on pin C (pulse branch) of ``u_clock_out`` in
+       ``occ_rx`` and ``occ_core``
+     - ``func``, ``shift``
+     - the pulse gate opens only in capture, because its enable needs
+       ``scan_mode`` high and ``scan_en`` low
+   * - case analysis 0 on pin A2 (functional select) of ``u_clock_out`` in
+       the three controllers
+     - ``shift``, ``capture``
+     - ``scan_mode`` has been high for longer than each controller's select
+       synchronizer takes, so every functional select has fallen. In capture
+       the cfg switch then passes no clock, and the register file keeps its
+       shifted state.
+   * - maximum delay 941 from ``rx_clk`` to the first stages of the core
+       synchronizers (Gray write pointer, rx side of the FIFO reset
+       handshake), and from ``core_clk`` to those of the rx synchronizers
+       (Gray read pointer, core side of the handshake)
+     - all
+     - the clocks are asynchronous. One core period, the shorter of the two,
+       keeps any two bits of a Gray pointer from landing a core cycle apart.
+   * - maximum delay 941 from the FIFO sideband flops (``u_rx_fifo.side_*``)
+       to ``core_clk``
+     - all
+     - the core side reads an entry, by the read pointer or by the lookahead
+       walker, only after the write pointer that covers it has crossed, at
+       least three core cycles after the write
+   * - maximum delay 941 from the lockup latches (``scan_lockup_*``) to
+       ``core_clk``
+     - ``func``, ``capture``
+     - the latch where a chain passes from ``rx_clk`` to ``core_clk``
+       reaches only the scan input of the next register, which ``scan_en``
+       low deselects. A bound stands in place of a false path, because every
+       path between unrelated clocks must keep one.
+   * - false path to ``scan_out``
+     - ``func``, ``capture``
+     - the tester reads the chain ends in shift only. The ports keep their
+       200 ps budgets.
+   * - maximum delay 1280, 941 and 1882 from ``rx_rst_n``, ``core_rst_n``
+       and ``cfg_rst_n``
+     - ``func``
+     - each port is asynchronous and feeds only the first stage of its
+       domain's synchronizer, so one period of that domain bounds it
+   * - maximum delay 4000 from the three reset ports
+     - ``capture``
+     - in test mode each reset port drives its domain past the synchronizer.
+       The tester holds the resets steady from the last shift cycle to the
+       end of the capture pulses, so the 4 ns that shift gives every port
+       bounds them.
+   * - maximum delay 941 from ``core_clk`` to ``u_occ_core.u_scan_gate/ENA``
+       and 1280 from ``rx_clk`` to ``u_occ_rx.u_scan_gate/ENA``
+     - ``shift``
+     - the scan gate opens only once the pulse gate has closed, a level from
+       the functional domain that the gate's own latch samples on
+       ``scan_clk``. One functional period bounds it.
+
+Nothing lies between ``core_clk`` and ``cfg_clk``, which are timed as
+synchronous. The FIFO macros have no arc from write to read, so no exception
+names them. The constraints hold no multicycle path, disabled arc or clock
+group, and no multicycle or false path lies inside one clock unless this note
+proves it or the testbench asserts it.
 
 Sizes and margins
 -----------------
@@ -806,7 +872,8 @@ leaves no time for a 512-bit stall fan-out, so each ready input drives one
 register stage only (a skid buffer at every valid/ready boundary). An
 AXI4-Lite path from an input to an output would have 1,882 - 940 - 940 - 50
 = -48 ps, so every ``s_axil_`` output comes straight from a flop. Registers
-on port paths must sit within 30 ps of the mean clock arrival, and the skew
+on port paths must sit within 5% of the period of the mean clock arrival
+(47.1 ps on ``core_clk``, sign-off's port-skew rule), and the skew
 within each domain, ``core_clk`` to ``cfg_clk`` included, is at most 80 ps.
 
 Verification

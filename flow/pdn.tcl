@@ -7,8 +7,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2 and straps on M5 and M6 over cells and macros. M8 and M9
 # form a mesh that carries the supply alone. Its straps repeat every 8 um for
-# each rail, with VSS centred on multiples of 8 um and VDD 4 um off them,
-# so that the bumps of either rail (40 um pitch) sit on strap centres. M6 and M8 run the same way, so narrow M7
+# each rail, with VSS centred at 7.2 + 8k um and VDD 4 um further, and the
+# bumps of either rail (40 um pitch) sit over strap centres. M6 and M8 run the same way, so narrow M7
 # straps (about a tenth of the M7 tracks) join them.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -14,11 +14,12 @@ FLOORPLAN = ROOT / "flow/floorplan.mk"
 CONFIG = ROOT / "signoff/kithara_hse.toml"
 
 # BUMPS
-# 16 um pads at a 40 um pitch for each rail, VDD from (20, 20) and VSS from
-# (40, 40); each pad feeds the three M9 straps of its rail beneath it, which
-# repeat every 8 um.
+# 16 um pads at a 40 um pitch for each rail, VDD from (19.2, 20) and VSS
+# from (39.2, 40); each pad feeds the three M9 straps of its rail beneath
+# it, which repeat every 8 um and are centred at 11.2 + 8k (VDD) and
+# 7.2 + 8k (VSS) um, so every source lies on a strap's centre line.
 PITCH = 40.0
-FIRST = {"VDD": 20.0, "VSS": 40.0}
+FIRST = {"VDD": (19.2, 20.0), "VSS": (39.2, 40.0)}
 PAD_HALF = 8.0
 STRAP_PITCH = 8.0
 
@@ -34,9 +35,9 @@ def core_box(floorplan):
 def sources(rail, box):
     x_low, y_low, x_high, y_high = box
     points = []
-    x = FIRST[rail]
+    x = FIRST[rail][0]
     while x + PAD_HALF <= x_high:
-        y = FIRST[rail]
+        y = FIRST[rail][1]
         while y + PAD_HALF <= y_high:
             if x - PAD_HALF >= x_low and y - PAD_HALF >= y_low:
                 points += [(x + offset, y) for offset in (-STRAP_PITCH, 0.0, STRAP_PITCH)]

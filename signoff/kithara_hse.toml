@@ -114,73 +114,74 @@ stage = "layout"
 reason = "scan flops replace the plain ones after synthesis and the chains are stitched in placement; scan_mode low selects the functional clocks and resets"
 
 # POWER GRID
-# Bumps at a 40 um pitch for each rail, VDD at (20 + 40i, 20 + 40j) and VSS
-# at (40 + 40i, 40 + 40j) um. Each 16 um pad feeds the three M9 straps of its
-# rail beneath it.
+# Bumps at a 40 um pitch for each rail, VDD at (19.2 + 40i, 20 + 40j) and
+# VSS at (39.2 + 40i, 40 + 40j) um. Each 16 um pad feeds the three M9 straps
+# of its rail beneath it, at their centre lines. flow/power_sources.py
+# writes the two lists from the floorplan.
 [power]
 sources.VDD = [
-  ["M9", 12.0, 20.0], ["M9", 20.0, 20.0], ["M9", 28.0, 20.0], ["M9", 12.0, 60.0],
-  ["M9", 20.0, 60.0], ["M9", 28.0, 60.0], ["M9", 12.0, 100.0], ["M9", 20.0, 100.0],
-  ["M9", 28.0, 100.0], ["M9", 12.0, 140.0], ["M9", 20.0, 140.0], ["M9", 28.0, 140.0],
-  ["M9", 12.0, 180.0], ["M9", 20.0, 180.0], ["M9", 28.0, 180.0], ["M9", 52.0, 20.0],
-  ["M9", 60.0, 20.0], ["M9", 68.0, 20.0], ["M9", 52.0, 60.0], ["M9", 60.0, 60.0],
-  ["M9", 68.0, 60.0], ["M9", 52.0, 100.0], ["M9", 60.0, 100.0], ["M9", 68.0, 100.0],
-  ["M9", 52.0, 140.0], ["M9", 60.0, 140.0], ["M9", 68.0, 140.0], ["M9", 52.0, 180.0],
-  ["M9", 60.0, 180.0], ["M9", 68.0, 180.0], ["M9", 92.0, 20.0], ["M9", 100.0, 20.0],
-  ["M9", 108.0, 20.0], ["M9", 92.0, 60.0], ["M9", 100.0, 60.0], ["M9", 108.0, 60.0],
-  ["M9", 92.0, 100.0], ["M9", 100.0, 100.0], ["M9", 108.0, 100.0], ["M9", 92.0, 140.0],
-  ["M9", 100.0, 140.0], ["M9", 108.0, 140.0], ["M9", 92.0, 180.0], ["M9", 100.0, 180.0],
-  ["M9", 108.0, 180.0], ["M9", 132.0, 20.0], ["M9", 140.0, 20.0], ["M9", 148.0, 20.0],
-  ["M9", 132.0, 60.0], ["M9", 140.0, 60.0], ["M9", 148.0, 60.0], ["M9", 132.0, 100.0],
-  ["M9", 140.0, 100.0], ["M9", 148.0, 100.0], ["M9", 132.0, 140.0], ["M9", 140.0, 140.0],
-  ["M9", 148.0, 140.0], ["M9", 132.0, 180.0], ["M9", 140.0, 180.0], ["M9", 148.0, 180.0],
-  ["M9", 172.0, 20.0], ["M9", 180.0, 20.0], ["M9", 188.0, 20.0], ["M9", 172.0, 60.0],
-  ["M9", 180.0, 60.0], ["M9", 188.0, 60.0], ["M9", 172.0, 100.0], ["M9", 180.0, 100.0],
-  ["M9", 188.0, 100.0], ["M9", 172.0, 140.0], ["M9", 180.0, 140.0], ["M9", 188.0, 140.0],
-  ["M9", 172.0, 180.0], ["M9", 180.0, 180.0], ["M9", 188.0, 180.0], ["M9", 212.0, 20.0],
-  ["M9", 220.0, 20.0], ["M9", 228.0, 20.0], ["M9", 212.0, 60.0], ["M9", 220.0, 60.0],
-  ["M9", 228.0, 60.0], ["M9", 212.0, 100.0], ["M9", 220.0, 100.0], ["M9", 228.0, 100.0],
-  ["M9", 212.0, 140.0], ["M9", 220.0, 140.0], ["M9", 228.0, 140.0], ["M9", 212.0, 180.0],
-  ["M9", 220.0, 180.0], ["M9", 228.0, 180.0], ["M9", 252.0, 20.0], ["M9", 260.0, 20.0],
-  ["M9", 268.0, 20.0], ["M9", 252.0, 60.0], ["M9", 260.0, 60.0], ["M9", 268.0, 60.0],
-  ["M9", 252.0, 100.0], ["M9", 260.0, 100.0], ["M9", 268.0, 100.0], ["M9", 252.0, 140.0],
-  ["M9", 260.0, 140.0], ["M9", 268.0, 140.0], ["M9", 252.0, 180.0], ["M9", 260.0, 180.0],
-  ["M9", 268.0, 180.0], ["M9", 292.0, 20.0], ["M9", 300.0, 20.0], ["M9", 308.0, 20.0],
-  ["M9", 292.0, 60.0], ["M9", 300.0, 60.0], ["M9", 308.0, 60.0], ["M9", 292.0, 100.0],
-  ["M9", 300.0, 100.0], ["M9", 308.0, 100.0], ["M9", 292.0, 140.0], ["M9", 300.0, 140.0],
-  ["M9", 308.0, 140.0], ["M9", 292.0, 180.0], ["M9", 300.0, 180.0], ["M9", 308.0, 180.0],
+  ["M9", 11.2, 20.0], ["M9", 19.2, 20.0], ["M9", 27.2, 20.0], ["M9", 11.2, 60.0],
+  ["M9", 19.2, 60.0], ["M9", 27.2, 60.0], ["M9", 11.2, 100.0], ["M9", 19.2, 100.0],
+  ["M9", 27.2, 100.0], ["M9", 11.2, 140.0], ["M9", 19.2, 140.0], ["M9", 27.2, 140.0],
+  ["M9", 11.2, 180.0], ["M9", 19.2, 180.0], ["M9", 27.2, 180.0], ["M9", 51.2, 20.0],
+  ["M9", 59.2, 20.0], ["M9", 67.2, 20.0], ["M9", 51.2, 60.0], ["M9", 59.2, 60.0],
+  ["M9", 67.2, 60.0], ["M9", 51.2, 100.0], ["M9", 59.2, 100.0], ["M9", 67.2, 100.0],
+  ["M9", 51.2, 140.0], ["M9", 59.2, 140.0], ["M9", 67.2, 140.0], ["M9", 51.2, 180.0],
+  ["M9", 59.2, 180.0], ["M9", 67.2, 180.0], ["M9", 91.2, 20.0], ["M9", 99.2, 20.0],
+  ["M9", 107.2, 20.0], ["M9", 91.2, 60.0], ["M9", 99.2, 60.0], ["M9", 107.2, 60.0],
+  ["M9", 91.2, 100.0], ["M9", 99.2, 100.0], ["M9", 107.2, 100.0], ["M9", 91.2, 140.0],
+  ["M9", 99.2, 140.0], ["M9", 107.2, 140.0], ["M9", 91.2, 180.0], ["M9", 99.2, 180.0],
+  ["M9", 107.2, 180.0], ["M9", 131.2, 20.0], ["M9", 139.2, 20.0], ["M9", 147.2, 20.0],
+  ["M9", 131.2, 60.0], ["M9", 139.2, 60.0], ["M9", 147.2, 60.0], ["M9", 131.2, 100.0],
+  ["M9", 139.2, 100.0], ["M9", 147.2, 100.0], ["M9", 131.2, 140.0], ["M9", 139.2, 140.0],
+  ["M9", 147.2, 140.0], ["M9", 131.2, 180.0], ["M9", 139.2, 180.0], ["M9", 147.2, 180.0],
+  ["M9", 171.2, 20.0], ["M9", 179.2, 20.0], ["M9", 187.2, 20.0], ["M9", 171.2, 60.0],
+  ["M9", 179.2, 60.0], ["M9", 187.2, 60.0], ["M9", 171.2, 100.0], ["M9", 179.2, 100.0],
+  ["M9", 187.2, 100.0], ["M9", 171.2, 140.0], ["M9", 179.2, 140.0], ["M9", 187.2, 140.0],
+  ["M9", 171.2, 180.0], ["M9", 179.2, 180.0], ["M9", 187.2, 180.0], ["M9", 211.2, 20.0],
+  ["M9", 219.2, 20.0], ["M9", 227.2, 20.0], ["M9", 211.2, 60.0], ["M9", 219.2, 60.0],
+  ["M9", 227.2, 60.0], ["M9", 211.2, 100.0], ["M9", 219.2, 100.0], ["M9", 227.2, 100.0],
+  ["M9", 211.2, 140.0], ["M9", 219.2, 140.0], ["M9", 227.2, 140.0], ["M9", 211.2, 180.0],
+  ["M9", 219.2, 180.0], ["M9", 227.2, 180.0], ["M9", 251.2, 20.0], ["M9", 259.2, 20.0],
+  ["M9", 267.2, 20.0], ["M9", 251.2, 60.0], ["M9", 259.2, 60.0], ["M9", 267.2, 60.0],
+  ["M9", 251.2, 100.0], ["M9", 259.2, 100.0], ["M9", 267.2, 100.0], ["M9", 251.2, 140.0],
+  ["M9", 259.2, 140.0], ["M9", 267.2, 140.0], ["M9", 251.2, 180.0], ["M9", 259.2, 180.0],
+  ["M9", 267.2, 180.0], ["M9", 291.2, 20.0], ["M9", 299.2, 20.0], ["M9", 307.2, 20.0],
+  ["M9", 291.2, 60.0], ["M9", 299.2, 60.0], ["M9", 307.2, 60.0], ["M9", 291.2, 100.0],
+  ["M9", 299.2, 100.0], ["M9", 307.2, 100.0], ["M9", 291.2, 140.0], ["M9", 299.2, 140.0],
+  ["M9", 307.2, 140.0], ["M9", 291.2, 180.0], ["M9", 299.2, 180.0], ["M9", 307.2, 180.0],
 ]
 sources.VSS = [
-  ["M9", 32.0, 40.0], ["M9", 40.0, 40.0], ["M9", 48.0, 40.0], ["M9", 32.0, 80.0],
-  ["M9", 40.0, 80.0], ["M9", 48.0, 80.0], ["M9", 32.0, 120.0], ["M9", 40.0, 120.0],
-  ["M9", 48.0, 120.0], ["M9", 32.0, 160.0], ["M9", 40.0, 160.0], ["M9", 48.0, 160.0],
-  ["M9", 32.0, 200.0], ["M9", 40.0, 200.0], ["M9", 48.0, 200.0], ["M9", 72.0, 40.0],
-  ["M9", 80.0, 40.0], ["M9", 88.0, 40.0], ["M9", 72.0, 80.0], ["M9", 80.0, 80.0],
-  ["M9", 88.0, 80.0], ["M9", 72.0, 120.0], ["M9", 80.0, 120.0], ["M9", 88.0, 120.0],
-  ["M9", 72.0, 160.0], ["M9", 80.0, 160.0], ["M9", 88.0, 160.0], ["M9", 72.0, 200.0],
-  ["M9", 80.0, 200.0], ["M9", 88.0, 200.0], ["M9", 112.0, 40.0], ["M9", 120.0, 40.0],
-  ["M9", 128.0, 40.0], ["M9", 112.0, 80.0], ["M9", 120.0, 80.0], ["M9", 128.0, 80.0],
-  ["M9", 112.0, 120.0], ["M9", 120.0, 120.0], ["M9", 128.0, 120.0], ["M9", 112.0, 160.0],
-  ["M9", 120.0, 160.0], ["M9", 128.0, 160.0], ["M9", 112.0, 200.0], ["M9", 120.0, 200.0],
-  ["M9", 128.0, 200.0], ["M9", 152.0, 40.0], ["M9", 160.0, 40.0], ["M9", 168.0, 40.0],
-  ["M9", 152.0, 80.0], ["M9", 160.0, 80.0], ["M9", 168.0, 80.0], ["M9", 152.0, 120.0],
-  ["M9", 160.0, 120.0], ["M9", 168.0, 120.0], ["M9", 152.0, 160.0], ["M9", 160.0, 160.0],
-  ["M9", 168.0, 160.0], ["M9", 152.0, 200.0], ["M9", 160.0, 200.0], ["M9", 168.0, 200.0],
-  ["M9", 192.0, 40.0], ["M9", 200.0, 40.0], ["M9", 208.0, 40.0], ["M9", 192.0, 80.0],
-  ["M9", 200.0, 80.0], ["M9", 208.0, 80.0], ["M9", 192.0, 120.0], ["M9", 200.0, 120.0],
-  ["M9", 208.0, 120.0], ["M9", 192.0, 160.0], ["M9", 200.0, 160.0], ["M9", 208.0, 160.0],
-  ["M9", 192.0, 200.0], ["M9", 200.0, 200.0], ["M9", 208.0, 200.0], ["M9", 232.0, 40.0],
-  ["M9", 240.0, 40.0], ["M9", 248.0, 40.0], ["M9", 232.0, 80.0], ["M9", 240.0, 80.0],
-  ["M9", 248.0, 80.0], ["M9", 232.0, 120.0], ["M9", 240.0, 120.0], ["M9", 248.0, 120.0],
-  ["M9", 232.0, 160.0], ["M9", 240.0, 160.0], ["M9", 248.0, 160.0], ["M9", 232.0, 200.0],
-  ["M9", 240.0, 200.0], ["M9", 248.0, 200.0], ["M9", 272.0, 40.0], ["M9", 280.0, 40.0],
-  ["M9", 288.0, 40.0], ["M9", 272.0, 80.0], ["M9", 280.0, 80.0], ["M9", 288.0, 80.0],
-  ["M9", 272.0, 120.0], ["M9", 280.0, 120.0], ["M9", 288.0, 120.0], ["M9", 272.0, 160.0],
-  ["M9", 280.0, 160.0], ["M9", 288.0, 160.0], ["M9", 272.0, 200.0], ["M9", 280.0, 200.0],
-  ["M9", 288.0, 200.0], ["M9", 312.0, 40.0], ["M9", 320.0, 40.0], ["M9", 328.0, 40.0],
-  ["M9", 312.0, 80.0], ["M9", 320.0, 80.0], ["M9", 328.0, 80.0], ["M9", 312.0, 120.0],
-  ["M9", 320.0, 120.0], ["M9", 328.0, 120.0], ["M9", 312.0, 160.0], ["M9", 320.0, 160.0],
-  ["M9", 328.0, 160.0], ["M9", 312.0, 200.0], ["M9", 320.0, 200.0], ["M9", 328.0, 200.0],
+  ["M9", 31.2, 40.0], ["M9", 39.2, 40.0], ["M9", 47.2, 40.0], ["M9", 31.2, 80.0],
+  ["M9", 39.2, 80.0], ["M9", 47.2, 80.0], ["M9", 31.2, 120.0], ["M9", 39.2, 120.0],
+  ["M9", 47.2, 120.0], ["M9", 31.2, 160.0], ["M9", 39.2, 160.0], ["M9", 47.2, 160.0],
+  ["M9", 31.2, 200.0], ["M9", 39.2, 200.0], ["M9", 47.2, 200.0], ["M9", 71.2, 40.0],
+  ["M9", 79.2, 40.0], ["M9", 87.2, 40.0], ["M9", 71.2, 80.0], ["M9", 79.2, 80.0],
+  ["M9", 87.2, 80.0], ["M9", 71.2, 120.0], ["M9", 79.2, 120.0], ["M9", 87.2, 120.0],
+  ["M9", 71.2, 160.0], ["M9", 79.2, 160.0], ["M9", 87.2, 160.0], ["M9", 71.2, 200.0],
+  ["M9", 79.2, 200.0], ["M9", 87.2, 200.0], ["M9", 111.2, 40.0], ["M9", 119.2, 40.0],
+  ["M9", 127.2, 40.0], ["M9", 111.2, 80.0], ["M9", 119.2, 80.0], ["M9", 127.2, 80.0],
+  ["M9", 111.2, 120.0], ["M9", 119.2, 120.0], ["M9", 127.2, 120.0], ["M9", 111.2, 160.0],
+  ["M9", 119.2, 160.0], ["M9", 127.2, 160.0], ["M9", 111.2, 200.0], ["M9", 119.2, 200.0],
+  ["M9", 127.2, 200.0], ["M9", 151.2, 40.0], ["M9", 159.2, 40.0], ["M9", 167.2, 40.0],
+  ["M9", 151.2, 80.0], ["M9", 159.2, 80.0], ["M9", 167.2, 80.0], ["M9", 151.2, 120.0],
+  ["M9", 159.2, 120.0], ["M9", 167.2, 120.0], ["M9", 151.2, 160.0], ["M9", 159.2, 160.0],
+  ["M9", 167.2, 160.0], ["M9", 151.2, 200.0], ["M9", 159.2, 200.0], ["M9", 167.2, 200.0],
+  ["M9", 191.2, 40.0], ["M9", 199.2, 40.0], ["M9", 207.2, 40.0], ["M9", 191.2, 80.0],
+  ["M9", 199.2, 80.0], ["M9", 207.2, 80.0], ["M9", 191.2, 120.0], ["M9", 199.2, 120.0],
+  ["M9", 207.2, 120.0], ["M9", 191.2, 160.0], ["M9", 199.2, 160.0], ["M9", 207.2, 160.0],
+  ["M9", 191.2, 200.0], ["M9", 199.2, 200.0], ["M9", 207.2, 200.0], ["M9", 231.2, 40.0],
+  ["M9", 239.2, 40.0], ["M9", 247.2, 40.0], ["M9", 231.2, 80.0], ["M9", 239.2, 80.0],
+  ["M9", 247.2, 80.0], ["M9", 231.2, 120.0], ["M9", 239.2, 120.0], ["M9", 247.2, 120.0],
+  ["M9", 231.2, 160.0], ["M9", 239.2, 160.0], ["M9", 247.2, 160.0], ["M9", 231.2, 200.0],
+  ["M9", 239.2, 200.0], ["M9", 247.2, 200.0], ["M9", 271.2, 40.0], ["M9", 279.2, 40.0],
+  ["M9", 287.2, 40.0], ["M9", 271.2, 80.0], ["M9", 279.2, 80.0], ["M9", 287.2, 80.0],
+  ["M9", 271.2, 120.0], ["M9", 279.2, 120.0], ["M9", 287.2, 120.0], ["M9", 271.2, 160.0],
+  ["M9", 279.2, 160.0], ["M9", 287.2, 160.0], ["M9", 271.2, 200.0], ["M9", 279.2, 200.0],
+  ["M9", 287.2, 200.0], ["M9", 311.2, 40.0], ["M9", 319.2, 40.0], ["M9", 327.2, 40.0],
+  ["M9", 311.2, 80.0], ["M9", 319.2, 80.0], ["M9", 327.2, 80.0], ["M9", 311.2, 120.0],
+  ["M9", 319.2, 120.0], ["M9", 327.2, 120.0], ["M9", 311.2, 160.0], ["M9", 319.2, 160.0],
+  ["M9", 327.2, 160.0], ["M9", 311.2, 200.0], ["M9", 319.2, 200.0], ["M9", 327.2, 200.0],
 ]
 
 [[allow]]
