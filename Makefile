@@ -115,7 +115,7 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 
 # CHECKS ON THE PLACED DESIGN
 early: global_place
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb
+	signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS) -j $(NUM_CORES) --early $(RESULTS)/3_3_place_gp.odb
 
 # Timing of each mode on the database of one stage, global placement unless
 # STAGE names another (make timing STAGE=3_place).
@@ -153,7 +153,7 @@ PARASITICS ?= build/signoff/$(DESIGN)/parasitics
 FINAL_ODB = $(RESULTS)/6_final.odb
 
 .PHONY: check-clock check-clock-pins check-cells check-final check-scan check-function handoff \
-	faults-clock faults-cells
+	check-model faults-clock faults-cells
 
 check-clock:
 	SLOW_LIBS='$(call corner_libs,SLOW)' FAST_LIBS='$(call corner_libs,FAST)' \
@@ -182,6 +182,12 @@ handoff:
 		RESULTS=$(RESULTS) SPEF_DIR=$(PARASITICS) OUT=$(BUILD_DIR)/handoff \
 		THREADS=$(NUM_CORES) flow/views.sh
 
+# Each timing model of the hand-off against flat timing of the layout.
+check-model:
+	SLOW_LIBS='$(call corner_libs,SLOW)' FAST_LIBS='$(call corner_libs,FAST)' \
+		RESULTS=$(RESULTS) SPEF_DIR=$(PARASITICS) MODELS=$(BUILD_DIR)/handoff \
+		OUT=$(BUILD_DIR)/checks/model THREADS=$(NUM_CORES) checks/model/run.sh
+
 faults-clock:
 	LIBS='$(call corner_libs,SLOW)' ODB=$(FINAL_ODB) SPEF=$(PARASITICS)/SS.spef \
 		OUT=$(BUILD_DIR)/faults/clock tests/faults/clock/run.sh
@@ -190,11 +196,15 @@ faults-cells:
 	ODB=$(FINAL_ODB) OUT=$(BUILD_DIR)/faults/cells tests/faults/cells/run.sh
 
 # Every check runs even after one has failed, and any failure fails the run.
+# The views are written first, from a run of sign-off's extraction alone, so
+# that the full run compares the committed views with fresh ones.
 signoff: finish
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS) --only parasitics --out $(BUILD_DIR)/signoff_parasitics || status=1; \
+	$(MAKE) --no-print-directory handoff PARASITICS=$(BUILD_DIR)/signoff_parasitics/parasitics || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS) -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory -k check-clock check-cells check-final check-scan \
-		check-function handoff || status=1; \
+		check-function check-model || status=1; \
 	exit $$status
 
 clean:

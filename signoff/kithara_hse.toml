@@ -65,6 +65,18 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
+# HAND-OFF VIEWS
+# The abstract and the timing model of each mode and corner are committed
+# under views/ for chip integration, and must equal what make handoff writes
+# from the final layout.
+[[rebuilt]]
+committed = "views/kithara_hse.lef"
+built = "$results/../../../../handoff/kithara_hse.lef"
+
+[[rebuilt]]
+committed = "views/kithara_hse_*.lib"
+built = "$results/../../../../handoff/kithara_hse_*.lib"
+
 # MACROS
 [[macro]]
 name = "fakeregfile_64x64"

@@ -1,0 +1,22 @@
+foreach name {LIBS MODEL WRAPPER OUT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "FAIL: $name is not set"
+    exit 1
+  }
+}
+source [file join [file dirname [info script]] figures.tcl]
+
+# The kit's libraries give the port drivers, the model gives the block.
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_liberty $::env(MODEL)
+read_verilog [file join $::env(WRAPPER) wrapper.v]
+link_design kithara_hse_wrapper
+
+# The flat session's port constraints, drivers on the clock ports included.
+source [file join $::env(WRAPPER) wrapper.sdc]
+set_propagated_clock [all_clocks]
+
+write_port_slacks [file join $::env(OUT) model_slacks.txt]
+puts "PASS: model slacks written"
