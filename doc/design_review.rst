@@ -283,13 +283,26 @@ testbench runs.
        the realigner's taps that policy has not already marked as aborted a
        cycle earlier. The realigner's record end count matters only where
        the start beat is missing from its tap, which the window gate
-       prevents.
+       prevents. Three more sit in the line buffer. Its read-bank hint only
+       steers which bank a stored line goes to, and a wrong hint blocks the
+       next read, which costs a cycle on the write port only when no new
+       line stands in for it. Its full flag and header room test for bank 1
+       act only when a bank is nearly full. With the write port held for 400
+       to 1,500 cycles under long and split packets, probes outside the
+       bench saw bank 0 reach 53 to 57 of its 64 rows and bank 1 41 to 45
+       in sixteen runs, because the line credit stops the FIFO reads while
+       13 rows plus the lines of the beats in the taps are still free.
      - minor
-     - None: each is redundant logic kept for clarity, and the RTL is not
-       changed to remove a mutant. Two further survivors, the line buffer's
-       full flag and bank-room select, need bank 1 to fill, which no run has
-       reached yet.
-     - mutant runs of ``signoff`` (``signoff/pending``)
+     - None for the four, since each is redundant logic kept for clarity,
+       and the RTL is not changed to remove a mutant. The read-bank hint is
+       caught by the held-port phase of ``+test=backpressure``, which
+       requires the port to take a line in every cycle while lines wait.
+       The full flag and the room test for bank 1 stay open. No sequence
+       that we found fills a bank past 57 rows, so the flag never rises,
+       and in every run a wrong room test changed at most the order of
+       write requests, which the interface note leaves free.
+     - mutant runs of ``signoff`` (``signoff/pending``),
+       ``+test=backpressure``
    * - 29
      - From a random power-up state the synthesised netlist offered a
        completion and a write request in its first two core cycles, before

@@ -900,16 +900,19 @@ The bench has twelve runs, named after their plusargs:
        power activity. It prints no rate figure.
    * - ``+test=beats``, ``+test=packets``, ``+test=lines``
      - saturating runs with ``rx_clk`` at 0.8 ns, faster than ``core_clk``,
-       and every ready high. Each prints its figure for the goal of 0.995.
-       ``beats`` sends packets of up to 1,500 bytes, and ``lines`` checks
-       that ``s_axis_tready`` holds the MAC back.
+       and every ready high. Each prints its figure and fails below the goal
+       of 0.995. ``beats`` sends packets of up to 1,500 bytes, and ``lines``
+       checks that ``s_axis_tready`` holds the MAC back.
    * - ``+test=backpressure``
      - random ready on every port with responses of up to 20 cycles and
        drops, then completions held behind an open header line so that
        later packets take the high completion records, while the write
        port stalls for 6 cycles whenever it has just run dry, then buffer
        responses fixed at 8 and 16 cycles, printing packets per cycle and
-       requiring one per cycle at 8
+       requiring one per cycle at 8, and last the write port held for 500
+       cycles under long and split packets until the line credit holds the
+       MAC back, after which the port must take a line in every cycle up to
+       the MAC's last beat
    * - ``+test=reset_rx``
      - rx resets in mid-packet and at a random point, with the MAC
        restarting at a new packet, checking the truncated status

@@ -553,6 +553,8 @@ module kithara_hse_tb;
   endtask
 
   // SATURATING RUNS
+  localparam real RATE_GOAL = 0.995;
+
   // The MAC runs faster than the core, every ready is high and every
   // response comes in the cycle after its request, so the FIFO stays full.
   task automatic saturate();
@@ -593,6 +595,7 @@ module kithara_hse_tb;
     // write line, so beats per cycle is write handshakes per core cycle.
     measure("beats", 0, 300, 1000, rate, beats);
     $display("FIGURE beats_per_cycle %0.4f", rate);
+    check(rate >= RATE_GOAL, $sformatf("beats: %0.4f beats per cycle, below %0.3f", rate, RATE_GOAL));
     $display("beats accepted on s_axis per core cycle in the window: %0.4f", ratio(beats, 1000));
     drain("beats");
   endtask
@@ -612,6 +615,7 @@ module kithara_hse_tb;
     // threshold, so that each one fills exactly one header line.
     measure("packets", 1, 200, 1000, rate, beats);
     $display("FIGURE packets_per_cycle %0.4f", rate);
+    check(rate >= RATE_GOAL, $sformatf("packets: %0.4f packets per cycle, below %0.3f", rate, RATE_GOAL));
     drain("packets");
   endtask
 
@@ -642,6 +646,7 @@ module kithara_hse_tb;
       end
     join
     $display("FIGURE lines_per_cycle %0.4f", rate);
+    check(rate >= RATE_GOAL, $sformatf("lines: %0.4f lines per cycle, below %0.3f", rate, RATE_GOAL));
     $display("lines: s_axis_tready held low in %0d of 1000 rx cycles", stalls);
     check(stalls > 0, "lines: the MAC was never held back, so the port was not the bound");
     drain("lines");
@@ -652,6 +657,9 @@ module kithara_hse_tb;
     int queues[$] = '{0, 1, 2, 3, 4, 5};
     int latencies[2] = '{8, 16};
     int held;
+    int mac_stalls;
+    int busy;
+    int idle;
     real rate;
     longint beats;
     for (int q = 0; q < 6; q++)
@@ -729,6 +737,42 @@ module kithara_hse_tb;
       if (latencies[i] <= 8)
         check(rate >= 0.995, $sformatf("one packet per cycle does not hold with %0d-cycle responses", latencies[i]));
     end
+
+    // The write port is held for 500 cycles while long packets and split
+    // packets stream from a MAC faster than the core. Stored lines then fill
+    // the line buffer until its credit stops the FIFO reads and the MAC is
+    // held back. After the release lines wait until the MAC has sent its
+    // last beat, so the port must take a line in every one of those cycles.
+    board.knobs = new();
+    for (int q = 16; q < 20; q++)
+      table_write(q, make_entry(MODE_L4, 0, 0, 0, 0, 0, 0));
+    board.knobs.wr_ready_percent = 0;
+    for (int n = 0; n < 40; n++)
+      send(board.random.chance(50) ? builder.raw(8 + n % 4, board.random.range(200, 1500))
+                                   : make_packet(16 + n % 4, plain_layout(4, 6, board.random.range(100, 1400))));
+    mac_stalls = 0;
+    repeat (500) begin
+      @(posedge core_clk);
+      if (s_axis_tvalid && !s_axis_tready)
+        mac_stalls++;
+    end
+    check(mac_stalls > 0, "bench fault: the held write port never held the MAC back");
+    board.knobs.wr_ready_percent = 100;
+    while (!wr_req_ready)
+      @(posedge core_clk);
+    busy = 0;
+    idle = 0;
+    while (board.mac_queue.size() > 0 || board.mac_beat != 0) begin
+      if (wr_req_valid && wr_req_ready)
+        busy++;
+      else
+        idle++;
+      @(posedge core_clk);
+    end
+    $display("backpressure: %0d lines and %0d idle cycles on the write port from the release to the last MAC beat", busy, idle);
+    check(idle == 0, $sformatf("backpressure: the write port was idle in %0d cycles while lines waited", idle));
+    check(busy >= 100, "bench fault: the MAC ran dry too soon after the held port was released");
+    drain("held write port");
     rx_period = 1.28;
   endtask
 
