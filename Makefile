@@ -205,6 +205,7 @@ signoff: finish
 	signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS) -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory -k check-clock check-cells check-final check-scan \
 		check-function check-model || status=1; \
+	$(MAKE) --no-print-directory stage-times; \
 	exit $$status
 
 clean:
