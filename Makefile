@@ -108,10 +108,35 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# ECO
+# The last timing and electrical misses of the routed layout are repaired on
+# its database, and only the nets that the repair touched are routed again.
+# SPEF_SS and SPEF_FF, when given, replace the first round's own extraction.
+# ECO_ROUNDS (2), ECO_SETUP_PASSES (0 skips setup) and ECO_HOLD_BUFFER_PERCENT
+# limit a trial run.
+INPUTS_eco = flow/eco.tcl
+ECO_SETTINGS = HOLD_SLACK_MARGIN TNS_END_PERCENT RCX_RULES FILL_CELLS FASTROUTE_TCL \
+	MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER DETAILED_ROUTE_END_ITERATION
+.PHONY: eco
+eco: $(RESULTS)/5_4_eco.odb
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
+	$(REPAIR_ENV) $(foreach setting,$(ECO_SETTINGS),$(setting)='$(call orfs_setting,$(setting))') \
+		SPEF_SS='$(SPEF_SS)' SPEF_FF='$(SPEF_FF)' \
+		ODB=$< SDC=$(RESULTS)/5_route.sdc OUT_ODB=$@ OUT_SDC=$(RESULTS)/5_4_eco.sdc \
+		ECO_DIR=$(BUILD_DIR)/objects/asap7/$(DESIGN)/base/eco \
+		$(TIME) openroad -exit -no_splash -threads $(NUM_CORES) flow/eco.tcl \
+		> $(BUILD_DIR)/logs/asap7/$(DESIGN)/base/5_4_eco.log 2>&1
+
 # FINISHING
+# The platform sets no USE_FILL, so the flow's own first finishing step
+# would only copy 5_route.odb and its SDC. The ECO database takes their
+# place, and the flow's report and GDS steps follow.
 finish: $(RESULTS)/6_final.odb
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
-	$(ORFS) do-finish do-gds
+$(RESULTS)/6_final.odb: $(RESULTS)/5_4_eco.odb
+	cp $< $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_final.sdc
+	$(ORFS) do-6_report do-gds
 
 # CHECKS ON THE PLACED DESIGN
 early: global_place

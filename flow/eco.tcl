@@ -1,0 +1,321 @@
+# CORNERS AND CONSTRAINTS
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ODB)
+read_sdc $::env(SDC)
+set sdc_file [open $::env(SDC)]
+set fanout_limited [regexp {set_max_fanout} [read $sdc_file]]
+close $sdc_file
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE)
+# Hold cells, as in the repair after the tree
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
+
+# Routing layers and adjustments, as for the flow's global route
+source $::env(FASTROUTE_TCL)
+
+set block [ord::get_db_block]
+set eco_dir $::env(ECO_DIR)
+file mkdir $eco_dir
+
+# EXTRACTION
+# The technology LEF gives the cuts no resistance, so the extractor would
+# count every via as a short. They take the platform's via values (ohms)
+# here and get their own back before the database is written.
+set cut_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
+set kit_ohms {}
+foreach {layer ohms} $cut_ohms {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  lappend kit_ohms $tech_layer [$tech_layer getResistance]
+  $tech_layer setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+
+# The platform has one set of extraction rules, so both corners read the
+# same SPEF and differ only in their cells. Nets that the repair makes or
+# changes are estimated from placement. With detailed routing as the source
+# the resizer looks for global routes that a routed block no longer has
+# (RSZ-0074 in repair_design on run 12).
+proc read_parasitics {slow fast} {
+  read_spef -corner slow $slow
+  read_spef -corner fast $fast
+  est::set_parasitics_src placement
+}
+
+proc extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::eco_dir/$name.spef
+  write_spef $spef
+  read_parasitics $spef $spef
+}
+
+# TIMING SUMMARY
+proc report_state {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "eco %-16s %-4s setup wns %9.1f tns %11.1f  hold wns %9.1f tns %11.1f ps" \
+      $label $corner \
+      [expr {min(0.0, [sta::worst_slack_scene $scene max]) * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {min(0.0, [sta::worst_slack_scene $scene min]) * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+  }
+  set setup_misses [sta::endpoint_violation_count max]
+  set hold_misses [sta::endpoint_violation_count min]
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  # Neither the constraints nor the libraries set a fanout limit, and on
+  # run 12's routed database this build's fanout count stopped with signal
+  # 11. It is counted only where the SDC sets a limit.
+  set fanout 0
+  if { $::fanout_limited } {
+    set fanout [sta::max_fanout_violation_count]
+  }
+  puts [format "eco %-16s endpoints setup %d hold %d, pins over slew %d capacitance %d fanout %d" \
+    $label $setup_misses $hold_misses $slew $cap $fanout]
+  return [expr {$setup_misses + $hold_misses + $slew + $cap + $fanout}]
+}
+
+# Master, place and connections of every instance, to find what a repair
+# changed.
+proc instance_state {} {
+  set state [dict create]
+  foreach inst [$::block getInsts] {
+    set terms {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" } {
+        lappend terms [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set state [$inst getName] \
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $terms]
+  }
+  return $state
+}
+
+proc destroy_wire {net_name} {
+  set net [$::block findNet $net_name]
+  if { $net eq "NULL" || [$net isSpecial] } {
+    return 0
+  }
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    return 0
+  }
+  odb::dbWire_destroy $wire
+  return 1
+}
+
+# ROUNDS
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+set setup_passes [expr {[info exists ::env(ECO_SETUP_PASSES)] ? $::env(ECO_SETUP_PASSES) : ""}]
+set added 0
+set resized 0
+set removed 0
+set hold_inserted 0
+set router_violations 0
+set routed 0
+
+for {set round 1} {$round <= $rounds} {incr round} {
+  # Parasitics of the routed wires
+  if { $round == 1 && [info exists ::env(SPEF_SS)] && $::env(SPEF_SS) ne "" } {
+    read_parasitics $::env(SPEF_SS) $::env(SPEF_FF)
+  } else {
+    extract round$round
+  }
+  set routed 0
+  set misses [report_state "before round $round"]
+  if { $misses == 0 } {
+    puts "eco round $round: nothing to repair"
+    break
+  }
+
+  remove_fillers
+  set before [instance_state]
+  global_route -start_incremental
+
+  # Slew, capacitance and fanout
+  repair_design -verbose
+
+  # Setup and hold
+  if { $setup_passes eq "" } {
+    repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -verbose
+  } elseif { $setup_passes > 0 } {
+    repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) \
+      -max_passes $setup_passes -verbose
+  }
+  set hold_args [list -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose]
+  if { [info exists ::env(ECO_HOLD_BUFFER_PERCENT)] } {
+    # A capped repair stops with RSZ-0060 at its cap and keeps what it has
+    # inserted.
+    lappend hold_args -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
+    if { [catch { repair_timing {*}$hold_args } message] } {
+      if { ![string match *RSZ-0060* $message] } {
+        error $message
+      }
+      puts "eco round $round: hold repair stopped at its cap ($message)"
+    }
+  } else {
+    repair_timing {*}$hold_args
+  }
+
+  # Hold cells where repair gave up
+  # repair_timing can leave a few hold endpoints in every round (RSZ-0064).
+  # Each gets one HB4 in front of it, where its setup slack (in ps, as the
+  # SDC) can take the cell's delay at SS, up to about 60 ps loaded.
+  set hold_pins {}
+  foreach end [find_timing_paths -path_delay min -slack_max 0 \
+    -group_path_count 500 -endpoint_path_count 1 -sort_by_slack] {
+    lappend hold_pins [get_full_name [$end pin]]
+  }
+  # Path ends die with the next timing update, so setup slack is read only
+  # once every name is in hand.
+  set mended {}
+  foreach name [lsort -unique $hold_pins] {
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      set pin [get_ports $name]
+    }
+    if { [get_property $pin slack_max] >= 60 } {
+      dict set mended $name $pin
+    }
+  }
+  dict for {name pin} $mended {
+    insert_buffer -buffer_cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_L] 0] -load_pins $pin \
+      -buffer_name eco${round}_hold -net_name eco${round}_hold_net
+  }
+  incr hold_inserted [dict size $mended]
+  puts "eco round $round: [dict size $mended] hold cells at [llength [lsort -unique $hold_pins]] leftover endpoints"
+
+  # LEGALIZE NEW AND RESIZED CELLS
+  # Every other cell is LOCKED around the placer, so that only new and
+  # resized cells move, and PLACED again after it.
+  set after [instance_state]
+  set movable {}
+  dict for {name entry} $after {
+    if { ![dict exists $before $name] } {
+      incr added
+      dict set movable $name 1
+    } elseif { [lindex [dict get $before $name] 0] ne [lindex $entry 0] } {
+      incr resized
+      dict set movable $name 1
+    }
+  }
+  dict for {name entry} $before {
+    if { ![dict exists $after $name] } {
+      incr removed
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { ![dict exists $movable [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # NETS TO ROUTE AGAIN
+  # A net is routed again when any instance on it was added, removed,
+  # resized, moved or connected differently.
+  set after [instance_state]
+  set touched {}
+  dict for {name entry} $after {
+    if { [dict exists $before $name] && [dict get $before $name] eq $entry } {
+      continue
+    }
+    foreach {term net} [lindex $entry 3] {
+      dict set touched $net 1
+    }
+    if { [dict exists $before $name] } {
+      foreach {term net} [lindex [dict get $before $name] 3] {
+        dict set touched $net 1
+      }
+    }
+  }
+  dict for {name entry} $before {
+    if { ![dict exists $after $name] } {
+      foreach {term net} [lindex $entry 3] {
+        dict set touched $net 1
+      }
+    }
+  }
+  set destroyed 0
+  foreach net [dict keys $touched] {
+    incr destroyed [destroy_wire $net]
+  }
+  puts "eco round $round: [dict size $touched] nets touched, $destroyed wires destroyed"
+
+  global_route -end_incremental
+
+  # DETAILED ROUTE
+  # A routed block's ECO route can stop with DRT-1231 on a pin of a net that
+  # the repair never touched. Those nets lose their wires too and the router
+  # runs again.
+  set drc_report $eco_dir/round${round}_drc.rpt
+  set route_args [list -output_drc $drc_report -verbose 1 \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+  for {set attempt 1} {1} {incr attempt} {
+    set route_log $eco_dir/round${round}_route$attempt.log
+    if { ![catch { tee -file $route_log "detailed_route $route_args" } message] } {
+      break
+    }
+    set log_file [open $route_log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log_file]]
+    close $log_file
+    if { $pins eq "" || $attempt == 3 } {
+      error "eco round $round: detailed_route failed: $message"
+    }
+    foreach {match pin} $pins {
+      set inst [$block findInst [file dirname $pin]]
+      if { $inst ne "NULL" } {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if { $net ne "NULL" } {
+            destroy_wire [$net getName]
+          }
+        }
+      }
+    }
+    puts "eco round $round: DRT-1231 on [expr {[llength $pins] / 2}] pins, routing again"
+  }
+  set report_file [open $drc_report]
+  set router_violations [regexp -all {violation type:} [read $report_file]]
+  close $report_file
+  puts "eco round $round: $router_violations router violations"
+
+  # Fill and supplies
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  set routed 1
+}
+
+# RESULT
+if { $routed } {
+  extract final
+}
+report_state "after eco"
+puts "eco cells: $added added ($hold_inserted hold cells at leftover endpoints), $resized resized, $removed removed"
+puts "eco router violations: $router_violations"
+if { ![design_is_routed -verbose] } {
+  error "eco: unrouted nets"
+}
+
+foreach {tech_layer ohms} $kit_ohms {
+  $tech_layer setResistance $ohms
+}
+write_db $::env(OUT_ODB)
+file copy -force $::env(SDC) $::env(OUT_SDC)
