@@ -705,33 +705,94 @@ each rail.
 Clock trees and scan
 --------------------
 
-Each controller is placed by script next to its clock pin. The tree trunk
-runs on M6 and M7 with a non-default rule, and clock wires are estimated at M5
-resistance. The 350 ps insertion budget runs from the pin through the
-controller to the flops. Two AND-OR levels and a pulse gate cost 80 to 105 ps
-at SS in LVT, and an LVT tree to the far corner of ``core_clk`` about 300 ps,
-which together exceed the budget. The controllers and clock buffers are
-therefore SLVT cells named explicitly, the functional path through each
-controller is kept to one AND-OR level, and flops and logic stay LVT.
+Each controller is placed by script next to its clock pin and is built of
+SLVT cells. Its functional path is one AND-OR gate (``AO211x2`` in ``occ_rx``
+and ``occ_core``, ``AO22x2`` in ``cfg_clock_ctrl``), and in ``capture`` the
+pulse gate (``ICGx2``) comes before it. The controllers' own flops sit behind
+one buffer on their clock port, while the pulse and scan gates take the port
+directly.
+
+The domain trees are built by the tree stage's own script rather than by the
+CTS tool. Every flop of a domain, gated or free, and every macro clock pin
+reaches its controller through the same number of cells:
+
+- a leaf driver, which is the register's clock gate copy (an ``ICGx4`` for
+  at most 16 registers within a 50 um half-perimeter), a ``BUFx6f`` for each
+  group of at most 16 free registers within 50 um (``BUFx4`` for 8 or fewer),
+  or a ``BUFx4`` beside the macro clock pin;
+- buffer levels with each buffer at the centre of its group: at most 16 leaf
+  drivers within 50 um under a ``BUFx16f``, then ``BUFx24`` levels of at most
+  8 within 100 um, 4 within 160 um and 2, up to a single root;
+- one ``BUFx24`` beside the controller, which drives the wire to the root and
+  keeps the AND-OR gate's load small.
+
+Groups are formed by halving at the median of the longer side. After the tree
+is built, every branch whose flops all arrive more than 40 ps before the
+latest flop of its group (``rx_clk`` alone, ``core_clk`` with ``cfg_clk``) is
+delayed by a chain of ``BUFx2`` ahead of its driver, and the ``cfg_clk`` tree
+is delayed at its head to at least the mean ``core_clk`` arrival. Without that
+last step the skew of ``core_clk`` with ``cfg_clk`` reached 93.6 ps in
+``shift`` at FF. Clock nets are estimated at M5 resistance in the tree stage,
+and no layer range or non-default rule is set for them.
+
+The latest ``core_clk`` flop in ``capture`` at SS, with the 5% late derate and
+estimated wires, on the placement of the 333.72 x 208.44 um core. Each cell's
+own load is given, and each delay includes the wire ahead of the cell.
 
 .. list-table::
    :header-rows: 1
 
-   * - part of the insertion delay
-     - budget
-   * - controller, functional branch, SLVT
-     - 70 ps
-   * - tree from the controller to the farthest core flop (about 300 um), SLVT
-     - 250 ps
-   * - margin
-     - 30 ps
+   * - stage
+     - cell
+     - delay (ps)
+     - arrival (ps)
+   * - clock pin to the controller
+     -
+     - 9.7
+     - 9.7
+   * - pulse gate (``capture`` only)
+     - ``ICGx2``
+     - 16.3
+     - 26.0
+   * - controller output
+     - ``AO211x2``
+     - 25.2
+     - 51.2
+   * - head buffer beside the controller (101 um to the root)
+     - ``BUFx24``
+     - 26.3
+     - 77.5
+   * - root (2 loads, 141 um)
+     - ``BUFx24``
+     - 53.3
+     - 130.8
+   * - four levels (2, 2, 4 and 8 loads, 72 to 100 um each)
+     - ``BUFx24``
+     - 164.2
+     - 295.0
+   * - lowest level (16 loads, 33 um)
+     - ``BUFx16f``
+     - 41.3
+     - 336.3
+   * - clock gate copy (16 flops, 46 um)
+     - ``ICGx4``
+     - 53.4
+     - 389.7
+   * - flop clock pin
+     -
+     - 4.8
+     - 394.5
 
-These are estimates, and a trial tree before RTL freeze confirms them. The
-``rx_clk`` domain is small and near its pin, so its tree is far shallower.
-The ``cfg_clk`` tree is built to the ``core_clk`` tree's latency so that skew
-between them stays within 80 ps at both corners. Macro clock pins are hung on
-the register tree after CTS. The SLVT cells of the trees are a few hundred
-against the 28% ceiling (about 14,000 cells).
+The far corners lie about 375 um from the ``core_clk`` pin at the middle of
+the north edge. The latest flop is 45 ps over the 350 ps budget in
+``capture`` and 36 ps over it in ``func``. Trial trees with one or two
+levels fewer or one more, and one built of inverters, landed between 399 and
+408 ps in ``capture`` before balancing, because much of each upper level's
+delay is wire at M5 resistance (with M6 resistance the same tree came out
+17 ps earlier). The ``rx_clk`` tree reaches its latest flop at 294 ps in
+``capture``. The clock trees and gate copies hold
+about 4,450 SLVT cells, and the block about 13,500 of its 154,600 cells,
+against the 28% ceiling.
 
 There are 16 scan chains, balanced within 5% and stitched by placement. A
 chain that changes clock domain does so through a lockup latch. No chain ends

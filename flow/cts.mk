@@ -1,15 +1,14 @@
 # CLOCK TREE
-# SLVT buffers for the tree. Timing repair waits until the SDC has been read
-# again with the tree built, since the port budgets follow its latency.
+# The domain trees are built by the post hook (flow/cts_post.tcl). TritonCTS
+# is given only the nets of the controllers' own registers, which the pre
+# hook puts behind a buffer on each clock port. Its clock net repair is left
+# off, because it also buffered the unbuilt domain nets (run 20). Timing
+# repair waits until the SDC has been read again with the tree built, since
+# the port budgets follow its latency.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
-# One tree per controller output, with clock gates and registers as sinks of
-# the same tree and no tree below any gate (the gates are split to small
-# groups in the pre hook). The builder's own delay chains between a gate tree
-# and a register tree cost 170 to 300 ps and are left out, and the post hook
-# balances the branches instead.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
-	-buf_list {$(CTS_BUF_LIST)} -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-	-clk_nets {rx_tree_clk core_tree_clk cfg_tree_clk}
+export CTS_ARGS = -sink_clustering_enable -no_insertion_delay -dont_use_dummy_load \
+	-buf_list {$(CTS_BUF_LIST)} \
+	-clk_nets {clock_port_rx_clk_net clock_port_core_clk_net clock_port_cfg_clk_net}
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,55 +1,115 @@
-# MACRO CLOCK PINS
+# CLOCK TREES
+# The domain trees are built here rather than by TritonCTS, whose H-tree of
+# binary BUFx8 levels put 11 cells and 469 ps between the core clock pin and
+# the latest flop (run 19). Every register, gated or free, and every macro
+# clock pin passes the same number of cells:
+# - a leaf driver: its clock gate copy, a buffer for each group of free
+#   registers, or a buffer beside the macro pin;
+# - buffer levels, each buffer at the centre of its group, up to one root;
+# - a head buffer beside the controller, which drives the wire to the root.
 set block [ord::get_db_block]
-set leaves_of_net [dict create]
-foreach {name registers} $::macro_clock_registers {
-  set leaves {}
-  foreach register $registers {
-    set leaf [[[$block findInst $register] findITerm CLK] getNet]
-    dict set leaves [$leaf getName] $leaf
-  }
-  dict set leaves_of_net $name [dict values $leaves]
-}
-# Each pin gets a leaf of its own and a buffer beside it. Hung straight on
-# the nearest leaf, four FIFO write clocks shared one leaf of 204 fF, whose
-# 302 ps slew made those pins the latest sinks of rx_clk (134 ps of wire)
-# and left their write data 94 ps short of hold (run 15).
-set macro_clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-set used_leaves [dict create]
-foreach entry $::macro_clock_pins {
-  lassign $entry macro pin original
-  set iterm [[$block findInst $macro] findITerm $pin]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set candidates {}
-  foreach leaf [dict get $leaves_of_net $original] {
-    foreach candidate [$leaf getITerms] {
-      if {[$candidate isOutputSignal]} {
-        lassign [[$candidate getInst] getLocation] x y
-        lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $leaf]
-      }
-    }
-  }
-  set candidates [lsort -integer -index 0 $candidates]
-  set chosen [lindex $candidates 0]
-  foreach candidate $candidates {
-    if {![dict exists $used_leaves [[lindex $candidate 1] getName]]} {
-      set chosen $candidate
-      break
-    }
-  }
-  lassign $chosen distance leaf
-  dict set used_leaves [$leaf getName] 1
 
-  set name [string map {. _ / _ \\ "" [ "" ] ""} $macro]_${pin}
-  set buffer [odb::dbInst_create $block $macro_clock_buffer clock_macro_$name]
-  set buffered [odb::dbNet_create $block clock_macro_${name}_net]
-  $buffered setSigType CLOCK
-  [$buffer findITerm A] connect $leaf
-  [$buffer findITerm Y] connect $buffered
-  $iterm connect $buffered
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "%s/%s hung on %s through %s, driver %.1f um away" $macro $pin [$leaf getName] \
-    [$buffer getName] [ord::dbu_to_microns $distance]]
+proc clock_cell {master name location loads} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return [$inst findITerm A]
+}
+
+proc group_centre {group} {
+  set xs [lmap load $group {lindex $load 1}]
+  set ys [lmap load $group {lindex $load 2}]
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+proc build_clock_tree {domain root_pin} {
+  set block [ord::get_db_block]
+  lassign [split $root_pin /] inst_name pin_name
+  set output [[$block findInst $inst_name] findITerm $pin_name]
+  set root_net [$output getNet]
+
+  # Leaf drivers
+  set drivers {}
+  set free {}
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    lassign [$iterm getAvgXY] found x y
+    if {[string match ICG* [$master getName]]} {
+      lappend drivers [list $iterm $x $y]
+    } elseif {[$master isBlock]} {
+      set name clock_${domain}_macro_[llength $drivers]
+      lappend drivers [list [clock_cell $::tree_macro_cell $name [list $x $y] [list $iterm]] $x $y]
+    } else {
+      lappend free [list $iterm $x $y]
+    }
+  }
+  set index 0
+  foreach group [clock_groups $free $::tree_leaf_size [ord::microns_to_dbu $::tree_leaf_span]] {
+    set location [group_centre $group]
+    set master [expr {[llength $group] > 8 ? $::tree_leaf_cell : $::tree_small_leaf_cell}]
+    set input [clock_cell $master clock_${domain}_leaf_$index $location [lmap load $group {lindex $load 0}]]
+    lappend drivers [list $input {*}$location]
+    incr index
+  }
+  puts "clock tree $domain: [llength $drivers] leaf drivers, $index of them for [llength $free] free registers"
+
+  # Levels
+  set level 0
+  while {[llength $drivers] > 1} {
+    lassign [lindex $::tree_levels [expr {min($level, [llength $::tree_levels] - 1)}]] limit span master
+    set next {}
+    set index 0
+    foreach group [clock_groups $drivers $limit [ord::microns_to_dbu $span]] {
+      set location [group_centre $group]
+      set input [clock_cell $master clock_${domain}_level${level}_$index $location [lmap load $group {lindex $load 0}]]
+      lappend next [list $input {*}$location]
+      incr index
+    }
+    puts "clock tree $domain: level $level, [llength $next] of $master"
+    set drivers $next
+    incr level
+  }
+
+  # Head
+  lassign [lindex $drivers 0] root x y
+  set location [$output getAvgXY]
+  set input [clock_cell $::tree_head_cell clock_${domain}_feed_0 [lrange $location 1 2] [list $root]]
+  $input connect $root_net
+  set distance [expr {abs($x - [lindex $location 1]) + abs($y - [lindex $location 2])}]
+  puts [format "clock tree %s: %d levels, root %.1f um from the controller" $domain $level \
+    [ord::dbu_to_microns $distance]]
+}
+
+# Leaf groups match the clock gate copies of the pre-CTS hook. Each level
+# limits its groups by count and span. Levels of INVx13 were no faster, since
+# their 7.4 fF of input loads the wires more than the 2.3 fF of a BUFx24, and
+# a repeater between the head and the root added delay (run 20). The head
+# keeps the controller's AND-OR gate at about 25 ps.
+set ::tree_leaf_size 16
+set ::tree_leaf_span 50
+set ::tree_leaf_cell BUFx6f_ASAP7_75t_SL
+set ::tree_small_leaf_cell BUFx4_ASAP7_75t_SL
+set ::tree_macro_cell BUFx4_ASAP7_75t_SL
+set ::tree_levels {
+  {16 50 BUFx16f_ASAP7_75t_SL}
+  {8 100 BUFx24_ASAP7_75t_SL}
+  {4 160 BUFx24_ASAP7_75t_SL}
+  {2 250 BUFx24_ASAP7_75t_SL}
+  {2 1000 BUFx24_ASAP7_75t_SL}
+}
+set ::tree_head_cell BUFx24_ASAP7_75t_SL
+foreach {domain root} {rx u_occ_rx.u_clock_out/Y core u_occ_core.u_clock_out/Y cfg u_cfg_clock_ctrl.u_clock_out/Y} {
+  build_clock_tree $domain $root
 }
 global_connect
 detailed_placement
@@ -62,13 +122,13 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # CLOCK BALANCE
-# The tree is built without the builder's own balancing, so the gated and the
-# free registers of a domain, and the small cfg_clk tree, land up to 350 ps
-# apart. Top down, every branch whose registers all arrive early is delayed
-# by a chain of small buffers ahead of its driver, until it lands within
-# 40 ps below the latest arrival of its group (rx_clk alone, core_clk with
-# cfg_clk). One pass only: padding single registers as well, in three
-# passes, raised the latest core arrival from 485 to 758 ps (run 10).
+# The built trees leave the flops of a domain up to about 60 ps apart, and
+# the small cfg_clk tree lands about 250 ps ahead of core_clk (run 20). Top
+# down, every branch whose registers all arrive early is delayed by a chain
+# of small buffers ahead of its driver, until it lands within 40 ps below the
+# latest arrival of its group (rx_clk alone, core_clk with cfg_clk). One pass
+# only: padding single registers as well, in three passes, raised the latest
+# core arrival from 485 to 758 ps (run 10).
 proc clock_arrival {pin} {
   set latest ""
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
@@ -100,7 +160,7 @@ proc clock_subtree {net} {
       if {$arrival ne ""} {
         lappend cells [list register $arrival $pin]
       }
-    } elseif {[regexp {^(BUF|HB)} $master] || ([string match ICG* $master] && $pin eq "CLK")} {
+    } elseif {[regexp {^(BUF|INV|HB)} $master] || ([string match ICG* $master] && $pin eq "CLK")} {
       set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
       set below [[$inst findITerm $output] getNet]
       if {$below eq "NULL"} continue
@@ -194,43 +254,6 @@ set ::clock_sinks [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set ::clock_sinks [sta::sta_to_db_pin $pin] $pin
 }
-# FREE REGISTERS BESIDE CLOCK GATES
-# A leaf that drives clock gate copies as well as free registers reaches
-# the free ones a gate delay before the gated ones, and the branch balance
-# below cannot delay them without delaying the gates too. Run 16 left free
-# registers about 115 ps ahead of gated neighbours, which cost 44 ps of
-# setup at the write-request port and the hold misses along the chains.
-# The free registers of such a leaf are moved behind a buffer of their own.
-set leaf_buffers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set gates 0
-  set registers {}
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-      incr gates
-    } elseif {[dict exists $::clock_sinks $iterm]} {
-      lappend registers [dict get $::clock_sinks $iterm]
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  if {!$gates || ![llength $registers]} continue
-  set location [list [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]] \
-    [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]]
-  set name clock_free_$leaf_buffers
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $registers -location $location \
-    -buffer_name $name -net_name ${name}_net
-  incr leaf_buffers
-}
-estimate_parasitics -placement
-puts "free registers beside clock gates: $leaf_buffers leaves buffered"
-
 set ::clock_balance_cell BUFx2_ASAP7_75t_SL
 set ::clock_balance_count 0
 set ::clock_window 40.0
@@ -239,6 +262,37 @@ sta::worst_slack_cmd max
 balance_clock_group {u_occ_rx.u_clock_out/Y}
 balance_clock_group {u_occ_core.u_clock_out/Y u_cfg_clock_ctrl.u_clock_out/Y}
 estimate_parasitics -placement
+
+# CFG_CLK AT THE CORE MEAN
+# The balance leaves the small cfg_clk tree up to 60 ps below the latest core
+# flop. In shift, where core_clk also passes the scan gate, and at FF it falls
+# further behind (run 20: core with cfg 83.5 ps in shift at SS, 93.6 ps at
+# FF). The cfg tree is delayed at its head to at least the mean core arrival.
+set sums [dict create core_clk {0.0 0} cfg_clk {0.0 0}]
+dict for {iterm pin} $::clock_sinks {
+  set clocks [get_property $pin clocks]
+  if {![llength $clocks]} continue
+  set clock [get_name [lindex $clocks 0]]
+  set arrival [clock_arrival $pin]
+  if {[dict exists $sums $clock] && $arrival ne ""} {
+    lassign [dict get $sums $clock] total count
+    dict set sums $clock [list [expr {$total + $arrival}] [expr {$count + 1}]]
+  }
+}
+foreach clock {core_clk cfg_clk} {
+  lassign [dict get $sums $clock] total count
+  if {$count == 0} {
+    error "no $clock register with a clock arrival"
+  }
+  set mean($clock) [expr {$total / $count}]
+}
+set core_mean $mean(core_clk)
+set cfg_mean $mean(cfg_clk)
+set count [expr {max(0, int(ceil(($core_mean - $cfg_mean) / $::clock_balance_step)))}]
+delay_clock_input [[$block findInst clock_cfg_feed_0] findITerm A] $count
+estimate_parasitics -placement
+puts [format "cfg_clk mean %.1f ps against core_clk mean %.1f ps, %d buffers added at its head" \
+  $cfg_mean $core_mean $count]
 
 source [file join [file dirname [info script]] clock_pins.tcl]
 check_clock_pins
