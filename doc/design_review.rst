@@ -398,8 +398,12 @@ testbench runs.
        registers spread over 103.0 ps, and core lands 61 to 205 ps after
        rx, so run 19's shift hold started at -171.9 ps.
      - serious
-     - Open. The ``scan_clk`` net gets buffers of its own from the pin to
-       each controller, and the pad is checked in shift.
+     - In progress. The tree stage now feeds ``scan_clk`` through chains of
+       BUFx12f from a buffer beside the pin, at most 70 um apart, with core
+       and cfg sharing the last one; on run 20's placement the slew at the
+       controllers fell to 11 ps with the feed arriving 143 ps (north) and
+       176 ps (rx) after the pin, estimated at SS. No run has built a tree
+       behind it yet.
      - sign-off ``electrical`` in shift, ``checks/clock/run.sh`` in shift
        at SS and FF, and the shift hold cell count
    * - 37

@@ -54,6 +54,8 @@ foreach port {rx_clk core_clk cfg_clk} {
   puts "clock port $port: [llength $registers] registers behind [$buffer getName]"
 }
 
+source [file join [file dirname [info script]] scan_clock.tcl]
+
 # CLOCK GATE SPLITTING
 # Each clock gate is a leaf driver of the tree, as a buffer is for free
 # registers, and some gates clock hundreds of registers. Every gate is copied,
