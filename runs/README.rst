@@ -221,6 +221,26 @@ those figures are estimates.
      - not run
      - 226 leaf buffers, 10,485 hold cells
      - :doc:`15_tree_repair`
+   * - 20
+     - RTL of 65b5666, core 333.72 x 208.44 um
+     - placement; run 19's tree with repair; global route (its repair stopped)
+     - -44.9 placed, +0.37 after the tree
+     - -0.090 placed
+     - -2.77 after 16,762 hold cells
+     - 0 (28.69% of resources)
+     - not run
+     - 53.8% placed, 57.9% after the tree's repair
+     - :doc:`20_outline`
+   * - 21
+     - run 20's placement
+     - clock trees built by script, repair; global route
+     - +1.01 after the tree
+     - 0.0
+     - -0.77 after 15,617 hold cells; shift +0.97
+     -
+     - not run
+     - 1,593 um² of hold cells
+     - :doc:`21_structural_tree`
 
 WNS, TNS and hold are those of the functional mode. At synthesis they come
 from the netlist with no wires, and hold there is before any repair. Area
