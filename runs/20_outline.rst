@@ -102,4 +102,7 @@ The first early sign-off run on this placement failed its exceptions check
 with five exceptions matching no path; it ran while the constraint files
 were being rewritten (comments only) under it, and the line numbers it
 names belong to two different versions of ``constraints/capture.sdc``. A
-second run on the committed constraints is recorded in the runs table.
+second run on the committed constraints (``95edbd8``), with three cores
+shared with other work, passed every check it makes: lock, placement,
+exceptions (3 of 3), constrained (26 of 26) and sdc (32 of 32), in
+19.6 minutes.
