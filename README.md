@@ -2,64 +2,66 @@
 
 Kithara-HSE is the receive header-split and stash engine of one 400G NIC port. It takes 512-bit AXI4-Stream beats from the MAC through a dual-clock FIFO, parses the L2, L3, L4 and VXLAN inner headers within the first 128 bytes, splits each packet into a header part and a payload part by a per-queue policy table, packs the headers of one queue into shared 64-byte lines, places payload at its buffer's line offset, and releases a 128-bit completion once every line of the packet has left on the write-request port. It is written in SystemVerilog for ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C), with 14 SRAM macros, and built with OpenROAD-flow-scripts.
 
-The design is **not signed off**. The RTL is frozen at commit `65b5666` (specification, RTL freeze). With setup repair in placement its placed timing is within the 5% target in every mode (run 14). Run 12 is the only routed database and GDS so far: it took an earlier RTL and a tree with a defect, since mended, through routing without repair, and the whole sign-off has been run on it. Runs 15 to 19 took run 14's placement through the mended tree with setup and hold repair, and run 16 on through global routing; none of them is routed yet.
+The design is **not signed off**. The RTL is frozen at commit `65b5666` (specification, RTL freeze). The outline was derived again for 56% utilization within the 72,000 um² die goal: core 333.72 x 208.44 um, die 338.04 x 212.76 um (71,921 um²). On it, run 20 placed the design within the 5% timing target, and run 21 built clock trees by script that meet the skew target in every mode and cut the core insertion from 507 to 395 ps, still over 350. Run 21 reached global routing with no overflow; no layout of the frozen RTL is routed in detail yet. Run 12, of an earlier RTL and outline, is the only routed database and GDS, and the whole sign-off has been run on it.
 
-![Routed layout](doc/layout.png)
+![Layout of run 21 after the tree stage](doc/layout.png)
 
-The picture is the routed layout of run 12 in `runs/` (`make picture STAGE=6_final`; macros outlined: FIFO columns on the west, policy table on the north, line-buffer pairs on the north and south of the east side).
+The picture is run 21's database after the tree stage (`make picture STAGE=4_cts`): cells coloured by unit, macros outlined (FIFO columns on the west, policy table on the north, line-buffer pairs on the north and south of the east side), clock tree cells marked, routing not drawn.
 
 ## Targets and results
 
-Placed timing comes from run 14 (RTL of `65b5666`, flow of `99eb7ed`), tree figures from runs 15 to 19 (runs 15 and 16 with the flow of `1c1c48b`, run 17 of `bb16a47`, run 19 of `c67eb0f`), routed figures from run 12 (RTL of `0a261e6`, flow of `9b332b1`), function figures from `signoff run` on the RTL of `65b5666` with the bench of `9b34510`. Runs are recorded in `runs/`.
+Figures come from these runs, each on the RTL of `65b5666` unless named: run 20 (placement on the new outline, flow of `e77a8cc`), run 21 (trees built by script, flow of `2aa6abb`, global routing from the same commit), run 22 (run 21's flow with the scan clock feed, `fed618b`), run 12 (routed, RTL of `0a261e6`, flow of `9b332b1`, old outline), and `signoff run` on the RTL with the bench of `42cf1c1`. Estimated figures use wires estimated from placement with clock wires at M5. Runs are recorded in `runs/`.
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
-| core_clk setup, func and capture, SS, placed | -47 ps (5% of the period) | -5.95 ps (TNS -0.053 ns); run 13 without setup repair -343.2 ps | runs/14_placement_repair.rst | met at placement |
-| rx_clk and cfg_clk setup, placed | -64 ps, -94 ps | rx_clk +337.9 ps, cfg_clk +270.8 ps | run 14 | met at placement |
-| shift mode setup, placed | | met by 4.7 ns, gated registers included | run 14 | met at placement |
-| setup after the tree (estimated wires) | 0 ps | -1.23 ps (TNS -3.9 ps) with free registers beside clock gates buffered (run 19); -43.9 ps without (run 16) | run 19, runs/15_tree_repair.rst | within 2 ps after the tree |
-| hold after the tree (estimated wires) | 0 ps | func -4.08 ps after 10,485 hold cells (run 19); -41.7 ps after 16,911 BUFx2 (run 16); shift -2.14 ps after 4,115 more (run 16) | runs 16, 19 | open by 4 ps |
-| setup and hold at global route (estimated from the routing) | 0 ps | setup -49.5 ps (TNS -0.61 ns, 17 endpoints); hold +0.97 ps | run 16 | setup open |
-| setup, routed, SS (5% OCV, extracted) | 0 ps | func -907.8 ps (5,660 endpoints, TNS -971.5 ns); shift met; no repair | run 12, `signoff` slack | open |
-| hold, routed | 0 ps | func -65.8 ps at SS, -82.7 ps at FF (11,246 endpoints); shift -186.7 ps at SS; no repair | run 12, `signoff` slack | open |
-| slew and capacitance | Liberty and SDC limits | 6,921 pins over the slew limit at SS, mostly the enables of split clock-gate copies, which the tree stage now repairs; 27 over capacitance | run 12, `signoff` electrical | open |
-| clock slew | sign-off's limit | 139.2 ps at TT against 60 ps, 2,640 clock pins over | run 12, `signoff` clocks | open |
-| clock insertion delay, rx_clk and core_clk | 350 ps | rx 297.3 ps, core 468.4 ps at SS (capture 473.0); rx 191.0, core 300.1 at FF (extracted wires); core about 486 ps estimated in run 16 | run 12, `make check-clock`; run 16 | rx met, core open at SS |
-| clock skew per domain, core with cfg | 80 ps | rx 101.7 ps, core with cfg 121.4 ps at SS; 71.9 and 82.6 at FF | run 12 | rx met at FF, open otherwise |
-| every clock pin driven | all | all in runs 15 and 16 (`flow/clock_pins.tcl`); 48 registers without a clock in run 12 | runs 15, 16 | met after the tree |
-| global routing | no overflow | 0 overflow, 26.8% of resources, 1,847,124 um (run 12); 0 overflow, 27.3%, 1,905,473 um (run 16) | runs 12, 16 | met |
-| detailed routing | no violation | 1 violation (M3 spacing) after 6 iterations, 1,525,895 um, 1,862,155 vias | run 12 | open |
-| sign-off | SIGNOFF PASS | every check run on run 12, in two runs: lvs, drc, grid, placement, macros, exceptions, parasitics, corners, size, bench and coverage pass; structure, crossings, equiv, rtl, gatesim, slack, electrical, clocks, constrained, sdc and routing fail; power and IR error (runs/12_first_gds.rst) | run 12 | open |
-| hand-off views | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC | all written by `make handoff` | run 12 | met on run 12 |
-| throughput, beats, packets and lines per cycle | 0.995 each | 1.000, 1.000, 1.000 | `signoff --only bench` | met |
+| core_clk setup, func and capture, SS, placed | -47 ps (5% of the period) | -44.9 ps (TNS -0.090 ns) | run 20, `make timing STAGE=3_place` | met at placement |
+| rx_clk and cfg_clk setup, placed | -64 ps, -94 ps | rx_clk +325.5 ps, cfg_clk +260.7 ps | run 20 | met at placement |
+| setup after the tree (estimated) | 0 ps | +1.01 ps | run 21, tree stage repair | met |
+| hold after the tree (estimated) | 0 ps | func -0.77 ps after 15,617 hold cells (1,593 um²); shift +0.97 ps after 300 more | run 21 | open by 0.8 ps |
+| setup and hold at global route | 0 ps | GRT_FIGURES | run 21 | GRT_STATE |
+| setup and hold, routed, extracted | 0 ps | func -907.8 ps at SS, hold -82.7 ps at FF, no repair | run 12, `signoff` slack | open |
+| slew and capacitance | Liberty and SDC limits | 6,921 pins over the slew limit at SS, 27 over capacitance | run 12, `signoff` electrical | open |
+| clock insertion, core_clk | 350 ps | 386.4 ps func, 394.5 ps capture at SS (estimated); 478.8 / 507.2 with the previous tree on the same placement | run 21, `checks/clock/run.sh` | open by 44 ps |
+| clock insertion, rx_clk | 350 ps | 286.7 ps func, 294.1 ps capture at SS (estimated) | run 21 | met |
+| clock insertion in shift, from the scan_clk pin | not limited by the project's clock check, which holds the rx_clk and core_clk pins to 350 ps | core 526.5 ps, rx 460.4 ps at SS with the scan clock feed (core 631.3 ps without it, run 21); skew 50.9 ps | run 22, `checks/clock/run.sh` | skew met; insertion not judged |
+| clock skew, core with cfg | 80 ps | at most 62.1 ps in every mode at SS and FF (estimated) | run 21 | met, not yet routed |
+| clock skew, rx | 80 ps | 51.1 ps at SS (estimated) | run 21 | met, not yet routed |
+| clock pin slew | sign-off's limit (60 ps at TT) | worst 76.8 ps at SS (estimated); 14 of 48,060 core pins over 60 ps at TT on an earlier attempt of run 21; 139.2 ps routed on run 12 | run 21 | open |
+| every clock pin driven | all | all | run 21, tree stage check | met |
+| global routing | no overflow | 0 overflow, 28.77% of resources, 1,902,082 um | run 21 | met |
+| detailed routing | no violation | not run on the frozen RTL; run 12 left 1 violation after 3 h 56 min at 45.5 GB resident | run 12 | open |
+| sign-off | SIGNOFF PASS | every check run on run 12 (runs/12_first_gds.rst); early sign-off passes on run 20's placement | runs 12, 20 | open |
+| hand-off views | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC | written by `make handoff`; the committed LEF and models are run 12's | run 12 | open until the final layout |
+| timing-model check | within 2 ps or 2% of flat timing | fails on run 12's models: the earliest clock-to-output is 14 to 73 ps late, reset ports differ by up to 366 ps | run 12, `make check-model` | open |
+| throughput, beats, packets and lines per cycle | 0.995 each | 1.000, 1.000, 1.000 (the bench now fails below 0.995) | `signoff --only bench` | met |
 | latency, first read to first payload request | 15 cycles | 13 (split at 54), 13 (104), 12 (128) | `checks/latency/run.sh` | met |
-| clock-controller pulses | 2 per capture, no phase under 45% | 2 per capture, shortest phase 50% | `checks/occ/run_occ.py` | met |
-| no unknown control output after reset | 0 | 0 of 12,528 samples | `checks/xprop/run_xprop.py` | met |
 | testbench | 12 runs pass | 12 pass (18 of 18 items) | `signoff --only bench` | met |
-| gate-level runs, synthesised netlist | 12 runs from 3 random starts and all ones | all pass on run 14's netlist with the bench of `9b34510` | `signoff --only gatesim` | met for the synthesised netlist |
-| coverage | 90% of lines and branches | 99.29% of lines, 98.88% of branches | `signoff --only coverage` | met, in CI |
-| mutants | 26 of 30, 14 of 20 in control | 23 of 30, 17 of 20 | `signoff --only mutants` | open, listed in `signoff/pending` |
-| scan chains | 16, within 5% | 16 of 2,974 to 2,975 flops, 2 lockup latches (runs 13 to 16) | run 14 | stitched; shift simulation on run 12 only |
-| cells | about 50,000 after scan | 137,801 at synthesis with 47,608 flops; 141,930 placed (run 14) | run 14 | planned size corrected; listed in `signoff/pending` |
-| utilization | 56% | 51.26% placed (run 14); 52.3% routed (run 12) | `make check-cells` | met |
-| outline | 1.6:1 | core 341.604 x 213.57 um (die 345.924 x 217.89 um) | `flow/floorplan.mk` | fixed at RTL freeze |
-| SLVT share | at most 28% | 7.02% placed (run 14); 10.09% routed (run 12) | `make check-cells` | met |
-| static IR drop | 3% per rail | not judged: the workload fails on run 12's final netlist (48 registers without a clock) | run 12 | open |
+| coverage | 90% of lines and branches | 99.29% of lines, 98.89% of branches | `signoff --only coverage` | met, in CI |
+| mutants | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 | `signoff --only mutants` | open, listed in `signoff/pending` |
+| scan chains | 16, within 5% | 16 of 2,974 to 2,975 flops, 2 lockup latches | run 20, `make check-floorplan` | met at placement |
+| cells | about 50,000 after scan | 137,787 at synthesis with 47,608 flops; 151,191 placed with taps (run 20) | `make unit-sizes` | planned size corrected; listed in `signoff/pending` |
+| utilization | 56%, at most one point below on the final layout | 53.8% placed, 55.3% with the tree, 57.9% after hold repair with the previous tree (run 20); run 21's tree holds 1,202 um² of tree cells and 1,593 um² of hold cells | runs 20, 21 | open: hold cells must fall |
+| die area | at most 72,000 um² | 71,921 um² | `flow/floorplan.mk` | met |
+| outline | 1.6:1 | 1.601:1 | `make check-floorplan` | met |
+| SLVT share | at most 28% | 7.0% placed (run 14); 10.09% routed (run 12) | `make check-cells` | met |
+| static IR drop | 3% per rail | not judged: no routed layout of the frozen RTL | | open |
 
 ## What is closed and what is open
 
-Closed: the full RTL at size with a passing 12-run testbench, frozen at `65b5666`; the specification and interface note, the design review table, the Python reference model, the latency harness, the clock-controller and four-state checks, constraints for the three modes, the flow from RTL to GDS with stitched scan chains, a clock tree and repair at placement, after the tree and after global routing, the hand-off views, and the scripts that `make signoff` runs after the flow. Placed timing meets the 5% target in every mode (run 14). The mended tree drives every clock pin (runs 15 to 19).
+Closed: the full RTL at size with a passing 12-run testbench, frozen at `65b5666`; the specification, interface note, integration notes and design review table; the Python reference model, the latency harness, the clock-controller and four-state checks; constraints for the three modes with a written reason for every exception; the outline for 56% with the floorplan, pins, grid and bump sources written by the same scripts; the flow from RTL to GDS with stitched scan chains, clock trees built by script, repair at placement, after the tree and after global routing, an ECO stage between routing and finishing, and the hand-off views with a timing-model check; placed timing within the 5% target and clock skew within 80 ps in every mode (estimated).
 
 Open:
 
-- No routed database has the frozen RTL or the mended tree yet. Run 12, the only one, is the earlier RTL with a tree that left 48 registers without a clock; the sign-off checks it fails for that reason (structure, crossings, equivalence, RTL, gate-level runs of the final netlist, constrained, power and IR) are listed in `signoff/pending`.
-- Run 16 missed setup by 43.9 ps after the tree and by 49.5 ps at global route, where a free register clocked 114 ps before its gated neighbours took the write-request ready input; with the free registers of such leaves behind a buffer of their own, run 19 ends the tree stage at -1.23 ps of setup and -4.08 ps of hold after 10,485 hold cells; it has not been through shift repair or routing. Hold repair after the tree took 16,911 buffers, most of them on scan inputs, and left paths between a free register and a gated one next to it in a chain, whose clocks differ by about 120 ps; with the platform's hold cells allowed it took 11,147 cells and left -18.2 ps (run 17). At global route run 16's hold reached +0.97 ps.
-- At SS the core tree's insertion is 468.4 ps routed (run 12) and about 486 ps estimated (run 16), against 350, and skew is 101.7 ps (rx) and 121.4 ps (core with cfg) against 80. The core path passes the controller's AND-OR output (68 ps), the root buffer (60 ps, slowed by the 103 ps slew that the AND-OR gives it), five binary levels of about 33 ps, two more buffer levels and, for gated registers, a clock gate copy (55 ps). Three attempts (balancing single registers in run 10, one balancing pass in run 11, a large buffer beside each controller with larger clusters in a trial) have not met it. Clock pins also break sign-off's slew limit at TT (139.2 ps against 60), and 11 controller registers hang on the clock ports with no tree between (run 12); the tree stage now puts them behind a buffer for each port (built in run 19, not yet judged by sign-off). Run 19's latest core arrival before balancing is 469.8 ps estimated.
-- Detailed routing of the flat block needs about 64 GB (46.6 GB resident plus up to 21 GB paged out) and 3 h 37 min on 12 threads; the machine got 40 GB of swap space for it. Run 12 left one violation.
-- Mutants miss the 26-of-30 bar (23 caught on the frozen RTL). Four survivors sit in logic that cannot change an output (design review, row 28); two need a line-buffer bank to fill, which no run reaches yet; one costs only throughput (`signoff/pending`).
-- The bench judges each domain only from its first entry into reset, which can come two edges after the specification's third edge, so a port that misbehaves in those edges of the very first reset is not caught from every start (design review, row 29).
-- The planned size of about 50,000 cells does not hold (see the specification, Sizes and margins). The locked planned size of 100,000 cells also differs from the requirements' 50,000; `signoff/pending` lists it.
-- `make signoff` has not been run end to end in one command; its steps were run one by one on run 12. No run has been recorded with `signoff run --record` (sign-off's record check fails for want of `runs/signoff.csv`).
+- No routed database has the frozen RTL. Detailed routing of a block this size took 3 h 56 min and 45.5 GB resident on 12 threads (run 12), which the machine held only with a swap file; the machine that rebuilds the release has 48 GB and no swap file. Whether the router's memory follows its thread count has not been measured on this design.
+- Core clock insertion is 386 to 395 ps against 350 (run 21, estimated). The tree now passes 10 cells from pin to flop (11 before), and each level costs 30 to 45 ps of cell and 7 to 19 ps of M5 wire over the 375 um from the north-middle pin to the far corners. Four attempts have missed it: balancing single registers (run 10), one balancing pass (run 11), a strong buffer at each controller with larger clusters (trial before run 12), and the trees built by script (run 21).
+- Hold repair after the tree still takes about 15,600 hold cells (1,593 um²), mostly on scan inputs between chain neighbours on different tree branches, so the final layout cannot stay within 56% unless they fall. Chains are stitched by location before the tree exists.
+- Clock pins over 60 ps of slew at TT remain behind clock-gate copies; in shift, the clocks come from a scan clock feed that adds about 143 ps before the controllers (run 22).
+- The ECO stage repaired run 12's routed database but its detailed routing was stopped at a 30 GB cap, so no ECO round has completed.
+- The committed hand-off views are run 12's, and the timing-model check fails on them (earliest clock-to-output, reset ports, the shift clock port); `signoff/pending` lists rebuilt.
+- Mutants miss the 26-of-30 bar (24 caught). Four survivors sit in logic that cannot change an output (design review, row 28); two act only on a full line-buffer bank, which the line credit keeps from filling (bank 1 peaked at 45 of 64 rows).
+- The bench judges each domain only from its first entry into reset (design review, row 29).
+- The planned size of about 50,000 cells does not hold (specification, Units). The locked planned size of 100,000 cells also differs from the requirements' 50,000; `signoff/pending` lists it.
+- `make signoff` has not been run end to end in one command, and no run has been recorded with `signoff run --record`.
 
 ## Building
 
@@ -69,10 +71,15 @@ Tools needed on the machine: OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yos
 |---|---|
 | `bash .ci/run` | the CI: testbench, coverage and mutants under sign-off (beside the flow), flow through global placement, floorplan and scan check, early sign-off run |
 | `make synth`, `make floorplan`, `make global_place`, `make place`, `make cts`, `make route`, `make finish` | flow stages, each saving its database under `build/kithara_hse`; a stage is redone when the content of its inputs changes |
-| `make signoff` | the whole flow to GDS, then `signoff run` and the project's own checks of the final layout, and the hand-off views |
+| `make signoff` | the whole flow to GDS with the ECO stage, the hand-off views, then `signoff run` and the project's own checks of the final layout |
 | `make timing STAGE=3_place` | timing in every mode on a stage's database |
 | `make check-clock-pins STAGE=4_cts` | every clock gate and register has a driven clock input (also run at the end of the tree stage) |
 | `make handoff` | the hand-off views of the final layout: GDS, LEF, netlist, SPEF, and Liberty and SDC for each mode and corner |
+| `make check-model` | each timing model of the hand-off against flat timing of the layout in its mode and corner |
+| `make eco` | the ECO stage on the routed database (`make finish` runs it) |
+| `make stage-times` | elapsed time and peak memory of every flow step that has run (also printed at the end of `make signoff`) |
+| `make unit-sizes` | cells, flops, buffers and area of each unit, on the synthesized netlist or `UNITS_STAGE` |
+| `make picture STAGE=4_cts` | the layout picture of one stage's database |
 | `make early` | `signoff run --early` on the placed database |
 | `python3 checks/occ/run_occ.py` | clock-controller simulation |
 | `python3 checks/xprop/run_xprop.py` | four-state run after reset |
@@ -83,4 +90,4 @@ The design is one flat level, so the sign-off timing is the flat timing.
 
 ## Layout of the repository
 
-`rtl/` RTL, one module per file. `models/` behavioural models of the three macros. `tb/` testbench. `model/` reference model. `tests/cases/` cases the project writes, with their generator. `constraints/` SDC by mode, clock and interface. `flow/` ORFS configuration and hook scripts. `signoff/` sign-off configuration and the locked limits. `checks/` the project's own checks. `doc/` specification, interface note, unit interfaces and design review. `runs/` run table and records.
+`rtl/` RTL, one module per file. `models/` behavioural models of the three macros. `tb/` testbench. `model/` reference model. `tests/cases/` cases the project writes, with their generator. `constraints/` SDC by mode, clock and interface. `flow/` ORFS configuration and hook scripts. `signoff/` sign-off configuration and the locked limits. `checks/` the project's own checks. `doc/` specification, interface note, unit interfaces, integration notes and design review. `views/` the abstract and timing models handed to chip integration, written by `make handoff`. `runs/` run table and records.
