@@ -250,3 +250,47 @@ Open
   range or non-default rule is set for clock nets.
 - The clock check counts flops only. Macro clock pins of rx arrived at 276.4
   to 300.3 ps on attempt 1 (``capture``, SS), within the rx flop window plus 10 ps.
+
+Run 22: scan clock feed
+-----------------------
+
+``scan_clk`` reached the three controllers on one unbuffered net from its
+south pin (design review, row 36). Run 22 is run 21's flow with the feed of
+``flow/scan_clock.tcl`` added to the tree stage (``fed618b``), on the same
+placement::
+
+    scan clock feed: 2 chains from (167.4, 0.1)
+
+Clock check on the tree stage's database, SS, estimated wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - run 21 core min / max (ps)
+     - run 22 core min / max (ps)
+     - run 22 rx min / max (ps)
+     - run 22 core with cfg skew (ps)
+   * - func
+     - 335.5 / 386.4
+     - 335.6 / 386.5
+     - 235.6 / 286.7
+     - 50.9
+   * - capture
+     - 343.5 / 394.5
+     - 343.6 / 394.6
+     - 243.0 / 294.1
+     - 50.9
+   * - shift
+     - 580.4 / 631.3
+     - 475.5 / 526.5
+     - 409.3 / 460.4
+     - 50.9
+
+The feed took 105 ps off every shift arrival and left the functional trees
+as they were. Its repair matched run 21's: ``[INFO RSZ-0046] Found 16357
+endpoints with hold violations.``, ``[INFO RSZ-0032] Inserted 15616 hold
+buffers.``, hold -0.77 ps after legalization. The project's clock check
+holds insertion to 350 ps at the ``rx_clk`` and ``core_clk`` pins, so in
+shift, where the trees start at the ``scan_clk`` pin, it judges skew only.
+The FF corner of run 22 was not read.

@@ -241,6 +241,16 @@ those figures are estimates.
      - not run
      - 1,593 um² of hold cells
      - :doc:`21_structural_tree`
+   * - 22
+     - run 20's placement
+     - run 21's tree stage with the scan clock feed
+     - +1.01 after the tree
+     - 0.0
+     - -0.77 after 15,616 hold cells
+     -
+     - not run
+     - shift core insertion 526.5 ps (631.3 in run 21)
+     - :doc:`21_structural_tree`
 
 WNS, TNS and hold are those of the functional mode. At synthesis they come
 from the netlist with no wires, and hold there is before any repair. Area
