@@ -290,7 +290,9 @@ Clock check on the tree stage's database, SS, estimated wires:
 The feed took 105 ps off every shift arrival and left the functional trees
 as they were. Its repair matched run 21's: ``[INFO RSZ-0046] Found 16357
 endpoints with hold violations.``, ``[INFO RSZ-0032] Inserted 15616 hold
-buffers.``, hold -0.77 ps after legalization. The project's clock check
+buffers.``, hold -0.77 ps after legalization. Shift hold repair found 44 endpoints
+(176 in run 21), the worst -87.88 ps, and ended at +0.24 ps with 181 hold
+buffers (300 in run 21). The project's clock check
 holds insertion to 350 ps at the ``rx_clk`` and ``core_clk`` pins, so in
 shift, where the trees start at the ``scan_clk`` pin, it judges skew only.
 The FF corner of run 22 was not read.
