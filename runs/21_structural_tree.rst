@@ -296,3 +296,21 @@ buffers (300 in run 21). The project's clock check
 holds insertion to 350 ps at the ``rx_clk`` and ``core_clk`` pins, so in
 shift, where the trees start at the ``scan_clk`` pin, it judges skew only.
 The FF corner of run 22 was not read.
+
+Global routing
+--------------
+
+Run 21 went on through global routing with the flow of ``2aa6abb``.
+Pin access took 1,370 s on 8 threads. The router left no overflow::
+
+    Total          9300851       2675731           28.77%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1902082 um
+
+Repair on the global routes found 234 setup endpoints and left one at
+-15.6 ps (``u_cpl_tracker.alloc_record[1]``). Hold repair found 2,174
+endpoints and took them from -26.1 ps (TNS -2.80 ns) to -14.6 ps (TNS
+-0.137 ns) in about 900 passes, then inserted cells for another 1,200
+passes with neither figure moving, on scan inputs of the combiner's byte
+lanes (``u_wr_combiner.gen_slot[9].gen_byte[56].byte_data[3]/SI``). The run
+was stopped there, so no database of global routing was written and no
+detailed routing or memory trial followed.

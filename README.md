@@ -18,7 +18,7 @@ Figures come from these runs, each on the RTL of `65b5666` unless named: run 20 
 | rx_clk and cfg_clk setup, placed | -64 ps, -94 ps | rx_clk +325.5 ps, cfg_clk +260.7 ps | run 20 | met at placement |
 | setup after the tree (estimated) | 0 ps | +1.01 ps | run 21, tree stage repair | met |
 | hold after the tree (estimated) | 0 ps | func -0.77 ps after 15,617 hold cells (1,593 um²); shift +0.97 ps after 300 more | run 21 | open by 0.8 ps |
-| setup and hold at global route | 0 ps | GRT_FIGURES | run 21 | GRT_STATE |
+| setup and hold at global route | 0 ps | setup -15.6 ps at one endpoint after repair; hold from -26.1 ps (TNS -2.80 ns) to -14.6 ps (TNS -0.137 ns), where repair stalled for 1,200 passes and was stopped | run 21 | open |
 | setup and hold, routed, extracted | 0 ps | func -907.8 ps at SS, hold -82.7 ps at FF, no repair | run 12, `signoff` slack | open |
 | slew and capacitance | Liberty and SDC limits | 6,921 pins over the slew limit at SS, 27 over capacitance | run 12, `signoff` electrical | open |
 | clock insertion, core_clk | 350 ps | 386.4 ps func, 394.5 ps capture at SS (estimated); 478.8 / 507.2 with the previous tree on the same placement | run 21, `checks/clock/run.sh` | open by 44 ps |
