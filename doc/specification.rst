@@ -794,10 +794,74 @@ delay is wire at M5 resistance (with M6 resistance the same tree came out
 about 4,450 SLVT cells, and the block about 13,500 of its 154,600 cells,
 against the 28% ceiling.
 
-There are 16 scan chains, balanced within 5% and stitched by placement. A
-chain that changes clock domain does so through a lockup latch. No chain ends
-on a synchronizer's first stage. ASAP7's scan flop has only QN, so chains
-invert. Clock gates are ICGs with their test enable on ``scan_en``.
+There are 16 scan chains, balanced within 5%. A chain that changes clock
+domain does so through a lockup latch. No chain ends on a synchronizer's
+first stage. ASAP7's scan flop has only QN, so chains invert. Clock gates are
+ICGs with their test enable on ``scan_en``.
+
+The chains are stitched in global placement, along a serpentine over each
+domain, and are reordered in the tree stage once the trees are built and
+balanced, ahead of repair. Stitched by location alone, most chain neighbours
+hang from different leaves of the tree. The 5% derates then act on the 150 to
+175 ps of clock path that the two branches do not share, and the scan inputs
+made up most of the hold misses that repair had to fix. The reorder keeps
+every chain's flops, its ports, its lockup latches and its order of domains.
+Within each run of one domain it takes the flops leaf by leaf, where a leaf
+is the net of one clock gate copy or leaf buffer:
+
+- leaves follow in the order in which the stitched chain first reached them;
+- inside a leaf each step goes to the nearest flop not yet taken;
+- the leaf of a lockup latch comes last in the run ahead of it, so the latch
+  shares its clock with the flop that launches into it;
+- a chain that would end on a synchronizer's first stage ends instead on
+  the nearest flop before it that is not one.
+
+The chain list is written again in the same format. From the tree stage on it
+describes the reordered chains, so the chain list rule of the floorplan check
+holds on the tree stage's databases and later ones, not on the placement's.
+
+We measured the reorder on run 20's placement with the same tree, against
+run 22, which is the same flow without it. Wires are estimated from
+placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - stitched in placement
+     - reordered
+   * - chain neighbours on one leaf (of 47,567)
+     - 9,428
+     - 40,743
+   * - chain wire, Manhattan between cells
+     - 72.9 mm
+     - 211.1 mm
+   * - hold endpoints before repair, scan inputs and others (slack below 5 ps)
+     - 12,842 and 3,519
+     - 1,838 and 3,471
+   * - hold cells in ``func`` repair
+     - 15,616 (1,592 um²)
+     - 4,832 (492 um²)
+   * - worst hold slack after ``func`` repair
+     - -0.77 ps
+     - 4.03 ps
+   * - worst setup slack after ``func`` repair
+     - -8.70 ps
+     - -7.82 ps
+   * - hold cells in ``shift`` repair
+     - 181
+     - 177
+   * - utilization after the tree stage
+     - 57.6%
+     - 56.0%
+
+The chain wire triples, because a leaf spans up to 50 um and a chain now
+covers its leaves one after the other, where the stitch passed through each
+of them in narrow bands. The added wire loads the flops' QN nets, and slew
+repair inserted 447 buffers against 390. Both runs miss setup on one
+endpoint after repair. The data inputs keep their hold misses and now take
+most of the hold cells. At 56.0% the tree stage reaches the utilization
+ceiling, which leaves no room for repair after routing.
 
 Constraints and exceptions
 --------------------------

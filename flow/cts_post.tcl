@@ -296,3 +296,9 @@ puts [format "cfg_clk mean %.1f ps against core_clk mean %.1f ps, %d buffers add
 
 source [file join [file dirname [info script]] clock_pins.tcl]
 check_clock_pins
+
+# SCAN CHAINS ALONG THE TREE
+# Chain neighbours on different branches of the tree missed hold on their
+# scan inputs by the derated skew between the branches, so the chains are
+# reordered leaf by leaf before repair.
+source [file join [file dirname [info script]] scan_restitch.tcl]

@@ -251,6 +251,16 @@ those figures are estimates.
      - not run
      - shift core insertion 526.5 ps (631.3 in run 21)
      - :doc:`21_structural_tree`
+   * - 23
+     - run 20's placement
+     - run 22's tree stage with scan chains reordered along the tree
+     - -7.82 after the tree's hold repair
+     -
+     - +4.03 after 4,832 hold cells; shift +0.92
+     -
+     - not run
+     - 56.0% after the tree stage (492 um² of hold cells)
+     - :doc:`23_scan_restitch`
 
 WNS, TNS and hold are those of the functional mode. At synthesis they come
 from the netlist with no wires, and hold there is before any repair. Area
