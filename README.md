@@ -10,14 +10,15 @@ The picture is run 21's database after the tree stage (`make picture STAGE=4_cts
 
 ## Targets and results
 
-Figures come from these runs, each on the RTL of `65b5666` unless named: run 20 (placement on the new outline, flow of `e77a8cc`), run 21 (trees built by script, flow of `2aa6abb`, global routing from the same commit), run 22 (run 21's flow with the scan clock feed, `fed618b`), run 12 (routed, RTL of `0a261e6`, flow of `9b332b1`, old outline), and `signoff run` on the RTL with the bench of `42cf1c1`. Estimated figures use wires estimated from placement with clock wires at M5. Runs are recorded in `runs/`.
+Figures come from these runs, each on the RTL of `65b5666` unless named: run 20 (placement on the new outline, flow of `e77a8cc`), run 21 (trees built by script, flow of `2aa6abb`, global routing from the same commit), run 22 (run 21's flow with the scan clock feed, `fed618b`), run 23 (run 22's flow with the scan chains reordered along the tree, `640a241`), run 12 (routed, RTL of `0a261e6`, flow of `9b332b1`, old outline), and `signoff run` on the RTL with the bench of `42cf1c1`. Estimated figures use wires estimated from placement with clock wires at M5. Runs are recorded in `runs/`.
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
 | core_clk setup, func and capture, SS, placed | -47 ps (5% of the period) | -44.9 ps (TNS -0.090 ns) | run 20, `make timing STAGE=3_place` | met at placement |
 | rx_clk and cfg_clk setup, placed | -64 ps, -94 ps | rx_clk +325.5 ps, cfg_clk +260.7 ps | run 20 | met at placement |
 | setup after the tree (estimated) | 0 ps | +1.01 ps | run 21, tree stage repair | met |
-| hold after the tree (estimated) | 0 ps | func -0.77 ps after 15,617 hold cells (1,593 um²); shift +0.97 ps after 300 more | run 21 | open by 0.8 ps |
+| hold after the tree (estimated) | 0 ps | func +4.03 ps after 4,832 hold cells (492 um²) with the chains reordered along the tree (run 23); -0.77 ps after 15,617 (1,593 um²) without (run 21); shift +0.92 ps after 177 more | runs 21, 23 | met in run 23 |
+| setup after the tree's hold repair (estimated) | 0 ps | -7.82 ps at one cfg_clk to core_clk endpoint | run 23 | open by 8 ps |
 | setup and hold at global route | 0 ps | setup -15.6 ps at one endpoint after repair; hold from -26.1 ps (TNS -2.80 ns) to -14.6 ps (TNS -0.137 ns), where repair stalled for 1,200 passes and was stopped | run 21 | open |
 | setup and hold, routed, extracted | 0 ps | func -907.8 ps at SS, hold -82.7 ps at FF, no repair | run 12, `signoff` slack | open |
 | slew and capacitance | Liberty and SDC limits | 6,921 pins over the slew limit at SS, 27 over capacitance | run 12, `signoff` electrical | open |
@@ -40,7 +41,7 @@ Figures come from these runs, each on the RTL of `65b5666` unless named: run 20 
 | mutants | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 | `signoff --only mutants` | open, listed in `signoff/pending` |
 | scan chains | 16, within 5% | 16 of 2,974 to 2,975 flops, 2 lockup latches | run 20, `make check-floorplan` | met at placement |
 | cells | about 50,000 after scan | 137,787 at synthesis with 47,608 flops; 151,191 placed with taps (run 20) | `make unit-sizes` | planned size corrected; listed in `signoff/pending` |
-| utilization | 56%, at most one point below on the final layout | 53.8% placed, 55.3% with the tree, 57.9% after hold repair with the previous tree (run 20); run 21's tree holds 1,202 um² of tree cells and 1,593 um² of hold cells | runs 20, 21 | open: hold cells must fall |
+| utilization | 56%, at most one point below on the final layout | 56.0% after the tree stage (29,440 um² of cells and taps) with the chains reordered (run 23); 57.6% without (run 22); 57.9% with the previous tree (run 20) | runs 20, 22, 23 | on the ceiling before routing |
 | die area | at most 72,000 um² | 71,921 um² | `flow/floorplan.mk` | met |
 | outline | 1.6:1 | 1.601:1 | `make check-floorplan` | met |
 | SLVT share | at most 28% | 7.0% placed (run 14); 10.09% routed (run 12) | `make check-cells` | met |
@@ -54,7 +55,7 @@ Open:
 
 - No routed database has the frozen RTL. Detailed routing of a block this size took 3 h 56 min and 45.5 GB resident on 12 threads (run 12), which the machine held only with a swap file; the machine that rebuilds the release has 48 GB and no swap file. Whether the router's memory follows its thread count has not been measured on this design.
 - Core clock insertion is 386 to 395 ps against 350 (run 21, estimated). The tree now passes 10 cells from pin to flop (11 before), and each level costs 30 to 45 ps of cell and 7 to 19 ps of M5 wire over the 375 um from the north-middle pin to the far corners. Four attempts have missed it: balancing single registers (run 10), one balancing pass (run 11), a strong buffer at each controller with larger clusters (trial before run 12), and the trees built by script (run 21).
-- Hold repair after the tree still takes about 15,600 hold cells (1,593 um²), mostly on scan inputs between chain neighbours on different tree branches, so the final layout cannot stay within 56% unless they fall. Chains are stitched by location before the tree exists.
+- Utilization is 56.0% after the tree stage (run 23), the ceiling itself, so any cell that routing repair or the ECO adds takes the layout over it. Reordering the scan chains along the tree cut hold cells from 15,616 to 4,832 and tripled the chain wire (73 to 211 mm); routing congestion with the longer chains is not yet measured. The remaining hold cells sit mostly on functional data inputs.
 - Clock pins over 60 ps of slew at TT remain behind clock-gate copies; in shift, the clocks come from a scan clock feed that adds about 143 ps before the controllers (run 22).
 - The ECO stage repaired run 12's routed database but its detailed routing was stopped at a 30 GB cap, so no ECO round has completed.
 - The committed hand-off views are run 12's, and the timing-model check fails on them (earliest clock-to-output, reset ports, the shift clock port); `signoff/pending` lists rebuilt.
