@@ -98,7 +98,13 @@ The floorplan check passes all 12 rules on the reordered ``4_cts.odb``,
 with 16 chains of 2,974 to 2,975 flops, 2 lockup latches, and the chain list
 matching the database. The shift simulation passes (16 chains, 3,231 cycles)
 on this run's ``4_1_cts.odb`` and on the first run's ``4_cts.odb`` with its
-two port nets renamed by hand. It was not run on this run's ``4_cts.odb``.
+two port nets renamed by hand. Run on this run's ``4_cts.odb`` as well,
+after repair, it passes::
+
+   PASS scan shift: 16 chains, 3231 cycles
+
+The floorplan check with the final-layout rule reads 56.0% there (29,440
+um² of cells and taps, 9,502 um² of macros), inside 55% to 56%.
 
 Open points
 -----------
