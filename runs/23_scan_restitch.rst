@@ -124,3 +124,19 @@ Open points
   floorplan check on ``3_3_place_gp.odb`` in the same build folder fails its
   chain list rule.
 - The reorder follows repair buffers on scan nets but not inverters.
+
+Global routing
+--------------
+
+Run 23 went on into global routing with the flow of ``640a241`` to see what
+the longer chains cost. The router left no overflow::
+
+    Total          9300846       2900080           31.18%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 2040617 um
+
+That is 138,535 um (7.3%) more wire and 2.4 points more of the resources
+than run 21 (1,902,082 um, 28.77%), most of it on M2 to M4 (43.1%, 41.4%
+and 40.7% against 40.2%, 39.1% and 36.8%). Pin access took 1,282 s and the
+routing 671 s on 8 threads. The run was stopped in the repair that follows
+routing, so no database of global routing was written and no setup or hold
+figure at global route exists for it.

@@ -29,7 +29,7 @@ Figures come from these runs, each on the RTL of `65b5666` unless named: run 20 
 | clock skew, rx | 80 ps | 51.1 ps at SS (estimated) | run 21 | met, not yet routed |
 | clock pin slew | sign-off's limit (60 ps at TT) | worst 76.8 ps at SS (estimated); 14 of 48,060 core pins over 60 ps at TT on an earlier attempt of run 21; 139.2 ps routed on run 12 | run 21 | open |
 | every clock pin driven | all | all | run 21, tree stage check | met |
-| global routing | no overflow | 0 overflow, 28.77% of resources, 1,902,082 um | run 21 | met |
+| global routing | no overflow | 0 overflow, 31.18% of resources, 2,040,617 um with the reordered chains (run 23); 28.77%, 1,902,082 um without (run 21) | runs 21, 23 | met |
 | detailed routing | no violation | not run on the frozen RTL; run 12 left 1 violation after 3 h 56 min at 45.5 GB resident | run 12 | open |
 | sign-off | SIGNOFF PASS | every check run on run 12 (runs/12_first_gds.rst); early sign-off passes on run 20's placement | runs 12, 20 | open |
 | hand-off views | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC | written by `make handoff`; the committed LEF and models are run 12's | run 12 | open until the final layout |
@@ -55,7 +55,7 @@ Open:
 
 - No routed database has the frozen RTL. Detailed routing of a block this size took 3 h 56 min and 45.5 GB resident on 12 threads (run 12), which the machine held only with a swap file; the machine that rebuilds the release has 48 GB and no swap file. Whether the router's memory follows its thread count has not been measured on this design.
 - Core clock insertion is 386 to 395 ps against 350 (run 21, estimated). The tree now passes 10 cells from pin to flop (11 before), and each level costs 30 to 45 ps of cell and 7 to 19 ps of M5 wire over the 375 um from the north-middle pin to the far corners. Four attempts have missed it: balancing single registers (run 10), one balancing pass (run 11), a strong buffer at each controller with larger clusters (trial before run 12), and the trees built by script (run 21).
-- Utilization is 56.0% after the tree stage (run 23), the ceiling itself, so any cell that routing repair or the ECO adds takes the layout over it. Reordering the scan chains along the tree cut hold cells from 15,616 to 4,832 and tripled the chain wire (73 to 211 mm); routing congestion with the longer chains is not yet measured. The remaining hold cells sit mostly on functional data inputs.
+- Utilization is 56.0% after the tree stage (run 23), the ceiling itself, so any cell that routing repair or the ECO adds takes the layout over it. Reordering the scan chains along the tree cut hold cells from 15,616 to 4,832 and tripled the chain wire (73 to 211 mm), which global routing carries with no overflow at 31.18% of the resources (run 23). The remaining hold cells sit mostly on functional data inputs.
 - Clock pins over 60 ps of slew at TT remain behind clock-gate copies; in shift, the clocks come from a scan clock feed that adds about 143 ps before the controllers (run 22).
 - The ECO stage repaired run 12's routed database but its detailed routing was stopped at a 30 GB cap, so no ECO round has completed.
 - The committed hand-off views are run 12's, and the timing-model check fails on them (earliest clock-to-output, reset ports, the shift clock port); `signoff/pending` lists rebuilt.
