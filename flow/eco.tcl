@@ -114,6 +114,31 @@ proc destroy_wire {net_name} {
   return 1
 }
 
+# The repair ran before the global router's incremental mode was opened, so
+# the router learns of each touched net by one of its pins being connected
+# again.
+proc mark_for_global_route {net_name} {
+  set net [$::block findNet $net_name]
+  if { $net eq "NULL" || [$net isSpecial] } {
+    return 0
+  }
+  set iterms [$net getITerms]
+  if { [llength $iterms] > 0 } {
+    set iterm [lindex $iterms 0]
+    $iterm disconnect
+    $iterm connect $net
+    return 1
+  }
+  set bterms [$net getBTerms]
+  if { [llength $bterms] > 0 } {
+    set bterm [lindex $bterms 0]
+    $bterm disconnect
+    $bterm connect $net
+    return 1
+  }
+  return 0
+}
+
 # ROUNDS
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
 set setup_passes [expr {[info exists ::env(ECO_SETUP_PASSES)] ? $::env(ECO_SETUP_PASSES) : ""}]
@@ -140,7 +165,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   remove_fillers
   set before [instance_state]
-  global_route -start_incremental
 
   # Slew, capacitance and fanout
   repair_design -verbose
@@ -194,6 +218,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   incr hold_inserted [dict size $mended]
   puts "eco round $round: [dict size $mended] hold cells at [llength [lsort -unique $hold_pins]] leftover endpoints"
+
+  # The global router follows the netlist only from here: with it open
+  # during the repair, a buffer that the repair removed again joined a net
+  # that had no global route yet (GRT-0703 on run 24's routed database).
+  global_route -start_incremental
 
   # LEGALIZE NEW AND RESIZED CELLS
   # Every other cell is LOCKED around the placer, so that only new and
@@ -253,9 +282,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
   }
   set destroyed 0
+  set marked 0
   foreach net [dict keys $touched] {
     incr destroyed [destroy_wire $net]
+    incr marked [mark_for_global_route $net]
   }
+  puts "eco round $round: $marked nets marked for global routing"
   puts "eco round $round: [dict size $touched] nets touched, $destroyed wires destroyed"
 
   global_route -end_incremental
