@@ -8,6 +8,8 @@ out=${OUT:-build/kithara_hse/handoff}
 modes=${MODES:-func shift capture}
 corners=${CORNERS:-slow fast}
 threads=${THREADS:-4}
+# Timing views run side by side, each in a session of its own.
+jobs=${JOBS:-3}
 
 mkdir -p "$out/work"
 # Sign-off names the extracted corners after their Liberty corners.
@@ -36,6 +38,20 @@ else
 fi
 
 # PARASITICS, TIMING MODELS AND CONSTRAINTS
+# Each timing view writes its verdict to a file of its own, since a view run
+# in the background cannot add to this shell's list of failures.
+timing_view() {
+  local log=$1
+  shift
+  local failed=()
+  view "$log" "$@"
+  if [[ ${#failed[@]} -ne 0 ]]; then
+    echo FAIL > "$out/work/$log.verdict"
+  else
+    echo PASS > "$out/work/$log.verdict"
+  fi
+}
+views=()
 for corner in $corners; do
   libs_name=${corner^^}_LIBS
   if cp "$spef_dir/${spef_names[$corner]}.spef" "$out/kithara_hse_$corner.spef"; then
@@ -46,9 +62,20 @@ for corner in $corners; do
   for mode in $modes; do
     write_sdc=0
     [[ $corner == slow ]] && write_sdc=1
-    view "${mode}_$corner" VIEW=timing LIBS="${!libs_name:-}" SPEF="$spef_dir/${spef_names[$corner]}.spef" \
-      MODE="$mode" CORNER="$corner" OUT="$out" WRITE_SDC=$write_sdc
+    while [[ $(jobs -rp | wc -l) -ge $jobs ]]; do
+      wait -n
+    done
+    rm -f "$out/work/${mode}_$corner.verdict"
+    views+=("${mode}_$corner")
+    timing_view "${mode}_$corner" VIEW=timing LIBS="${!libs_name:-}" SPEF="$spef_dir/${spef_names[$corner]}.spef" \
+      MODE="$mode" CORNER="$corner" OUT="$out" WRITE_SDC=$write_sdc &
   done
+done
+wait
+for log in "${views[@]}"; do
+  if [[ $(cat "$out/work/$log.verdict" 2>/dev/null) != PASS ]]; then
+    failed+=("$log")
+  fi
 done
 
 if [[ ${#failed[@]} -ne 0 ]]; then
