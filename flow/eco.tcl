@@ -139,6 +139,63 @@ proc mark_for_global_route {net_name} {
   return 0
 }
 
+# Moves an instance at least 2 um to the nearest gap of its own row that
+# holds it, so that its pins meet the router's worker grid at another place.
+proc move_aside {inst} {
+  set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set x [$box xMin]
+  set y [$box yMin]
+  set row_box ""
+  foreach row [$::block getRows] {
+    set candidate [$row getBBox]
+    if { [$candidate yMin] == $y && [$candidate xMin] <= $x && [$candidate xMax] >= [$box xMax] } {
+      set row_box $candidate
+      set site [[$row getSite] getWidth]
+      break
+    }
+  }
+  if { $row_box eq "" } {
+    return 0
+  }
+  set reach 20000
+  set occupied {}
+  foreach other [$::block getInsts] {
+    set other_box [$other getBBox]
+    if { $other eq $inst || [$other_box yMax] <= $y || [$other_box yMin] >= $y + [$box getDY]
+      || [$other_box xMax] < $x - $reach || [$other_box xMin] > $x + $reach } {
+      continue
+    }
+    lappend occupied [list [$other_box xMin] [$other_box xMax]]
+  }
+  set best ""
+  set origin [$row_box xMin]
+  set first [expr {$origin + max(0, ($x - $reach - $origin) / $site) * $site}]
+  set last [expr {min([$row_box xMax], $x + $reach) - $width}]
+  set shortest [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  for {set left $first} {$left <= $last} {incr left $site} {
+    if { abs($left - $x) < $shortest || ($best ne "" && abs($left - $x) >= abs($best - $x)) } {
+      continue
+    }
+    set free 1
+    foreach interval $occupied {
+      if { [lindex $interval 0] < $left + $width && [lindex $interval 1] > $left } {
+        set free 0
+        break
+      }
+    }
+    if { $free } {
+      set best $left
+    }
+  }
+  if { $best eq "" } {
+    return 0
+  }
+  $inst setLocation [expr {$best - $x + [lindex [$inst getLocation] 0]}] [lindex [$inst getLocation] 1]
+  puts "eco: [$inst getName] moved by [expr {($best - $x) / double([[ord::get_db_tech] getDbUnitsPerMicron])}] um"
+  return 1
+}
+
 # ROUNDS
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
 set setup_passes [expr {[info exists ::env(ECO_SETUP_PASSES)] ? $::env(ECO_SETUP_PASSES) : ""}]
@@ -293,12 +350,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -end_incremental
 
   # DETAILED ROUTE
-  # A routed block's ECO route can stop with DRT-1231 on a pin of a net that
-  # the repair never touched. Those nets lose their wires too and the router
-  # runs again.
+  # The placed database is kept, so that a failed route can be taken up
+  # again without the repair.
   set drc_report $eco_dir/round${round}_drc.rpt
   set route_args [list -output_drc $drc_report -verbose 1 \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+  write_db $eco_dir/round${round}_placed.odb
   for {set attempt 1} {1} {incr attempt} {
     set route_log $eco_dir/round${round}_route$attempt.log
     if { ![catch { tee -file $route_log "detailed_route $route_args" } message] } {
@@ -310,17 +367,25 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if { $pins eq "" || $attempt == 3 } {
       error "eco round $round: detailed_route failed: $message"
     }
+    # The router checks a pin's access points against its worker box, and
+    # the wires around it play no part in that, so the cell moves to a free
+    # place nearby before its nets are routed again.
+    global_route -start_incremental
     foreach {match pin} $pins {
       set inst [$block findInst [file dirname $pin]]
       if { $inst ne "NULL" } {
+        move_aside $inst
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
           if { $net ne "NULL" } {
             destroy_wire [$net getName]
+            mark_for_global_route [$net getName]
           }
         }
       }
     }
+    global_route -end_incremental
+    check_placement
     puts "eco round $round: DRT-1231 on [expr {[llength $pins] / 2}] pins, routing again"
   }
   set report_file [open $drc_report]
