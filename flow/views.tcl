@@ -13,6 +13,7 @@ file mkdir $::env(OUT)
 # scan_en). The condition is dropped in a copy beside the views' work files.
 set work [file join $::env(OUT) work]
 file mkdir $work
+set liberty_texts {}
 foreach lib $::env(LIBS) {
   set channel [open $lib rb]
   if {[string match *.gz $lib]} {
@@ -27,6 +28,7 @@ foreach lib $::env(LIBS) {
     close $channel
     file rename -force $lib.[pid] $lib
   }
+  lappend liberty_texts $text
   read_liberty $lib
 }
 read_db $::env(ODB)
@@ -197,18 +199,21 @@ sta::set_path_divider $divider
 read_spef $::env(SPEF)
 sta::set_path_divider /
 
-# The model would count the driving cell of each input into its arcs, and
-# the top counts its own driver again from the pin's capacitance, so the
-# clock ports would arrive one buffer late (setup and hold off by about
-# 20 ps at SS). The mode's SDC is therefore read with set_driving_cell held
-# back on every input, and the calls are made only after the model is
-# written, for the SDC. The derates and the ports that a maximum delay
-# bounds without clock latency are recorded for the corrections below.
+# The port drivers, the derates and the ports that a maximum delay bounds
+# without clock latency are recorded for the corrections below.
 rename set_driving_cell real_set_driving_cell
-set held_drivers {}
+set port_drivers {}
 proc set_driving_cell {args} {
-  global held_drivers
-  lappend held_drivers $args
+  global port_drivers
+  lappend port_drivers $args
+  tailcall real_set_driving_cell {*}$args
+}
+rename set_load real_set_load
+set port_loads {}
+proc set_load {args} {
+  global port_loads
+  lappend port_loads $args
+  tailcall real_set_load {*}$args
 }
 rename set_timing_derate real_set_timing_derate
 set derates {}
@@ -233,7 +238,7 @@ proc set_max_delay {args} {
 }
 set ::clock_tree_built 1
 source constraints/$mode.sdc
-foreach command {set_driving_cell set_timing_derate set_max_delay} {
+foreach command {set_driving_cell set_load set_timing_derate set_max_delay} {
   rename $command {}
   rename real_$command $command
 }
@@ -246,17 +251,124 @@ set model [file join $::env(OUT) ${design}_${mode}_$corner.lib]
 write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $model
 
 # CORRECTIONS
-# Measured as the model was, without derates.
+# The timer keeps each net's reduced parasitics from its first timing after
+# they are read. In func and capture that timing comes from at_mean_arrival
+# before set_load, and write_timing_model sets the loads aside as well, so
+# the arrivals measured below would lack the output loads (clock-to-output
+# up to 19 ps early at SS). The parasitics are therefore read again first.
+# Everything is measured as the model was, without derates.
+sta::set_path_divider $divider
+read_spef $::env(SPEF)
+sta::set_path_divider /
 unset_timing_derate
 sta::worst_slack_cmd max
 
+# Top driver delay of every input
+# The model is written with the SDC's port drivers on, so its arcs hold the
+# driver's slew and its delay into the wire behind each pin. A top adds its
+# own driver again, from the pin's whole capacitance as one load and less
+# the driver's delay at no load, the way set_driving_cell is timed. That
+# share is taken off each arc below for the SDC's driver (BUFx4 at every
+# input), which leaves in the arcs what the wire behind the pin shields
+# from the driver (18 ps on scan_in[15] at SS). The arcs are exact for that
+# driver, and a top with a weaker one sees its first stages and shielding
+# change (with BUFx2, up to 4 ps in func and 13 ps on scan_in[15] at SS).
+proc table_point {axis x} {
+  set last [expr {[llength $axis] - 1}]
+  if {$last == 0} {
+    return {0 0.0}
+  }
+  set i 0
+  while {$i < $last - 1 && $x > [lindex $axis $i+1]} {
+    incr i
+  }
+  set low [lindex $axis $i]
+  list $i [expr {($x - $low) / ([lindex $axis $i+1] - $low)}]
+}
+proc table_value {slews loads values slew load} {
+  lassign [table_point $slews $slew] i slew_part
+  lassign [table_point $loads $load] j load_part
+  set width [llength $loads]
+  set value 0.0
+  foreach di {0 1} slew_weight [list [expr {1 - $slew_part}] $slew_part] {
+    foreach dj {0 1} load_weight [list [expr {1 - $load_part}] $load_part] {
+      if {$slew_weight == 0 || $load_weight == 0} continue
+      set value [expr {$value + $slew_weight * $load_weight
+                       * [lindex $values [expr {($i + $di) * $width + $j + $dj}]]}]
+    }
+  }
+  return $value
+}
+set pin_capacitance {}
+set channel [open $model]
+set model_text [read $channel]
+close $channel
+foreach {- name capacitance} [regexp -all -inline \
+    {pin\("([^"]*)"\) \{\s*direction : \w+;\s*(?:clock : true;\s*)?capacitance : ([0-9.]+);} $model_text] {
+  dict set pin_capacitance $name $capacitance
+}
+set top_driver_delay {}
+foreach call $port_drivers {
+  set options [dict create -pin "" -input_transition_rise 0 -input_transition_fall 0]
+  foreach {option value} [lrange $call 0 end-1] {
+    dict set options $option $value
+  }
+  set cell [dict get $options -lib_cell]
+  set tables {}
+  foreach text $liberty_texts {
+    set start [string first "cell ($cell)" $text]
+    if {$start < 0} continue
+    set block [string range $text $start end]
+    if {[regexp -indices {\n\s*cell \(} $block range]} {
+      set block [string range $block 0 [lindex $range 0]]
+    }
+    set pin_start [string first "pin ([dict get $options -pin])" $block]
+    foreach edge {rise fall} {
+      set pattern [string map [list EDGE $edge] \
+        {cell_EDGE \((\w+)\) \{\s*index_1 \("([^"]*)"\);\s*index_2 \("([^"]*)"\);\s*values \(([^;]*)\);}]
+      if {[regexp -start $pin_start $pattern $block -> template slews loads values]
+          && [regexp [string map [list TEMPLATE $template] \
+                        {lu_table_template \(TEMPLATE\) \{\s*variable_1 : input_net_transition;}] $text]} {
+        dict set tables $edge [list [split [string map {" " ""} $slews] ,] [split [string map {" " ""} $loads] ,] \
+          [regexp -all -inline {[-+0-9.eE]+} [string map {\\ ""} $values]]]
+      }
+    }
+    break
+  }
+  if {[dict size $tables] != 2} {
+    puts "FAIL: no delay tables of the port driver $cell"
+    exit 1
+  }
+  foreach port [lindex $call end] {
+    set name [get_full_name $port]
+    if {![dict exists $pin_capacitance $name]} continue
+    foreach edge {rise fall} {
+      lassign [dict get $tables $edge] slews loads values
+      set slew [dict get $options -input_transition_$edge]
+      dict set top_driver_delay $name $edge [expr {
+        [table_value $slews $loads $values $slew [dict get $pin_capacitance $name]]
+        - [table_value $slews $loads $values $slew 0.0]}]
+    }
+  }
+}
+proc driver_delay {name edge} {
+  global top_driver_delay
+  if {[dict exists $top_driver_delay $name $edge]} {
+    return [dict get $top_driver_delay $name $edge]
+  }
+  return 0.0
+}
+
+# Latest and earliest arrival at every output
 # write_timing_model gives each output one clock-to-output table, from the
 # latest path, which the top would also take for the earliest (14 to 73 ps
-# late). Each arc therefore gets a twin, moved earlier by the spread between
-# the latest and the earliest arrival at the port, and the top takes the
-# later of the two for setup and the earlier for hold. The twin carries an
-# always-true sdf_cond, because a reader drops a second arc that matches
-# the first in pins, type and conditions.
+# late). Each arc therefore gets a twin for the earliest arrival, and the
+# top takes the later of the two for setup and the earlier for hold. The
+# twin carries an always-true sdf_cond, because a reader drops a second arc
+# that matches the first in pins, type and conditions. Both tables are set
+# to the arrivals measured here at the SDC's load, through the wire to the
+# port (the written table adds the load to the driver as one lumped
+# capacitance), and keep the written table's slope for other loads.
 set arrivals {}
 foreach port [all_outputs] {
   set name [get_full_name $port]
@@ -279,47 +391,72 @@ foreach port [all_outputs] {
     }
   }
 }
+set output_load {}
+foreach port [all_outputs] {
+  dict set output_load [get_full_name $port] 0.0
+}
+foreach call $port_loads {
+  foreach port [lindex $call end] {
+    dict set output_load [get_full_name $port] [lindex $call end-1]
+  }
+}
 
 # A maximum delay with -ignore_clock_latency bounds a reset port from the
 # port to its first register alone, but write_timing_model subtracts that
 # register's clock latency from the setup arc all the same (350 ps at SS),
-# which would let the top's reset arrive a tree late. Such a port's setup
-# arc is written again as its data delay plus the register's setup time.
+# which would let the top's reset arrive a tree late. The latency of the
+# register that sets the written arc is added back to it.
 set latency_free_setup {}
 foreach name [lsort -unique $latency_free_ports] {
   foreach edge {rise fall} {
+    set bounds {}
     foreach end [find_timing_paths -${edge}_from [get_ports $name] -path_delay max \
                    -group_path_count 100000 -endpoint_path_count 1] {
       set clock [get_property $end endpoint_clock]
       if {$clock eq "" || $clock eq "NULL"} continue
-      set points [get_property $end points]
-      set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]
-                       + [sta::time_sta_ui [$end margin]]}]
-      set key [list $name [get_full_name [lindex [get_property $clock sources] 0]] $edge]
-      if {![dict exists $latency_free_setup $key] || $delay > [dict get $latency_free_setup $key]} {
-        dict set latency_free_setup $key $delay
+      set key [get_full_name [lindex [get_property $clock sources] 0]]
+      set arrival [expr {[sta::time_sta_ui [$end data_arrival_time]] + [sta::time_sta_ui [$end margin]]}]
+      set written [expr {$arrival - [sta::time_sta_ui [$end target_clk_delay]]}]
+      if {![dict exists $bounds $key]} {
+        dict set bounds $key [list $arrival $written]
+      } else {
+        lassign [dict get $bounds $key] latest latest_written
+        dict set bounds $key [list [expr {max($latest, $arrival)}] [expr {max($latest_written, $written)}]]
       }
+    }
+    dict for {key bound} $bounds {
+      dict set latency_free_setup $name $key $edge [expr {[lindex $bound 0] - [lindex $bound 1]}]
     }
   }
 }
 
-# Each clock-to-output arc gets its twin, and the setup constraints of the
-# latency-free ports are replaced.
+# REWRITE
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     dict set clock_ports [get_full_name $source] [get_name $clock]
   }
 }
-set channel [open $model]
-set lines [split [read $channel] \n]
-close $channel
+proc edit_table {text table edit} {
+  set pattern [string map [list TABLE $table] {TABLE\([^)]*\) \{([^\}]*)values\("([^"]*)"\)}]
+  if {![regexp -indices $pattern $text -> heading range]} {
+    return $text
+  }
+  set axis {}
+  regexp {index_1\("([^"]*)"\)} [string range $text {*}$heading] -> axis
+  set axis [split [string map {" " ""} $axis] ,]
+  set values [split [string map {" " ""} [string range $text {*}$range]] ,]
+  set values [apply [list {axis values} $edit] $axis $values]
+  string replace $text {*}$range [join $values ,]
+}
+set lines [split $model_text \n]
 set written {}
 set pin ""
 set group {}
 set depth 0
 set twins 0
 set replaced 0
+set shifted 0
 foreach line $lines {
   if {$depth == 0 && [regexp {^\s*pin\("(.*)"\) \{} $line -> pin]} {
     lappend written $line
@@ -339,32 +476,44 @@ foreach line $lines {
   regexp {related_pin : "([^"]*)"} $text -> related
   regexp {timing_type : (\S+);} $text -> type
   set clock [expr {[dict exists $clock_ports $related] ? [dict get $clock_ports $related] : ""}]
+  set clock_delay [driver_delay $related rise]
   if {$type eq "rising_edge" && [dict exists $arrivals $pin $clock]} {
-    regsub {timing_type : \S+;} $text "&\n        sdf_cond : \"1'b1\";" twin
+    set load [expr {[dict get $pin_capacitance $pin] + [dict get $output_load $pin]}]
+    set latest $text
+    regsub {timing_type : \S+;} $text "&\n        sdf_cond : \"1'b1\";" earliest
     foreach table {cell_rise cell_fall} output {rise fall} {
-      if {![dict exists $arrivals $pin $clock $output min]} continue
-      set spread [expr {[dict get $arrivals $pin $clock $output max] - [dict get $arrivals $pin $clock $output min]}]
-      set pattern [string map [list TABLE $table] {TABLE\([^)]*\) \{[^\}]*values\("([^"]*)"\)}]
-      if {![regexp -indices $pattern $twin -> range]} continue
-      set values {}
-      foreach value [split [string range $twin {*}$range] ,] {
-        lappend values [format %.5f [expr {[string trim $value] - $spread}]]
+      foreach side {max min} {
+        if {![dict exists $arrivals $pin $clock $output $side]} continue
+        set target [expr {[dict get $arrivals $pin $clock $output $side] - $clock_delay}]
+        set edit [string map [list LOAD $load TARGET $target] {
+          set at [table_value {0} $axis $values 0 LOAD]
+          lmap value $values { format %.5f [expr {$value - $at + TARGET}] }
+        }]
+        if {$side eq "max"} {
+          set latest [edit_table $latest $table $edit]
+        } else {
+          set earliest [edit_table $earliest $table $edit]
+        }
       }
-      set twin [string replace $twin {*}$range [join $values ,]]
     }
-    lappend written $text $twin
+    lappend written $latest $earliest
     incr twins
-  } elseif {[string match setup_* $type]} {
+  } elseif {[regexp {^(setup|hold)_} $type -> check]} {
     foreach table {rise_constraint fall_constraint} input {rise fall} {
-      set key [list $pin $related $input]
-      if {![dict exists $latency_free_setup $key]} continue
-      set pattern [string map [list TABLE $table] {TABLE\([^)]*\) \{[^\}]*values\("([^"]*)"\)}]
-      if {[regexp -indices $pattern $text -> range]} {
-        set text [string replace $text {*}$range [format %.5f [dict get $latency_free_setup $key]]]
+      set shift [expr {[driver_delay $pin $input] - $clock_delay}]
+      if {$check eq "setup"} {
+        set shift [expr {-$shift}]
+      }
+      if {[dict exists $latency_free_setup $pin $related $input] && $check eq "setup"} {
+        set shift [expr {[dict get $latency_free_setup $pin $related $input] - [driver_delay $pin $input]}]
         incr replaced
       }
+      set text [edit_table $text $table [string map [list SHIFT $shift] {
+        lmap value $values { format %.5f [expr {$value + SHIFT}] }
+      }]]
     }
     lappend written $text
+    incr shifted
   } else {
     lappend written $text
   }
@@ -374,15 +523,13 @@ puts -nonewline $channel [join $written \n]
 close $channel
 file rename -force $model.[pid] $model
 mark_generated $model /* */
-puts "model: $twins clock-to-output arcs with an earliest twin, $replaced setup constraints without clock latency"
+puts "model: $twins clock-to-output arcs with an earliest twin, $shifted checks less the top's driver,\
+  $replaced setup constraints without clock latency"
 
 foreach call $derates {
   set_timing_derate {*}$call
 }
 if {[info exists ::env(WRITE_SDC)] && $::env(WRITE_SDC)} {
-  foreach call $held_drivers {
-    set_driving_cell {*}$call
-  }
   write_sdc -no_timestamp [file join $::env(OUT) ${design}_$mode.sdc]
 }
 puts "PASS: ${design}_${mode}_$corner.lib written"

@@ -1,6 +1,6 @@
 # Worst setup and hold slack of every port that is not a clock source, in
 # the session's unit (ps), or "none" where no constrained path reaches it.
-proc write_port_slacks {path} {
+proc write_port_slacks {path {untimed {}}} {
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -12,6 +12,10 @@ proc write_port_slacks {path} {
     set name [get_full_name $port]
     set direction [get_property $port direction]
     if {$name in $clock_ports || $direction ni {input output}} continue
+    if {$name in $untimed} {
+      puts $channel "$name $direction none none"
+      continue
+    }
     set slacks {}
     foreach side {slack_max slack_min} {
       set slack [get_property $port $side]

@@ -18,5 +18,19 @@ link_design kithara_hse_wrapper
 source [file join $::env(WRAPPER) wrapper.sdc]
 set_propagated_clock [all_clocks]
 
-write_port_slacks [file join $::env(OUT) model_slacks.txt]
+# A model input without arcs ends a maximum delay from its port at the
+# block's pin, which gives the port a slack that no register of the block
+# has (cfg_rst_n in capture, where cfg_clk is stopped). Such a port gets
+# no figure, as in flat timing.
+set channel [open $::env(MODEL)]
+set text [read $channel]
+close $channel
+set arcless {}
+foreach {- name body} [regexp -all -inline {pin\("([^"]*)"\) \{\s*direction : input;([^\}]*)\}} $text] {
+  if {![string match *timing* $body] && ![string match "*clock : true*" $body]} {
+    lappend arcless $name
+  }
+}
+
+write_port_slacks [file join $::env(OUT) model_slacks.txt] $arcless
 puts "PASS: model slacks written"
