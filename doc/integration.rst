@@ -488,18 +488,29 @@ constraints set them.
 
 Each model was written with propagated clocks on the extracted wires of its
 corner. The writer sets the block's derates aside, so the arcs are nominal
-and the top level applies its own derates to them. The models leave the
-port driver out of their arcs, so the top level's own driver counts in full.
+and the top level applies its own derates to them.
 
-Two corrections are made to what the model writer produces. A reset port's
-setup arc is the data delay to its first register plus that register's
-setup time, because the block bounds the reset inputs with a maximum delay
-that ignores clock latency, and the writer would otherwise subtract the
-tree's latency (350 ps at SS). Each clock-to-output arc also has a twin
-moved earlier by the spread between the latest and the earliest path to
-the port, marked with an always-true ``sdf_cond``, so that the top level
+The models assume the specification's port driver (``BUFx4_ASAP7_75t_L``)
+and load (5 fF). They are written with that driver on every input, and each
+check arc then loses the share of the driver's delay that the top level
+adds again from the pin's capacitance. What the wire behind a pin shields
+from the driver stays in the arc (18 ps on ``scan_in[15]`` at SS). With a
+weaker driver the arcs are no longer exact: with ``BUFx2`` and 10 fF, flat
+timing of run 24's layout differed from its models by up to 8 ps in
+``func`` and 15 ps in ``shift`` at SS. Drive the block's inputs with
+``BUFx4`` or stronger.
+
+Three corrections are made to what the model writer produces. A reset
+port's setup arc keeps the register's clock latency that the writer takes
+off, because the block bounds the reset inputs with a maximum delay that
+ignores clock latency. Each clock-to-output arc is set to the latest
+arrival measured at the 5 fF load through the wire to the port, keeping
+the written table's slope for other loads, and has a twin for the earliest
+arrival, marked with an always-true ``sdf_cond``, so that the top level
 takes the earlier arc for hold. A reader that merges parallel arcs with
-equal conditions would lose the twin; OpenSTA keeps it.
+equal conditions would lose the twin; OpenSTA keeps it. ``cfg_rst_n`` has
+no arc in ``capture``, where ``cfg_clk`` is stopped.
+
 The SDC of each mode is written at the slow corner and holds the block's own
 constraints and exceptions, each with its reason in the specification's
 Constraints and exceptions section.
