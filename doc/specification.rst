@@ -892,6 +892,29 @@ that too fails. The step stops at 55.8%, so that the ECO stage has 0.2
 points (about 140 um²). In run 24 it took 4,921 buffers down, 2,955 to
 BUFx2 and 1,966 to BUFx4f, and left setup at -6.11 ps (TNS -0.015 ns).
 
+ECO stage
+~~~~~~~~~
+
+The last misses are repaired on the routed database (``make eco``), with
+sign-off's extracted parasitics for every net that the repair leaves alone
+and placement estimates for those it changes. Slew and capacitance are
+repaired first, then setup on the worst 10% of the endpoints, then hold to
+the 5 ps margin. New and resized cells are legalized with every other cell
+locked. The global router's incremental mode is opened only after the
+repair, since a buffer that the repair removes again would join a net with
+no global route yet. Each touched net loses its wires and is marked for the
+router, and detailed routing then routes those nets around the fixed wires
+of the others. A cell whose pin the router finds without an access point
+moves at least 2 um along its row before the nets are routed again.
+
+In run 25 the repair took run 24's -60.5 ps setup and 2,670 pins over the
+slew limit to +0.45 ps setup and +5.01 ps hold, with 309 slew, 25 setup and
+254 hold buffers (0.2% more cell area by the repair's own count), and
+touched 7,090 nets. Their route is as long as a full one. The router keeps
+the other nets fixed for its first three iterations only, and its first
+iteration left 85,785 violations, about as many as in run 24's full route.
+The violations have not been read by type yet.
+
 Constraints and exceptions
 --------------------------
 
