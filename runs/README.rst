@@ -271,6 +271,16 @@ those figures are estimates.
      - 0 after 8 iterations
      - 55.8% routed
      - :doc:`24_route`
+   * - 25
+     - run 24's routed database
+     - ECO stage: repair, incremental route not finished
+     - +0.45 after the repair, estimated
+     - 0 after the repair, estimated
+     - +5.01 after the repair, estimated
+     -
+     - 85,785 after the first iteration
+     - 588 buffers added
+     - :doc:`25_eco`
 
 WNS, TNS and hold are those of the functional mode. At synthesis they come
 from the netlist with no wires, and hold there is before any repair. Area
