@@ -106,6 +106,12 @@ Figures
    * - first routing iteration
      - 54 min, 82,817 violations (13 threads)
      - 43 min, 85,785 violations (14 threads)
+   * - second routing iteration
+     - 66 min, 13,174 violations
+     - 13,308 violations
+   * - third routing iteration
+     - 41 min, 10,043 violations
+     - 9,597 at 80% of it, when this record was written
 
 Open
 ----
