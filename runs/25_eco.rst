@@ -111,7 +111,10 @@ Figures
      - 13,308 violations
    * - third routing iteration
      - 41 min, 10,043 violations
-     - 9,597 at 80% of it, when this record was written
+     - 10,558 violations
+   * - fourth routing iteration
+     - 20 min, 341 violations
+     - 2,441 at 80% of it, when this record was written
 
 Open
 ----
