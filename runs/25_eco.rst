@@ -112,16 +112,24 @@ Figures
    * - third routing iteration
      - 41 min, 10,043 violations
      - 10,558 violations
-   * - fourth routing iteration
-     - 20 min, 341 violations
-     - 2,441 at 80% of it, when this record was written
+   * - routing iterations to no violation
+     - 8 (82,817 / 13,174 / 10,043 / 341 / 20 / 6 / 6 / 0)
+     - 6 (85,785 / 13,308 / 10,558 / 327 / 9 / 0)
+   * - after the route, the stage's own extraction
+     - 
+     - setup -27.6 ps at SS (62 endpoints, TNS -0.39 ns), hold met, 1,851 pins over slew
+
+The route ended with no violation after 4 h of the stage, but the stage
+then stopped on its routed-net check (``eco: unrouted nets``, ODB-0232 on
+nets such as ``net20129``) and wrote no database. Its own extraction gave
+setup -27.6 ps at SS on 62 endpoints and 1,851 pins over the slew limit,
+so one round does not close the layout.
 
 Open
 ----
 
-- The incremental route had not finished when this record was written, so
-  the ECO database, its extracted timing, the GDS and the hand-off views of
-  the frozen RTL do not exist yet.
+- Nets left without wires after the route are not yet explained, and no
+  ECO database, GDS or hand-off view of the frozen RTL exists.
 - The stage ran with one round. A second round, on the stage's own
   extraction of its routed result, is the default.
 - The violations of the first iteration have not been read by type.
