@@ -6,7 +6,15 @@ foreach lib $::env(SLOW_LIBS) {
 foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
-read_db $::env(ODB)
+# ECO_RESUME names a placed database that an earlier run of this stage wrote
+# before its detailed route (ECO_DIR/roundN_placed.odb): the first round then
+# starts at the detailed route, on that database.
+set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) ne ""}]
+if { $resume } {
+  read_db $::env(ECO_RESUME)
+} else {
+  read_db $::env(ODB)
+}
 read_sdc $::env(SDC)
 set sdc_file [open $::env(SDC)]
 set fanout_limited [regexp {set_max_fanout} [read $sdc_file]]
@@ -139,6 +147,84 @@ proc mark_for_global_route {net_name} {
   return 0
 }
 
+# Signal nets of two pins or more that have neither wires nor global-route
+# guides: the detailed router would leave them open without a violation. In
+# run 25 the second incremental global route, after DRT-1231, left 210 nets
+# made by the repair without guides, and the stage stopped on its routed-net
+# check after a four-hour route.
+proc nets_without_route {} {
+  set open {}
+  foreach net [$::block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+      continue
+    }
+    if { [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0 } {
+      lappend open [$net getName]
+    }
+  }
+  return $open
+}
+
+# Closes the global router's incremental mode and routes again any net that
+# it left without guides, up to twice; the stage stops before detailed
+# routing if one is still open.
+proc end_global_route {label} {
+  global_route -end_incremental
+  for {set pass 1} {1} {incr pass} {
+    set open [nets_without_route]
+    puts "eco $label: [llength $open] nets without wires or guides after global route"
+    if { [llength $open] == 0 } {
+      return
+    }
+    if { $pass > 2 } {
+      error "eco $label: nets without wires or guides: [lrange $open 0 9]"
+    }
+    global_route -start_incremental
+    foreach name $open {
+      mark_for_global_route $name
+    }
+    global_route -end_incremental
+  }
+}
+
+# Pins that an earlier detailed route of this placement named in DRT-1231.
+proc access_failures {route_log} {
+  set log_file [open $route_log]
+  set pins {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log_file]] {
+    lappend pins $pin
+  }
+  close $log_file
+  return [lsort -unique $pins]
+}
+
+# Moves each cell that owns a pin in the list aside and marks its nets for
+# the global router; returns how many moved.
+proc move_cells_of {pins} {
+  set moved 0
+  global_route -start_incremental
+  foreach pin $pins {
+    set inst [$::block findInst [file dirname $pin]]
+    if { $inst eq "NULL" } {
+      continue
+    }
+    incr moved [move_aside $inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" } {
+        destroy_wire [$net getName]
+        mark_for_global_route [$net getName]
+      }
+    }
+  }
+  end_global_route "access retry"
+  check_placement
+  return $moved
+}
+
 # Moves an instance at least 2 um to the nearest gap of its own row that
 # holds it, so that its pins meet the router's worker grid at another place.
 proc move_aside {inst} {
@@ -207,147 +293,161 @@ set router_violations 0
 set routed 0
 
 for {set round 1} {$round <= $rounds} {incr round} {
-  # Parasitics of the routed wires
-  if { $round == 1 && [info exists ::env(SPEF_SS)] && $::env(SPEF_SS) ne "" } {
-    read_parasitics $::env(SPEF_SS) $::env(SPEF_FF)
-  } else {
-    extract round$round
-  }
-  set routed 0
-  set misses [report_state "before round $round"]
-  if { $misses == 0 } {
-    puts "eco round $round: nothing to repair"
-    break
-  }
-
-  remove_fillers
-  set before [instance_state]
-
-  # Slew, capacitance and fanout
-  repair_design -verbose
-
-  # Setup and hold
-  if { $setup_passes eq "" } {
-    repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -verbose
-  } elseif { $setup_passes > 0 } {
-    repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) \
-      -max_passes $setup_passes -verbose
-  }
-  set hold_args [list -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose]
-  if { [info exists ::env(ECO_HOLD_BUFFER_PERCENT)] } {
-    # A capped repair stops with RSZ-0060 at its cap and keeps what it has
-    # inserted.
-    lappend hold_args -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
-    if { [catch { repair_timing {*}$hold_args } message] } {
-      if { ![string match *RSZ-0060* $message] } {
-        error $message
+  set resumed [expr {$resume && $round == 1}]
+  if { $resumed } {
+    puts "eco round 1: resumed from $::env(ECO_RESUME) at the detailed route"
+    set open [nets_without_route]
+    puts "eco round 1: [llength $open] nets without wires or guides in the placed database"
+    if { [llength $open] > 0 } {
+      global_route -start_incremental
+      foreach name $open {
+        mark_for_global_route $name
       }
-      puts "eco round $round: hold repair stopped at its cap ($message)"
+      end_global_route "round 1 resumed"
     }
   } else {
-    repair_timing {*}$hold_args
-  }
+    # Parasitics of the routed wires
+    if { $round == 1 && [info exists ::env(SPEF_SS)] && $::env(SPEF_SS) ne "" } {
+      read_parasitics $::env(SPEF_SS) $::env(SPEF_FF)
+    } else {
+      extract round$round
+    }
+    set routed 0
+    set misses [report_state "before round $round"]
+    if { $misses == 0 } {
+      puts "eco round $round: nothing to repair"
+      break
+    }
 
-  # Hold cells where repair gave up
-  # repair_timing can leave a few hold endpoints in every round (RSZ-0064).
-  # Each gets one HB4 in front of it, where its setup slack (in ps, as the
-  # SDC) can take the cell's delay at SS, up to about 60 ps loaded.
-  set hold_pins {}
-  foreach end [find_timing_paths -path_delay min -slack_max 0 \
-    -group_path_count 500 -endpoint_path_count 1 -sort_by_slack] {
-    lappend hold_pins [get_full_name [$end pin]]
-  }
-  # Path ends die with the next timing update, so setup slack is read only
-  # once every name is in hand.
-  set mended {}
-  foreach name [lsort -unique $hold_pins] {
-    set pin [get_pins -quiet $name]
-    if { $pin eq "" } {
-      set pin [get_ports $name]
-    }
-    if { [get_property $pin slack_max] >= 60 } {
-      dict set mended $name $pin
-    }
-  }
-  dict for {name pin} $mended {
-    insert_buffer -buffer_cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_L] 0] -load_pins $pin \
-      -buffer_name eco${round}_hold -net_name eco${round}_hold_net
-  }
-  incr hold_inserted [dict size $mended]
-  puts "eco round $round: [dict size $mended] hold cells at [llength [lsort -unique $hold_pins]] leftover endpoints"
+    remove_fillers
+    set before [instance_state]
 
-  # The global router follows the netlist only from here: with it open
-  # during the repair, a buffer that the repair removed again joined a net
-  # that had no global route yet (GRT-0703 on run 24's routed database).
-  global_route -start_incremental
+    # Slew, capacitance and fanout
+    repair_design -verbose
 
-  # LEGALIZE NEW AND RESIZED CELLS
-  # Every other cell is LOCKED around the placer, so that only new and
-  # resized cells move, and PLACED again after it.
-  set after [instance_state]
-  set movable {}
-  dict for {name entry} $after {
-    if { ![dict exists $before $name] } {
-      incr added
-      dict set movable $name 1
-    } elseif { [lindex [dict get $before $name] 0] ne [lindex $entry 0] } {
-      incr resized
-      dict set movable $name 1
+    # Setup and hold
+    if { $setup_passes eq "" } {
+      repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -verbose
+    } elseif { $setup_passes > 0 } {
+      repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) \
+        -max_passes $setup_passes -verbose
     }
-  }
-  dict for {name entry} $before {
-    if { ![dict exists $after $name] } {
-      incr removed
+    set hold_args [list -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose]
+    if { [info exists ::env(ECO_HOLD_BUFFER_PERCENT)] } {
+      # A capped repair stops with RSZ-0060 at its cap and keeps what it has
+      # inserted.
+      lappend hold_args -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
+      if { [catch { repair_timing {*}$hold_args } message] } {
+        if { ![string match *RSZ-0060* $message] } {
+          error $message
+        }
+        puts "eco round $round: hold repair stopped at its cap ($message)"
+      }
+    } else {
+      repair_timing {*}$hold_args
     }
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if { ![dict exists $movable [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
 
-  # NETS TO ROUTE AGAIN
-  # A net is routed again when any instance on it was added, removed,
-  # resized, moved or connected differently.
-  set after [instance_state]
-  set touched {}
-  dict for {name entry} $after {
-    if { [dict exists $before $name] && [dict get $before $name] eq $entry } {
-      continue
+    # Hold cells where repair gave up
+    # repair_timing can leave a few hold endpoints in every round (RSZ-0064).
+    # Each gets one HB4 in front of it, where its setup slack (in ps, as the
+    # SDC) can take the cell's delay at SS, up to about 60 ps loaded.
+    set hold_pins {}
+    foreach end [find_timing_paths -path_delay min -slack_max 0 \
+      -group_path_count 500 -endpoint_path_count 1 -sort_by_slack] {
+      lappend hold_pins [get_full_name [$end pin]]
     }
-    foreach {term net} [lindex $entry 3] {
-      dict set touched $net 1
-    }
-    if { [dict exists $before $name] } {
-      foreach {term net} [lindex [dict get $before $name] 3] {
-        dict set touched $net 1
+    # Path ends die with the next timing update, so setup slack is read only
+    # once every name is in hand.
+    set mended {}
+    foreach name [lsort -unique $hold_pins] {
+      set pin [get_pins -quiet $name]
+      if { $pin eq "" } {
+        set pin [get_ports $name]
+      }
+      if { [get_property $pin slack_max] >= 60 } {
+        dict set mended $name $pin
       }
     }
-  }
-  dict for {name entry} $before {
-    if { ![dict exists $after $name] } {
+    dict for {name pin} $mended {
+      insert_buffer -buffer_cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_L] 0] -load_pins $pin \
+        -buffer_name eco${round}_hold -net_name eco${round}_hold_net
+    }
+    incr hold_inserted [dict size $mended]
+    puts "eco round $round: [dict size $mended] hold cells at [llength [lsort -unique $hold_pins]] leftover endpoints"
+
+    # The global router follows the netlist only from here: with it open
+    # during the repair, a buffer that the repair removed again joined a net
+    # that had no global route yet (GRT-0703 on run 24's routed database).
+    global_route -start_incremental
+
+    # LEGALIZE NEW AND RESIZED CELLS
+    # Every other cell is LOCKED around the placer, so that only new and
+    # resized cells move, and PLACED again after it.
+    set after [instance_state]
+    set movable {}
+    dict for {name entry} $after {
+      if { ![dict exists $before $name] } {
+        incr added
+        dict set movable $name 1
+      } elseif { [lindex [dict get $before $name] 0] ne [lindex $entry 0] } {
+        incr resized
+        dict set movable $name 1
+      }
+    }
+    dict for {name entry} $before {
+      if { ![dict exists $after $name] } {
+        incr removed
+      }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+      if { ![dict exists $movable [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # NETS TO ROUTE AGAIN
+    # A net is routed again when any instance on it was added, removed,
+    # resized, moved or connected differently.
+    set after [instance_state]
+    set touched {}
+    dict for {name entry} $after {
+      if { [dict exists $before $name] && [dict get $before $name] eq $entry } {
+        continue
+      }
       foreach {term net} [lindex $entry 3] {
         dict set touched $net 1
       }
+      if { [dict exists $before $name] } {
+        foreach {term net} [lindex [dict get $before $name] 3] {
+          dict set touched $net 1
+        }
+      }
     }
-  }
-  set destroyed 0
-  set marked 0
-  foreach net [dict keys $touched] {
-    incr destroyed [destroy_wire $net]
-    incr marked [mark_for_global_route $net]
-  }
-  puts "eco round $round: $marked nets marked for global routing"
-  puts "eco round $round: [dict size $touched] nets touched, $destroyed wires destroyed"
+    dict for {name entry} $before {
+      if { ![dict exists $after $name] } {
+        foreach {term net} [lindex $entry 3] {
+          dict set touched $net 1
+        }
+      }
+    }
+    set destroyed 0
+    set marked 0
+    foreach net [dict keys $touched] {
+      incr destroyed [destroy_wire $net]
+      incr marked [mark_for_global_route $net]
+    }
+    puts "eco round $round: $marked nets marked for global routing"
+    puts "eco round $round: [dict size $touched] nets touched, $destroyed wires destroyed"
 
-  global_route -end_incremental
+    end_global_route "round $round"
+  }
 
   # DETAILED ROUTE
   # The placed database is kept, so that a failed route can be taken up
@@ -355,39 +455,40 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set drc_report $eco_dir/round${round}_drc.rpt
   set route_args [list -output_drc $drc_report -verbose 1 \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-  write_db $eco_dir/round${round}_placed.odb
-  for {set attempt 1} {1} {incr attempt} {
+  if { $resumed } {
+    # Cells whose pins the earlier route of this placement could not reach
+    # move before the route, as after a failed attempt below.
+    set pins {}
+    foreach route_log [glob -nocomplain $eco_dir/round1_route*.log] {
+      lappend pins {*}[access_failures $route_log]
+    }
+    set pins [lsort -unique $pins]
+    if { [llength $pins] > 0 } {
+      set moved [move_cells_of $pins]
+      puts "eco round 1: $moved cells moved for DRT-1231 in an earlier route of this placement"
+    }
+    set first_attempt [expr {[llength [glob -nocomplain $eco_dir/round1_route*.log]] + 1}]
+  } else {
+    write_db $eco_dir/round${round}_placed.odb
+    set first_attempt 1
+  }
+  for {set attempt $first_attempt} {1} {incr attempt} {
     set route_log $eco_dir/round${round}_route$attempt.log
     if { ![catch { tee -file $route_log "detailed_route $route_args" } message] } {
       break
     }
-    set log_file [open $route_log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log_file]]
-    close $log_file
-    if { $pins eq "" || $attempt == 3 } {
+    set pins [access_failures $route_log]
+    if { $pins eq "" || $attempt >= $first_attempt + 2 } {
       error "eco round $round: detailed_route failed: $message"
     }
     # The router checks a pin's access points against its worker box, and
     # the wires around it play no part in that, so the cell moves to a free
     # place nearby before its nets are routed again.
-    global_route -start_incremental
-    foreach {match pin} $pins {
-      set inst [$block findInst [file dirname $pin]]
-      if { $inst ne "NULL" } {
-        move_aside $inst
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if { $net ne "NULL" } {
-            destroy_wire [$net getName]
-            mark_for_global_route [$net getName]
-          }
-        }
-      }
-    }
-    global_route -end_incremental
-    check_placement
-    puts "eco round $round: DRT-1231 on [expr {[llength $pins] / 2}] pins, routing again"
+    move_cells_of $pins
+    puts "eco round $round: DRT-1231 on [llength $pins] pins, routing again"
   }
+  # The routed database is kept before any later check can stop the stage.
+  write_db $eco_dir/round${round}_routed.odb
   set report_file [open $drc_report]
   set router_violations [regexp -all {violation type:} [read $report_file]]
   close $report_file
@@ -405,6 +506,9 @@ if { $routed } {
   extract final
 }
 report_state "after eco"
+if { $resume } {
+  puts "eco cells: the first round's are counted in the log of the run that wrote $::env(ECO_RESUME)"
+}
 puts "eco cells: $added added ($hold_inserted hold cells at leftover endpoints), $resized resized, $removed removed"
 puts "eco router violations: $router_violations"
 if { ![design_is_routed -verbose] } {
