@@ -168,7 +168,35 @@ proc nets_without_route {} {
   return $open
 }
 
-# Closes the global router's incremental mode and routes again any net that
+# A net that the repair made before the global router's incremental mode
+# opened is known to the router without a route, and the router routes a
+# marked net again only where a pin left its gcell, so such a net is left
+# without guides (251 nets in run 25's placed database, found by
+# nets_without_route). Inside the incremental mode the net is made again under
+# its own name, which the router routes as a new net.
+proc renew_net {net_name} {
+  set net [$::block findNet $net_name]
+  if { $net eq "NULL" || [$net isSpecial] } {
+    return 0
+  }
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  $net rename ${net_name}_eco_old
+  set fresh [odb::dbNet_create $::block $net_name]
+  $fresh setSigType [$net getSigType]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  foreach bterm $bterms {
+    $bterm disconnect
+    $bterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  return 1
+}
+
+# Closes the global router's incremental mode and makes again any net that
 # it left without guides, up to twice; the stage stops before detailed
 # routing if one is still open.
 proc end_global_route {label} {
@@ -184,7 +212,7 @@ proc end_global_route {label} {
     }
     global_route -start_incremental
     foreach name $open {
-      mark_for_global_route $name
+      renew_net $name
     }
     global_route -end_incremental
   }
@@ -301,7 +329,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if { [llength $open] > 0 } {
       global_route -start_incremental
       foreach name $open {
-        mark_for_global_route $name
+        renew_net $name
       }
       end_global_route "round 1 resumed"
     }
