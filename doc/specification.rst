@@ -903,17 +903,30 @@ the 5 ps margin. New and resized cells are legalized with every other cell
 locked. The global router's incremental mode is opened only after the
 repair, since a buffer that the repair removes again would join a net with
 no global route yet. Each touched net loses its wires and is marked for the
-router, and detailed routing then routes those nets around the fixed wires
-of the others. A cell whose pin the router finds without an access point
-moves at least 2 um along its row before the nets are routed again.
+router by connecting one of its pins again. The router routes a marked net
+again only where one of its pins left its gcell, so a net that the repair
+made before the incremental mode opened would keep no route at all: every
+signal net of two pins or more that has neither wires nor guides when the
+mode closes is made again inside it, under its own name, and routed as a
+new net. A cell whose pin the detailed router finds without an access point
+moves at least 2 um along its row before the route is run again. The
+placed database is written before the detailed route and the routed one
+after it, so that the stage can start again at the detailed route
+(``ECO_RESUME``) and a later check cannot lose the route.
+
+The detailed route of a round is a full route. From a fresh session the
+router reads the guides of every net and assigns tracks and routes the
+whole block again: in run 25 its first iteration left 85,785 violations in
+43 minutes on 14 threads, against 82,817 in 54 minutes for run 24's route
+of the whole layout. A round therefore costs about three hours on this
+machine, and peaks near 48 GB.
 
 In run 25 the repair took run 24's -60.5 ps setup and 2,670 pins over the
 slew limit to +0.45 ps setup and +5.01 ps hold, with 309 slew, 25 setup and
 254 hold buffers (0.2% more cell area by the repair's own count), and
-touched 7,090 nets. Their route is as long as a full one. The router keeps
-the other nets fixed for its first three iterations only, and its first
-iteration left 85,785 violations, about as many as in run 24's full route.
-The violations have not been read by type yet.
+touched 7,090 nets. 251 nets that the repair made had no guides, and 210 of
+them were still open after the route, so the stage stopped without a
+database. Run 26 takes up run 25's placed database at the detailed route.
 
 Constraints and exceptions
 --------------------------

@@ -55,9 +55,11 @@ moved them 500 um in all and 18.8 um at most. 7,090 nets were touched and
 Incremental routing
 -------------------
 
-Nets that keep their wires are fixed for the router's first three
-iterations, and only the 7,090 touched nets are routed. The first route
-stopped at 10% of its first iteration::
+The stage was written on the understanding that the router keeps the
+wires of untouched nets and routes only the 7,090 touched nets. Its log
+shows otherwise (below): the router read the guides of every net, assigned
+tracks to 1.42 million wires and routed the whole block in its first
+iteration. The first route stopped at 10% of its first iteration::
 
    [ERROR DRT-1231] Pin u_cpl_tracker.gen_record\[6\].record_addr\[61\]$_DFF_P_/SE does not have access point
 
@@ -68,13 +70,16 @@ moves such a cell at least 2 um along its row to the nearest gap before its
 nets are routed again. The flop moved by 2.05 um and the second route
 passed it.
 
-The route is as long as a full one. The first iteration took 43 minutes on
-14 threads and left 85,785 violations, against 82,817 and 54 minutes for the
-whole layout in run 24. The router keeps the other nets fixed only for its
-first three iterations, so violations against their wires stay until the
-fourth. We have not read the violations by type, so whether the new cells
-standing under fixed wires cause most of them is not shown. Memory peaked
-at 47.6 GB resident, with up to 25 GB more in the swap file.
+The route is as long as a full one. The router read 1,916,759 guides and
+assigned tracks to the whole block::
+
+   [INFO DRT-0184] Done with 788861 vertical wires in 12 frboxes and 631895 horizontal wires in 8 frboxes.
+
+The first iteration took 43 minutes on 14 threads and left 85,785
+violations, against 82,817 and 54 minutes for the whole layout in run 24,
+with the same mix of kinds (on M2: 19,293 end-of-line keep-out, 15,071
+recheck and 8,039 shorts, against 18,681, 14,770 and 7,740 in run 24). Memory peaked at 47.6 GB resident, with up to 25 GB
+more in the swap file.
 
 Figures
 -------
@@ -128,8 +133,8 @@ so one round does not close the layout.
 Open
 ----
 
-- Nets left without wires after the route are not yet explained, and no
-  ECO database, GDS or hand-off view of the frozen RTL exists.
+- The nets left without wires are explained by run 26
+  (runs/26_eco.rst): 251 nets that the repair made had no guides in the
+  placed database, since the global router did not route them again.
 - The stage ran with one round. A second round, on the stage's own
   extraction of its routed result, is the default.
-- The violations of the first iteration have not been read by type.
