@@ -500,6 +500,26 @@ for {set round 1} {$round <= $rounds} {incr round} {
     write_db $eco_dir/round${round}_placed.odb
     set first_attempt 1
   }
+  # Every signal net is routed again from its guides. The router loads a
+  # net that keeps its wires as already routed, and its incremental rip-up
+  # mode leaves such nets out of its workers. In run 26 the route stalled at
+  # 9,253 violations from its fifth iteration to its twentieth, and 3,236 of
+  # the 4,523 violating nets found in the placed database had kept their
+  # wires; that these fixed wires hold the route is likely, not shown. The
+  # route costs no more, since from a fresh session it is a full route
+  # either way (runs 25 and 26).
+  set bare 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr bare
+    }
+  }
+  set open [nets_without_route]
+  puts "eco round $round: wires of $bare more nets destroyed, [llength $open] nets without guides"
+  if { [llength $open] > 0 } {
+    error "eco round $round: nets without guides: [lrange $open 0 9]"
+  }
   for {set attempt $first_attempt} {1} {incr attempt} {
     set route_log $eco_dir/round${round}_route$attempt.log
     if { ![catch { tee -file $route_log "detailed_route $route_args" } message] } {
@@ -541,6 +561,12 @@ puts "eco cells: $added added ($hold_inserted hold cells at leftover endpoints),
 puts "eco router violations: $router_violations"
 if { ![design_is_routed -verbose] } {
   error "eco: unrouted nets"
+}
+# A layout with routing violations is no result: run 26's route stalled at
+# 9,253 violations from its fifth iteration to its twentieth. The routed
+# database stays in ECO_DIR for a look.
+if { $router_violations > 0 } {
+  error "eco: $router_violations routing violations left after the detailed route"
 }
 
 foreach {tech_layer ohms} $kit_ohms {
