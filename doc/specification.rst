@@ -902,14 +902,16 @@ repaired first, then setup on the worst 10% of the endpoints, then hold to
 the 5 ps margin. New and resized cells are legalized with every other cell
 locked. The global router's incremental mode is opened only after the
 repair, since a buffer that the repair removes again would join a net with
-no global route yet. Each touched net loses its wires and is marked for the
-router by connecting one of its pins again. The router routes a marked net
+no global route yet. Each touched net is marked for the router by
+connecting one of its pins again. The router routes a marked net
 again only where one of its pins left its gcell, so a net that the repair
 made before the incremental mode opened would keep no route at all: every
 signal net of two pins or more that has neither wires nor guides when the
 mode closes is made again inside it, under its own name, and routed as a
 new net. A cell whose pin the detailed router finds without an access point
-moves at least 2 um along its row before the route is run again. The
+moves at least 2 um along its row before the route is run again. Before
+the detailed route every signal net loses its wires and is routed again
+from its guides, and the stage stops if the router leaves a violation. The
 placed database is written before the detailed route and the routed one
 after it, so that the stage can start again at the detailed route
 (``ECO_RESUME``) and a later check cannot lose the route.
@@ -926,7 +928,13 @@ slew limit to +0.45 ps setup and +5.01 ps hold, with 309 slew, 25 setup and
 254 hold buffers (0.2% more cell area by the repair's own count), and
 touched 7,090 nets. 251 nets that the repair made had no guides, and 210 of
 them were still open after the route, so the stage stopped without a
-database. Run 26 takes up run 25's placed database at the detailed route.
+database. Run 26 took up run 25's placed database at the detailed route
+with those nets made again: every net was routed, but the route stalled at
+9,253 violations from its fifth iteration to its twentieth, most of them
+on nets that had kept their wires, and the stage's own extraction gave
+setup -18.9 ps at SS on 46 endpoints with hold met and 1,890 pins over the
+slew limit. Taking every wire off before the route is the answer to that
+stall; no run has tried it yet.
 
 Constraints and exceptions
 --------------------------

@@ -273,12 +273,13 @@ those figures are estimates.
      - :doc:`24_route`
    * - 25
      - run 24's routed database
-     - ECO stage: repair, incremental route not finished
-     - +0.45 after the repair, estimated
-     - 0 after the repair, estimated
-     - +5.01 after the repair, estimated
+     - ECO stage: repair and a route to no violation, stopped on 210 open
+       nets without writing a database
+     - +0.45 after the repair, estimated; -27.6 after the route
+     - 0 after the repair, estimated; -0.39 after the route
+     - +5.01 after the repair, estimated; met after the route
      -
-     - 85,785 after the first iteration
+     - 0 after 6 iterations
      - 588 buffers added
      - :doc:`25_eco`
 

@@ -1,0 +1,133 @@
+ECO stage taken up at the detailed route
+========================================
+
+Run 26 continues run 25 (runs/25_eco.rst) from the placed database that its
+ECO stage wrote before the detailed route, with the stage of ``cecda37``
+(``make eco ECO_RESUME=.../eco/round1_placed.odb ECO_ROUNDS=1``, 14
+threads). The repair, its legalization and its figures are run 25's.
+
+Why run 25 lost nets
+--------------------
+
+Run 25's route ended with no violation, and the stage then stopped on its
+routed-net check with 210 nets open (``ODB-0232``). The new check of the
+stage counts the signal nets of two pins or more that have neither wires
+nor guides. Run 25's placed database, written after the global router's
+incremental mode had closed and before any detailed route, already held
+251 of them::
+
+   eco round 1: 251 nets without wires or guides in the placed database
+
+Every one of them is a net that the repair made: the output net of a slew,
+setup or hold buffer, such as ``net19423`` from a ``BUFx3`` to a flop's D
+pin and an ``OA21x2`` input 47 um away. The repair runs before the
+incremental mode opens, so the router takes each such net in as known and
+unrouted. Marking a net by connecting one of its pins again makes the
+router route it again only where a pin has left its gcell, which a cell
+that legalization did not move across a gcell boundary never does. Marking
+the 251 nets a second and third time left all 251 open, and the stage
+stopped before the detailed route, as it now must::
+
+   eco round 1 resumed: 251 nets without wires or guides after global route
+   Error: eco.tcl, 502 eco round 1 resumed: nets without wires or guides: net19755 net19750 ...
+
+In run 25, 41 of them ended up routed and 210 did not.
+
+Fix
+---
+
+Inside the incremental mode the stage now makes each such net again under
+its own name (the old net is renamed, its pins move to a new net, and the
+old one is destroyed), and the router routes it as a new net. On run 25's
+placed database that left none open::
+
+   eco round 1 resumed: 0 nets without wires or guides after global route
+
+The stage also writes the routed database before its checks, so that a
+check that stops the stage no longer loses the route.
+
+Route
+-----
+
+The cell of run 25's DRT-1231 moved again by 2.05 um before the first
+route. The router then stopped at the same point of its first iteration on
+another scan-enable pin::
+
+   [ERROR DRT-1231] Pin u_realigner.pay_main_data\[288\]$_DFF_P_/SE does not have access point
+   eco: u_realigner.pay_main_data\[288\]$_DFF_P_ moved by -4.644 um
+
+and the route after that move went through. Each such stop costs about 25
+minutes: 11 minutes of pin access and the first part of the iteration.
+
+The route did not converge. Its first three iterations left more
+violations than run 25's (94,895, 22,694 and 19,488 against 85,785,
+13,308 and 10,558), and from the fifth iteration to the twentieth each
+iteration took 12 seconds or less and left the count where it was::
+
+   [INFO DRT-0195] Start 4th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 9269.
+   [INFO DRT-0195] Start 20th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 9253.
+
+The 9,253 violations are spread over the whole block (no 20 um square holds
+more than 424 of them); most are shorts and end-of-line keep-out on M2 to
+M5::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    189      0     66      0      4      0      2      0
+   EOL                  0    122      0    134      0     91      0     24      0      5      0      0
+   Metal Spacing       11    178      0    266      0     87      0     18      0      7      0      0
+   Short                0   1279     59   1624      4    939      2    363      0    343      0      9
+   eolKeepOut           0   1341      0    902      0    848      0    291      0     45      0      0
+
+They involve 5,937 nets. Of the 4,523 of those found by name in the placed
+database, 3,236 had kept their wires from run 24 and 1,287 had lost them,
+against 95% of all signal nets that kept theirs. The router loads a net
+with wires as already routed, and in its incremental rip-up mode leaves
+such nets out of its workers, so wires that were never routed again are a
+likely cause; this is not shown. Every net was routed in the end
+(``design_is_routed`` passed), so the renewal of the 251 nets worked.
+
+The stage wrote its database with the violations, since it only reported
+them. It now stops on any violation the router leaves, after writing the
+routed database, and it takes the wires off every signal net before the
+detailed route, so that every net is routed again from its guides
+(``9e26365``). That costs nothing extra, since the route of a round is a
+full route either way. No run has tried it yet.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 25
+     - run 26
+   * - nets without wires or guides before the route
+     - 251 (not checked then)
+     - 0 after the renewal
+   * - DRT-1231 stops
+     - 1
+     - 1 more, on another flop
+   * - violations after iterations 0 to 3
+     - 85,785 / 13,308 / 10,558 / 327
+     - 94,895 / 22,694 / 19,488 / 9,577
+   * - violations at the end
+     - 0 after 6 iterations
+     - 9,253 after 21
+   * - open nets after the route
+     - 210
+     - 0
+   * - setup at SS, the stage's own extraction
+     - -27.6 ps, 62 endpoints, TNS -0.39 ns
+     - -18.9 ps, 46 endpoints, TNS -0.31 ns
+   * - hold, the stage's own extraction
+     - met
+     - met
+   * - pins over the slew limit at SS
+     - 1,851
+     - 1,890
+   * - stage time, peak memory
+     - 4 h 0 min, 48.7 GB resident
+     - 3 h 43 min, 48.8 GB resident and up to 27.2 GB in swap
