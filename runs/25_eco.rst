@@ -133,8 +133,8 @@ so one round does not close the layout.
 Open
 ----
 
-- The nets left without wires are explained by run 26
-  (runs/26_eco.rst): 251 nets that the repair made had no guides in the
+- The nets left without wires are explained by run 26 (its record,
+  *ECO stage taken up at the detailed route*): 251 nets that the repair made had no guides in the
   placed database, since the global router did not route them again.
 - The stage ran with one round. A second round, on the stage's own
   extraction of its routed result, is the default.

@@ -1,8 +1,9 @@
 ECO stage taken up at the detailed route
 ========================================
 
-Run 26 continues run 25 (runs/25_eco.rst) from the placed database that its
-ECO stage wrote before the detailed route, with the stage of ``cecda37``
+Run 26 continues run 25 (its record, *ECO stage on the routed layout*)
+from the placed database that its ECO stage wrote before the detailed
+route, with the stage of ``cecda37``
 (``make eco ECO_RESUME=.../eco/round1_placed.odb ECO_ROUNDS=1``, 14
 threads). The repair, its legalization and its figures are run 25's.
 

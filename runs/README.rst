@@ -282,6 +282,17 @@ those figures are estimates.
      - 0 after 6 iterations
      - 588 buffers added
      - :doc:`25_eco`
+   * - 26
+     - run 25's placed database
+     - ECO stage taken up at the detailed route, with the repair's nets made
+       again; finishing and GDS
+     - -18.9 after the route (46 endpoints)
+     - -0.31 after the route
+     - met after the route
+     -
+     - 9,253 after 21 iterations, stalled from the fifth
+     - run 25's
+     - :doc:`26_eco`
 
 WNS, TNS and hold are those of the functional mode. At synthesis they come
 from the netlist with no wires, and hold there is before any repair. Area
