@@ -8,12 +8,13 @@ notes give what the top level needs to place, clock, reset, test and time
 the two instances. What is seen at the ports is given in *Kithara-HSE
 interface*, and how the block is built in *Kithara-HSE specification*.
 
-The block is not signed off. The only routed layout so far is run 12, which
-has the RTL of ``0a261e6``, two rounds before the frozen RTL of ``65b5666``,
-and a clock tree defect that has been mended since (see Misses below). The
-views listed here were written from run 12 by ``make handoff``, and every
-figure below names the run that it comes from. The final layout will replace
-them all.
+The block is not signed off. The views listed here are written by
+``make handoff`` from run 26, the frozen RTL of ``65b5666`` on the present
+outline after one round of the ECO stage. That layout is not final: its
+detailed route stalled at 9,253 routing violations, and it misses setup by
+about 19 ps at SS and the clock insertion and skew targets (see Misses
+below). Every figure below names the run that it comes from, and the final
+layout will replace them all.
 
 .. list-table::
    :header-rows: 1
@@ -528,22 +529,29 @@ the project's pending list.
      - figure
      - run
    * - views
-     - the committed views have the RTL of ``0a261e6`` (run 12); the frozen
-       RTL is routed (run 24) but has not been through the ECO stage,
-       finishing or the GDS
-     - 12, 24
+     - written from run 26, the frozen RTL after one ECO round; its
+       detailed route stalled at 9,253 violations, so it is not the final
+       layout
+     - 26
+   * - routing
+     - 9,253 violations, mostly shorts and end-of-line keep-out on M2 to M5
+     - 26
+   * - GDS against the database
+     - 45 wires, vias or pins of the database missing from the GDS
+     - 26
    * - setup, routed, SS
-     - -60.5 ps in ``func`` before the ECO stage
-     - 24
+     - -18.9 ps in ``func`` and ``capture`` on 46 endpoints after one ECO
+       round
+     - 26
    * - hold, routed
-     - +10.4 ps at SS in ``func`` before the ECO stage; FF and the other
-       modes not yet reported on the frozen RTL
-     - 24
+     - met at SS, TT and FF in ``func`` (+2.5 ps at FF) and at SS in
+       ``shift`` and ``capture``
+     - 26
    * - slew and capacitance
-     - 2,671 pins over the slew limit at SS, 1,501 of them test-enable
+     - 1,890 pins over the slew limit at SS, 1,272 of them test-enable
        inputs of split clock-gate copies (buffered in the tree stage since,
        not yet routed); none over capacitance
-     - 24
+     - 26
    * - clock pin slew at TT
      - 139.2 ps against 60 ps (2,640 pins); not yet judged on the frozen RTL
      - 12
@@ -564,9 +572,10 @@ the project's pending list.
        mended since
      - 12
    * - router memory
-     - 63.7 GB with swap (48.4 GB resident) on 13 threads, against the
-       48 GB machine
-     - 24
+     - 63.7 GB with swap (48.4 GB resident) on 13 threads, and 48.8 GB
+       resident with 27.2 GB in swap for the ECO route on 14 threads,
+       against the 48 GB machine
+     - 24, 26
    * - power and static IR drop
      - not measured, since the workload fails on the final netlist
      - 12
