@@ -196,6 +196,13 @@ earliest and latest flop clock pins from ``make check-clock``.
      - 333.1 to 601.5 ps
      - 231.6 to 409.3 ps
 
+Run 26, the frozen RTL after one ECO round, gives on extracted wires in
+``func`` (``make check-clock``, earliest to latest flop clock pin):
+``rx_clk`` 230.6 to 270.4 ps at SS and 152.7 to 185.6 ps at FF,
+``core_clk`` 328.4 to 430.9 ps and 228.4 to 312.2 ps, ``cfg_clk`` 377.1 to
+394.7 ps and 231.7 to 243.9 ps. The core tree misses its targets there
+(see Misses), so these figures will move with the tree.
+
 Run 19 has the mended tree of the current flow, after setup and hold repair,
 with wires estimated from placement. Measured as sign-off measures it, at
 SS in ``func`` and midway between early and late arrival, its mean is

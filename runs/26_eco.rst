@@ -132,3 +132,52 @@ Figures
    * - stage time, peak memory
      - 4 h 0 min, 48.7 GB resident
      - 3 h 43 min, 48.8 GB resident and up to 27.2 GB in swap
+
+Finishing and hand-off
+----------------------
+
+The flow's final report step wrote the final database, DEF and netlist from
+the ECO database, and the GDS was merged from them while the report's own
+extraction went on (the steps of ``make finish``, with the GDS step started
+as soon as the DEF existed). ``make handoff`` then wrote every hand-off view
+from sign-off's extraction of this layout, two views at a time, in 36
+minutes. The committed LEF and six timing models are these views.
+
+Project checks on the final database:
+
+- ``make check-final``: the floorplan and scan check's 12 rules pass.
+- ``make check-cells``: 55.90% utilization (29,382 um² of cells and taps,
+  9,502 um² of macros, core 69,561 um²) and 9.03% SLVT cells (13,797).
+- ``make check-scan``: the shift simulation of the final netlist passes on
+  16 chains in 3,231 cycles.
+- ``make check-clock`` at SS: ``rx_clk`` 270.4 ps insertion with 39.8 ps
+  of skew; ``core_clk`` 430.9 ps in ``func`` and 439.2 ps in ``capture``,
+  with 102.5 ps of core and cfg skew, against 350 and 80 ps.
+- ``make check-model``: each of the six models against flat timing of this
+  layout in its mode and corner, every figure within 0.01 ps (largest
+  +0.01 ps, cfg_rst_n setup in shift at FF).
+- ``make check-clock`` at FF in func: ``core_clk`` 312.2 ps with 83.8 ps
+  of core and cfg skew, ``rx_clk`` 185.6 ps with 33.0 ps.
+
+Sign-off groups
+---------------
+
+The sign-off groups ran side by side with ``--only`` from the checks and
+constraints of ``cecda37``, since a whole run with ``--record`` would not
+have ended within the session (run 12's timing audits alone took three
+hours). Results when this was written:
+
+- pass: placement (4 of 4), grid (7 of 7), macros (15 of 15), size (2 of 2).
+- structure (7 of 8), equiv (6 of 7) and crossings (9 of 10) fail only on
+  the pending rows of run 12's 48 registers without a clock, under which
+  nothing fails now; the rows are removed. Equivalence compared the final
+  netlist with scan_en and scan_mode at 0.
+- lvs fails one item (6 of 7): 45 wires, vias or pins of the database are
+  missing from the GDS, for example on M2 at (190.374, 4.743) um. The cause
+  has not been looked for; run 12's GDS passed.
+- Timing reports of the slack group: setup -18.9 ps at SS in func and
+  capture, +138.2 ps at TT in func and +137.4 ps in capture, +201.7 ps at
+  FF in func, +391.7 ps in shift
+  at SS; hold +16.0 ps at SS, +10.6 ps at TT and +2.5 ps at FF in func, and
+  +16.0 ps in shift and capture at SS. 1,890 pins over the slew limit at SS
+  in func, 1,272 of them test-enable inputs of split clock-gate copies.

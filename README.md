@@ -25,7 +25,7 @@ Figures come from these runs, each on the RTL of `65b5666` unless named: run 20 
 | clock insertion, core_clk | 350 ps | 430.9 ps func and 439.2 ps capture at SS after one ECO round (run 26); 431.4 ps func and 439.7 ps capture at SS before it (run 24); 386.4 ps estimated at the tree stage (run 21) | runs 26 and 24, `make check-clock` on sign-off's SPEF | open by 81 ps |
 | clock insertion, rx_clk | 350 ps | 270.4 ps func at SS, extracted | run 26 | met |
 | clock insertion in shift, from the scan_clk pin | not limited by the project's clock check, which holds the rx_clk and core_clk pins to 350 ps | core 526.5 ps, rx 460.4 ps at SS with the scan clock feed (core 631.3 ps without it, run 21); skew 50.9 ps | run 22, `checks/clock/run.sh` | skew met; insertion not judged |
-| clock skew, core with cfg | 80 ps | 102.5 ps at SS in func after one ECO round (run 26); 102.9 ps at SS and 84.7 ps at FF before it (run 24); 62.1 ps estimated at the tree stage | runs 26 and 24 | open |
+| clock skew, core with cfg | 80 ps | 102.5 ps at SS and 83.8 ps at FF in func after one ECO round (run 26); 102.9 ps at SS and 84.7 ps at FF before it (run 24); 62.1 ps estimated at the tree stage | runs 26 and 24 | open |
 | clock skew, rx | 80 ps | 39.8 ps at SS, extracted | run 26 | met |
 | clock pin slew | sign-off's limit (60 ps at TT) | worst 76.8 ps at SS (estimated); 14 of 48,060 core pins over 60 ps at TT on an earlier attempt of run 21; 139.2 ps routed on run 12 | run 21 | open |
 | every clock pin driven | all | all | run 21, tree stage check | met |
@@ -34,7 +34,7 @@ Figures come from these runs, each on the RTL of `65b5666` unless named: run 20 
 | memory of the flow | 48 GB, the machine's | router 48.4 GB resident at peak and 63.7 GB with what it had in swap, on 13 threads (run 24); the ECO stage's route 48.8 GB resident with up to 27.2 GB in swap, on 14 threads (run 26); every other step under 6 GB | run 24, `make stage-times` and the router's own sampling | open: the router does not fit without swap |
 | sign-off | SIGNOFF PASS | placement passes on run 24's routed database; every check run on run 12 (runs/12_first_gds.rst) | runs 12, 24 | open |
 | hand-off views | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC | all written by `make handoff` from run 26's layout; the committed LEF and six models are run 26's, of a layout that still has routing violations | run 26 | open until a clean final layout |
-| timing-model check | within 2 ps or 2% of flat timing | every model of run 26's views against flat timing of its layout: func, shift and capture at SS and func at FF within 0.01 ps (3,090 to 3,356 figures each); shift and capture at FF still running when this was written | run 26, `make check-model` | met where run |
+| timing-model check | within 2 ps or 2% of flat timing | every model of run 26's views against flat timing of its layout in its mode and corner: func, shift and capture at SS and FF all within 0.01 ps (3,090 to 3,356 figures each, largest +0.01 ps at cfg_rst_n setup in shift at FF) | run 26, `make check-model` | met on run 26's layout |
 | throughput, beats, packets and lines per cycle | 0.995 each | 1.000, 1.000, 1.000 (the bench now fails below 0.995) | `signoff --only bench` | met |
 | latency, first read to first payload request | 15 cycles | 13 (split at 54), 13 (104), 12 (128) | `checks/latency/run.sh` | met |
 | testbench | 12 runs pass | 12 pass (18 of 18 items) | `signoff --only bench` | met |
