@@ -181,3 +181,22 @@ hours). Results when this was written:
   at SS; hold +16.0 ps at SS, +10.6 ps at TT and +2.5 ps at FF in func, and
   +16.0 ps in shift and capture at SS. 1,890 pins over the slew limit at SS
   in func, 1,272 of them test-enable inputs of split clock-gate copies.
+- gatesim passes 23 of 24 items: the final netlist fails the reset_all test
+  from every start (59 errors from cycle 7173, a completion for queue 503
+  with no packet pending). rtl passes 4 of 6: in its random cycles 9,999 of
+  47,098 registers and 32 of 2,362 macro inputs differ from the RTL, with
+  849 RTL registers and 624 netlist registers left without a partner. Run
+  12's like figure was put down to its 48 registers without a clock, which
+  this netlist does not have; neither cause has been looked for.
+- routing, drc, the timing audits, power and ir had not ended when the
+  session closed.
+
+Open
+----
+
+- A clean route of the ECO round: the stage now takes every wire off
+  before routing (``9e26365``), not yet run.
+- The last 19 ps of setup, the 1,890 slew pins (most on scan-enable nets
+  that the new tree stage buffers), the core tree's insertion and skew.
+- The GDS shapes missing against the database, the final netlist's
+  reset_all failure and the rtl check's register differences.
