@@ -546,6 +546,11 @@ the project's pending list.
    * - GDS against the database
      - 45 wires, vias or pins of the database missing from the GDS
      - 26
+   * - final netlist function
+     - the gate-level bench fails its reset_all test on the final netlist
+       from every start, and random cycles show 9,999 registers whose next
+       states differ from the RTL; causes not yet looked for
+     - 26
    * - setup, routed, SS
      - -18.9 ps in ``func`` and ``capture`` on 46 endpoints after one ECO
        round
