@@ -164,7 +164,7 @@ Sign-off groups
 
 The sign-off groups ran side by side with ``--only`` from the checks and
 constraints of ``cecda37``, since a whole run with ``--record`` would not
-have ended within the session (run 12's timing audits alone took three
+have ended in the time left (run 12's timing audits alone took three
 hours). Results when this was written:
 
 - pass: placement (4 of 4), grid (7 of 7), macros (15 of 15), size (2 of 2).
@@ -188,8 +188,8 @@ hours). Results when this was written:
   849 RTL registers and 624 netlist registers left without a partner. Run
   12's like figure was put down to its 48 registers without a clock, which
   this netlist does not have; neither cause has been looked for.
-- routing, drc, the timing audits, power and ir had not ended when the
-  session closed.
+- routing, drc, the timing audits, power and ir had not ended when this
+  was written, and were stopped.
 
 Open
 ----
