@@ -557,7 +557,8 @@ the project's pending list.
      - 26
    * - hold, routed
      - met at SS, TT and FF in ``func`` (+2.5 ps at FF) and at SS in
-       ``shift`` and ``capture``
+       ``shift`` and ``capture``; -0.4 ps in ``shift`` at FF on one
+       synchronizer endpoint of the FIFO reset handshake
      - 26
    * - slew and capacitance
      - 1,890 pins over the slew limit at SS, 1,272 of them test-enable

@@ -179,7 +179,9 @@ hours). Results when this was written:
   capture, +138.2 ps at TT in func and +137.4 ps in capture, +201.7 ps at
   FF in func, +391.7 ps in shift
   at SS; hold +16.0 ps at SS, +10.6 ps at TT and +2.5 ps at FF in func, and
-  +16.0 ps in shift and capture at SS. 1,890 pins over the slew limit at SS
+  +16.0 ps in shift and capture at SS, -0.4 ps in shift at FF on one endpoint
+  (``u_rx_fifo.u_sync_core_request.q`` to
+  ``u_rx_fifo.u_sync_rx_answer.stage1``). 1,890 pins over the slew limit at SS
   in func, 1,272 of them test-enable inputs of split clock-gate copies.
 - gatesim passes 23 of 24 items: the final netlist fails the reset_all test
   from every start (59 errors from cycle 7173, a completion for queue 503

@@ -20,7 +20,7 @@ Figures come from these runs, each on the RTL of `65b5666` unless named: run 20 
 | hold after the tree (estimated) | 0 ps | func +4.03 ps after 4,832 hold cells (492 um²) with the chains reordered along the tree (run 23); -0.77 ps after 15,617 (1,593 um²) without (run 21); shift +0.92 ps after 177 more | runs 21, 23 | met in run 23 |
 | setup after the tree's hold repair (estimated) | 0 ps | -7.82 ps at one cfg_clk to core_clk endpoint | run 23 | open by 8 ps |
 | setup and hold at global route | 0 ps | setup -6.11 ps at one endpoint (TNS -0.015 ns), hold +4.07 ps, after a bounded repair and the buffer area step (run 24); run 21's unbounded repair stalled in hold at -14.6 ps | run 24, global-route stage | open by 6 ps, left to the ECO stage |
-| setup and hold, routed, extracted | 0 ps | after one ECO round (run 26): setup -18.9 ps at SS in func and capture (46 endpoints, TNS -0.31 ns, the stage's own extraction and sign-off's reports agree), +138.2 ps at TT, +201.7 ps at FF, +391.7 ps in shift at SS; hold +16.0 ps at SS, +10.6 ps at TT and +2.5 ps at FF in func, +16.0 ps in shift and capture at SS. Before it: setup -60.5 ps, hold -10.2 ps in shift at FF (run 24) | run 26, sign-off's timing reports (`--only slack` group, reports read before the group ended; shift and capture at TT and FF not yet read) | open by 19 ps |
+| setup and hold, routed, extracted | 0 ps | after one ECO round (run 26): setup -18.9 ps at SS in func and capture (46 endpoints, TNS -0.31 ns, the stage's own extraction and sign-off's reports agree), +138.2 ps at TT, +201.7 ps at FF, +391.7 ps in shift at SS; hold +16.0 ps at SS, +10.6 ps at TT and +2.5 ps at FF in func, +16.0 ps in shift and capture at SS, and -0.4 ps in shift at FF on one endpoint (the FIFO reset handshake's rx-side synchronizer first stage). Before it: setup -60.5 ps, hold -10.2 ps in shift at FF (run 24) | run 26, sign-off's timing reports (`--only slack` group, reports read before the group ended; capture at FF and shift at TT not yet read) | open by 19 ps (setup) and 0.4 ps (hold) |
 | slew and capacitance | Liberty and SDC limits | 1,890 pins over the slew limit at SS in func (1,362 at TT, 1,321 at FF), 1,272 of them test-enable inputs of split clock-gate copies (up to 2.12 ns against 320 ps) and 227 other scan-enable inputs; none over capacitance. The tree stage now buffers those enable nets (`flow/enable_trees.tcl`), not yet in a routed run | run 26, sign-off's func reports | open |
 | clock insertion, core_clk | 350 ps | 430.9 ps func and 439.2 ps capture at SS after one ECO round (run 26); 431.4 ps func and 439.7 ps capture at SS before it (run 24); 386.4 ps estimated at the tree stage (run 21) | runs 26 and 24, `make check-clock` on sign-off's SPEF | open by 81 ps |
 | clock insertion, rx_clk | 350 ps | 270.4 ps func at SS, extracted | run 26 | met |
