@@ -2,7 +2,7 @@
 
 Kithara-HSE is the receive header-split and stash engine of one 400G NIC port. It takes 512-bit AXI4-Stream beats from the MAC through a dual-clock FIFO, parses the L2, L3, L4 and VXLAN inner headers within the first 128 bytes, splits each packet into a header part and a payload part by a per-queue policy table, packs the headers of one queue into shared 64-byte lines, places payload at its buffer's line offset, and releases a 128-bit completion once every line of the packet has left on the write-request port. It is written in SystemVerilog for ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C), with 14 SRAM macros, and built with OpenROAD-flow-scripts.
 
-The design is **not signed off**. The RTL is frozen at commit `65b5666` (specification, RTL freeze). The outline was derived again for 56% utilization within the 72,000 um² die goal: core 333.72 x 208.44 um, die 338.04 x 212.76 um (71,921 um²). Run 24 is the first routed layout of the frozen RTL on this outline: detailed routing left no violation and the routed database holds 55.8% utilization, but it misses setup by 60.5 ps and the slew limit on 2,671 pins at SS, and its core clock tree misses the insertion and skew targets on extracted wires (431.4 ps, 102.9 ps). The ECO stage's repair on it reaches +0.45 ps setup and +5.01 ps hold on estimated wires with 588 buffers (run 25). Its route is a full route of the block, about three and a half hours on 14 threads with the router over the machine's 48 GB. Run 25's route left 210 of the repair's nets open; run 26 took up its placed database with those nets made again and routed every net, but the route stalled at 9,253 violations, so the layout of run 26, with its GDS, is not a clean final layout. After that one round the stage's own extraction gives setup -18.9 ps at SS on 46 endpoints, hold met, and 1,890 pins over the slew limit (runs/26_eco.rst). The stage now routes every net again from its guides and stops on any violation left; no run has tried it yet.
+The design is **not signed off**. The RTL is frozen at commit `65b5666` (specification, RTL freeze). The outline was derived again for 56% utilization within the 72,000 um² die goal: core 333.72 x 208.44 um, die 338.04 x 212.76 um (71,921 um²). Run 24 is the first routed layout of the frozen RTL on this outline: detailed routing left no violation and the routed database holds 55.8% utilization, but it misses setup by 60.5 ps and the slew limit on 2,671 pins at SS, and its core clock tree misses the insertion and skew targets on extracted wires (431.4 ps, 102.9 ps). The ECO stage's repair on it reaches +0.45 ps setup and +5.01 ps hold on estimated wires with 588 buffers (run 25). Its route is a full route of the block, about three and a half hours on 14 threads with the router over the machine's 48 GB. Run 25's route left 210 of the repair's nets open; run 26 took up its placed database with those nets made again and routed every net, but the route stalled at 9,253 violations, so the layout of run 26, with its GDS, is not a clean final layout. After that one round the stage's own extraction gives setup -18.9 ps at SS on 46 endpoints, hold met, and 1,890 pins over the slew limit; sign-off's timing reports agree on setup and find one hold miss of 0.4 ps in shift at FF (runs/26_eco.rst). The stage now routes every net again from its guides and stops on any violation left; no run has tried it yet.
 
 ![Layout of run 26 after the ECO stage](doc/layout.png)
 
