@@ -123,7 +123,9 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 # its database, and only the nets that the repair touched are routed again.
 # SPEF_SS and SPEF_FF, when given, replace the first round's own extraction.
 # ECO_RESUME, a placed database that the stage wrote before its detailed
-# route, starts the first round there.
+# route, starts the first round there. ECO_FROM, a routed database that the
+# stage wrote after its detailed route, takes the routed layout's place as
+# the first round's start.
 # ECO_ROUNDS (2), ECO_SETUP_PASSES (0 skips setup) and ECO_HOLD_BUFFER_PERCENT
 # limit a trial run.
 INPUTS_eco = flow/eco.tcl
@@ -134,7 +136,7 @@ eco: $(RESULTS)/5_4_eco.odb
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
 	$(REPAIR_ENV) $(foreach setting,$(ECO_SETTINGS),$(setting)='$(call orfs_setting,$(setting))') \
 		SPEF_SS='$(SPEF_SS)' SPEF_FF='$(SPEF_FF)' ECO_RESUME='$(ECO_RESUME)' \
-		ODB=$< SDC=$(RESULTS)/5_route.sdc OUT_ODB=$@ OUT_SDC=$(RESULTS)/5_4_eco.sdc \
+		ODB=$(if $(ECO_FROM),$(ECO_FROM),$<) SDC=$(RESULTS)/5_route.sdc OUT_ODB=$@ OUT_SDC=$(RESULTS)/5_4_eco.sdc \
 		ECO_DIR=$(BUILD_DIR)/objects/asap7/$(DESIGN)/base/eco \
 		$(TIME) openroad -exit -no_splash -threads $(NUM_CORES) flow/eco.tcl \
 		> $(BUILD_DIR)/logs/asap7/$(DESIGN)/base/5_4_eco.log 2>&1

@@ -350,6 +350,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
     remove_fillers
     set before [instance_state]
 
+    # Test-enable trees, as in the tree stage since its enable-tree step: a
+    # layout whose tree was built before that step has scan-enable nets of up
+    # to 222 loads at up to 2.12 ns of slew (run 26), which repair_design
+    # leaves alone. On a later layout no net is over the limit and nothing
+    # is inserted.
+    set enable_tree_prefix eco${round}_enable
+    source [file join [file dirname [info script]] enable_trees.tcl]
+
     # Slew, capacitance and fanout
     repair_design -verbose
 

@@ -6,8 +6,12 @@
 # gate's test enable and has more than enable_tree_limit loads gets a tree of
 # buffers here, each driving at most enable_tree_limit loads from the centre
 # of its group, groups cut by halving the loads' spread in x or y.
+# A caller may set enable_tree_prefix, the buffers' name prefix, beforehand.
 set enable_tree_limit 24
 set enable_tree_cell BUFx6f_ASAP7_75t_L
+if {![info exists enable_tree_prefix]} {
+  set enable_tree_prefix enable_tree
+}
 
 proc enable_tree_groups {loads limit} {
   if {[llength $loads] <= $limit} {
@@ -54,7 +58,7 @@ foreach db_net [$block getNets] {
     foreach group [enable_tree_groups $points $enable_tree_limit] {
       set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]
-      set name enable_tree_$enable_tree_buffers
+      set name ${enable_tree_prefix}_$enable_tree_buffers
       set buffer [insert_buffer -net $net -load_pins [lmap point $group {lindex $point 0}] \
         -buffer_cell $enable_tree_cell -buffer_name $name -net_name ${name}_net \
         -location [list $x $y]]
