@@ -144,13 +144,17 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
 # FINISHING
 # The platform sets no USE_FILL, so the flow's own first finishing step
 # would only copy 5_route.odb and its SDC. The ECO database takes their
-# place, and the flow's report and GDS steps follow.
+# place, and the flow's report and GDS steps follow. Between them, the final
+# DEF's zero-extension wire ends are written so that the GDS stream draws
+# them as the database does (flow/def_wire_ends.py).
 finish: $(RESULTS)/6_final.odb
 $(RESULTS)/6_final.odb: $(RESULTS)/5_4_eco.odb
 	cp $< $(RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_final.sdc
-	$(ORFS) do-6_report do-gds
+	$(ORFS) do-6_report
+	python3 flow/def_wire_ends.py $(RESULTS)/6_final.def
+	$(ORFS) do-gds
 
 # CHECKS ON THE PLACED DESIGN
 early: global_place
@@ -179,19 +183,23 @@ stage-times:
 picture:
 	flow/picture.sh $(RESULTS)/$(STAGE).odb doc/layout.png
 
+# The final DEF's wire-end rewrite on its small cases.
+test-def-wire-ends:
+	tests/cases/def_wire_ends/run.sh
+
 check-floorplan: global_place
 	python3 flow/power_sources.py --check
 	ODB=$(RESULTS)/3_3_place_gp.odb openroad -exit -no_splash checks/floorplan/check.tcl
 
 # CI runs the flow through global placement and the checks on its result.
-ci: global_place check-floorplan early
+ci: global_place check-floorplan early test-def-wire-ends
 
 # CHECKS AND VIEWS OF THE FINAL LAYOUT
 corner_libs = $(shell $(ORFS) print-$(1)_LIB_FILES | sed 's/^[^:]*: //')
 PARASITICS ?= build/signoff/$(DESIGN)/parasitics
 FINAL_ODB = $(RESULTS)/6_final.odb
 
-.PHONY: check-clock check-clock-pins check-cells check-final check-scan check-function handoff \
+.PHONY: test-def-wire-ends check-clock check-clock-pins check-cells check-final check-scan check-function handoff \
 	check-model faults-clock faults-cells
 
 check-clock:
