@@ -193,6 +193,43 @@ hours). Results when this was written:
 - routing, drc, the timing audits, power and ir had not ended when this
   was written, and were stopped.
 
+Findings after the run
+----------------------
+
+The 45 shapes that lvs found missing are wire ends. The router ends some
+wires on a short tail whose last point has an extension of 0::
+
+    NEW M3 ... VIA23 ( 200640 * ) ( 200637 * 0 )
+
+The database makes a shape of each segment, so the segment that ends at
+200640 keeps half a width (9 nm on M2 and M3) of extension there, while the
+GDS stream reads the path as one polyline and stops it at 200637. Where no
+other wire covers the 6 nm between, lvs reports a database shape missing
+from the GDS. The final DEF has 45 path ends of this kind, as many as lvs
+reported, and the first point that lvs names (M2 at 190.374, 4.743 um) is
+the middle of such a 6 nm piece. The finishing step now moves each such tail point to
+half a width past the point before it (``flow/def_wire_ends.py``, ``e21793d``),
+which leaves the database's shape as it was and makes the GDS draw it too.
+On run 26's layout, streamed again from the rewritten DEF, ``signoff run
+--only lvs`` passes all its items (483 s).
+
+The reset_all failure of the final netlist comes from the bench. All 59
+errors fall in the last 69 core cycles, inside the scan reset check that
+follows the test, which sets ``scan_mode`` and ``scan_en`` and lets six
+``scan_clk`` edges pass. The final netlist's chains shift in that time, so
+the port monitors see the shifted contents and ``s_axis_tready`` takes its
+scan input rather than its reset. The RTL has no chains and passes.
+
+The rtl check's list of unproved points shows that synthesis regroups
+unpacked two-dimensional arrays. The completion tracker's ``lines``
+(64 entries of 9 bits) comes out as 16 words of 36 bits, named
+``lines[0..15][0..35]``, so RTL register ``lines[10][0]`` is paired with
+another bit of the same name. Of the 849 RTL registers without a partner,
+637 belong to such arrays (``lines``, the combiner's ``age``, ``earlier``,
+``next`` and ``state``, the line buffer's ``read_row`` and ``write_row``, the
+tracker's ``status``). That the regrouping causes most of the differences is
+likely, not shown.
+
 Open
 ----
 
@@ -200,5 +237,5 @@ Open
   before routing (``9e26365``), not yet run.
 - The last 19 ps of setup, the 1,890 slew pins (most on scan-enable nets
   that the new tree stage buffers), the core tree's insertion and skew.
-- The GDS shapes missing against the database, the final netlist's
-  reset_all failure and the rtl check's register differences.
+- The final netlist's reset_all failure (a bench fix) and the rtl check's
+  register differences (synthesis to keep the RTL's array shapes).
