@@ -897,8 +897,12 @@ ECO stage
 
 The last misses are repaired on the routed database (``make eco``), with
 sign-off's extracted parasitics for every net that the repair leaves alone
-and placement estimates for those it changes. Slew and capacitance are
-repaired first, then setup on the worst 10% of the endpoints, then hold to
+and placement estimates for those it changes. Scan-enable nets that feed
+clock-gate test enables get the tree stage's buffer trees first, because a
+layout whose tree predates that step has such nets of up to 222 loads that
+the slew repair leaves alone (1,272 pins up to 2.12 ns in run 26); on a later
+layout no net is over the limit. Slew and capacitance are then
+repaired, then setup on the worst 10% of the endpoints, then hold to
 the 5 ps margin. New and resized cells are legalized with every other cell
 locked. The global router's incremental mode is opened only after the
 repair, since a buffer that the repair removes again would join a net with
@@ -914,7 +918,8 @@ the detailed route every signal net loses its wires and is routed again
 from its guides, and the stage stops if the router leaves a violation. The
 placed database is written before the detailed route and the routed one
 after it, so that the stage can start again at the detailed route
-(``ECO_RESUME``) and a later check cannot lose the route.
+(``ECO_RESUME``) or take a routed database of its own as the round's start
+(``ECO_FROM``), and a later check cannot lose the route.
 
 The detailed route of a round is a full route. From a fresh session the
 router reads the guides of every net and assigns tracks and routes the
@@ -934,7 +939,21 @@ with those nets made again: every net was routed, but the route stalled at
 on nets that had kept their wires, and the stage's own extraction gave
 setup -18.9 ps at SS on 46 endpoints with hold met and 1,890 pins over the
 slew limit. Taking every wire off before the route is the answer to that
-stall; no run has tried it yet.
+stall. Run 27 starts a new round from run 26's routed database and its
+extraction, with that change and the test-enable trees.
+
+Finishing
+~~~~~~~~~
+
+The flow's final report writes the database, the DEF and the netlist, and
+the GDS is streamed from the DEF. The router ends some wires on a short
+tail whose last point has no extension (``( 200640 * ) ( 200637 * 0 )``).
+The database gives the point before the tail its half width of extension,
+while the stream reads the path as one polyline and stops at the tail, so
+the GDS lost 6 nm of 45 wires in run 26 and lvs failed. Between the report
+and the stream, each such tail point moves to half a width past the point
+before it (``flow/def_wire_ends.py``), which the database reads as the same
+shape and the stream then draws in full.
 
 Constraints and exceptions
 --------------------------
