@@ -81,6 +81,19 @@ module kithara_hse_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
+  // TEST MODE
+  // The port checks and the models that take the block's requests and
+  // completions run on clocks that stop while scan_mode is 1. In shift every
+  // output flop takes its scan input, and capture gives a domain only two
+  // edges, so no port rule holds in test mode.
+  logic monitor_rx_clk;
+  logic monitor_core_clk;
+  logic monitor_cfg_clk;
+
+  assign monitor_rx_clk = rx_clk && !scan_mode;
+  assign monitor_core_clk = core_clk && !scan_mode;
+  assign monitor_cfg_clk = cfg_clk && !scan_mode;
+
   // DESIGN
   kithara_hse dut (
     .rx_clk             (rx_clk),
@@ -158,7 +171,7 @@ module kithara_hse_tb;
   );
 
   desc_source u_desc (
-    .clk                (core_clk),
+    .clk                (monitor_core_clk),
     .rst_n              (core_rst_n),
     .cycle              (core_cycle),
     .desc_req_valid     (desc_req_valid),
@@ -180,7 +193,7 @@ module kithara_hse_tb;
   );
 
   host_memory u_host (
-    .clk          (core_clk),
+    .clk          (monitor_core_clk),
     .wr_req_valid (wr_req_valid),
     .wr_req_ready (wr_req_ready),
     .wr_req_addr  (wr_req_addr),
@@ -191,7 +204,7 @@ module kithara_hse_tb;
   );
 
   cpl_checker u_cpl (
-    .clk       (core_clk),
+    .clk       (monitor_core_clk),
     .cpl_valid (cpl_valid),
     .cpl_ready (cpl_ready),
     .cpl_data  (cpl_data)
@@ -219,7 +232,12 @@ module kithara_hse_tb;
     .rready  (s_axil_rready)
   );
 
-  port_checks u_checks (.*);
+  port_checks u_checks (
+    .rx_clk   (monitor_rx_clk),
+    .core_clk (monitor_core_clk),
+    .cfg_clk  (monitor_cfg_clk),
+    .*
+  );
 
   // CLOCK GENERATION
   // Edges are placed at absolute times, so that rounding to the picosecond
@@ -1050,21 +1068,31 @@ module kithara_hse_tb;
   endtask
 
   // In scan_mode the rx domain's reset follows rx_rst_n with no
-  // synchronizer. The port is pulled low just before a scan_clk edge,
-  // because the port checks expect tready low three rx_clk edges later.
+  // synchronizer. rx_rst_n falls after the last shift edge, so only the two
+  // capture pulses see it. The bypass clears tready at the first pulse, and
+  // a synchronizer would need three edges.
   task automatic check_scan_reset();
     check(s_axis_tready === 1'b1, "s_axis_tready low before scan_mode was set");
+
+    // enter scan_mode
+    scan_clock_on = 1;
     @(negedge scan_clk);
     scan_mode = 1'b1;
+    repeat (2) @(negedge scan_clk);
+    check(s_axis_tready === 1'b1, "s_axis_tready fell in scan_mode with rx_rst_n high");
+
+    // shift
     scan_en = 1'b1;
     repeat (6) @(posedge scan_clk);
-    check(s_axis_tready === 1'b1, "s_axis_tready fell in scan_mode with rx_rst_n high");
+
+    // capture with rx_rst_n low
     @(negedge scan_clk);
-    #4.5;
+    scan_clock_on = 0;
     rx_rst_n = 1'b0;
-    @(posedge scan_clk);
-    #1.0;
-    check(s_axis_tready === 1'b0, "s_axis_tready high after a scan_clk edge with rx_rst_n low in scan_mode");
+    #5.0;
+    scan_en = 1'b0;
+    #20.0;
+    check(s_axis_tready === 1'b0, "s_axis_tready high after the capture pulses with rx_rst_n low in scan_mode");
   endtask
 
   // REGISTERS
