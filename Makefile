@@ -38,7 +38,7 @@ place: $(RESULTS)/3_place.odb
 # Each stamp holds the checksums of one stage's inputs and is rewritten only
 # when they differ, so make sees a newer stamp only then.
 STAMPS = $(BUILD_DIR)/stamps
-INPUTS_synth = design.json $(VERILOG_FILES) $(CONSTRAINTS) flow/config.mk
+INPUTS_synth = design.json $(VERILOG_FILES) $(CONSTRAINTS) flow/config.mk flow/register_arrays.tcl
 INPUTS_floorplan = flow/floorplan.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
 	flow/pdn.tcl flow/supply_check.tcl
 INPUTS_place = flow/place.mk flow/global_place_post.tcl flow/controllers.tcl \

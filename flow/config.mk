@@ -33,6 +33,7 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 941
 export SYNTH_MEMORY_MAX_BITS = 65536
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/register_arrays.tcl
 
 # LATER STAGES
 # Each stage's settings are in a file of their own, so that the Makefile can
