@@ -293,6 +293,17 @@ those figures are estimates.
      - 9,253 after 21 iterations, stalled from the fifth
      - run 25's
      - :doc:`26_eco`
+   * - 27
+     - run 26's routed database and extraction
+     - ECO round with test-enable trees and every wire taken off before the
+       detailed route; finishing, GDS and views
+     - -9.1 after the route (18 endpoints)
+     - -0.08 after the route
+     - met after the route
+     -
+     - 0 after 8 iterations
+     - 406 cells added
+     - :doc:`27_eco`
 
 WNS, TNS and hold are those of the functional mode. At synthesis they come
 from the netlist with no wires, and hold there is before any repair. Area

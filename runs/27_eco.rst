@@ -1,0 +1,85 @@
+ECO round from run 26's routed layout
+=====================================
+
+Run 27 starts a new ECO round from the routed database that run 26's stage
+wrote (9,253 routing violations, every net routed) and from that stage's own
+extraction, with the stage of ``9b5b9e9``::
+
+   make eco ECO_FROM=.../r26/.../eco/round1_routed.odb \
+       SPEF_SS=.../r26/.../eco/final.spef SPEF_FF=.../r26/.../eco/final.spef ECO_ROUNDS=1
+
+on 14 threads. Two changes of the stage are tried for the first time: every
+signal net loses its wires before the detailed route and is routed again
+from its guides (``9e26365``), and the scan-enable nets that feed clock-gate
+test enables get the tree stage's buffer trees ahead of the slew repair
+(``9b5b9e9``).
+
+Repair
+------
+
+The round started from run 26's figures and took setup at SS to +0.13 ps
+on the repair's own estimate::
+
+   eco before round 1   slow setup wns     -18.9 tns      -314.6  hold wns       0.0 tns         0.0 ps
+   eco before round 1   endpoints setup 46 hold 0, pins over slew 1890 capacitance 0 fanout 0
+   enable trees: 277 buffers on 95 nets
+   [INFO RSZ-0038] Inserted 51 buffers in 35 nets.
+   [INFO RSZ-0051] Resized 24 instances: 4 up, 0 up match, 0 down, 20 VT
+   [INFO RSZ-0032] Inserted 72 hold buffers.
+
+The enable trees are the same 277 buffers on 95 nets that the tree stage's
+step gives on run 24's tree database. Legalization moved 431 cells, at most
+19.2 um, with no failure. 10,171 nets were touched, 130 of them made again
+inside the router's incremental mode, and none was left without guides.
+
+Route
+-----
+
+With every wire taken off, the route converged as run 24's full route did,
+with no access-point stop::
+
+   violations after each iteration
+   run 24 (full route)   82,817 / 13,174 / 10,043 / 341 / 20 / 6 / 6 / 0
+   run 26 (ECO, wires kept)  94,895 / 22,694 / 19,488 / 9,577 / 9,269 / ... / 9,253
+   run 27 (ECO, wires off)   87,291 / 13,422 / 9,914 / 306 / 10 / 2 / 2 / 0
+
+This supports run 26's reading that the kept wires held that route: nets
+with wires are loaded as routed and the incremental rip-up leaves them out.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 26
+     - run 27
+   * - routing violations
+     - 9,253 after 21 iterations
+     - 0 after 8
+   * - wire length, vias
+     - 1,691,879 um
+     - 1,698,528 um, 2,095,013 vias
+   * - setup at SS, the stage's own extraction
+     - -18.9 ps, 46 endpoints, TNS -0.31 ns
+     - -9.1 ps, 18 endpoints, TNS -0.08 ns
+   * - hold, the stage's own extraction
+     - met
+     - met
+   * - pins over the slew limit at SS
+     - 1,890
+     - 313
+   * - cells added, resized, removed by the round
+     - 714, 80, 5 (run 25's repair)
+     - 406, 25, 1
+   * - stage time
+     - 3 h 43 min
+     - 3 h 59 min (route 3 h 20 min)
+   * - peak memory
+     - 48.8 GB resident, up to 27.2 GB in swap
+     - 47.6 GB resident, up to 31.5 GB in swap
+
+The repair estimated +0.13 ps of setup; the extracted route gives -9.1 ps.
+Nets that the repair made are estimated from placement, and the route of
+every net changed, so a round's estimate is worth about 10 ps here.
