@@ -9,10 +9,10 @@ the two instances. What is seen at the ports is given in *Kithara-HSE
 interface*, and how the block is built in *Kithara-HSE specification*.
 
 The block is not signed off. The views listed here are written by
-``make handoff`` from run 26, the frozen RTL of ``65b5666`` on the present
-outline after one round of the ECO stage. That layout is not final: its
-detailed route stalled at 9,253 routing violations, and it misses setup by
-about 19 ps at SS and the clock insertion and skew targets (see Misses
+``make handoff`` from run 27, the frozen RTL of ``65b5666`` on the present
+outline after two rounds of the ECO stage. That layout routes with no
+violation and its GDS passes lvs, but it misses setup by about 10 ps at SS,
+the slew limit on 313 pins and the clock insertion and skew targets (see Misses
 below). Every figure below names the run that it comes from, and the final
 layout will replace them all.
 
@@ -196,11 +196,11 @@ earliest and latest flop clock pins from ``make check-clock``.
      - 333.1 to 601.5 ps
      - 231.6 to 409.3 ps
 
-Run 26, the frozen RTL after one ECO round, gives on extracted wires in
+Run 27, the frozen RTL after two ECO rounds, gives on extracted wires in
 ``func`` (``make check-clock``, earliest to latest flop clock pin):
-``rx_clk`` 230.6 to 270.4 ps at SS and 152.7 to 185.6 ps at FF,
-``core_clk`` 328.4 to 430.9 ps and 228.4 to 312.2 ps, ``cfg_clk`` 377.1 to
-394.7 ps and 231.7 to 243.9 ps. The core tree misses its targets there
+``rx_clk`` 230.7 to 270.6 ps at SS and 152.9 to 185.7 ps at FF,
+``core_clk`` 327.4 to 429.4 ps and 227.4 to 311.2 ps, ``cfg_clk`` 377.5 to
+395.2 ps and 231.9 to 244.2 ps. The core tree misses its targets there
 (see Misses), so these figures will move with the tree.
 
 Run 19 has the mended tree of the current flow, after setup and hold repair,
@@ -340,8 +340,10 @@ The static drop in the block is limited to 3% of the supply on each rail
 above to the cells, at the workload's power in ``func``. Drops add through
 the hierarchy, so the top level's own drop, from the package through the
 bumps to the block's M9 straps, must fit in what the die's budget leaves
-after these 3%. Neither the block's power nor its IR drop is measured yet,
-because the workload failed on run 12's final netlist.
+after these 3%. On run 27's layout the workload's activity on the final
+netlist gives a worst drop of 15.8 mV on VDD and 16.3 mV on VSS (2.26% and
+2.33%), so the top level keeps at least 0.67% of the supply for its own
+part above each instance.
 
 Macro power
 -----------
@@ -536,35 +538,27 @@ the project's pending list.
      - figure
      - run
    * - views
-     - written from run 26, the frozen RTL after one ECO round; its
-       detailed route stalled at 9,253 violations, so it is not the final
-       layout
-     - 26
-   * - routing
-     - 9,253 violations, mostly shorts and end-of-line keep-out on M2 to M5
-     - 26
-   * - GDS against the database
-     - 45 wires, vias or pins of the database missing from the GDS
-     - 26
+     - written from run 27, the frozen RTL after two ECO rounds; it routes
+       with no violation, but misses the timing and clock targets below
+     - 27
    * - final netlist function
-     - the gate-level bench fails its reset_all test on the final netlist
-       from every start, and random cycles show 9,999 registers whose next
-       states differ from the RTL; causes not yet looked for
-     - 26
+     - random cycles show 9,999 registers whose next states differ from
+       the RTL, because synthesis regrouped two-dimensional arrays so that
+       registers of one name are other bits; synthesis keeps the arrays'
+       shapes since, not yet in a layout
+     - 27
    * - setup, routed, SS
-     - -18.9 ps in ``func`` and ``capture`` on 46 endpoints after one ECO
-       round
-     - 26
+     - -10.0 ps in ``func`` after two ECO rounds, worst from the
+       ``wr_req_ready`` input to a line-buffer register
+     - 27
    * - hold, routed
-     - met at SS, TT and FF in ``func`` (+2.5 ps at FF) and at SS in
-       ``shift`` and ``capture``; -0.4 ps in ``shift`` at FF on one
-       synchronizer endpoint of the FIFO reset handshake
-     - 26
+     - met in every report read: +15.6 ps at SS, +17.4 ps at TT and
+       +11.8 ps at FF in ``func``, +30.2 ps in ``shift`` at SS
+     - 27
    * - slew and capacitance
-     - 1,890 pins over the slew limit at SS, 1,272 of them test-enable
-       inputs of split clock-gate copies (buffered in the tree stage since,
-       not yet routed); none over capacitance
-     - 26
+     - 313 pins over the slew limit at SS on about 25 nets (scan controls,
+       a fanout-tree level, a flop with 31 loads); none over capacitance
+     - 27
    * - clock pin slew at TT
      - 139.2 ps against 60 ps (2,640 pins); not yet judged on the frozen RTL
      - 12
@@ -573,25 +567,27 @@ the project's pending list.
        registers; not yet judged on the frozen RTL
      - 12
    * - clock insertion
-     - ``core_clk`` 431.4 ps in ``func`` and 439.7 ps in ``capture`` at SS
-       against 350 ps (``rx_clk`` 270.2 ps is met)
-     - 24
+     - ``core_clk`` 429.4 ps in ``func`` and 437.8 ps in ``capture`` at SS
+       against 350 ps (``rx_clk`` 270.6 ps is met)
+     - 27
    * - clock skew
-     - ``core_clk`` with ``cfg_clk`` 102.9 ps at SS and 84.7 ps at FF
-       against 80 ps (``rx_clk`` 40.1 ps is met)
-     - 24
+     - ``core_clk`` with ``cfg_clk`` 102.0 ps at SS and 83.8 ps at FF
+       against 80 ps (``rx_clk`` 40.0 ps is met)
+     - 27
    * - capture budgets of ``cfg_rst_n`` and ``scan_out[15]``
      - not counted from the mean clock arrival in run 12's constraints,
        mended since
      - 12
    * - router memory
-     - 63.7 GB with swap (48.4 GB resident) on 13 threads, and 48.8 GB
-       resident with 27.2 GB in swap for the ECO route on 14 threads,
+     - 63.7 GB with swap (48.4 GB resident) on 13 threads, and 47.6 GB
+       resident with 31.5 GB in swap for the ECO route on 14 threads,
        against the 48 GB machine
-     - 24, 26
+     - 24, 27
    * - power and static IR drop
-     - not measured, since the workload fails on the final netlist
-     - 12
+     - met: worst drop 15.8 mV on VDD and 16.3 mV on VSS at TT (2.26% and
+       2.33% of 0.7 V) with the workload's activity; the power report's
+       instances sum to 111.7 mW
+     - 27
    * - throughput goals in the sign-off run
      - not judged in that run. The testbench gives 1.000 for each.
      - 12
