@@ -83,3 +83,47 @@ Results
 The repair estimated +0.13 ps of setup; the extracted route gives -9.1 ps.
 Nets that the repair made are estimated from placement, and the route of
 every net changed, so a round's estimate is worth about 10 ps here.
+
+Finishing and sign-off groups
+-----------------------------
+
+The final report wrote the database, DEF and netlist, and the GDS was
+streamed from the DEF after the wire-end rewrite, which moved 43 path ends.
+The sign-off groups ran with ``--only`` from the checks of ``10ec2c6``,
+side by side with the project's checks and the hand-off views. Results
+when this was written:
+
+- pass: lvs (7 of 7, first time since run 12), grid, placement, macros,
+  size, structure, equiv, crossings, power and ir. The static drop with
+  the workload's activity is 15.8 mV on VDD and 16.3 mV on VSS at TT (2.26%
+  and 2.33%).
+- rtl passes 4 of 6, with the same 9,999 registers and 32 macro inputs as
+  run 26; the netlist still has the regrouped arrays of the old synthesis.
+- Timing reports (sign-off's extraction): setup -10.0 ps at SS in func,
+  worst from the ``wr_req_ready`` input to
+  ``u_line_buffer.line_sent_record[4]``, next -9.1 ps from
+  ``u_realigner.pay_main_held[0]`` to ``u_cpl_tracker.lines[2][26]``;
+  +473.5 ps at TT, +595.7 ps at FF, +792.6 ps in shift at SS. Hold +15.6 ps
+  at SS, +17.4 ps at TT and +11.8 ps at FF in func, +12.5 ps in capture at
+  FF and +30.2 ps in shift at SS.
+- 314 pins over the slew limit in shift at SS (62 at TT, 57 at FF). By net
+  they are a level of BUFx2 fanout-tree cells with 17 loads each (8 nets),
+  a realigner flop's output with 31 loads, an inverter with 28, the
+  ``scan_mode`` port with 16 loads and the controllers' ``scan_mode``
+  synchronizers. The round's slew repair found only 35 nets over the limit
+  on its estimates, so these became slow on the extracted route.
+
+Project checks on the final database with sign-off's SPEF: ``make
+check-final`` 12 of 12 rules, ``make check-cells`` 55.98% utilization and
+9.01% SLVT, ``make check-scan`` 16 chains in 3,231 cycles, ``make
+check-clock`` core insertion 429.4 ps in func and 437.8 ps in capture at
+SS, core with cfg skew 102.0 ps at SS and 83.8 ps at FF, rx 270.6 ps and
+40.0 ps.
+
+Open
+----
+
+- Setup by 10 ps at SS and the 313 slew pins: a third round with a setup
+  margin and a slew margin in the repair, and buffer trees for the scan
+  control nets; each round is another full route.
+- The core tree's insertion and skew.
