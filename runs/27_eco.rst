@@ -111,7 +111,7 @@ when this was written:
   a realigner flop's output with 31 loads, an inverter with 28, the
   ``scan_mode`` port with 16 loads and the controllers' ``scan_mode``
   synchronizers. The round's slew repair found only 35 nets over the limit
-  on its estimates, so these became slow on the extracted route.
+  on its estimates; why it left these is not known yet.
 
 Project checks on the final database with sign-off's SPEF: ``make
 check-final`` 12 of 12 rules, ``make check-cells`` 55.98% utilization and
