@@ -542,7 +542,8 @@ the project's pending list.
        with no violation, but misses the timing and clock targets below
      - 27
    * - final netlist function
-     - random cycles show 9,999 registers whose next states differ from
+     - the gate-level bench passes every test on the final netlist;
+       random cycles show 9,999 registers whose next states differ from
        the RTL, because synthesis regrouped two-dimensional arrays so that
        registers of one name are other bits; synthesis keeps the arrays'
        shapes since, not yet in a layout
@@ -585,8 +586,8 @@ the project's pending list.
      - 24, 27
    * - power and static IR drop
      - met: worst drop 15.8 mV on VDD and 16.3 mV on VSS at TT (2.26% and
-       2.33% of 0.7 V) with the workload's activity; the power report's
-       instances sum to 111.7 mW
+       2.33% of 0.7 V) with the workload's activity; sign-off's power
+       figure is 139.8 mW
      - 27
    * - throughput goals in the sign-off run
      - not judged in that run. The testbench gives 1.000 for each.

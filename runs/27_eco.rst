@@ -94,7 +94,10 @@ side by side with the project's checks and the hand-off views. Results
 when this was written:
 
 - pass: lvs (7 of 7, first time since run 12), grid, placement, macros,
-  size, structure, equiv, crossings, power and ir. The static drop with
+  size, structure, equiv, crossings, gatesim, power and ir. Gatesim runs
+  every test on the synthesised and the final netlist with the bench of
+  ``10ec2c6``, whose scan reset check judges the reset after the capture
+  pulses; run 26's reset_all failure is gone. The static drop with
   the workload's activity is 15.8 mV on VDD and 16.3 mV on VSS at TT (2.26%
   and 2.33%).
 - rtl passes 4 of 6, with the same 9,999 registers and 32 macro inputs as

@@ -32,7 +32,7 @@ Figures come from these runs, each on the RTL of `65b5666` unless named: run 20 
 | global routing | no overflow | 0 overflow, 31.18% of resources, 2,040,617 um (run 24, as run 23) | run 24 | met |
 | detailed routing | no violation | 0 violations after 8 iterations of the ECO stage's route, 1,698,528 um, 2,095,013 vias, 3 h 20 min on 14 threads (run 27); 0 after 8 iterations in run 24's route before the ECO stage; run 26's ECO route, with the wires of run 24 kept, stalled at 9,253 | run 27 | met |
 | memory of the flow | 48 GB, the machine's | router 48.4 GB resident at peak and 63.7 GB with what it had in swap, on 13 threads (run 24); the ECO stage 47.6 GB resident with up to 31.5 GB in swap, on 14 threads (run 27); every other step under 6 GB | run 24, run 27, `make stage-times` and the router's own sampling | open: the router does not fit without swap |
-| sign-off | SIGNOFF PASS | on run 26's layout, groups run with `--only`: placement, grid, macros and size pass; structure, equiv and crossings pass but for run 12's pending rows, now removed; lvs fails on 45 database shapes missing from the GDS; the slack group's reports give the setup and hold figures above; gatesim passes 23 of 24 items, the final netlist failing the reset_all test from every start, and rtl finds 9,999 registers whose next states differ from the RTL in random cycles (both open, causes not looked for); routing, drc, the timing audits, power and ir had not ended when this was written. Run 12 is the only layout on which every check has run (runs/12_first_gds.rst) | runs 26, 12 | open |
+| sign-off | SIGNOFF PASS | on run 27's layout, groups run with `--only`: lvs, grid, placement, macros, size, structure, equiv, crossings, gatesim (24 of 24 items on both netlists, with the bench of `10ec2c6`), power and ir pass; rtl finds 9,999 registers whose next states differ from the RTL in random cycles (synthesis regrouped two-dimensional arrays, fixed in synthesis since, not yet in a layout); the timing reports give the setup, hold and slew figures above; routing, drc and the timing audits had not ended when this was written. Run 12 is the only layout on which every check has run (runs/12_first_gds.rst) | runs 27, 12 | open |
 | hand-off views | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC | all written by `make handoff` from run 26's layout; the committed LEF and six models are run 26's, of a layout that still has routing violations | run 26 | open until a clean final layout |
 | timing-model check | within 2 ps or 2% of flat timing | every model of run 26's views against flat timing of its layout in its mode and corner: func, shift and capture at SS and FF all within 0.01 ps (3,090 to 3,356 figures each, largest +0.01 ps at cfg_rst_n setup in shift at FF) | run 26, `make check-model` | met on run 26's layout |
 | throughput, beats, packets and lines per cycle | 0.995 each | 1.000, 1.000, 1.000 (the bench now fails below 0.995) | `signoff --only bench` | met |
@@ -46,7 +46,7 @@ Figures come from these runs, each on the RTL of `65b5666` unless named: run 20 
 | die area | at most 72,000 um² | 71,921 um² | `flow/floorplan.mk` | met |
 | outline | 1.6:1 | 1.601:1 | `make check-floorplan` | met |
 | SLVT share | at most 28% | 9.01% (13,815 cells) | run 27, `make check-cells` | met |
-| static IR drop | 3% per rail | VDD 15.8 mV (2.26%), VSS 16.3 mV (2.33%) worst at TT with the workload's activity on the final netlist and the 120 bump points of `power.sources`; the power report's instances sum to 111.7 mW | run 27, sign-off's power and ir groups | met |
+| static IR drop | 3% per rail | VDD 15.8 mV (2.26%), VSS 16.3 mV (2.33%) worst at TT with the workload's activity on the final netlist and the 120 bump points of `power.sources`; sign-off's power figure is 139.8 mW | run 27, sign-off's power and ir groups | met |
 
 ## What is closed and what is open
 
