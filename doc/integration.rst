@@ -10,8 +10,10 @@ interface*, and how the block is built in *Kithara-HSE specification*.
 
 The block is not signed off. The views listed here are written by
 ``make handoff`` from run 27, the frozen RTL of ``65b5666`` on the present
-outline after two rounds of the ECO stage. That layout routes with no
-violation and its GDS passes lvs, but it misses setup by about 10 ps at SS,
+outline after two rounds of the ECO stage. Its router reported no
+violation and its GDS passes lvs, but the database lost the router's patch
+wires before it was written, so sign-off's routing check finds about 25,000
+corner-spacing violations; it also misses setup by about 10 ps at SS,
 the slew limit on 313 pins and the clock insertion and skew targets (see Misses
 below). Every figure below names the run that it comes from, and the final
 layout will replace them all.
@@ -538,8 +540,10 @@ the project's pending list.
      - figure
      - run
    * - views
-     - written from run 27, the frozen RTL after two ECO rounds; it routes
-       with no violation, but misses the timing and clock targets below
+     - written from run 27, the frozen RTL after two ECO rounds; its
+       database lost the router's patch wires (25,074 routing rule
+       violations in sign-off's check), and it misses the timing and clock
+       targets below
      - 27
    * - final netlist function
      - the gate-level bench passes every test on the final netlist;

@@ -319,6 +319,7 @@ set removed 0
 set hold_inserted 0
 set router_violations 0
 set routed 0
+set result_db ""
 
 for {set round 1} {$round <= $rounds} {incr round} {
   set resumed [expr {$resume && $round == 1}]
@@ -555,6 +556,21 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_connect
   check_placement
   set routed 1
+
+  # extract_parasitics drops the router's patch wires from the database, so
+  # the round's result is written before any extraction, with the kit's own
+  # cut resistances, and becomes the stage's output if no later round
+  # replaces it. Run 27's output, written after the extraction, had no
+  # patch left, and sign-off found about 25,000 corner-spacing and
+  # end-of-line violations where the router had reported none.
+  set result_db $eco_dir/round${round}_result.odb
+  foreach {tech_layer ohms} $kit_ohms {
+    $tech_layer setResistance $ohms
+  }
+  write_db $result_db
+  foreach {layer ohms} $cut_ohms {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
 }
 
 # RESULT
@@ -577,8 +593,12 @@ if { $router_violations > 0 } {
   error "eco: $router_violations routing violations left after the detailed route"
 }
 
-foreach {tech_layer ohms} $kit_ohms {
-  $tech_layer setResistance $ohms
+# A stage that routed nothing gives its input back unchanged.
+if { $result_db ne "" } {
+  file copy -force $result_db $::env(OUT_ODB)
+} elseif { $resume } {
+  error "eco: the resumed round wrote no result"
+} else {
+  file copy -force $::env(ODB) $::env(OUT_ODB)
 }
-write_db $::env(OUT_ODB)
 file copy -force $::env(SDC) $::env(OUT_SDC)

@@ -116,6 +116,21 @@ when this was written:
   synchronizers. The round's slew repair found only 35 nets over the limit
   on its estimates; why it left these is not known yet.
 
+Sign-off's routing group passes 4 of 22 items. It finds 25,074 rule
+violations in the layout, where the router reported none::
+
+   fail rules/Corner_Spacing/M2: 2238
+   fail rules/Corner_Spacing/M3: 15519
+   fail rules/Corner_Spacing/M4: 6657
+   fail rules/Corner_Spacing/M5: 592
+   note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The ECO stage placed the fill, extracted the layout for its own timing
+report and then wrote its database, so the router's patch wires were gone
+from it. The stage now writes each round's result before any extraction
+and copies the last one to its output (not yet run). The GDS and views of
+run 27 come from the database without patches.
+
 Project checks on the final database with sign-off's SPEF: ``make
 check-final`` 12 of 12 rules, ``make check-cells`` 55.98% utilization and
 9.01% SLVT, ``make check-scan`` 16 chains in 3,231 cycles, ``make
@@ -126,6 +141,8 @@ SS, core with cfg skew 102.0 ps at SS and 83.8 ps at FF, rx 270.6 ps and
 Open
 ----
 
+- The patch wires: finish again from the round's routed database with
+  fill placed and no extraction before the write, and judge routing again.
 - Setup by 10 ps at SS and the 313 slew pins: a third round with a setup
   margin and a slew margin in the repair, and buffer trees for the scan
   control nets; each round is another full route.
