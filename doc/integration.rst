@@ -13,7 +13,7 @@ The block is not signed off. The views listed here are written by
 outline after two rounds of the ECO stage. Its router reported no
 violation and its GDS passes lvs, but the database lost the router's patch
 wires before it was written, so sign-off's routing check finds about 25,000
-corner-spacing violations; it also misses setup by about 10 ps at SS,
+corner-spacing violations; it also misses setup by about 12 ps at SS,
 the slew limit on 313 pins and the clock insertion and skew targets (see Misses
 below). Every figure below names the run that it comes from, and the final
 layout will replace them all.
@@ -553,8 +553,9 @@ the project's pending list.
        shapes since, not yet in a layout
      - 27
    * - setup, routed, SS
-     - -10.0 ps in ``func`` after two ECO rounds, worst from the
-       ``wr_req_ready`` input to a line-buffer register
+     - -12.4 ps in ``capture`` and -10.0 ps in ``func`` after two ECO
+       rounds, the ``func`` worst from the ``wr_req_ready`` input to a
+       line-buffer register
      - 27
    * - hold, routed
      - met in every report read: +15.6 ps at SS, +17.4 ps at TT and

@@ -102,13 +102,14 @@ when this was written:
   and 2.33%).
 - rtl passes 4 of 6, with the same 9,999 registers and 32 macro inputs as
   run 26; the netlist still has the regrouped arrays of the old synthesis.
-- Timing reports (sign-off's extraction): setup -10.0 ps at SS in func,
+- Timing reports (sign-off's extraction): setup -12.4 ps at SS in capture and -10.0 ps in func,
   worst from the ``wr_req_ready`` input to
   ``u_line_buffer.line_sent_record[4]``, next -9.1 ps from
   ``u_realigner.pay_main_held[0]`` to ``u_cpl_tracker.lines[2][26]``;
   +473.5 ps at TT, +595.7 ps at FF, +792.6 ps in shift at SS. Hold +15.6 ps
   at SS, +17.4 ps at TT and +11.8 ps at FF in func, +12.5 ps in capture at
-  FF and +30.2 ps in shift at SS.
+  FF, +15.6 ps in capture at SS and +30.2 ps in shift at SS. Shift at FF
+  had not been reported when this was written.
 - 314 pins over the slew limit in shift at SS (62 at TT, 57 at FF). By net
   they are a level of BUFx2 fanout-tree cells with 17 loads each (8 nets),
   a realigner flop's output with 31 loads, an inverter with 28, the
