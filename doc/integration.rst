@@ -558,8 +558,9 @@ the project's pending list.
        line-buffer register
      - 27
    * - hold, routed
-     - met in every report read: +15.6 ps at SS, +17.4 ps at TT and
-       +11.8 ps at FF in ``func``, +30.2 ps in ``shift`` at SS
+     - +15.6 ps at SS, +17.4 ps at TT and +11.8 ps at FF in ``func``,
+       +30.2 ps in ``shift`` at SS; -0.6 ps in ``shift`` at FF on one
+       synchronizer endpoint of the FIFO reset handshake
      - 27
    * - slew and capacitance
      - 313 pins over the slew limit at SS on about 25 nets (scan controls,

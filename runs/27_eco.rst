@@ -108,8 +108,10 @@ when this was written:
   ``u_realigner.pay_main_held[0]`` to ``u_cpl_tracker.lines[2][26]``;
   +473.5 ps at TT, +595.7 ps at FF, +792.6 ps in shift at SS. Hold +15.6 ps
   at SS, +17.4 ps at TT and +11.8 ps at FF in func, +12.5 ps in capture at
-  FF, +15.6 ps in capture at SS and +30.2 ps in shift at SS. Shift at FF
-  had not been reported when this was written.
+  FF, +15.6 ps in capture at SS and +30.2 ps in shift at SS; -0.6 ps in
+  shift at FF on the one endpoint that missed in run 26
+  (``u_rx_fifo.u_sync_core_request.q`` to
+  ``u_rx_fifo.u_sync_rx_answer.stage1``).
 - 314 pins over the slew limit in shift at SS (62 at TT, 57 at FF). By net
   they are a level of BUFx2 fanout-tree cells with 17 loads each (8 nets),
   a realigner flop's output with 31 loads, an inverter with 28, the

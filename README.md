@@ -2,7 +2,7 @@
 
 Kithara-HSE is the receive header-split and stash engine of one 400G NIC port. It takes 512-bit AXI4-Stream beats from the MAC through a dual-clock FIFO, parses the L2, L3, L4 and VXLAN inner headers within the first 128 bytes, splits each packet into a header part and a payload part by a per-queue policy table, packs the headers of one queue into shared 64-byte lines, places payload at its buffer's line offset, and releases a 128-bit completion once every line of the packet has left on the write-request port. It is written in SystemVerilog for ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C), with 14 SRAM macros, and built with OpenROAD-flow-scripts.
 
-The design is **not signed off**. The RTL is frozen at commit `65b5666` (specification, RTL freeze). The outline was derived again for 56% utilization within the 72,000 um² die goal: core 333.72 x 208.44 um, die 338.04 x 212.76 um (71,921 um²). Run 24 is the first routed layout of the frozen RTL on this outline: detailed routing left no violation, but it missed setup by 60.5 ps and the slew limit on 2,671 pins at SS. The ECO stage repairs the routed database and routes the whole block again, about four hours on 14 threads with the router over the machine's 48 GB. Run 27, a second round taken from run 26's routed database with every wire taken off before the route, routed to 0 router violations in 8 iterations, but its output lost the router's patch wires to the stage's own extraction, so sign-off's routing check finds 25,074 rule violations (mostly corner spacing); the stage now writes its result before extracting; sign-off's reports give setup -12.4 ps at SS in capture and -10.0 ps in func, hold met in every report read and 314 pins over the slew limit. Its GDS passes lvs, the final netlist passes equivalence, structure and crossings, and the workload's power runs on it (runs/27_eco.rst). It still misses the core clock tree's insertion and skew targets (429.4 ps and 102.0 ps at SS), the last 12 ps of setup and the slew limit on nets of the scan controls and a few fanout trees.
+The design is **not signed off**. The RTL is frozen at commit `65b5666` (specification, RTL freeze). The outline was derived again for 56% utilization within the 72,000 um² die goal: core 333.72 x 208.44 um, die 338.04 x 212.76 um (71,921 um²). Run 24 is the first routed layout of the frozen RTL on this outline: detailed routing left no violation, but it missed setup by 60.5 ps and the slew limit on 2,671 pins at SS. The ECO stage repairs the routed database and routes the whole block again, about four hours on 14 threads with the router over the machine's 48 GB. Run 27, a second round taken from run 26's routed database with every wire taken off before the route, routed to 0 router violations in 8 iterations, but its output lost the router's patch wires to the stage's own extraction, so sign-off's routing check finds 25,074 rule violations (mostly corner spacing); the stage now writes its result before extracting; sign-off's reports give setup -12.4 ps at SS in capture and -10.0 ps in func, hold met but for 0.6 ps in shift at FF on one synchronizer endpoint, and 314 pins over the slew limit. Its GDS passes lvs, the final netlist passes equivalence, structure and crossings, and the workload's power runs on it (runs/27_eco.rst). It still misses the core clock tree's insertion and skew targets (429.4 ps and 102.0 ps at SS), the last 12 ps of setup and the slew limit on nets of the scan controls and a few fanout trees.
 
 ![Layout of run 27 after the ECO stage](doc/layout.png)
 
@@ -20,7 +20,7 @@ Figures come from these runs, each on the RTL of `65b5666` unless named: run 20 
 | hold after the tree (estimated) | 0 ps | func +4.03 ps after 4,832 hold cells (492 um²) with the chains reordered along the tree (run 23); -0.77 ps after 15,617 (1,593 um²) without (run 21); shift +0.92 ps after 177 more | runs 21, 23 | met in run 23 |
 | setup after the tree's hold repair (estimated) | 0 ps | -7.82 ps at one cfg_clk to core_clk endpoint | run 23 | open by 8 ps |
 | setup and hold at global route | 0 ps | setup -6.11 ps at one endpoint (TNS -0.015 ns), hold +4.07 ps, after a bounded repair and the buffer area step (run 24); run 21's unbounded repair stalled in hold at -14.6 ps | run 24, global-route stage | open by 6 ps, left to the ECO stage |
-| setup and hold, routed, extracted | 0 ps | after the second ECO round (run 27): setup -12.4 ps at SS in capture and -10.0 ps in func in sign-off's reports, from the `wr_req_ready` input to a line-buffer register, and -9.1 ps on 18 endpoints (TNS -0.08 ns) in the stage's own extraction; +473.5 ps at TT in func and capture, +595.7 ps at FF, +792.6 ps in shift at SS; hold +15.6 ps at SS, +17.4 ps at TT and +11.8 ps at FF in func, +15.6 ps in capture at SS and +12.5 ps at FF, +30.2 ps in shift at SS. After the first round (run 26): setup -18.9 ps, hold -0.4 ps in shift at FF; before the ECO stage (run 24): setup -60.5 ps, hold -10.2 ps | run 27, the ECO stage's extraction and sign-off's timing reports (shift at FF not read when this was written) | open by 12 ps (setup at SS) |
+| setup and hold, routed, extracted | 0 ps | after the second ECO round (run 27): setup -12.4 ps at SS in capture and -10.0 ps in func in sign-off's reports, from the `wr_req_ready` input to a line-buffer register, and -9.1 ps on 18 endpoints (TNS -0.08 ns) in the stage's own extraction; +473.5 ps at TT in func and capture, +595.7 ps at FF, +792.6 ps in shift at SS; hold +15.6 ps at SS, +17.4 ps at TT and +11.8 ps at FF in func, +15.6 ps in capture at SS and +12.5 ps at FF, +30.2 ps in shift at SS, and -0.6 ps in shift at FF on one endpoint (u_rx_fifo.u_sync_core_request.q to u_rx_fifo.u_sync_rx_answer.stage1, as in run 26). After the first round (run 26): setup -18.9 ps, hold -0.4 ps in shift at FF; before the ECO stage (run 24): setup -60.5 ps, hold -10.2 ps | run 27, the ECO stage's extraction and sign-off's timing reports | open by 12 ps (setup at SS) and 0.6 ps (hold in shift at FF) |
 | slew and capacitance | Liberty and SDC limits | 313 pins over the slew limit at SS in the stage's extraction (314 in sign-off's shift report at SS, 62 at TT, 57 at FF), on about 25 nets: a fanout-tree level of BUFx2 cells with 17 loads each, a flop output with 31 loads, an inverter with 28, the scan_mode port and its synchronizers; none over capacitance. The test-enable trees took the 1,272 clock-gate test-enable pins of run 26 under the limit | run 27 | open |
 | clock insertion, core_clk | 350 ps | 429.4 ps func and 437.8 ps capture at SS (run 27); 430.9 and 439.2 ps in run 26, 431.4 and 439.7 ps in run 24; 386.4 ps estimated at the tree stage (run 21) | run 27, `make check-clock` on sign-off's SPEF | open by 79 ps |
 | clock insertion, rx_clk | 350 ps | 270.6 ps func at SS, extracted | run 27 | met |
@@ -56,7 +56,7 @@ Closed: the full RTL at size with a passing 12-run testbench, frozen at `65b5666
 
 Open:
 
-- After the second ECO round setup misses by 12.4 ps at SS in capture and 10.0 ps in func (sign-off's reports; 9.1 ps on 18 endpoints in the stage's extraction) and 313 pins are over the slew limit (run 27); hold is met in every report read. The repair's estimate (+0.13 ps) and the extracted route differ by about 10 ps, since every net is routed again. Each round's route is a full route of the block (3 h 20 min on 14 threads), so a third round costs as much again; it needs a setup margin and a slew margin in the repair, and explicit buffering of the scan control nets that the slew repair leaves alone.
+- After the second ECO round setup misses by 12.4 ps at SS in capture and 10.0 ps in func (sign-off's reports; 9.1 ps on 18 endpoints in the stage's extraction) and 313 pins are over the slew limit (run 27); hold misses by 0.6 ps in shift at FF on one endpoint of the FIFO reset handshake, as in run 26, and is met elsewhere. The repair's estimate (+0.13 ps) and the extracted route differ by about 10 ps, since every net is routed again. Each round's route is a full route of the block (3 h 20 min on 14 threads), so a third round costs as much again; it needs a setup margin and a slew margin in the repair, and explicit buffering of the scan control nets that the slew repair leaves alone.
 - Core clock insertion is 429.4 ps against 350 and core-with-cfg skew 102.0 ps against 80 on extracted wires at SS (run 27; 431.4 and 102.9 ps in run 24); the tree was balanced on an M5 estimate that gave 386.4 and 62.1 ps. Four attempts have missed the insertion target: balancing single registers (run 10), one balancing pass (run 11), a strong buffer at each controller with larger clusters (trial before run 12), and the trees built by script (run 21). Balancing on routed wires is the next step.
 - The router's footprint peaked at 63.7 GB (48.4 GB resident, the rest in the swap file) on 13 threads, above the machine's 48 GB (run 24), and the ECO stage's at 47.6 GB resident with 31.5 GB in swap (run 27). Three attempts missed: two allocator settings, and 8 threads instead of 13, which held 38.4 GB at 20% of the first iteration against 40.5 GB.
 - `make signoff` cannot finish within six hours on this machine: by the stage times the flow takes 5 h 21 min through detailed routing alone (synthesis to placement 29 minutes in run 20, the tree stage 34, global routing with its repair and area step 55, detailed routing 202 in run 24), and the ECO stage about four hours more (run 27), before finishing and the sign-off run. Run 27's layout was made by the committed flow in pieces (runs 24, 25, 26 and 27), not by one `make signoff`.
