@@ -1,0 +1,171 @@
+# CORNERS AND CONSTRAINTS
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ODB)
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+# Case analysis holds the scan ports in every mode. The ECO stage's repair
+# left the nets behind them over the slew limit (run 28: most of 190 pins,
+# behind scan_mode), likely because the resizer passes over nets held
+# constant, so they are set free for this repair.
+unset_case_analysis [get_ports {scan_mode scan_en scan_in*}]
+set fanout_limited 0
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE)
+source $::env(FASTROUTE_TCL)
+
+set block [ord::get_db_block]
+set eco_dir $::env(MEND_DIR)
+file mkdir $eco_dir
+file delete -force $eco_dir/final.spef
+
+# Extraction, parasitics, timing summary and net edits, as in the ECO stage
+source [file join [file dirname [info script]] route_edit.tcl]
+read_parasitics $::env(SPEF_SS) $::env(SPEF_FF)
+report_state "before mend"
+
+remove_fillers
+set before [instance_state]
+
+# PORT BUFFERS
+# Every data input meets one buffer at its pin, as the other inputs do. The
+# clock inputs feed their controllers directly.
+set clock_ports {core_clk rx_clk cfg_clk scan_clk}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports } {
+    continue
+  }
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if { ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] } {
+      set buffered 0
+    }
+  }
+  if { $buffered } {
+    continue
+  }
+  set box [$bterm getBBox]
+  set units [$block getDbUnitsPerMicron]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -location $location \
+    -buffer_name mend_port_buffer -net_name mend_port_net
+  incr port_buffers
+}
+puts "mend: $port_buffers port buffers"
+report_state "port buffers"
+
+# SLEW AND CAPACITANCE
+repair_design -slew_margin $::env(MEND_SLEW_MARGIN) -verbose
+report_state "slew repair"
+
+# LEGALIZE NEW AND RESIZED CELLS
+set after [instance_state]
+set movable {}
+dict for {name entry} $after {
+  if { ![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [lindex $entry 0] } {
+    dict set movable $name 1
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $movable [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "mend: [dict size $movable] cells added or resized"
+
+# NETS TO ROUTE AGAIN
+# Nets whose pins changed, and the nets that MEND_NETS lists (one name a
+# line) for rule violations in their wires. Every other wire stays.
+global_route -start_incremental
+set after [instance_state]
+set touched {}
+dict for {name entry} $after {
+  if { [dict exists $before $name] && [dict get $before $name] eq $entry } {
+    continue
+  }
+  foreach {term net} [lindex $entry 3] {
+    dict set touched $net 1
+  }
+  if { [dict exists $before $name] } {
+    foreach {term net} [lindex [dict get $before $name] 3] {
+      dict set touched $net 1
+    }
+  }
+}
+set listed 0
+if { [info exists ::env(MEND_NETS)] && $::env(MEND_NETS) ne "" } {
+  set list_file [open $::env(MEND_NETS)]
+  foreach name [split [read $list_file] "\n"] {
+    set name [string trim $name]
+    if { $name eq "" || [string match #* $name] } {
+      continue
+    }
+    if { [$block findNet $name] eq "NULL" } {
+      set name [string map {\\ ""} $name]
+    }
+    if { [$block findNet $name] eq "NULL" } {
+      error "mend: listed net $name is not in the design"
+    }
+    dict set touched $name 1
+    incr listed
+  }
+  close $list_file
+}
+set destroyed 0
+foreach net [dict keys $touched] {
+  incr destroyed [destroy_wire $net]
+  mark_for_global_route $net
+}
+puts "mend: [dict size $touched] nets to route again ($listed listed), $destroyed wires destroyed"
+end_global_route "mend"
+
+# DETAILED ROUTE
+set drc_report $eco_dir/mend_drc.rpt
+tee -file $eco_dir/mend_route.log \
+  "detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)"
+write_db $eco_dir/mend_routed.odb
+set report_file [open $drc_report]
+set router_violations [regexp -all {violation type:} [read $report_file]]
+close $report_file
+puts "mend: $router_violations router violations"
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# RESULT
+# Written before the extraction, which drops the router's patch wires, with
+# the kit's own cut resistances.
+foreach {tech_layer ohms} $kit_ohms {
+  $tech_layer setResistance $ohms
+}
+write_db $::env(OUT_ODB)
+foreach {layer ohms} $cut_ohms {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+extract final
+report_state "after mend"
+if { ![design_is_routed -verbose] } {
+  error "mend: unrouted nets"
+}
+if { $router_violations > 0 } {
+  file delete $::env(OUT_ODB)
+  error "mend: $router_violations routing violations left after the detailed route"
+}
