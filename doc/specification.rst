@@ -951,6 +951,31 @@ the stage's output. A routed database that the stage wrote right after its
 detailed route can be taken up at the fill (``ECO_ROUTED``), with the
 router's violation report beside it; run 28 finishes run 27's route so.
 
+Mend
+~~~~
+
+The ECO stage's repair runs with the functional constraints, which hold
+the scan ports by case analysis, and it left the nets behind them over the
+slew limit: in run 28, 190 pins at SS, most of them behind ``scan_mode``
+(its synchronizers and a super-low inverter with 27 loads at 0.99 ns),
+with BUFx2 fanout-tree cells and a few weak drivers of long wires. The
+scan data inputs also met their first flops with no buffer between.
+
+The mend stage (``make mend``, ``flow/mend.tcl``) takes the ECO stage's
+routed database and extraction, lifts the case analysis on ``scan_mode``,
+``scan_en`` and ``scan_in``, puts a ``BUFx4_ASAP7_75t_L`` at each data
+input that meets logic, and repairs slew and capacitance with a 15% slew
+margin (``MEND_SLEW_MARGIN``), since the new wires are estimated from
+placement. New and resized cells are legalized with every other cell
+locked. Only the nets of changed cells, and the nets that ``MEND_NETS``
+lists, lose their wires and are routed again; every other wire, patch and
+via stays. The result is written after fill and before the stage's own
+extraction, which the threshold swap then reads.
+
+The stage does not repair setup or hold: the constraints it reads leave
+the scan ports free, so its timing summary holds paths that no mode times.
+The threshold swap after it judges each mode.
+
 Threshold swap
 ~~~~~~~~~~~~~~
 
@@ -958,10 +983,10 @@ The low and super-low threshold flavours of a cell have the same size and
 pin shapes; the kit's abstracts differ only in the threshold layers of the
 obstructions. Swapping one for the other keeps every wire, patch and via
 of the routed database, so the last setup, slew and hold misses that a
-flavour mends are mended after the ECO stage without any routing
+flavour mends are mended after the mend stage without any routing
 (``make vt``, ``flow/vt_swap.tcl``). The stage runs one session a mode
 (func, capture, shift), each on the database of the one before, with both
-corners loaded and the ECO stage's extraction of the same wires. The
+corners loaded and the mend stage's extraction of the same wires. The
 constraints are read as sign-off reads them: clocks propagated, port delays
 from the mean clock arrival, on-chip variation with the derates, and
 clock-gating, recovery and removal checks. It never extracts, since the
