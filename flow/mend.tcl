@@ -30,8 +30,31 @@ source [file join [file dirname [info script]] route_edit.tcl]
 read_parasitics $::env(SPEF_SS) $::env(SPEF_FF)
 report_state "before mend"
 
+# Pins of every signal net: instance, terminal, cell, place and
+# orientation, or the port, to find the nets that a repair changed.
+proc net_state {} {
+  set state [dict create]
+  foreach net [$::block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [list [$bterm getName]]
+    }
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
 remove_fillers
 set before [instance_state]
+set nets_before [net_state]
 
 # PORT BUFFERS
 # Every data input meets one buffer at its pin, as the other inputs do. The
@@ -90,22 +113,16 @@ check_placement -verbose
 puts "mend: [dict size $movable] cells added or resized"
 
 # NETS TO ROUTE AGAIN
-# Nets whose pins changed, and the nets that MEND_NETS lists (one name a
-# line) for rule violations in their wires. Every other wire stays.
+# Nets whose pins changed, moved or changed cell, and the nets that
+# MEND_NETS lists (one name a line) for rule violations in their wires.
+# Every other wire stays. Run 29 took every net of each cell whose
+# connections changed, 15,191 nets for 1,090 new or resized cells, and its
+# route left 26,139 violations at 60% of the first iteration.
 global_route -start_incremental
-set after [instance_state]
 set touched {}
-dict for {name entry} $after {
-  if { [dict exists $before $name] && [dict get $before $name] eq $entry } {
-    continue
-  }
-  foreach {term net} [lindex $entry 3] {
-    dict set touched $net 1
-  }
-  if { [dict exists $before $name] } {
-    foreach {term net} [lindex [dict get $before $name] 3] {
-      dict set touched $net 1
-    }
+dict for {name pins} [net_state] {
+  if { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins } {
+    dict set touched $name 1
   }
 }
 set listed 0
