@@ -675,6 +675,7 @@ module kithara_hse_tb;
     int queues[$] = '{0, 1, 2, 3, 4, 5};
     int latencies[2] = '{8, 16};
     int held;
+    int completed;
     int mac_stalls;
     int busy;
     int idle;
@@ -719,7 +720,7 @@ module kithara_hse_tb;
     // that follows a gap waits while its completion could leave early.
     board.knobs = new();
     table_write(13, make_entry(MODE_L4, 0, 0, 0, 0, 0, 0));
-    set_timeout(1200);
+    set_timeout(3000);
     held = board.completions_of[13];
     send(make_packet(13, plain_layout(4, 6, 20)));
     for (int n = 0; n < 32; n++)
@@ -735,6 +736,24 @@ module kithara_hse_tb;
     while (board.mac_queue.size() > 0 || board.mac_beat != 0)
       core_cycles(1);
     core_cycles(200);
+
+    // one packet at a time from a MAC at half the core rate
+    // Each packet has record 33 to itself, and at some lengths its last line
+    // arrives in the cycle in which the only other unsent line is counted as
+    // sent, so the stall after the dry port holds the last line alone. Every
+    // length from 4 to 18 beats is sent, because which lengths line up
+    // follows the stall pattern of the write port.
+    rx_period = 2.0 * core_period;
+    board.knobs.mac_gap_percent = 0;
+    board.knobs.unaligned_buffers = 0;
+    board.knobs.wr_hold_percent = 100;
+    for (int n = 4; n <= 18; n++) begin
+      completed = board.completions_of[8];
+      send(builder.raw(8, 64 * n - board.random.range(0, 63)));
+      for (int waited = 0; waited < 400 && board.completions_of[8] == completed; waited++)
+        core_cycles(1);
+    end
+    rx_period = 1.28;
     check(board.completions_of[13] == held, "bench fault: queue 13 completed before its header line timed out");
     set_timeout(default_timeout);
     drain("stalls after a dry port");
