@@ -195,8 +195,36 @@ rule check and found 21 violations where the router had reported none::
 
 on M2 for ``u_rx_ingress.skid_clk_split4``, ``_068641_`` and
 ``fanout_tree_797_net2999``, and on M4 for ``clock_core_level0_81_net``.
-Run 27's database without patch wires gave 11,730 in its first strip, so
-the patches mend nearly all of run 27's violations. The other strips, the shift audit (the func and capture audits took about 65 minutes each), the clocks, constrained, sdc, exceptions, goals and record groups had not ended after about 3 h 25 min, and the run was stopped at landing without a verdict line; the record file was not written.
+The other strips, the shift audit (the func and capture audits took about
+65 minutes each), the clocks, constrained, sdc, exceptions, goals and
+record groups had not ended after about 3 h 25 min, and the run was
+stopped at landing without a verdict line; the record file was not
+written.
+
+The routing group then ran alone (``signoff run --only routing``, 4 jobs,
+53 minutes) and passed every item::
+
+   rules      0 violations
+   opens      0 of 155783 signal nets open
+   shorts     0 shorts
+   inside     0 signal nets have a wire or pin wholly outside the die
+
+The check tiles the die twice. Its first tiling's reports hold 418
+markers on 165 nets (all M2 to M5 end-of-line, spacing and corner rules),
+the second's 115, and it keeps none: a bare ``drt::check_drc`` reports
+false markers at its tiles' edges, which the check leaves out. The 21 of
+the stopped run were such markers. A bare check of the database itself
+over a 20 by 70 um box reported the same two M2 markers, although the
+database holds the M2 segment between the two via pads that the markers
+span. The routing pending row is removed.
+
+A second full run with ``--record`` (8 jobs) was stopped after 2 h 1 min,
+when the mend stage of run 29 needed the memory: lock, rebuilt, size,
+design, structure, bench, placement, coverage, grid, equiv, crossings,
+gatesim, drc, parasitics, corners, slack (54 of 54), lvs and power passed,
+rtl, mutants and electrical were open as above, and the routing, ir,
+macros, clocks, constrained, sdc, exceptions, goals and record groups had
+not ended.
 
 Project checks on sign-off's SPEF: ``make check-final`` 12 of 12 rules,
 ``make check-cells`` 55.98% utilization and 9.61% SLVT (14,723 cells),
@@ -211,9 +239,7 @@ sign-off run.
 Open
 ----
 
-- The routing violations that remain with the patch wires.
-- 190 slew pins and 18 unbuffered scan ports: buffers, and so another ECO
-  round with a full route; the round needs a slew margin, since the full
-  route moves every net's wires.
+- 190 slew pins and 18 unbuffered scan ports: buffers, and so a new route
+  of the nets they change (run 29).
 - Mutant 26 needs a better test.
 - The core tree's insertion and skew.

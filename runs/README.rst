@@ -312,7 +312,7 @@ those figures are estimates.
      - 0
      - +2.1 at FF (sign-off)
      -
-     - 21 in sign-off's first strip
+     - 0 (sign-off's routing check)
      - 908 cells swapped, none added
      - :doc:`28_vt`
 
