@@ -13,7 +13,8 @@ The block is not signed off. The views listed here are written by
 outline after two rounds of the ECO stage, with run 27's route finished
 with its patch wires and a threshold swap of 908 cells that changed no
 wire. It meets setup and hold in every mode and corner in sign-off's full
-run, and its GDS passes lvs and drc; it misses the slew limit on 190 pins
+run, its GDS passes lvs and drc, and sign-off's routing check finds no
+violation; it misses the slew limit on 190 pins
 and the clock insertion and skew targets (see Misses below). Every figure
 below names the run that it comes from, and the final layout will replace
 them all.

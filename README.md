@@ -2,7 +2,7 @@
 
 Kithara-HSE is the receive header-split and stash engine of one 400G NIC port. It takes 512-bit AXI4-Stream beats from the MAC through a dual-clock FIFO, parses the L2, L3, L4 and VXLAN inner headers within the first 128 bytes, splits each packet into a header part and a payload part by a per-queue policy table, packs the headers of one queue into shared 64-byte lines, places payload at its buffer's line offset, and releases a 128-bit completion once every line of the packet has left on the write-request port. It is written in SystemVerilog for ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C), with 14 SRAM macros, and built with OpenROAD-flow-scripts.
 
-The design is **not signed off**. The RTL is frozen at commit `65b5666` (specification, RTL freeze). The outline was derived again for 56% utilization within the 72,000 um² die goal: core 333.72 x 208.44 um, die 338.04 x 212.76 um (71,921 um²). Run 24 is the first routed layout of the frozen RTL on this outline: detailed routing left no violation, but it missed setup by 60.5 ps and the slew limit on 2,671 pins at SS. The ECO stage repairs the routed database and routes the whole block again, about four hours on 14 threads with the router over the machine's 48 GB. Run 27, a second round taken from run 26's routed database with every wire taken off before the route, routed to 0 router violations in 8 iterations, but its output lost the router's patch wires to the stage's own extraction. Run 28 finishes run 27's route from the database the router wrote, with its patch wires, and a threshold swap stage then mends setup, slew and hold by swapping 908 cells between their low and super-low flavours, which share size and pin shapes, so no wire changes (runs/28_vt.rst). On run 28's layout sign-off's full run finds setup and hold met in every mode and corner (setup +16.3 ps in capture and +18.6 ps in func at SS, hold at least +0.5 ps), and lvs, drc, equivalence, structure, crossings, gate-level simulation, power and IR drop pass. Sign-off's routing check finds 21 rule violations in the first strip of the die, against 11,730 in run 27's database without patches; its other strips and the timing audits had not run when this was written. It misses the core clock tree's insertion and skew targets (429.4 ps and 102.0 ps at SS), the slew limit on 190 pins of 16 nets that need buffers (the scan control ports, a super-low inverter with 27 loads and a few fanout trees), the mutant bar (23 of 30) and the rtl check (synthesis regrouped two-dimensional arrays, fixed in synthesis but not yet in a layout).
+The design is **not signed off**. The RTL is frozen at commit `65b5666` (specification, RTL freeze). The outline was derived again for 56% utilization within the 72,000 um² die goal: core 333.72 x 208.44 um, die 338.04 x 212.76 um (71,921 um²). Run 24 is the first routed layout of the frozen RTL on this outline: detailed routing left no violation, but it missed setup by 60.5 ps and the slew limit on 2,671 pins at SS. The ECO stage repairs the routed database and routes the whole block again, about four hours on 14 threads with the router over the machine's 48 GB. Run 27, a second round taken from run 26's routed database with every wire taken off before the route, routed to 0 router violations in 8 iterations, but its output lost the router's patch wires to the stage's own extraction. Run 28 finishes run 27's route from the database the router wrote, with its patch wires, and a threshold swap stage then mends setup, slew and hold by swapping 908 cells between their low and super-low flavours, which share size and pin shapes, so no wire changes (runs/28_vt.rst). On run 28's layout sign-off's full run finds setup and hold met in every mode and corner (setup +16.3 ps in capture and +18.6 ps in func at SS, hold at least +0.5 ps), and lvs, drc, equivalence, structure, crossings, gate-level simulation, power and IR drop pass. Sign-off's routing check passes it (0 rule violations, opens and shorts). It misses the core clock tree's insertion and skew targets (429.4 ps and 102.0 ps at SS), the slew limit on 190 pins of 16 nets that need buffers (the scan control ports, a super-low inverter with 27 loads and a few fanout trees), the mutant bar (24 of 30 since the back-pressure test's new phase) and the rtl check (synthesis regrouped two-dimensional arrays, fixed in synthesis but not yet in a layout). A mend stage between the ECO stage and the threshold swap puts buffers on those nets and routes only the nets it changes; its first run (run 29) is described under Open.
 
 ![Layout of run 28, the final layout](doc/layout.png)
 
@@ -30,16 +30,16 @@ Figures come from these runs, each on the RTL of `65b5666` unless named: run 20 
 | clock pin slew | sign-off's limit (60 ps at TT) | worst 76.8 ps at SS (estimated); 14 of 48,060 core pins over 60 ps at TT on an earlier attempt of run 21; 139.2 ps routed on run 12 | run 21 | open |
 | every clock pin driven | all | all | run 21, tree stage check | met |
 | global routing | no overflow | 0 overflow, 31.18% of resources, 2,040,617 um (run 24, as run 23) | run 24 | met |
-| detailed routing | no violation | run 27's route (0 router violations after 8 iterations, 1,698,528 um, 2,095,013 vias, 3 h 20 min on 14 threads), finished with its patch wires in run 28: sign-off's routing check found 21 violations in the first of its strips (3 M2 spacing, 12 end-of-line keep-out, 2 end-of-line spacing, 4 corner spacing; run 27's database without patches: 11,730 in its first strip and 25,074 in all), and its other strips had not run when this was written. Run 24's route before the ECO stage reported 0 after 8 iterations | run 28, sign-off's routing group | open |
+| detailed routing | no violation | run 27's route (0 router violations after 8 iterations, 1,698,528 um, 2,095,013 vias, 3 h 20 min on 14 threads), finished with its patch wires in run 28: sign-off's routing check finds 0 rule violations, 0 opens and 0 shorts (run 27's database without patches: 25,074 violations) | run 28, `signoff run --only routing` | met |
 | memory of the flow | 48 GB, the machine's | router 48.4 GB resident at peak and 63.7 GB with what it had in swap, on 13 threads (run 24); the ECO stage 47.6 GB resident with up to 31.5 GB in swap, on 14 threads (run 27); every other step under 6 GB | run 24, run 27, `make stage-times` and the router's own sampling | open: the router does not fit without swap |
-| sign-off | SIGNOFF PASS | run 28's layout, one full `signoff run --record` (`fb7aedf`): lock, size, structure, design, bench, placement, grid, coverage, equiv, lvs, crossings, gatesim, power, drc, ir, macros, parasitics, corners and slack pass (slack fails only on its pending row, which nothing under it failed and which is removed since); rebuilt passes with run 28's views (`--only rebuilt`); electrical (190 slew pins, 18 unbuffered scan ports), rtl (9,999 registers) and mutants (23 of 30) are open. The routing group had checked one strip (21 violations) and the timing audits (clocks, constrained, sdc, exceptions), goals and record had not ended when the run was stopped at landing, so the run gave no verdict line | run 28 | open |
+| sign-off | SIGNOFF PASS | run 28's layout, one full `signoff run --record` (`fb7aedf`): lock, size, structure, design, bench, placement, grid, coverage, equiv, lvs, crossings, gatesim, power, drc, ir, macros, parasitics, corners and slack pass (slack fails only on its pending row, which nothing under it failed and which is removed since); rebuilt passes with run 28's views (`--only rebuilt`); electrical (190 slew pins, 18 unbuffered scan ports), rtl (9,999 registers) and mutants (23 of 30) are open. The routing group had checked one strip and the timing audits (clocks, constrained, sdc, exceptions), goals and record had not ended when the run was stopped at landing, so the run gave no verdict line. A second full run was stopped after 2 h 1 min for lack of memory with the same results so far (slack 54 of 54). Alone, routing passes every item (`--only routing`), and mutants reach 24 of 30 with the bench of `db98bf7` (`--only bench,coverage,mutants --record`, which wrote `runs/signoff.csv`) | run 28 | open |
 | hand-off views | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC | all written by `make handoff` from run 28's layout with sign-off's SPEF (the LEF is unchanged since run 27); the six committed models are run 28's, of a layout that meets timing and misses the slew limit and the clock targets | run 28 | written; the layout is not signed off |
 | timing-model check | within 2 ps or 2% of flat timing | every model of run 28's views against flat timing of its layout in its mode and corner: func, shift and capture at SS and FF all within 0.01 ps (3,090 to 3,356 figures each) | run 28, `make check-model` | met |
 | throughput, beats, packets and lines per cycle | 0.995 each | 1.000, 1.000, 1.000 (the bench now fails below 0.995) | `signoff --only bench` | met |
 | latency, first read to first payload request | 15 cycles | 13 (split at 54), 13 (104), 12 (128) | `checks/latency/run.sh` | met |
 | testbench | 12 runs pass | 12 pass (18 of 18 items) | `signoff --only bench` | met |
 | coverage | 90% of lines and branches | 99.29% of lines, 98.89% of branches | `signoff --only coverage` | met, in CI |
-| mutants | 26 of 30, 14 of 20 in control | 23 of 30, 17 of 20 with the bench of `10ec2c6`, whose changed random draws leave one more survivor than the 24 of 30 of `42cf1c1` (the completion tracker's `added == 0` stuck at 1, with no better test yet); the request-queue survivor is proved unreachable (`tests/cases/formal/run.sh`), five others are argued in the design review | run 28, sign-off's full run | open, listed in `signoff/pending` |
+| mutants | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 with the bench of `db98bf7`, whose back-pressure test now gives record 33 one packet at a time with the write port stalled and catches the completion tracker's `added == 0` stuck at 1 (23 of 30 with the bench of `10ec2c6`); the request-queue survivor is proved unreachable (`tests/cases/formal/run.sh`), five others are argued in the design review | `signoff run --only bench,coverage,mutants` | open, listed in `signoff/pending` |
 | scan chains | 16, within 5% | 16 of 2,974 to 2,975 flops, 2 lockup latches; shift simulation of the final netlist passes (3,231 cycles); the floorplan and scan check's 12 rules pass | run 28, `make check-final` and `make check-scan` on `6_final` | met |
 | cells | about 50,000 after scan | 137,787 at synthesis with 47,608 flops; 151,191 placed with taps (run 20) | `make unit-sizes` | planned size corrected; listed in `signoff/pending` |
 | utilization | 56%, at most one point below on the final layout | 55.98% after the second ECO round and the threshold swap, which keeps every cell's size (29,436 um² of cells and taps, runs 27 and 28); 55.90% after the first (run 26); 55.8% on the routed database before the ECO stage (run 24) | run 27, `make check-cells` on `6_final` | met |
@@ -56,7 +56,6 @@ Closed: the full RTL at size with a passing 12-run testbench, frozen at `65b5666
 
 Open:
 
-- Sign-off's routing check finds 21 rule violations in the first strip of run 28's layout (M2 spacing and end-of-line rules on a few nets, among them `u_rx_ingress.skid_clk_split4` and `fanout_tree_797_net2999`, and one end-of-line keep-out on an M4 clock net), where the router reported none; the ECO stage's database had kept its patch wires this time, which took the first strip from 11,730 violations (run 27) to 21. The cause of the rest is not known yet, and the other strips had not been checked when this was written. Mending them needs those nets routed again.
 - 190 pins stay over the slew limit at SS (run 28) on 16 nets that a threshold swap of the driver cannot mend: the `scan_mode` and `scan_in[15]` ports, an inverter already super-low with 27 loads over 146 by 93 um (0.99 ns), BUFx2 fanout-tree cells and weak drivers of long single-load wires; 18 scan ports meet logic with no buffer between. Each needs buffers and so another ECO round, whose route is a full route of the block (3 h 20 min on 14 threads in run 27). The full reroute also moves every net's wires, which is how run 27's route made these nets slow in the first place; the next round needs a slew margin.
 - Hold at FF is thin after the swap: +0.5 ps in capture, +0.6 ps in shift and +2.1 ps in func (run 28; +11.8 ps in func before it). The swap stage guards hold on its two-corner reading, which is more pessimistic than sign-off's (3.2 ps against 11.8 ps in func before the swap).
 - Core clock insertion is 429.4 ps against 350 and core-with-cfg skew 102.0 ps against 80 on extracted wires at SS (runs 27 and 28, one tree; 431.4 and 102.9 ps in run 24); the tree was balanced on an M5 estimate that gave 386.4 and 62.1 ps. Four attempts have missed the insertion target: balancing single registers (run 10), one balancing pass (run 11), a strong buffer at each controller with larger clusters (trial before run 12), and the trees built by script (run 21). Balancing on routed wires is the next step.
@@ -66,10 +65,10 @@ Open:
 - Clock pins over 60 ps of slew at TT remain behind clock-gate copies; in shift, the clocks come from a scan clock feed that adds about 143 ps before the controllers (run 22).
 - The rtl check finds 9,999 registers whose next states differ from the RTL in random cycles (runs 26 to 28, one netlist). Synthesis regrouped two-dimensional arrays, so registers of one name are other bits in the RTL and the netlist; synthesis keeps the arrays' shapes since `235682c` (a full synthesis of the frozen RTL keeps `lines[0..63][0..8]`, 137,133 cells against 137,787), but no layout has that netlist yet.
 - The gate-level bench's scan reset check now judges the rx reset after the capture pulses and holds the port checks off in test mode (`10ec2c6`), since in shift the final netlist's chains move every flop. On a scan netlist the check is weaker than on the RTL: the value that tready holds before capture comes from the chain.
-- Mutants miss the 26-of-30 bar: 23 caught in run 28's full run with the bench of `10ec2c6`, whose changed random draws leave the completion tracker's `added == 0` stuck at 1 (mutant 26, caught with the bench of `42cf1c1`) alive; it has no better test yet. Made by hand in every record, the same change fails 8 of 12 tests, so the survivor is likely one record's comparator that the bench seldom allocates (not shown). The others are the six left after three rounds of tests. The request-queue survivor is proved unreachable by induction (`tests/cases/formal/run.sh`); that script fails because the proof for the completion tracker's survivor is still undecided after 40 minutes. The other survivors are argued in the design review (row 28), and two of them act only on a line-buffer bank that the line credit keeps from filling. Coverage with the bench of `10ec2c6` passes (run 28's full run).
+- Mutants miss the 26-of-30 bar: 24 caught with the bench of `db98bf7` (`signoff run --only bench,coverage,mutants`). Its back-pressure test now holds records 0 to 32 behind an open header line and sends one packet at a time on record 33, from a MAC at half the core rate with the write port stalled whenever it runs dry, which catches the completion tracker's `added == 0` stuck at 1 in record 33 (mutant 26); sign-off's seed 1 had left it alive with the bench of `10ec2c6`. The six survivors are those left after three rounds of tests. The request-queue survivor is proved unreachable by induction (`tests/cases/formal/run.sh`); that script fails because the proof for the completion tracker's survivor is still undecided after 40 minutes. The other survivors are argued in the design review (row 28), and two of them act only on a line-buffer bank that the line credit keeps from filling. Which packet lengths of the new phase catch mutant 26 (8 and 15 beats in seeds 1 to 8) follows the write port's stall pattern, so every length from 4 to 18 beats is sent.
 - The bench judges each domain only from its first entry into reset (design review, row 29). It toggles `scan_clk` in functional mode, which the integration rules forbid; harmless on the RTL.
 - The planned size of about 50,000 cells does not hold (specification, Units). The locked planned size of 100,000 cells also differs from the requirements' 50,000; `signoff/pending` lists it.
-- Release 1.0 has not been made, since no layout has been built end to end by one run of the committed flow: run 28's layout comes from runs 24 to 28 in pieces. Run 28's full `signoff run --record` had not ended when this was written, after about 3 h 25 min (the routing group had checked one strip of the die, and the timing audits for the clocks, constrained, sdc and exceptions groups had ended in func and capture but not in shift), and it was stopped at landing, so there is no verdict line of a full run and `runs/signoff.csv` does not exist.
+- Release 1.0 has not been made, since no layout has been built end to end by one run of the committed flow: run 28's layout comes from runs 24 to 28 in pieces. No full `signoff run --record` has ended: the first on run 28 was stopped after about 3 h 25 min and the second after 2 h 1 min, neither with a verdict line. `runs/signoff.csv` holds only the bench figures, written by the `--only bench,coverage,mutants --record` run, so the record check has compared no layout figure yet.
 
 ## Building
 
@@ -85,7 +84,8 @@ Tools needed on the machine: OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yos
 | `make handoff` | the hand-off views of the final layout: GDS, LEF, netlist, SPEF, and Liberty and SDC for each mode and corner |
 | `make check-model` | each timing model of the hand-off against flat timing of the layout in its mode and corner |
 | `make eco` | the ECO stage on the routed database (`make finish` runs it) |
-| `make vt` | the threshold swap on the ECO stage's database, one session a mode, no routing (`make finish` runs it) |
+| `make mend` | port buffers and slew repair with the scan ports free on the ECO stage's database, and a new route of only the nets it changes (`make finish` runs it) |
+| `make vt` | the threshold swap on the mend stage's database, one session a mode, no routing (`make finish` runs it) |
 | `make stage-times` | elapsed time and peak memory of every flow step that has run (also printed at the end of `make signoff`) |
 | `make unit-sizes` | cells, flops, buffers and area of each unit, on the synthesized netlist or `UNITS_STAGE` |
 | `make picture STAGE=5_route` | the layout picture of one stage's database |
