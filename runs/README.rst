@@ -315,6 +315,17 @@ those figures are estimates.
      - 0 (sign-off's routing check)
      - 908 cells swapped, none added
      - :doc:`28_vt`
+   * - 29
+     - run 28's database after the threshold swap
+     - mend stage: port buffers and slew repair, route of the changed nets
+       stopped in its first iteration
+     - not timed
+     - not timed
+     - not timed
+     -
+     - 7,622 at 50% of the first iteration
+     - 998 buffers and 17 port buffers added, 75 cells resized
+     - :doc:`29_mend`
 
 WNS, TNS and hold are those of the functional mode. At synthesis they come
 from the netlist with no wires, and hold there is before any repair. Area

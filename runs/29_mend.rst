@@ -1,0 +1,100 @@
+Mend stage on run 28's layout, stopped in its route
+=====================================================
+
+Run 29 takes run 28's database after the threshold swap and tries the new
+mend stage on it: a buffer at each data input that meets logic, slew repair
+with the scan ports free of case analysis, and a new route of only the nets
+that the repair changed, every other wire kept. The route did not finish in
+this session, so run 29 has no routed database and run 28 stays the layout
+of record. Flow of ``e765cc6`` for the last attempt::
+
+   make mend MEND_FROM=.../r28/.../5_5_vt.odb NUM_CORES=12
+
+in a build folder that holds run 28's stages, with the ECO stage's
+extraction of run 28 (the swap changed no wire).
+
+Cause
+-----
+
+The ECO stage repairs with the functional constraints, which hold
+``scan_mode``, ``scan_en`` and ``scan_in`` by case analysis. The timer
+still counts slew on those nets (190 pins over the limit with the case
+analysis on or off, the same count as sign-off's), but the repair left
+them, most of them behind ``scan_mode`` (its synchronizers and a super-low
+inverter with 27 loads at 0.99 ns). That the resizer passes over nets held
+constant is likely, not shown. The 16 scan data inputs and ``scan_mode``
+also meet their first cells with no buffer between.
+
+Repair
+------
+
+With the case analysis lifted the repair reached every one of them::
+
+   eco before mend      endpoints setup 104 hold 0, pins over slew 190 capacitance 1 fanout 0
+   mend: 17 port buffers
+   [INFO RSZ-0034] Found 637 slew violations.
+   [INFO RSZ-0039] Resized 75 instances.
+   [INFO RSZ-0038] Inserted 998 buffers in 568 nets.
+   eco slew repair      slow setup wns       0.0 tns         0.0  hold wns      -2.7 tns        -2.7 ps
+   eco slew repair      fast setup wns       0.0 tns         0.0  hold wns     -44.3 tns      -473.7 ps
+   eco slew repair      endpoints setup 0 hold 54, pins over slew 0 capacitance 0 fanout 0
+
+The 637 count holds every pin within the 15% slew margin. The legalizer
+moved the 1,090 new and resized cells by 16.7 um at most, with the other
+cells locked. These timing figures are of a reading with the scan ports
+free, which no mode makes (the 104 setup ends before the repair are such
+paths); the 54 hold ends at FF after it are not yet explained, and the
+threshold swap's reading of each mode would have judged them.
+
+Route
+-----
+
+Three attempts, each stopped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - nets routed again
+     - route
+     - why it stopped
+   * - 1 (``e4c6668``)
+     - none
+     - none
+     - the stage stopped on ``read_parasitics``: the split of the ECO
+       stage's procs into ``flow/route_edit.tcl`` had left them out
+       (``a7061be``)
+   * - 2 (``a7061be``, 6 threads)
+     - 15,191 (165 listed), 14,174 wires taken off
+     - pin access 33 min; first iteration at 60% after 60 min with 26,139
+       violations, 45.1 GB resident and the rest in swap
+     - too many nets, and the memory was shared with a sign-off run
+   * - 3 (``e765cc6``, 12 threads)
+     - 1,766, 751 wires taken off
+     - pin access 19 min; first iteration at 50% after 42 min with 7,622
+       violations, 42.2 to 45.8 GB resident with up to 23 GB in swap
+     - no time left in the session for the remaining iterations, the
+       threshold swap and finishing
+
+The second attempt routed again every net of each cell whose connections
+changed, which for 568 split nets took the other nets of every load cell
+too; the third takes only nets whose pins changed, moved or changed cell.
+Its 165 listed nets came from the routing check's reports of run 28,
+whose markers the check itself drops as tile-edge markers (run 28's
+record), so the list was withdrawn.
+
+The router keeps the other 154,000 nets' wires, but it still visits every
+worker of the die in its first iteration and holds the whole design: its
+footprint is that of a full route (47.6 GB resident in run 27's), whatever
+the number of nets or threads. Its first iteration runs at about 10% in 5
+to 15 minutes once it swaps. Run 26's route with kept wires stalled at
+9,253 violations; whether this one converges was not seen.
+
+Open
+----
+
+- The mend route needs the machine to itself: about an hour to the end of
+  its first iteration at 12 threads, and its further iterations, before the
+  threshold swap (30 minutes) and finishing (21 minutes).
+- The 54 hold ends at FF in the repair's own reading.
+- Whether the mended nets stay under the slew limit on routed wires.
