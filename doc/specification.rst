@@ -976,6 +976,12 @@ The stage does not repair setup or hold: the constraints it reads leave
 the scan ports free, so its timing summary holds paths that no mode times.
 The threshold swap after it judges each mode.
 
+On run 28's layout the repair took the 190 pins under the limit on
+estimated wires with 17 port buffers, 998 buffers in 568 nets and 75
+resized cells, and the route of the 1,766 changed nets was stopped at half
+its first iteration (run 29). The router then still holds the whole
+design, 42 to 46 GB, so the stage needs the machine to itself.
+
 Threshold swap
 ~~~~~~~~~~~~~~
 

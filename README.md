@@ -50,7 +50,7 @@ Figures come from these runs, each on the RTL of `65b5666` unless named: run 20 
 
 ## What is closed and what is open
 
-Figures in this README come from commit `6b4c8a2` for run 24 (flow), `9b5b9e9` for run 27's ECO stage, `fb7aedf` for run 28's finishing, threshold swap, hand-off views, full sign-off run and checks, `cecda37` for run 26, and from the commits named in the runs table for the others. Synthesis keeps the RTL's array shapes since `235682c`, which no layout has yet.
+Figures in this README come from commit `6b4c8a2` for run 24 (flow), `9b5b9e9` for run 27's ECO stage, `fb7aedf` for run 28's finishing, threshold swap, hand-off views, full sign-off run and checks, `cecda37` for run 26, `e765cc6` for run 29's mend stage, `db98bf7` for the bench and mutants, and from the commits named in the runs table for the others. Synthesis keeps the RTL's array shapes since `235682c`, which no layout has yet.
 
 Closed: the full RTL at size with a passing 12-run testbench, frozen at `65b5666`; the specification, interface note, integration notes and design review table; the Python reference model, the latency harness, the clock-controller and four-state checks; constraints for the three modes with a written reason for every exception; the outline for 56% with the floorplan, pins, grid and bump sources written by the same scripts; the flow from RTL to a routed layout with stitched scan chains, clock trees built by script, repair at placement, after the tree and after global routing, and a buffer area step that keeps the layout under the 56% ceiling; detailed routing of the frozen RTL with no violation reported by the router, before the ECO stage (run 24) and after it (run 27); setup and hold on the routed, extracted layout in every mode and corner, and a GDS that passes lvs and drc (run 28); the hand-off views with their model check (run 28); placed timing within the 5% target.
 
