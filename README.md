@@ -78,7 +78,7 @@ Tools needed on the machine: OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yos
 |---|---|
 | `bash .ci/run` | the CI: testbench, coverage and mutants under sign-off (beside the flow), flow through global placement, floorplan and scan check, early sign-off run |
 | `make synth`, `make floorplan`, `make global_place`, `make place`, `make cts`, `make route`, `make finish` | flow stages, each saving its database under `build/kithara_hse`; a stage is redone when the content of its inputs changes |
-| `make signoff` | the whole flow to GDS with the ECO stage, the hand-off views, then `signoff run` and the project's own checks of the final layout |
+| `make signoff` | the whole flow to GDS with the ECO, mend and threshold swap stages, the hand-off views, then `signoff run` and the project's own checks of the final layout |
 | `make timing STAGE=3_place` | timing in every mode on a stage's database |
 | `make check-clock-pins STAGE=4_cts` | every clock gate and register has a driven clock input (also run at the end of the tree stage) |
 | `make handoff` | the hand-off views of the final layout: GDS, LEF, netlist, SPEF, and Liberty and SDC for each mode and corner |
