@@ -972,9 +972,11 @@ lists, lose their wires and are routed again; every other wire, patch and
 via stays. The result is written after fill and before the stage's own
 extraction, which the threshold swap then reads.
 
-The stage does not repair setup or hold: the constraints it reads leave
-the scan ports free, so its timing summary holds paths that no mode times.
-The threshold swap after it judges each mode.
+Hold cells go back to their own size after the slew repair, which would
+otherwise size them up inside the margin (run 29: -44.3 ps of hold at FF).
+Hold is then repaired to the 5 ps margin in the functional mode, with its
+case analysis back. The stage does not repair setup; the threshold swap
+after it judges each mode.
 
 On run 28's layout the repair took the 190 pins under the limit on
 estimated wires with 17 port buffers, 998 buffers in 568 nets and 75

@@ -87,8 +87,35 @@ puts "mend: $port_buffers port buffers"
 report_state "port buffers"
 
 # SLEW AND CAPACITANCE
+# Hold cells go back to their own size after the repair. Inside the slew
+# margin it took them for weak drivers and sized them up (run 29: an HB4 to
+# BUFx2 in front of a line-buffer RAM, hold -44.3 ps at FF); held as
+# dont-touch, they stop its buffering of their input nets (RSZ-3006).
+set hold_masters {}
+foreach inst [$block getInsts] {
+  if { [string match HB* [[$inst getMaster] getName]] } {
+    dict set hold_masters [$inst getName] [$inst getMaster]
+  }
+}
 repair_design -slew_margin $::env(MEND_SLEW_MARGIN) -verbose
-report_state "slew repair"
+set restored 0
+dict for {name master} $hold_masters {
+  set inst [$block findInst $name]
+  if { $inst ne "NULL" && [$inst getMaster] ne $master } {
+    $inst swapMaster $master
+    incr restored
+  }
+}
+puts "mend: $restored hold cells back to their own size"
+
+# HOLD
+# The repair's buffers and sizes also shorten some hold paths (run 29: down
+# to -22.4 ps at FF into line-buffer registers with the hold cells back),
+# so hold is repaired in the functional mode, with its case analysis back.
+set_case_analysis 0 [get_ports {scan_mode scan_en scan_in*}]
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+report_state "repair"
 
 # LEGALIZE NEW AND RESIZED CELLS
 set after [instance_state]

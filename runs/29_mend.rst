@@ -43,8 +43,26 @@ The 637 count holds every pin within the 15% slew margin. The legalizer
 moved the 1,090 new and resized cells by 16.7 um at most, with the other
 cells locked. These timing figures are of a reading with the scan ports
 free, which no mode makes (the 104 setup ends before the repair are such
-paths); the 54 hold ends at FF after it are not yet explained, and the
-threshold swap's reading of each mode would have judged them.
+paths). The 54 hold ends at FF after it are real in the functional mode:
+a session that makes the same repair on run 28's database and puts the
+case analysis back reads the same -44.3 ps, into a line-buffer RAM behind
+``hold15293``, an HB4 hold cell that the repair had sized up to BUFx2 for
+its slew inside the margin. With the repair's two sized-up hold cells put
+back, the worst hold end is -22.4 ps at FF (line-buffer
+``record_size`` and ``record_key`` registers) and -1.0 ps on ``rx_clk``.
+Held as dont-touch instead, the hold cells stopped the repair
+(RSZ-3006, a buffer wanted in front of a dont-touch load). The stage now
+puts hold cells back to their own size after the repair and repairs hold
+in the functional mode before the route (``flow/mend.tcl`` after
+``e765cc6``). The same session with both steps reads, on estimated wires
+for the changed nets::
+
+   restored 2
+   [INFO RSZ-0046] Found 139 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 40 hold buffers.
+   after hold repair: hold fast 5.0 ps, hold slow 15.6 ps, setup slow 20.0 ps, 0 pins over slew
+
+No route has run with these steps yet.
 
 Route
 -----
@@ -96,5 +114,6 @@ Open
 - The mend route needs the machine to itself: about an hour to the end of
   its first iteration at 12 threads, and its further iterations, before the
   threshold swap (30 minutes) and finishing (21 minutes).
-- The 54 hold ends at FF in the repair's own reading.
+- Hold after the repair: the stage's new hold step has not run in a
+  route.
 - Whether the mended nets stay under the slew limit on routed wires.

@@ -56,7 +56,7 @@ Closed: the full RTL at size with a passing 12-run testbench, frozen at `65b5666
 
 Open:
 
-- 190 pins stay over the slew limit at SS (run 28) on 16 nets that a threshold swap of the driver cannot mend: the `scan_mode` and `scan_in[15]` ports, an inverter already super-low with 27 loads over 146 by 93 um (0.99 ns), BUFx2 fanout-tree cells and weak drivers of long single-load wires; 18 scan ports meet logic with no buffer between. The ECO stage's repair left them because the functional constraints hold the scan ports by case analysis (likely the resizer passes over nets held constant; not shown). The mend stage lifts that case analysis for its repair, buffers the 17 scan data and mode inputs, repairs every pin within a 15% slew margin (998 buffers in 568 nets and 75 cells resized, no pin over on estimated wires) and routes only the 1,766 nets it changed with every other wire kept (run 29, runs/29_mend.rst). That route still holds the whole design in the router (42 to 46 GB resident, with swap) and was stopped at half its first iteration with 7,622 violations, so no layout has these repairs yet. The repair's own reading, with the scan ports free, also shows 54 hold ends at FF down to -44.3 ps that are not yet explained.
+- 190 pins stay over the slew limit at SS (run 28) on 16 nets that a threshold swap of the driver cannot mend: the `scan_mode` and `scan_in[15]` ports, an inverter already super-low with 27 loads over 146 by 93 um (0.99 ns), BUFx2 fanout-tree cells and weak drivers of long single-load wires; 18 scan ports meet logic with no buffer between. The ECO stage's repair left them because the functional constraints hold the scan ports by case analysis (likely the resizer passes over nets held constant; not shown). The mend stage lifts that case analysis for its repair, buffers the 17 scan data and mode inputs, repairs every pin within a 15% slew margin (998 buffers in 568 nets and 75 cells resized, no pin over on estimated wires) and routes only the 1,766 nets it changed with every other wire kept (run 29, runs/29_mend.rst). That route still holds the whole design in the router (42 to 46 GB resident, with swap) and was stopped at half its first iteration with 7,622 violations, so no layout has these repairs yet. The repair also broke hold at FF (54 ends, -44.3 ps): it sized up two HB4 hold cells for their slew inside the margin, and with those put back -22.4 ps remained on line-buffer registers; the stage now puts hold cells back and repairs hold in the functional mode before its route, which has not run in a route yet.
 - Hold at FF is thin after the swap: +0.5 ps in capture, +0.6 ps in shift and +2.1 ps in func (run 28; +11.8 ps in func before it). The swap stage guards hold on its two-corner reading, which is more pessimistic than sign-off's (3.2 ps against 11.8 ps in func before the swap).
 - Core clock insertion is 429.4 ps against 350 and core-with-cfg skew 102.0 ps against 80 on extracted wires at SS (runs 27 and 28, one tree; 431.4 and 102.9 ps in run 24); the tree was balanced on an M5 estimate that gave 386.4 and 62.1 ps. Four attempts have missed the insertion target: balancing single registers (run 10), one balancing pass (run 11), a strong buffer at each controller with larger clusters (trial before run 12), and the trees built by script (run 21). Balancing on routed wires is the next step.
 - The router's footprint peaked at 63.7 GB (48.4 GB resident, the rest in the swap file) on 13 threads, above the machine's 48 GB (run 24), and the ECO stage's at 47.6 GB resident with 31.5 GB in swap (run 27); the mend stage's route of 1,766 nets took the same (run 29). Three attempts missed: two allocator settings, and 8 threads instead of 13, which held 38.4 GB at 20% of the first iteration against 40.5 GB.
