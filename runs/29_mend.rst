@@ -4,8 +4,8 @@ Mend stage on run 28's layout, stopped in its route
 Run 29 takes run 28's database after the threshold swap and tries the new
 mend stage on it: a buffer at each data input that meets logic, slew repair
 with the scan ports free of case analysis, and a new route of only the nets
-that the repair changed, every other wire kept. The route did not finish in
-this session, so run 29 has no routed database and run 28 stays the layout
+that the repair changed, every other wire kept. The route was stopped before it
+finished, so run 29 has no routed database and run 28 stays the layout
 of record. Flow of ``e765cc6`` for the last attempt::
 
    make mend MEND_FROM=.../r28/.../5_5_vt.odb NUM_CORES=12
@@ -91,8 +91,9 @@ Three attempts, each stopped:
      - 1,766, 751 wires taken off
      - pin access 19 min; first iteration at 50% after 42 min with 7,622
        violations, 42.2 to 45.8 GB resident with up to 23 GB in swap
-     - no time left in the session for the remaining iterations, the
-       threshold swap and finishing
+     - stopped to free the machine, since its remaining iterations, the
+       threshold swap and finishing would have taken another two hours or
+       more
 
 The second attempt routed again every net of each cell whose connections
 changed, which for 568 split nets took the other nets of every load cell
