@@ -148,10 +148,12 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
 # for rule violations in their wires, on the ECO stage's database. Only
 # those nets are routed again. MEND_NETS is empty unless sign-off's routing
 # check names violations, and MEND_FROM names a routed database that takes
-# the ECO stage's place.
-INPUTS_mend = flow/mend.tcl flow/route_edit.tcl constraints/func.sdc $(MEND_NETS)
+# the ECO stage's place. MEND_MOVES lists pins on which the stage's route
+# stopped with DRT-1231; their cells move aside before the route.
+INPUTS_mend = flow/mend.tcl flow/route_edit.tcl constraints/func.sdc $(MEND_NETS) $(MEND_MOVES)
 MEND_SLEW_MARGIN ?= 15
 MEND_NETS ?=
+MEND_MOVES ?= flow/mend_moves.txt
 ECO_DIR = $(BUILD_DIR)/objects/asap7/$(DESIGN)/base/eco
 MEND_DIR = $(ECO_DIR)/mend
 .PHONY: mend
@@ -160,7 +162,7 @@ $(RESULTS)/5_5_mend.odb: $(RESULTS)/5_4_eco.odb $(STAMPS)/mend.sha
 	test -f $(ECO_DIR)/final.spef || { echo "mend: the ECO stage left no extraction ($(ECO_DIR)/final.spef)"; exit 1; }
 	$(REPAIR_ENV) $(foreach setting,$(ECO_SETTINGS),$(setting)='$(call orfs_setting,$(setting))') \
 		SPEF_SS=$(ECO_DIR)/final.spef SPEF_FF=$(ECO_DIR)/final.spef MEND_DIR=$(MEND_DIR) \
-		MEND_SLEW_MARGIN=$(MEND_SLEW_MARGIN) MEND_NETS='$(MEND_NETS)' \
+		MEND_SLEW_MARGIN=$(MEND_SLEW_MARGIN) MEND_NETS='$(MEND_NETS)' MEND_MOVES='$(MEND_MOVES)' \
 		ODB=$(if $(MEND_FROM),$(MEND_FROM),$<) OUT_ODB=$@ \
 		$(TIME) openroad -exit -no_splash -threads $(NUM_CORES) flow/mend.tcl \
 		> $(BUILD_DIR)/logs/asap7/$(DESIGN)/base/5_5_mend.log 2>&1

@@ -139,6 +139,32 @@ foreach inst $locked {
 check_placement -verbose
 puts "mend: [dict size $movable] cells added or resized"
 
+# CELLS MOVED FOR PIN ACCESS
+# MEND_MOVES lists pins (one a line, as the router names them) on which a
+# detailed route of this stage stopped with DRT-1231, a pin without an
+# access point: run 29's fourth route stopped so in its third iteration,
+# after 3 h 40 min. Each such cell moves at least 2 um to a free place in
+# its row before the route, as the ECO stage does after that error, and its
+# nets are routed again, since their pins moved.
+set moves_listed 0
+if { [info exists ::env(MEND_MOVES)] && $::env(MEND_MOVES) ne "" } {
+  set list_file [open $::env(MEND_MOVES)]
+  foreach pin [split [read $list_file] "\n"] {
+    set pin [string trim $pin]
+    if { $pin eq "" || [string match #* $pin] } {
+      continue
+    }
+    set inst [$block findInst [file dirname $pin]]
+    if { $inst eq "NULL" } {
+      error "mend: listed pin $pin has no instance in the design"
+    }
+    incr moves_listed [move_aside $inst]
+  }
+  close $list_file
+  check_placement
+}
+puts "mend: $moves_listed cells moved for pin access"
+
 # NETS TO ROUTE AGAIN
 # Nets whose pins changed, moved or changed cell, and the nets that
 # MEND_NETS lists (one name a line) for rule violations in their wires.
@@ -180,9 +206,27 @@ puts "mend: [dict size $touched] nets to route again ($listed listed), $destroye
 end_global_route "mend"
 
 # DETAILED ROUTE
+# A route that stops on DRT-1231 is taken up again, twice at most, after
+# the cells of the named pins have moved aside, as in the ECO stage; list
+# those pins in MEND_MOVES, so that the next run moves them first.
 set drc_report $eco_dir/mend_drc.rpt
-tee -file $eco_dir/mend_route.log \
-  "detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)"
+set route_args [list -output_drc $drc_report -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+foreach old_log [glob -nocomplain $eco_dir/mend_route*.log] {
+  file delete $old_log
+}
+for {set attempt 1} {1} {incr attempt} {
+  set route_log $eco_dir/mend_route$attempt.log
+  if { ![catch { tee -file $route_log "detailed_route $route_args" } message] } {
+    break
+  }
+  set pins [access_failures $route_log]
+  if { $pins eq "" || $attempt >= 3 } {
+    error "mend: detailed_route failed: $message"
+  }
+  move_cells_of $pins
+  puts "mend: DRT-1231 on [llength $pins] pins ([join $pins { }]), routing again"
+}
 write_db $eco_dir/mend_routed.odb
 set report_file [open $drc_report]
 set router_violations [regexp -all {violation type:} [read $report_file]]

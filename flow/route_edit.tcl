@@ -182,3 +182,99 @@ proc end_global_route {label} {
     global_route -end_incremental
   }
 }
+
+# PIN ACCESS
+# The ECO and mend stages both move a cell aside when the detailed router
+# finds one of its pins without an access point (DRT-1231).
+
+# Pins that an earlier detailed route of this placement named in DRT-1231.
+proc access_failures {route_log} {
+  set log_file [open $route_log]
+  set pins {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log_file]] {
+    lappend pins $pin
+  }
+  close $log_file
+  return [lsort -unique $pins]
+}
+
+# Moves each cell that owns a pin in the list aside and marks its nets for
+# the global router; returns how many moved.
+proc move_cells_of {pins} {
+  set moved 0
+  global_route -start_incremental
+  foreach pin $pins {
+    set inst [$::block findInst [file dirname $pin]]
+    if { $inst eq "NULL" } {
+      continue
+    }
+    incr moved [move_aside $inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" } {
+        destroy_wire [$net getName]
+        mark_for_global_route [$net getName]
+      }
+    }
+  }
+  end_global_route "access retry"
+  check_placement
+  return $moved
+}
+
+# Moves an instance at least 2 um to the nearest gap of its own row that
+# holds it, so that its pins meet the router's worker grid at another place.
+proc move_aside {inst} {
+  set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set x [$box xMin]
+  set y [$box yMin]
+  set row_box ""
+  foreach row [$::block getRows] {
+    set candidate [$row getBBox]
+    if { [$candidate yMin] == $y && [$candidate xMin] <= $x && [$candidate xMax] >= [$box xMax] } {
+      set row_box $candidate
+      set site [[$row getSite] getWidth]
+      break
+    }
+  }
+  if { $row_box eq "" } {
+    return 0
+  }
+  set reach 20000
+  set occupied {}
+  foreach other [$::block getInsts] {
+    set other_box [$other getBBox]
+    if { $other eq $inst || [$other_box yMax] <= $y || [$other_box yMin] >= $y + [$box getDY]
+      || [$other_box xMax] < $x - $reach || [$other_box xMin] > $x + $reach } {
+      continue
+    }
+    lappend occupied [list [$other_box xMin] [$other_box xMax]]
+  }
+  set best ""
+  set origin [$row_box xMin]
+  set first [expr {$origin + max(0, ($x - $reach - $origin) / $site) * $site}]
+  set last [expr {min([$row_box xMax], $x + $reach) - $width}]
+  set shortest [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  for {set left $first} {$left <= $last} {incr left $site} {
+    if { abs($left - $x) < $shortest || ($best ne "" && abs($left - $x) >= abs($best - $x)) } {
+      continue
+    }
+    set free 1
+    foreach interval $occupied {
+      if { [lindex $interval 0] < $left + $width && [lindex $interval 1] > $left } {
+        set free 0
+        break
+      }
+    }
+    if { $free } {
+      set best $left
+    }
+  }
+  if { $best eq "" } {
+    return 0
+  }
+  $inst setLocation [expr {$best - $x + [lindex [$inst getLocation] 0]}] [lindex [$inst getLocation] 1]
+  puts "eco: [$inst getName] moved by [expr {($best - $x) / double([[ord::get_db_tech] getDbUnitsPerMicron])}] um"
+  return 1
+}
