@@ -978,11 +978,19 @@ Hold is then repaired to the 5 ps margin in the functional mode, with its
 case analysis back. The stage does not repair setup; the threshold swap
 after it judges each mode.
 
+Cells whose pins the stage's router found without an access point
+(DRT-1231) are listed in ``flow/mend_moves.txt`` (``MEND_MOVES``) and move
+at least 2 um aside in their row before the route; a route that stops on
+that error is taken up again, twice at most, after the cells named have
+moved, as in the ECO stage.
+
 On run 28's layout the repair took the 190 pins under the limit on
 estimated wires with 17 port buffers, 998 buffers in 568 nets and 75
-resized cells, and the route of the 1,766 changed nets was stopped at half
-its first iteration (run 29). The router then still holds the whole
-design, 42 to 46 GB, so the stage needs the machine to itself.
+resized cells, and 40 hold buffers met hold. Its route of the 1,886
+changed nets fell from 13,945 violations to 885 in two iterations and then
+stopped on DRT-1231 (run 29, fourth attempt). The router still holds the
+whole design, 47.8 GB at peak with swap, and takes about 3 h 40 min on 12
+threads, so the stage needs the machine to itself.
 
 Threshold swap
 ~~~~~~~~~~~~~~

@@ -4,9 +4,9 @@ Mend stage on run 28's layout, stopped in its route
 Run 29 takes run 28's database after the threshold swap and tries the new
 mend stage on it: a buffer at each data input that meets logic, slew repair
 with the scan ports free of case analysis, and a new route of only the nets
-that the repair changed, every other wire kept. The route was stopped before it
-finished, so run 29 has no routed database and run 28 stays the layout
-of record. Flow of ``e765cc6`` for the last attempt::
+that the repair changed, every other wire kept. No attempt finished its
+route, so run 29 has no routed database and run 28 stays the layout of
+record. Flow of ``ab9d49f`` for the fourth attempt::
 
    make mend MEND_FROM=.../r28/.../5_5_vt.odb NUM_CORES=12
 
@@ -62,12 +62,26 @@ for the changed nets::
    [INFO RSZ-0032] Inserted 40 hold buffers.
    after hold repair: hold fast 5.0 ps, hold slow 15.6 ps, setup slow 20.0 ps, 0 pins over slew
 
-No route has run with these steps yet.
+The fourth attempt (``ab9d49f``) made the same repair and hold steps in
+the stage, with the same figures; its timing summary after them, with the
+case analysis back on the scan ports::
+
+   mend: 2 hold cells back to their own size
+   [INFO RSZ-0046] Found 139 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 40 hold buffers.
+   eco repair           slow setup wns       0.0 tns         0.0  hold wns       0.0 tns         0.0 ps
+   eco repair           fast setup wns       0.0 tns         0.0  hold wns       0.0 tns         0.0 ps
+   eco repair           endpoints setup 0 hold 0, pins over slew 0 capacitance 0 fanout 0
+   mend: 1153 cells added or resized
+   mend: 1886 nets to route again (0 listed), 806 wires destroyed
+
+(The summary prints 0.0 for a met slack.) These are on the ECO stage's
+extraction for kept wires and estimates for the changed nets.
 
 Route
 -----
 
-Three attempts, each stopped:
+Four attempts, none finished:
 
 .. list-table::
    :header-rows: 1
@@ -94,6 +108,14 @@ Three attempts, each stopped:
      - stopped to free the machine, since its remaining iterations, the
        threshold swap and finishing would have taken another two hours or
        more
+   * - 4 (``ab9d49f``, 12 threads, the machine to itself)
+     - 1,886 (40 hold buffers more), 806 wires taken off
+     - pin access 19 min; 13,945 violations after the first iteration
+       (1 h 23 min), 885 after the second (1 h 32 min); peak 47.8 GB
+       resident with up to 28 GB in swap, 628% of 12 threads busy
+     - the router stopped in its third iteration on ``DRT-1231`` (a pin
+       without an access point) after 3 h 40 min of the stage; its
+       database was not written
 
 The second attempt routed again every net of each cell whose connections
 changed, which for 568 split nets took the other nets of every load cell
@@ -107,14 +129,59 @@ worker of the die in its first iteration and holds the whole design: its
 footprint is that of a full route (47.6 GB resident in run 27's), whatever
 the number of nets or threads. Its first iteration runs at about 10% in 5
 to 15 minutes once it swaps. Run 26's route with kept wires stalled at
-9,253 violations; whether this one converges was not seen.
+9,253 violations. The fourth attempt did not stall: it went from 13,945 to
+885 violations in its second iteration, a steeper fall than the full
+routes of runs 24 and 27 made in theirs (82,817 to 13,174, 87,291 to
+13,422). Whether it moved kept wires or only the new ones was not looked
+at.
+
+Fourth attempt: DRT-1231
+------------------------
+
+::
+
+   [INFO DRT-0199]   Number of violations = 885.
+   [INFO DRT-0267] cpu time = 09:27:29, elapsed time = 01:31:38, memory = 37828.47 (MB), peak = 47798.55 (MB)
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin u_beat_pipe.tap_data\[2926\]$_DFF_P_/D does not have access point
+   Error: mend.tcl, 185 DRT-1231
+   Elapsed time: 3:40:24[h:]min:sec. CPU time: user 73054.68 sys 10078.03 (628%). Peak memory: 48945720KB.
+
+The ECO stage met the same error twice (runs 25 and 26), each time on a
+flop's pin, and went through after the flop had moved a few microns. The mend stage had no such step. Since
+``987d493`` it moves the cells of the pins that ``flow/mend_moves.txt``
+lists (this flop's pin) at least 2 um aside before its route, with their
+nets routed again, and a route that stops on DRT-1231 is taken up again,
+twice at most, after the cells named have moved, as in the ECO stage.
+Both use the ECO stage's procedures, now in ``flow/route_edit.tcl``.
+
+A short run of the stage of ``987d493`` on the same database, stopped once
+its detailed route had begun pin access, went through the repair with the
+same figures, the move and the global route::
+
+   mend: 1153 cells added or resized
+   eco: u_beat_pipe.tap_data\[2926\]$_DFF_P_ moved by -10.53 um
+   mend: 1 cells moved for pin access
+   mend: 1891 nets to route again (0 listed), 811 wires destroyed
+   eco mend: 1080 nets without wires or guides after global route
+   eco mend: 0 nets without wires or guides after global route
+   [INFO DRT-0165] Start pin access.
+
+The nearest free place in the flop's row was 10.5 um away; its five nets
+are routed again. The full route has not run again, since it would not
+have ended, with the threshold swap and finishing after it, within the
+working session.
 
 Open
 ----
 
-- The mend route needs the machine to itself: about an hour to the end of
-  its first iteration at 12 threads, and its further iterations, before the
-  threshold swap (30 minutes) and finishing (21 minutes).
-- Hold after the repair: the stage's new hold step has not run in a
-  route.
+- The mend route needs the machine to itself for about four hours at 12
+  threads (repair and pin access 45 minutes, two iterations of about 1 h 30
+  min each while it swaps, then the short ones), before the threshold swap (30 minutes) and
+  finishing (21 minutes): it has to start at the beginning of a working
+  session.
+- Hold and setup after the route: the stage's hold step has run, but no
+  route has finished after it.
+- Another pin may stop the route on DRT-1231 (run 26 met a second one after
+  the first had moved); each stop costs a new route in the same session.
 - Whether the mended nets stay under the slew limit on routed wires.

@@ -317,14 +317,16 @@ those figures are estimates.
      - :doc:`28_vt`
    * - 29
      - run 28's database after the threshold swap
-     - mend stage: port buffers and slew repair, route of the changed nets
-       stopped in its first iteration
+     - mend stage: port buffers, slew and hold repair, route of the changed
+       nets; four attempts, the last stopped on DRT-1231 in its third
+       iteration
      - not timed
      - not timed
      - not timed
      -
-     - 7,622 at 50% of the first iteration
-     - 998 buffers and 17 port buffers added, 75 cells resized
+     - 885 after the second iteration (fourth attempt)
+     - 998 buffers, 40 hold buffers and 17 port buffers added, 75 cells
+       resized
      - :doc:`29_mend`
 
 WNS, TNS and hold are those of the functional mode. At synthesis they come
