@@ -968,9 +968,12 @@ input that meets logic, and repairs slew and capacitance with a 15% slew
 margin (``MEND_SLEW_MARGIN``), since the new wires are estimated from
 placement. New and resized cells are legalized with every other cell
 locked. Only the nets of changed cells, and the nets that ``MEND_NETS``
-lists, lose their wires and are routed again; every other wire, patch and
-via stays. The result is written after fill and before the stage's own
-extraction, which the threshold swap then reads.
+lists, are routed again by the global router; every other net keeps its
+guides. Every signal wire is then taken off and the detailed router routes
+the whole block from the guides, as in the ECO stage, since each route that
+kept wires stopped on DRT-1231 (below). The result is written after fill
+and before the stage's own extraction, which the threshold swap then
+reads.
 
 Hold cells go back to their own size after the slew repair, which would
 otherwise size them up inside the margin (run 29: -44.3 ps of hold at FF).
@@ -988,9 +991,14 @@ On run 28's layout the repair took the 190 pins under the limit on
 estimated wires with 17 port buffers, 998 buffers in 568 nets and 75
 resized cells, and 40 hold buffers met hold. Its route of the 1,886
 changed nets fell from 13,945 violations to 885 in two iterations and then
-stopped on DRT-1231 (run 29, fourth attempt). The router still holds the
-whole design, 47.8 GB at peak with swap, and takes about 3 h 40 min on 12
-threads, so the stage needs the machine to itself.
+stopped on DRT-1231 (run 29, fourth attempt); with that flop moved, the
+fifth route fell to 927 and stopped so on another flop at the same point.
+The router still held the whole design, 47.8 GB at peak with swap, and
+took 2 h 32 min on 12 threads for its first two iterations, so the stage
+needs the machine to itself, and a stop on DRT-1231 costs a whole route.
+The two full routes (runs 24 and 27) met no such stop, and the four routes
+with kept wires (runs 25, 26 and these two) each met one, so the stage now
+takes every signal wire off before its route (not yet routed).
 
 Threshold swap
 ~~~~~~~~~~~~~~

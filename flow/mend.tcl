@@ -167,10 +167,10 @@ puts "mend: $moves_listed cells moved for pin access"
 
 # NETS TO ROUTE AGAIN
 # Nets whose pins changed, moved or changed cell, and the nets that
-# MEND_NETS lists (one name a line) for rule violations in their wires.
-# Every other wire stays. Run 29 took every net of each cell whose
-# connections changed, 15,191 nets for 1,090 new or resized cells, and its
-# route left 26,139 violations at 60% of the first iteration.
+# MEND_NETS lists (one name a line) for rule violations in their wires, get
+# new guides; every other net keeps its guides. Run 29 took every net of
+# each cell whose connections changed, 15,191 nets for 1,090 new or resized
+# cells, and its route left 26,139 violations at 60% of the first iteration.
 global_route -start_incremental
 set touched {}
 dict for {name pins} [net_state] {
@@ -204,6 +204,27 @@ foreach net [dict keys $touched] {
 }
 puts "mend: [dict size $touched] nets to route again ($listed listed), $destroyed wires destroyed"
 end_global_route "mend"
+
+# WIRES TAKEN OFF
+# Every signal net is routed again from its guides, as in the ECO stage.
+# Each route that kept wires stopped on DRT-1231 at a scan flop's pin
+# (runs 25 and 26 in the ECO stage, the fourth and fifth routes of run 29
+# here), and neither full route did (runs 24 and 27), so the kept wires are
+# the likely cause, not shown. A full route costs
+# about as much: run 27's took 3 h 20 min on 14 threads, and run 29's first
+# two iterations with kept wires 2 h 32 min on 12.
+set bare 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr bare
+  }
+}
+set open [nets_without_route]
+puts "mend: wires of $bare more nets destroyed, [llength $open] nets without guides"
+if { [llength $open] > 0 } {
+  error "mend: nets without guides: [lrange $open 0 9]"
+}
 
 # DETAILED ROUTE
 # A route that stops on DRT-1231 is taken up again, twice at most, after

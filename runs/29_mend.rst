@@ -6,7 +6,8 @@ mend stage on it: a buffer at each data input that meets logic, slew repair
 with the scan ports free of case analysis, and a new route of only the nets
 that the repair changed, every other wire kept. No attempt finished its
 route, so run 29 has no routed database and run 28 stays the layout of
-record. Flow of ``ab9d49f`` for the fourth attempt::
+record. Flow of ``ab9d49f`` for the fourth attempt and ``0428f84`` for the
+fifth::
 
    make mend MEND_FROM=.../r28/.../5_5_vt.odb NUM_CORES=12
 
@@ -81,7 +82,7 @@ extraction for kept wires and estimates for the changed nets.
 Route
 -----
 
-Four attempts, none finished:
+Five attempts, none finished:
 
 .. list-table::
    :header-rows: 1
@@ -116,6 +117,17 @@ Four attempts, none finished:
      - the router stopped in its third iteration on ``DRT-1231`` (a pin
        without an access point) after 3 h 40 min of the stage; its
        database was not written
+   * - 5 (``0428f84``, 12 threads, the machine to itself)
+     - 1,891 (the flop of the fourth attempt moved first), 811 wires taken
+       off
+     - pin access 18 min; 14,025 violations after the first iteration
+       (1 h 14 min), 927 after the second (1 h 19 min); peak 47.2 GB
+       resident with up to 29 GB in swap
+     - the router stopped at the start of its third iteration on
+       ``DRT-1231`` on another flop after 3 h 17 min of the stage; the
+       stage moved that flop and began the route again, which was stopped
+       in its pin access, since it could not have ended, with the
+       threshold swap and finishing, inside the working session
 
 The second attempt routed again every net of each cell whose connections
 changed, which for 568 split nets took the other nets of every load cell
@@ -172,6 +184,35 @@ are routed again. The full route has not run again, since it would not
 have ended, with the threshold swap and finishing after it, within the
 working session.
 
+Fifth attempt: DRT-1231 again
+-----------------------------
+
+The flop of the fourth attempt moved first, and the route went through
+the same first two iterations at the same pace, then stopped at the same
+point on another flop's D pin::
+
+   eco: u_beat_pipe.tap_data\[2926\]$_DFF_P_ moved by -10.53 um
+   mend: 1891 nets to route again (0 listed), 811 wires destroyed
+   [INFO DRT-0199]   Number of violations = 14025.
+   [INFO DRT-0267] cpu time = 07:50:49, elapsed time = 01:13:32, memory = 38256.60 (MB), peak = 47195.06 (MB)
+   [INFO DRT-0199]   Number of violations = 927.
+   [INFO DRT-0267] cpu time = 08:46:36, elapsed time = 01:18:32, memory = 37530.83 (MB), peak = 47195.06 (MB)
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin u_wr_combiner.gen_slot\[1\].gen_byte\[51\].byte_data\[3\]$_DFF_P_/D does not have access point
+   eco: u_wr_combiner.gen_slot\[1\].gen_byte\[51\].byte_data\[3\]$_DFF_P_ moved by 5.832 um
+   mend: DRT-1231 on 1 pins (u_wr_combiner.gen_slot\[1\].gen_byte\[51\].byte_data\[3\]$_DFF_P_/D), routing again
+
+The retry works as written, but it costs a whole new route. The second
+flop is now listed in ``flow/mend_moves.txt`` as well. All four stops of
+this kind so far, two in the ECO stage (runs 25 and 26, on scan-enable
+pins in the first iteration) and two here (on D pins at the start of the
+third iteration), fell on ``SDFHx1_ASAP7_75t_L`` scan flops. Neither flop
+of this stage was a cell that its repair had added, sized or legalized. The full routes of runs 24 and
+27 met none. Why the router finds no access point for these pins in a
+later iteration, after pin access had given them one, was not found; the
+stop cannot be foreseen from the stage's logs, which name no such pin
+before it.
+
 Open
 ----
 
@@ -182,6 +223,7 @@ Open
   session.
 - Hold and setup after the route: the stage's hold step has run, but no
   route has finished after it.
-- Another pin may stop the route on DRT-1231 (run 26 met a second one after
-  the first had moved); each stop costs a new route in the same session.
+- Another pin may stop the route on DRT-1231, as the fifth attempt showed;
+  each stop costs a new route, so one session holds one route, and a stop
+  leaves the session without a mended layout.
 - Whether the mended nets stay under the slew limit on routed wires.

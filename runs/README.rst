@@ -318,13 +318,13 @@ those figures are estimates.
    * - 29
      - run 28's database after the threshold swap
      - mend stage: port buffers, slew and hold repair, route of the changed
-       nets; four attempts, the last stopped on DRT-1231 in its third
-       iteration
+       nets; five attempts, the last two stopped on DRT-1231 at the start
+       of their third iteration
      - not timed
      - not timed
      - not timed
      -
-     - 885 after the second iteration (fourth attempt)
+     - 885 and 927 after the second iteration (fourth and fifth attempts)
      - 998 buffers, 40 hold buffers and 17 port buffers added, 75 cells
        resized
      - :doc:`29_mend`

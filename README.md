@@ -50,17 +50,17 @@ Figures come from these runs, each on the RTL of `65b5666` unless named: run 20 
 
 ## What is closed and what is open
 
-Figures in this README come from commit `6b4c8a2` for run 24 (flow), `9b5b9e9` for run 27's ECO stage, `fb7aedf` for run 28's finishing, threshold swap, hand-off views, full sign-off run and checks, `cecda37` for run 26, `ab9d49f` for run 29's mend stage (fourth attempt), `db98bf7` for the bench and mutants, and from the commits named in the runs table for the others. Synthesis keeps the RTL's array shapes since `235682c`, which no layout has yet.
+Figures in this README come from commit `6b4c8a2` for run 24 (flow), `9b5b9e9` for run 27's ECO stage, `fb7aedf` for run 28's finishing, threshold swap, hand-off views, full sign-off run and checks, `cecda37` for run 26, `ab9d49f` and `0428f84` for run 29's mend stage (fourth and fifth attempts), `db98bf7` for the bench and mutants, and from the commits named in the runs table for the others. Synthesis keeps the RTL's array shapes since `235682c`, which no layout has yet.
 
 Closed: the full RTL at size with a passing 12-run testbench, frozen at `65b5666`; the specification, interface note, integration notes and design review table; the Python reference model, the latency harness, the clock-controller and four-state checks; constraints for the three modes with a written reason for every exception; the outline for 56% with the floorplan, pins, grid and bump sources written by the same scripts; the flow from RTL to a routed layout with stitched scan chains, clock trees built by script, repair at placement, after the tree and after global routing, and a buffer area step that keeps the layout under the 56% ceiling; detailed routing of the frozen RTL with no violation reported by the router, before the ECO stage (run 24) and after it (run 27); setup and hold on the routed, extracted layout in every mode and corner, and a GDS that passes lvs and drc (run 28); the hand-off views with their model check (run 28); placed timing within the 5% target.
 
 Open:
 
-- 190 pins stay over the slew limit at SS (run 28) on 16 nets that a threshold swap of the driver cannot mend: the `scan_mode` and `scan_in[15]` ports, an inverter already super-low with 27 loads over 146 by 93 um (0.99 ns), BUFx2 fanout-tree cells and weak drivers of long single-load wires; 18 scan ports meet logic with no buffer between. The ECO stage's repair left them because the functional constraints hold the scan ports by case analysis (likely the resizer passes over nets held constant; not shown). The mend stage lifts that case analysis for its repair, buffers the 17 scan data and mode inputs, repairs every pin within a 15% slew margin (998 buffers in 568 nets and 75 cells resized, no pin over on estimated wires) and routes only the nets it changed with every other wire kept (run 29, runs/29_mend.rst). The repair also broke hold at FF (54 ends, -44.3 ps): it sized up two HB4 hold cells for their slew inside the margin, so the stage now puts hold cells back and repairs hold in the functional mode before its route (40 hold buffers; no setup, hold or slew miss on estimated wires for the changed nets). Its fourth route (1,886 nets, 12 threads, the machine to itself) fell from 13,945 violations after the first iteration to 885 after the second, and then stopped in the third on DRT-1231, a flop's D pin without an access point, after 3 h 40 min of the stage and before it wrote a database; the router held the whole design (47.8 GB resident at peak, up to 28 GB in swap). The ECO stage had met that error twice and gone through after moving the flop; the mend stage now moves the listed cell first and takes up a route that stops so (`987d493`, checked up to the start of the route, not routed). No layout has these repairs yet.
+- 190 pins stay over the slew limit at SS (run 28) on 16 nets that a threshold swap of the driver cannot mend: the `scan_mode` and `scan_in[15]` ports, an inverter already super-low with 27 loads over 146 by 93 um (0.99 ns), BUFx2 fanout-tree cells and weak drivers of long single-load wires; 18 scan ports meet logic with no buffer between. The ECO stage's repair left them because the functional constraints hold the scan ports by case analysis (likely the resizer passes over nets held constant; not shown). The mend stage lifts that case analysis for its repair, buffers the 17 scan data and mode inputs, repairs every pin within a 15% slew margin (998 buffers in 568 nets and 75 cells resized, no pin over on estimated wires) and routes only the nets it changed with every other wire kept (run 29, runs/29_mend.rst). The repair also broke hold at FF (54 ends, -44.3 ps): it sized up two HB4 hold cells for their slew inside the margin, so the stage now puts hold cells back and repairs hold in the functional mode before its route (40 hold buffers; no setup, hold or slew miss on estimated wires for the changed nets). Its fourth route (1,886 nets, 12 threads, the machine to itself) fell from 13,945 violations after the first iteration to 885 after the second, and then stopped in the third on DRT-1231, a flop's D pin without an access point, after 3 h 40 min of the stage and before it wrote a database; the router held the whole design (47.8 GB resident at peak, up to 28 GB in swap). The ECO stage had met that error twice and gone through after moving the flop, so the mend stage now moves the listed cells first and takes up a route that stops so (`987d493`). The fifth route (`0428f84`), with that flop moved, went through the same two iterations (14,025 and then 927 violations, 1 h 14 min and 1 h 19 min) and stopped at the same point on another scan flop's D pin after 3 h 17 min of the stage; the stage moved that flop and began the route again, which was stopped because it could not have ended within the working session. That flop is now listed too. Each such stop costs a whole route, and no log names the pin before the stop. No layout has these repairs yet.
 - Hold at FF is thin after the swap: +0.5 ps in capture, +0.6 ps in shift and +2.1 ps in func (run 28; +11.8 ps in func before it). The swap stage guards hold on its two-corner reading, which is more pessimistic than sign-off's (3.2 ps against 11.8 ps in func before the swap).
 - Core clock insertion is 429.4 ps against 350 and core-with-cfg skew 102.0 ps against 80 on extracted wires at SS (runs 27 and 28, one tree; 431.4 and 102.9 ps in run 24); the tree was balanced on an M5 estimate that gave 386.4 and 62.1 ps. Four attempts have missed the insertion target: balancing single registers (run 10), one balancing pass (run 11), a strong buffer at each controller with larger clusters (trial before run 12), and the trees built by script (run 21). Balancing on routed wires is the next step.
 - The router's footprint peaked at 63.7 GB (48.4 GB resident, the rest in the swap file) on 13 threads, above the machine's 48 GB (run 24), and the ECO stage's at 47.6 GB resident with 31.5 GB in swap (run 27); the mend stage's route of 1,886 nets took the same, 47.8 GB resident with up to 28 GB in swap (run 29). Three attempts missed: two allocator settings, and 8 threads instead of 13, which held 38.4 GB at 20% of the first iteration against 40.5 GB.
-- `make signoff` cannot finish within six hours on this machine: by the stage times the flow takes 5 h 21 min through detailed routing alone (synthesis to placement 29 minutes in run 20, the tree stage 34, global routing with its repair and area step 55, detailed routing 202 in run 24), and the ECO stage about four hours more (run 27), the mend stage about 3 h 40 min with its route (run 29, fourth attempt, not finished), then the threshold swap (30 minutes in three sessions, run 28) and finishing (21 minutes) before the sign-off run (over 3 h 25 min on 8 jobs without ending). Run 28's layout was made by the committed flow in pieces (runs 24 to 28), not by one `make signoff`.
+- `make signoff` cannot finish within six hours on this machine: by the stage times the flow takes 5 h 21 min through detailed routing alone (synthesis to placement 29 minutes in run 20, the tree stage 34, global routing with its repair and area step 55, detailed routing 202 in run 24), and the ECO stage about four hours more (run 27), the mend stage over 3 h 17 min with its route (run 29, fourth and fifth attempts, neither finished), then the threshold swap (30 minutes in three sessions, run 28) and finishing (21 minutes) before the sign-off run (over 3 h 25 min on 8 jobs without ending). Run 28's layout was made by the committed flow in pieces (runs 24 to 28), not by one `make signoff`.
 - The timing models are written for the specification's port driver (BUFx4, 5 fF); with a weaker driver they are no longer exact (up to 8 ps in func and 15 ps in shift at SS with BUFx2 and 10 fF on run 24), which the integration notes state.
 - Clock pins over 60 ps of slew at TT remain behind clock-gate copies; in shift, the clocks come from a scan clock feed that adds about 143 ps before the controllers (run 22).
 - The rtl check finds 9,999 registers whose next states differ from the RTL in random cycles (runs 26 to 28, one netlist). Synthesis regrouped two-dimensional arrays, so registers of one name are other bits in the RTL and the netlist; synthesis keeps the arrays' shapes since `235682c` (a full synthesis of the frozen RTL keeps `lines[0..63][0..8]`, 137,133 cells against 137,787), but no layout has that netlist yet.
