@@ -314,7 +314,8 @@ testbench runs.
        fails. The same script states the tracker's one-hot select with its
        invariants, assuming that a split record always finds its record free,
        as the completion credit intends. Its induction was still undecided
-       after 40 minutes, so it is no proof. The five mutants other than the
+       after 40 minutes, and a property-directed run of the same check
+       (``abc pdr``) after two hours, so it is no proof. The five mutants other than the
        request queue's therefore rest on the reasoning above. The read-bank
        hint is caught by the held-port phase of
        ``+test=backpressure``, which requires the port to take a line in every

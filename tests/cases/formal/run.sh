@@ -36,7 +36,8 @@ flatten completion_select_without_reset_rule completion_select_check -DWITHOUT_R
 # request queue runs on z3, about ten minutes on one core. The tracker adds
 # nothing 64 bits wide, so it runs on Yices. Its induction has not closed
 # within the 40-minute limit, so that task ends undecided and the script
-# fails.
+# fails. The pdr task, which the script does not run, was undecided after
+# its two hours as well.
 cp "$here/request_queue.sby" "$here/completion_select.sby" "$work/"
 cd "$work"
 status=0
