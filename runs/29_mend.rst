@@ -213,13 +213,31 @@ later iteration, after pin access had given them one, was not found; the
 stop cannot be foreseen from the stage's logs, which name no such pin
 before it.
 
+The two full routes (runs 24 and 27) met no such stop, and each of the
+four routes that kept wires (runs 25 and 26 in the ECO stage, attempts 4
+and 5 here) met one, so the stage now takes every signal wire off after
+its global route, as the ECO stage does since run 27, and routes the whole
+block from the guides (``85ae843``). A full route costs about as much as
+this one: run 27's took 3 h 20 min on 14 threads for all its iterations,
+and the first two iterations here took 2 h 32 min on 12. A short run of
+the stage of ``85ae843`` on the same database, stopped at the start of pin
+access, moved both flops and left no net without guides::
+
+   mend: 2 cells moved for pin access
+   mend: 1896 nets to route again (0 listed), 816 wires destroyed
+   eco mend: 0 nets without wires or guides after global route
+   mend: wires of 154963 more nets destroyed, 0 nets without guides
+   [INFO DRT-0165] Start pin access.
+
+Whether the full route also meets DRT-1231 is not known until it runs.
+
 Open
 ----
 
-- The mend route needs the machine to itself for about four hours at 12
-  threads (repair and pin access 45 minutes, two iterations of about 1 h 30
-  min each while it swaps, then the short ones), before the threshold swap (30 minutes) and
-  finishing (21 minutes): it has to start at the beginning of a working
+- The mend route needs the machine to itself for about four hours (the
+  repair and pin access about 45 minutes, then a full route of about
+  3 h 20 min, as in run 27), before the threshold swap (30 minutes) and
+  finishing (21 minutes), so it has to start at the beginning of a working
   session.
 - Hold and setup after the route: the stage's hold step has run, but no
   route has finished after it.
