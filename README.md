@@ -2,7 +2,7 @@
 
 Kithara-HSE is the receive header-split and stash engine of one 400G NIC port. It takes 512-bit AXI4-Stream beats from the MAC through a dual-clock FIFO, parses the L2, L3, L4 and VXLAN inner headers within the first 128 bytes, splits each packet into a header part and a payload part by a per-queue policy table, packs the headers of one queue into shared 64-byte lines, places payload at its buffer's line offset, and releases a 128-bit completion once every line of the packet has left on the write-request port. It is written in SystemVerilog for ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C), with 14 SRAM macros, and built with OpenROAD-flow-scripts.
 
-The design is **not signed off**. The RTL is frozen at commit `65b5666` (specification, RTL freeze). The outline was derived again for 56% utilization within the 72,000 um² die goal: core 333.72 x 208.44 um, die 338.04 x 212.76 um (71,921 um²). Run 24 is the first routed layout of the frozen RTL on this outline: detailed routing left no violation, but it missed setup by 60.5 ps and the slew limit on 2,671 pins at SS. The ECO stage repairs the routed database and routes the whole block again, about four hours on 14 threads with the router over the machine's 48 GB. Run 27, a second round taken from run 26's routed database with every wire taken off before the route, routed to 0 router violations in 8 iterations, but its output lost the router's patch wires to the stage's own extraction. Run 28 finishes run 27's route from the database the router wrote, with its patch wires, and a threshold swap stage then mends setup, slew and hold by swapping 908 cells between their low and super-low flavours, which share size and pin shapes, so no wire changes (runs/28_vt.rst). On run 28's layout sign-off's full run finds setup and hold met in every mode and corner (setup +16.3 ps in capture and +18.6 ps in func at SS, hold at least +0.5 ps), and lvs, drc, equivalence, structure, crossings, gate-level simulation, power and IR drop pass. Sign-off's routing check passes it (0 rule violations, opens and shorts). It misses the core clock tree's insertion and skew targets (429.4 ps and 102.0 ps at SS), the slew limit on 190 pins of 16 nets that need buffers (the scan control ports, a super-low inverter with 27 loads and a few fanout trees), the mutant bar (24 of 30 since the back-pressure test's new phase) and the rtl check (synthesis regrouped two-dimensional arrays, fixed in synthesis but not yet in a layout). A mend stage between the ECO stage and the threshold swap puts buffers on those nets and routes only the nets it changes; its runs (run 29) are described under Open.
+The design is **not signed off**. The RTL is frozen at commit `65b5666` (specification, RTL freeze). The outline was derived again for 56% utilization within the 72,000 um² die goal: core 333.72 x 208.44 um, die 338.04 x 212.76 um (71,921 um²). Run 24 is the first routed layout of the frozen RTL on this outline: detailed routing left no violation, but it missed setup by 60.5 ps and the slew limit on 2,671 pins at SS. The ECO stage repairs the routed database and routes the whole block again, about four hours on 14 threads with the router over the machine's 48 GB. Run 27, a second round taken from run 26's routed database with every wire taken off before the route, routed to 0 router violations in 8 iterations, but its output lost the router's patch wires to the stage's own extraction. Run 28 finishes run 27's route from the database the router wrote, with its patch wires, and a threshold swap stage then mends setup, slew and hold by swapping 908 cells between their low and super-low flavours, which share size and pin shapes, so no wire changes (runs/28_vt.rst). On run 28's layout sign-off's full run finds setup and hold met in every mode and corner (setup +16.3 ps in capture and +18.6 ps in func at SS, hold at least +0.5 ps), and lvs, drc, equivalence, structure, crossings, gate-level simulation, power and IR drop pass. Sign-off's routing check passes it (0 rule violations, opens and shorts). It misses the core clock tree's insertion and skew targets (429.4 ps and 102.0 ps at SS), the slew limit on 190 pins of 16 nets that need buffers (the scan control ports, a super-low inverter with 27 loads and a few fanout trees), the mutant bar (24 of 30 since the back-pressure test's new phase) and the rtl check (synthesis regrouped two-dimensional arrays, fixed in synthesis but not yet in a layout). A mend stage between the ECO stage and the threshold swap puts buffers on those nets and routes the block again; its runs (run 29) are described under Open.
 
 ![Layout of run 28, the final layout](doc/layout.png)
 
@@ -56,7 +56,7 @@ Closed: the full RTL at size with a passing 12-run testbench, frozen at `65b5666
 
 Open:
 
-- 190 pins stay over the slew limit at SS (run 28) on 16 nets that a threshold swap of the driver cannot mend: the `scan_mode` and `scan_in[15]` ports, an inverter already super-low with 27 loads over 146 by 93 um (0.99 ns), BUFx2 fanout-tree cells and weak drivers of long single-load wires; 18 scan ports meet logic with no buffer between. The ECO stage's repair left them because the functional constraints hold the scan ports by case analysis (likely the resizer passes over nets held constant; not shown). The mend stage lifts that case analysis for its repair, buffers the 17 scan data and mode inputs, repairs every pin within a 15% slew margin (998 buffers in 568 nets and 75 cells resized, no pin over on estimated wires) and routes only the nets it changed with every other wire kept (run 29, runs/29_mend.rst). The repair also broke hold at FF (54 ends, -44.3 ps): it sized up two HB4 hold cells for their slew inside the margin, so the stage now puts hold cells back and repairs hold in the functional mode before its route (40 hold buffers; no setup, hold or slew miss on estimated wires for the changed nets). Its fourth route (1,886 nets, 12 threads, the machine to itself) fell from 13,945 violations after the first iteration to 885 after the second, and then stopped in the third on DRT-1231, a flop's D pin without an access point, after 3 h 40 min of the stage and before it wrote a database; the router held the whole design (47.8 GB resident at peak, up to 28 GB in swap). The ECO stage had met that error twice and gone through after moving the flop, so the mend stage now moves the listed cells first and takes up a route that stops so (`987d493`). The fifth route (`0428f84`), with that flop moved, went through the same two iterations (14,025 and then 927 violations, 1 h 14 min and 1 h 19 min) and stopped at the same point on another scan flop's D pin after 3 h 17 min of the stage; the stage moved that flop and began the route again, which was stopped because it could not have ended within the working session. That flop is now listed too. Each such stop costs a whole route, and no log names the pin before the stop. No layout has these repairs yet.
+- 190 pins stay over the slew limit at SS (run 28) on 16 nets that a threshold swap of the driver cannot mend: the `scan_mode` and `scan_in[15]` ports, an inverter already super-low with 27 loads over 146 by 93 um (0.99 ns), BUFx2 fanout-tree cells and weak drivers of long single-load wires; 18 scan ports meet logic with no buffer between. The ECO stage's repair left them because the functional constraints hold the scan ports by case analysis (likely the resizer passes over nets held constant; not shown). The mend stage lifts that case analysis for its repair, buffers the 17 scan data and mode inputs, repairs every pin within a 15% slew margin (998 buffers in 568 nets and 75 cells resized, no pin over on estimated wires) and routed only the nets it changed with every other wire kept in its first five attempts (run 29, runs/29_mend.rst). The repair also broke hold at FF (54 ends, -44.3 ps): it sized up two HB4 hold cells for their slew inside the margin, so the stage now puts hold cells back and repairs hold in the functional mode before its route (40 hold buffers; no setup, hold or slew miss on estimated wires for the changed nets). Its fourth route (1,886 nets, 12 threads, the machine to itself) fell from 13,945 violations after the first iteration to 885 after the second, and then stopped in the third on DRT-1231, a flop's D pin without an access point, after 3 h 40 min of the stage and before it wrote a database; the router held the whole design (47.8 GB resident at peak, up to 28 GB in swap). The ECO stage had met that error twice and gone through after moving the flop, so the mend stage now moves the listed cells first and takes up a route that stops so (`987d493`). The fifth route (`0428f84`), with that flop moved, went through the same two iterations (14,025 and then 927 violations, 1 h 14 min and 1 h 19 min) and stopped at the same point on another scan flop's D pin after 3 h 17 min of the stage; the stage moved that flop and began the route again, which was stopped because it could not have ended within the working session. That flop is now listed too. Each such stop costs a whole route, and no log names the pin before the stop. Every route that kept wires (runs 25, 26 and these two) met such a stop and neither full route (runs 24 and 27) did, so the stage now takes every signal wire off and routes the whole block from its guides (`85ae843`, checked up to pin access, not routed). No layout has these repairs yet.
 - Hold at FF is thin after the swap: +0.5 ps in capture, +0.6 ps in shift and +2.1 ps in func (run 28; +11.8 ps in func before it). The swap stage guards hold on its two-corner reading, which is more pessimistic than sign-off's (3.2 ps against 11.8 ps in func before the swap).
 - Core clock insertion is 429.4 ps against 350 and core-with-cfg skew 102.0 ps against 80 on extracted wires at SS (runs 27 and 28, one tree; 431.4 and 102.9 ps in run 24); the tree was balanced on an M5 estimate that gave 386.4 and 62.1 ps. Four attempts have missed the insertion target: balancing single registers (run 10), one balancing pass (run 11), a strong buffer at each controller with larger clusters (trial before run 12), and the trees built by script (run 21). Balancing on routed wires is the next step.
 - The router's footprint peaked at 63.7 GB (48.4 GB resident, the rest in the swap file) on 13 threads, above the machine's 48 GB (run 24), and the ECO stage's at 47.6 GB resident with 31.5 GB in swap (run 27); the mend stage's route of 1,886 nets took the same, 47.8 GB resident with up to 28 GB in swap (run 29). Three attempts missed: two allocator settings, and 8 threads instead of 13, which held 38.4 GB at 20% of the first iteration against 40.5 GB.
