@@ -68,7 +68,7 @@ Open:
 - Mutants miss the 26-of-30 bar: 24 caught with the bench of `db98bf7` (`signoff run --only bench,coverage,mutants`). Its back-pressure test now holds records 0 to 32 behind an open header line and sends one packet at a time on record 33, from a MAC at half the core rate with the write port stalled whenever it runs dry, which catches the completion tracker's `added == 0` stuck at 1 in record 33 (mutant 26); sign-off's seed 1 had left it alive with the bench of `10ec2c6`. The six survivors are those left after three rounds of tests. The request-queue survivor is proved unreachable by induction (`tests/cases/formal/run.sh`); that script fails because the proof for the completion tracker's survivor is still undecided after 40 minutes (a property-directed run of the same check, `abc pdr`, was undecided after two hours). The other survivors are argued in the design review (row 28), and two of them act only on a line-buffer bank that the line credit keeps from filling. Which packet lengths of the new phase catch mutant 26 (8 and 15 beats in seeds 1 to 8) follows the write port's stall pattern, so every length from 4 to 18 beats is sent.
 - The bench judges each domain only from its first entry into reset (design review, row 29). It toggles `scan_clk` in functional mode, which the integration rules forbid; harmless on the RTL.
 - The planned size of about 50,000 cells does not hold (specification, Units). The locked planned size of 100,000 cells also differs from the requirements' 50,000; `signoff/pending` lists it.
-- The CI misses its 20-minute aim: its run on `0428f84` took 2,005 s. Its function step (lock, design, bench, coverage and mutants under sign-off on six jobs) took 810 s alone on a nearly idle machine (`865267f`), and the flow through global placement with the early sign-off run took 1,337 s in the clean-clone rehearsal of `4169fbc` (runs/README.rst), so the flow is the longer part; running side by side likely slows both (not measured). No change has been tried.
+- The CI misses its 20-minute aim: its run on `0428f84` took 2,005 s. Run apart on this machine at `865267f`, each of its two parts fits: the function step (lock, design, bench, coverage and mutants under sign-off on six jobs) took 810 s, and the flow part 1,074 s (synthesis and global placement 677 s, of which Yosys took 5 min 46 s and global placement 2 min 26 s; the floorplan and scan check 11 s; the early sign-off run 386 s). Where the rest of the 2,005 s goes, side by side or in the CI's own setup, was not measured, and no change has been tried.
 - Release 1.0 has not been made, since no layout has been built end to end by one run of the committed flow: run 28's layout comes from runs 24 to 28 in pieces. No full `signoff run --record` has ended: the first on run 28 was stopped after about 3 h 25 min and the second after 2 h 1 min, neither with a verdict line. `runs/signoff.csv` holds only the bench figures, written by the `--only bench,coverage,mutants --record` run, so the record check has compared no layout figure yet.
 
 ## Building
