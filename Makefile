@@ -146,7 +146,8 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
 # Port buffers and slew on the nets behind the scan ports, which every mode
 # holds constant, and the nets that MEND_NETS lists (a file, one name a line)
 # for rule violations in their wires, on the ECO stage's database. Only
-# those nets are routed again. MEND_NETS is empty unless sign-off's routing
+# those nets get new guides, and the whole block is then routed again from
+# its guides. MEND_NETS is empty unless sign-off's routing
 # check names violations, and MEND_FROM names a routed database that takes
 # the ECO stage's place. MEND_MOVES lists pins on which the stage's route
 # stopped with DRT-1231; their cells move aside before the route.
