@@ -60,7 +60,7 @@ Open:
 - Hold at FF is thin after the swap: +0.5 ps in capture, +0.6 ps in shift and +2.1 ps in func (run 28; +11.8 ps in func before it). The swap stage guards hold on its two-corner reading, which is more pessimistic than sign-off's (3.2 ps against 11.8 ps in func before the swap).
 - Core clock insertion is 429.4 ps against 350 and core-with-cfg skew 102.0 ps against 80 on extracted wires at SS (runs 27 and 28, one tree; 431.4 and 102.9 ps in run 24); the tree was balanced on an M5 estimate that gave 386.4 and 62.1 ps. Four attempts have missed the insertion target: balancing single registers (run 10), one balancing pass (run 11), a strong buffer at each controller with larger clusters (trial before run 12), and the trees built by script (run 21). Balancing on routed wires is the next step.
 - The router's footprint peaked at 63.7 GB (48.4 GB resident, the rest in the swap file) on 13 threads, above the machine's 48 GB (run 24), and the ECO stage's at 47.6 GB resident with 31.5 GB in swap (run 27); the mend stage's route of 1,886 nets took the same, 47.8 GB resident with up to 28 GB in swap (run 29). Three attempts missed: two allocator settings, and 8 threads instead of 13, which held 38.4 GB at 20% of the first iteration against 40.5 GB.
-- `make signoff` cannot finish within six hours on this machine: by the stage times the flow takes 5 h 21 min through detailed routing alone (synthesis to placement 29 minutes in run 20, the tree stage 34, global routing with its repair and area step 55, detailed routing 202 in run 24), and the ECO stage about four hours more (run 27), the mend stage over 3 h 17 min with its route (run 29, fourth and fifth attempts, neither finished), then the threshold swap (30 minutes in three sessions, run 28) and finishing (21 minutes) before the sign-off run (over 3 h 25 min on 8 jobs without ending). Run 28's layout was made by the committed flow in pieces (runs 24 to 28), not by one `make signoff`.
+- `make signoff` cannot finish within six hours on this machine: by the stage times the flow takes 5 h 21 min through detailed routing alone (synthesis to placement 29 minutes in run 20, the tree stage 34, global routing with its repair and area step 55, detailed routing 202 in run 24), and the ECO stage about four hours more (run 27), the mend stage over 3 h 17 min with its route (run 29, fourth and fifth attempts, neither finished), then the threshold swap (30 minutes in three sessions, run 28) and finishing (21 minutes) before the sign-off run (over 3 h 25 min on 8 jobs without ending). Its timing audits alone take about 2 h 40 min on run 28's layout (`--only bench,goals,clocks,constrained,sdc,exceptions -j 8` at `0428f84`: extraction and the nine timing sessions, two at a time, 42 minutes, then the audits at SS, two at a time, 55 minutes for shift and 63 for func; capture's began after shift's and the run was stopped at landing, so it gave no line for the audited checks). Run 28's layout was made by the committed flow in pieces (runs 24 to 28), not by one `make signoff`.
 - The timing models are written for the specification's port driver (BUFx4, 5 fF); with a weaker driver they are no longer exact (up to 8 ps in func and 15 ps in shift at SS with BUFx2 and 10 fF on run 24), which the integration notes state.
 - Clock pins over 60 ps of slew at TT remain behind clock-gate copies; in shift, the clocks come from a scan clock feed that adds about 143 ps before the controllers (run 22).
 - The rtl check finds 9,999 registers whose next states differ from the RTL in random cycles (runs 26 to 28, one netlist). Synthesis regrouped two-dimensional arrays, so registers of one name are other bits in the RTL and the netlist; synthesis keeps the arrays' shapes since `235682c` (a full synthesis of the frozen RTL keeps `lines[0..63][0..8]`, 137,133 cells against 137,787), but no layout has that netlist yet.
