@@ -260,11 +260,11 @@ ones except on the last beat. ``length`` equals the number of bytes that the
 packet's beats carry (1 to 16383). Byte 0 of a beat is ``tdata[7:0]``. The
 block relies on these rules and does not check them.
 
-``s_axis_tready`` is low while the input FIFO is full and while the FIFO is
-in reset. A beat that is taken is never lost, except by a reset (see
-Resets). The block never drops a packet for lack of internal room, so
-back-pressure on the write-request port reaches the MAC as a low
-``s_axis_tready``.
+``s_axis_tready`` is low once the block holds 66 beats (64 in the input FIFO
+and 2 in ``rx_ingress``) and while the FIFO is in reset. A beat that is taken
+is never lost, except by a reset (see Resets). The block never drops a packet
+for lack of internal room, so back-pressure on the write-request port reaches
+the MAC as a low ``s_axis_tready``.
 
 Policy table entry (64 bits, one per queue)
 -------------------------------------------
@@ -407,8 +407,9 @@ to the header buffer:
   At most 8 are unanswered when responses return within 8 cycles.
 - The header space request is sent from the split stage with the number of
   bytes that go to the header buffer (1 to ``HDR_WINDOW_BYTES``). It is sent
-  for packets with status 0 or 1 only, and after the packet's buffer
-  response. Header requests leave in packet order.
+  only for packets that are split or go whole to the header buffer (the cases
+  of status 0 and 1), and after the packet's buffer response. Header requests
+  leave in packet order.
 - The descriptor source keeps each queue's header ring pointer and advances
   it by the requested length, so consecutive headers of one queue are
   contiguous and can share lines. A dropped header request must not advance
@@ -446,14 +447,20 @@ Further rules:
 - The block writes no byte outside the header space and payload buffer of the
   packet that the byte belongs to.
 - A header line shared by packets whose entries differ takes ``wr_req_st``
-  from the earliest of its packets that asks for a hint. The packets of one
-  line have the same entry unless the table was written between them.
+  from the earliest of its packets that asks for a hint. A packet asks for a
+  hint in a line when its entry has ``tph_en`` set and the line holds one of
+  its header bytes below its ``hdr_stash``. The packets of one line have the
+  same entry unless the table was written between them.
 - A header line is merged while further headers of its queue continue in it.
   It is written when it is full, when the next header of its queue does not
   continue in it, when ``FLUSH_TIMEOUT`` core cycles have passed since it
   was opened, or when its slot is needed for another queue. In the last case
   the line that was opened earliest is written. Therefore the number of
   header lines depends on timing, and only the bytes are fixed.
+- A new ``FLUSH_TIMEOUT`` applies at once to lines already open. When the
+  header's beats are already waiting and ``wr_req_ready`` is high, a line
+  that the timeout closes is transferred ``FLUSH_TIMEOUT`` + 6 cycles after
+  the transfer of the header response that opened it.
 
 Completions (128 bits)
 ----------------------
@@ -516,12 +523,19 @@ The fields by status:
      - 0
    * - 5 truncated
      - buffer tag if a buffer was taken, else 0
-     - requested length if a header request was sent, else 0
-     - from the header response, else 0
+     - requested length if a header request was sent and not refused, else 0
+     - from the header response unless it was a drop, else 0
 
 The packet length is always the ``length`` from ``tuser``. Bit 50 of a
 status 5 completion has no meaning. A packet whose buffer response was a drop
-completes with status 3 even when a FIFO reset ends it.
+completes with status 3 even when a FIFO reset ends it. Its bit 50 is then 0
+if none of its beats was read, and has no meaning if the reset cut its
+window.
+
+A packet that a FIFO reset cuts can send its header request only if its
+window was read whole, and the request then carries that window's split
+point. If its header response is a drop, it completes with status 4 or 5 and
+counts in ``CNT_DROP_HEADER``.
 
 Registers (AXI4-Lite, 12-bit byte addresses)
 --------------------------------------------
@@ -572,12 +586,13 @@ Registers (AXI4-Lite, 12-bit byte addresses)
      - Bit 0 writes ``TABLE_DATA`` to the entry, and bit 1 reads the entry
        into ``TABLE_DATA``. The write response follows the table access. It
        is SLVERR, with the entry unknown, when the core domain is in reset at
-       the request or before its end. Reads as 0.
+       a ``cfg_clk`` edge from the one after the later of the AW and W
+       transfers to the one at which ``bvalid`` rises. Reads as 0.
    * - 0x020
      - ``CNT_PACKETS``
      - RO
      - 0
-     - packets read from the FIFO
+     - packets read from the FIFO, dropped ones included
    * - 0x024
      - ``CNT_DROP_BUFFER``
      - RO
@@ -612,7 +627,7 @@ Further rules:
 - ``FLUSH_TIMEOUT`` is limited to 8 after the ``wstrb`` bytes are merged, so
   a write of one byte can raise the stored value to 8.
 - ``TABLE_CMD`` with both bits set acts as a write. With neither bit set it
-  does nothing and answers OKAY at once.
+  does nothing and answers OKAY as a plain register write does.
 - A read command that ends with SLVERR leaves ``TABLE_DATA_LO`` and
   ``TABLE_DATA_HI`` unknown.
 - A new write is accepted only after the B transfer of the previous one, and
@@ -665,9 +680,14 @@ follows. Where it says the order is free, the testbench must accept either.
      - The order is free. The read returns the old or the new value.
    * - a counter read while the counter moves
      - The value of the counter in one cycle between the AR and R transfers.
+       ``CNT_COMPLETIONS`` and ``CNT_LINES`` hold a transfer from the second
+       core cycle after its edge. A packet that ``CNT_PACKETS``,
+       ``CNT_DROP_BUFFER`` or ``CNT_DROP_HEADER`` counts is in it before its
+       completion is offered.
    * - a table command during a core reset
-     - SLVERR when the core domain is in reset at the request or before its
-       end. The entry (or, for a read, ``TABLE_DATA``) is then unknown.
+     - SLVERR when the core domain is in reset in the window given for
+       ``TABLE_CMD``. The entry (or, for a read, ``TABLE_DATA``) is then
+       unknown.
    * - ``cfg_rst_n`` during a table command
      - The entry is either unchanged or written in full. A new command starts
        only after the policy side has finished the old one.
@@ -693,8 +713,9 @@ Resets
      - 16 ``rx_clk`` cycles (the slower clock that the FIFO handshake must
        clear)
      - Resets every core unit, the counters and the whole FIFO. Table
-       contents are kept. ``rx_ingress`` discards up to the next ``tlast``
-       only if the last beat it accepted lacked ``tlast``.
+       contents and registers are kept, and the core goes on with the
+       register's ``FLUSH_TIMEOUT``. ``rx_ingress`` discards up to the next
+       ``tlast`` only if the last beat it accepted lacked ``tlast``.
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles
      - Resets the register file. Table contents and counters are kept.
@@ -721,7 +742,8 @@ The outputs during and after each reset alone:
    * - ``rx_rst_n``
      - ``s_axis_tready``, from the cycle the reset acts until the FIFO has
        left reset on both sides
-     - A packet that the core side had partly read completes with status 5.
+     - A packet that the core side had partly read completes with status 5,
+       or as given under Completions after a drop.
        Every packet whose table entry was read but whose first beat was not
        completes with status 5 (or 3 after a buffer drop), with no bytes
        written. Responses to buffer requests already sent are still taken.
@@ -737,7 +759,8 @@ The outputs during and after each reset alone:
      - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
        ``s_axil_arready``, ``s_axil_rvalid``
      - Registers return to their reset values, and the core uses the reset
-       ``FLUSH_TIMEOUT`` of 256. Traffic goes on.
+       ``FLUSH_TIMEOUT`` of 256. ``TABLE_DATA`` reads 0 after the reset, also
+       when a read command was cut. Traffic goes on.
 
 ``s_axis_tready`` rises within 16 ``rx_clk`` cycles after the last of the
 resets that hold the FIFO is released, if the FIFO has room. A transfer that

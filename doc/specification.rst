@@ -80,6 +80,7 @@ Clocks
      - tester, shift only
      - every scan flop, through the three controllers
 
+The figures in this note and in the interface note hold at these periods.
 ``core_clk`` and ``cfg_clk`` are timed together as synchronous clocks, so
 the table handshake and the counters cross between them without
 synchronizers. ``rx_clk`` meets ``core_clk`` only in ``rx_fifo`` and in the
@@ -156,9 +157,10 @@ What each reset does alone:
 - ``rx_rst_n`` resets ``rx_ingress`` and, through the FIFO reset handshake,
   the whole FIFO. The core side ends a packet that it had partly read with a
   pseudo-beat that carries ``abort``, and the packet completes with status 5
-  (truncated). Each record that ``policy`` holds for a packet that was never
-  read goes down the pipeline as one pseudo-beat and completes with status 5,
-  so that its buffer returns to the host. Responses to buffer requests
+  (truncated), or 3 after a buffer drop. Each record that ``policy`` holds
+  for a packet that was never read goes down the pipeline as one pseudo-beat
+  and completes with status 5, so that its buffer returns to the host, or
+  with status 3 if its buffer response was a drop. Responses to buffer requests
   already sent are still taken. The core domain, its counters and the table
   are untouched.
 - ``core_rst_n`` resets every core unit, the counters and the whole FIFO.
@@ -447,7 +449,8 @@ A table write and a lookup of the same queue meet at the take. A table
 command takes one table cycle from the lookahead, and a write that completes
 before the take is seen by the packet. A FIFO reset by ``rx_rst_n`` alone
 flushes records whose buffers were already requested. Those come back in
-completions with status 5, so that no buffer is lost.
+completions with status 5, so that no buffer is lost, or with status 3 where
+the buffer response was a drop.
 
 Rate
 ----
@@ -458,6 +461,10 @@ cycle, so the core side has margin on beats. The write-request port carries
 one line per cycle, and it bounds any traffic that makes more than one line
 per beat or per packet. The block then holds ``s_axis_tready`` low and loses
 nothing.
+
+Rates are averages over many packets. After a stall of the write-request
+port, lines resume at once, but completions can pause for longer than the
+stall did.
 
 .. list-table::
    :header-rows: 1
@@ -490,7 +497,9 @@ cycles. At one packet per cycle the number of live records equals a
 record's life in cycles, which runs from the take to the first read, so the
 rate falls once that life exceeds the records. ``policy`` holds 16 records
 (2 x ``OUTSTANDING_REQUESTS``), and at most 8 buffer requests are unanswered
-when responses return within 8 cycles. The policy unit test measures:
+when responses return within 8 cycles. A response's latency is counted from
+its request's transfer edge to its own, 1 being the next cycle. The policy
+unit test measures:
 
 .. list-table::
    :header-rows: 1
@@ -511,7 +520,9 @@ Latency
 -------
 
 Cycle 0 is the cycle in which the FIFO read of a split packet's first beat is
-issued. "Uncontended" means that every ready is high and every response
+issued. Seen at the ports, when the packet waits whole in the FIFO for its
+buffer response, cycle 0 begins at the edge at which that response
+transfers. "Uncontended" means that every ready is high and every response
 arrives in the cycle after its request is taken.
 
 .. list-table::

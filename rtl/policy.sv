@@ -826,7 +826,7 @@ module policy
     rec_steer <= pkt.rec.steer;
     rec_tph_en <= pkt.rec.tph_en;
     rec_beyond <= beyond & ~pkt.flush;
-    rec_abort <= pkt.flush | abort_seen;
+    rec_abort <= (pkt.flush | abort_seen) & ~pkt.drop;
     rec_pay_expected <= pay_expected;
     rec_hdr_expected <= hdr_expected;
     rec_start_wrap <= start_wrap;
@@ -904,7 +904,7 @@ module policy
       drop_counted <= 1'b0;
     end else begin
       packet_read <= start_taken;
-      drop_counted <= flight_valid[8] & pkt.drop & ~pkt.flush;
+      drop_counted <= flight_valid[8] & pkt.drop;
     end
   end
 

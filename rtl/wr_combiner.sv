@@ -373,8 +373,10 @@ module wr_combiner
   for (genvar i = 0; i < SLOTS; i++) begin : gen_slot
     logic               prepare;
     logic               extend;
+    logic               first_hint;            // a merge may bring the line's first hint
     logic [63:0]        unfilled;
     logic               key_clk;
+    logic               steer_clk;
     logic [5:0]         slot_first;
     logic [57:0]        slot_line;
     logic [8:0]         slot_queue;
@@ -383,6 +385,7 @@ module wr_combiner
 
     assign prepare = hdr_piece_valid && candidate[i];
     assign extend = hdr_piece_valid && same_queue[i];
+    assign first_hint = extend && hdr_piece_tph[0] && !tph[i];
 
     always_comb begin
       for (int b = 0; b < 64; b++) begin
@@ -401,8 +404,22 @@ module wr_combiner
       slot_first <= second_role[i] ? 6'd0 : hdr_piece_start;
       slot_line <= second_role[i] ? second_line : hdr_piece_line;
       slot_queue <= hdr_piece_queue;
-      slot_steer <= hdr_piece_steer;
       slot_record <= hdr_piece_record;
+    end
+
+    // A line takes the tag of its earliest packet that asks for a hint, so
+    // a merge that brings the first hint replaces the opener's tag.
+    clock_gate u_steer_gate (
+      .clk     (clk),
+      .en      (prepare || first_hint),
+      .test_en (scan_en),
+      .gclk    (steer_clk)
+    );
+
+    always_ff @(posedge steer_clk) begin
+      if (prepare || (accept_slot[i] && continues[i])) begin
+        slot_steer <= hdr_piece_steer;
+      end
     end
 
     assign first[i] = slot_first;
