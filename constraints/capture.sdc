@@ -2,11 +2,10 @@ source constraints/lookup.sdc
 source constraints/clocks.sdc
 
 # TEST CONTROLS
-# At-speed capture: scan_mode stays high and scan_en low, so each clock
-# controller lets exactly two functional pulses through its pulse gate.
+# At-speed capture: scan_mode stays high, and each clock controller lets
+# exactly two functional pulses through its pulse gate after scan_en falls.
+# scan_en is left free, because its fall is timed below.
 set_case_analysis 1 [matching get_ports scan_mode]
-# Scan enable low: flops capture their functional inputs.
-set_case_analysis 0 [matching get_ports scan_en]
 # The tester clock is held low through the capture pulses.
 set_case_analysis 0 [matching get_ports scan_clk]
 # Scan inputs are not read while scan_en is low, and the tester holds them.
@@ -46,8 +45,8 @@ if {[llength $scan_lockups]} {
 }
 # scan_mode has been high for longer than the select synchronizer of each
 # controller takes, so every functional select has fallen. The cfg switch
-# then passes neither clock, since its scan branch also needs scan_en, and
-# the register file holds its shifted state.
+# then passes neither clock, since scan_clk is held low, and the register
+# file holds its shifted state.
 set_case_analysis 0 [matching get_pins {u_occ_core.u_clock_out/A2 u_occ_rx.u_clock_out/A2 u_cfg_clock_ctrl.u_clock_out/A2}]
 
 source constraints/boundary.sdc
@@ -69,6 +68,21 @@ set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 [matching get_ports cfg_rst_
 set_max_delay -ignore_clock_latency 4000 -from [get_ports {rx_rst_n core_rst_n cfg_rst_n}]
 # Held by the tester through capture, so no hold check.
 set_false_path -hold -from [get_ports {rx_rst_n core_rst_n cfg_rst_n}]
+
+# SCAN ENABLE
+# The fall of scan_en must reach every scan flop's SE pin and every clock
+# gate's test enable before the launch pulse. Each controller passes that
+# pulse three periods of its own clock after the edge at which its
+# synchronizer first samples the fall, so at least three periods after the
+# fall reaches the controller. The input delay gives the port an arrival.
+set_input_delay 0 -clock core_clk [matching get_ports scan_en]
+# Asynchronous to both domains, and taken through a synchronizer in each
+# controller. Two core periods leave the third as margin, and more on
+# rx_clk, whose period is longer.
+set_max_delay -ignore_clock_latency 1882 -from [get_ports scan_en]
+# The tester holds scan_en low for 20 ns after the fall, past the capture
+# pulse of both domains, so no hold check.
+set_false_path -hold -from [get_ports scan_en]
 
 source constraints/crossings.sdc
 source constraints/derates.sdc

@@ -15,9 +15,13 @@ with its patch wires and a threshold swap of 908 cells that changed no
 wire. It meets setup and hold in every mode and corner in sign-off's full
 run, its GDS passes lvs and drc, and sign-off's routing check finds no
 violation; it misses the slew limit on 190 pins
-and the clock insertion and skew targets (see Misses below). Every figure
-below names the run that it comes from, and the final layout will replace
-them all.
+and the clock insertion and skew targets (see Misses below). The RTL has
+changed since that layout (header-queue credit, shared-line steering tag,
+status of a buffer drop across an rx reset) and the capture constraints
+now bound the fall of ``scan_en``; the ports and their timing budgets are
+unchanged, but the views do not yet describe that RTL. Every figure below
+names the run that it comes from, and the final layout will replace them
+all.
 
 .. list-table::
    :header-rows: 1
@@ -459,8 +463,11 @@ Capture goes through the clock controllers:
 The clock-controller simulation (``checks/occ/run_occ.py``, four seeds with
 six captures each) runs this sequence with a random phase at every change
 and gives exactly two pulses per capture at the functional period. There
-the second pulse ended 3.9 to 6.4 ns after ``scan_en`` fell for ``rx_clk``
-and 2.8 to 4.7 ns for ``core_clk``, well inside the 20 ns. The two domains
+the launch pulse rose 2.8 to 3.7 ns after ``scan_en`` fell for ``core_clk``
+and 3.9 to 5.1 ns for ``rx_clk``, at least three functional periods after
+the fall, and the second pulse had ended by 5.2 ns and 7.0 ns, well inside
+the 20 ns. The capture constraints bound the fall of ``scan_en`` to every
+scan flop and clock-gate test enable to 1,882 ps, two core periods. The two domains
 pulse independently, because their clocks are asynchronous. Paths between
 ``rx_clk`` and ``core_clk`` are therefore not tested at speed, and the
 registers that capture across the FIFO crossing should be masked in every

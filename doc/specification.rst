@@ -1082,9 +1082,11 @@ paths. Bounds are in ps.
    * - exception
      - modes
      - reason
-   * - case analysis on ``scan_mode`` (0, 1, 1) and ``scan_en`` (0, 1, 0)
+   * - case analysis on ``scan_mode`` (0, 1, 1), and on ``scan_en`` (0, 1)
+       outside capture
      - ``func``, ``shift``, ``capture``
-     - they select the mode
+     - they select the mode. In capture ``scan_en`` stays free, so that its
+       fall is timed.
    * - case analysis 0 on ``scan_clk``
      - ``func``, ``capture``
      - the tester holds ``scan_clk`` low outside shift
@@ -1139,6 +1141,18 @@ paths. Bounds are in ps.
        The tester holds the resets steady from the last shift cycle to the
        end of the capture pulses, so the 4 ns that shift gives every port
        bounds them.
+   * - maximum delay 1882 from ``scan_en``
+     - ``capture``
+     - the fall must reach every scan flop's SE pin and every clock gate's
+       test enable before the launch pulse. Each controller takes it
+       through its two-flop synchronizer and one more flop, loads its pulse
+       count at the third edge of its clock and passes the launch pulse at
+       the fourth, so the launch comes at least three periods after the
+       fall reaches the synchronizer (2,824 ps on ``core_clk``, 3,840 ps on
+       ``rx_clk``). The controller sits at its clock pin, so the domain tree
+       delays the launch further. Two core periods leave the third as
+       margin. The tester keeps ``scan_en`` low for 20 ns, past both capture
+       pulses, so there is no hold check.
    * - maximum delay 941 from ``core_clk`` to ``u_occ_core.u_scan_gate/ENA``
        and 1280 from ``rx_clk`` to ``u_occ_rx.u_scan_gate/ENA``
      - ``shift``
