@@ -86,16 +86,16 @@
     "plusargs": [
       "+test=workload",
       "+test=beats",
-      "+test=packets",
+      "+test=packets,header_rate +header_latency=4",
       "+test=lines",
-      "+test=backpressure",
-      "+test=reset_rx",
+      "+test=backpressure,header_room",
+      "+test=reset_rx,reset_drop",
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=reset_all",
       "+test=registers",
       "+test=parser",
-      "+test=combiner"
+      "+test=combiner,shared_steer"
     ]
   },
   "spec": "doc/specification.rst",

@@ -9,7 +9,8 @@ same way, row 20 is the review of the one architecture change since, rows
 of the first synthesis, rows 24 and 25 are faults that the testbench found,
 rows 26 and 27 came out of placement and the first clock tree, row 28
 came out of the mutant runs, and rows 30 to 42 came out of the review of
-the structural clock tree and the smaller outline. Every fix
+the structural clock tree and the smaller outline, and rows 43 to 47 are
+faults reproduced in simulation and timing after the layout. Every fix
 is in the specification or the interface note. Runs named ``+test=NAME`` are
 testbench runs.
 
@@ -479,3 +480,48 @@ testbench runs.
      - Open. The clock check lists macro clock arrivals against their
        domain's window, with a fault case.
      - ``checks/clock/run.sh``
+   * - 43
+     - With header space responses 1 to 20 cycles late and one- and
+       two-beat headers at the MAC's full rate, 13 header beats could still
+       arrive after ``hdr_credit`` sampled a queue with 12 free, so a header
+       found no room, completed with status 4 and leaked its granted space.
+     - serious
+     - The credit loads the count that the queue will hold in the next
+       cycle, which leaves 12 beats in flight, exactly the reserve. An
+       assertion in ``realigner`` checks that a header always finds room.
+     - ``+test=backpressure,header_room``
+   * - 44
+     - The header queue kept only 4 beats beyond its reserve, so header
+       space responses 2 cycles late already lowered the rate to 0.63
+       packets per cycle.
+     - serious
+     - The queue holds 19 beats, 7 beyond the reserve for headers that wait
+       on their space responses, for one packet per cycle up to 4 cycles of
+       response latency. A second credit term counts the beats in the taps,
+       so that the credit does not stay low after a burst while the line
+       buffer runs dry.
+     - ``+test=packets,header_rate``
+   * - 45
+     - A header line opened by a packet that asked for no hint took its
+       ``wr_req_st`` from that packet when a later packet of the line
+       brought the first hint.
+     - minor
+     - A merge that brings a line's first hint loads the line's steering
+       tag.
+     - ``+test=combiner,shared_steer``
+   * - 46
+     - A packet whose buffer response was a drop completed with status 5,
+       and ``CNT_DROP_BUFFER`` did not count it, when an rx FIFO reset cut
+       or flushed it.
+     - minor
+     - A buffer drop wins over the abort in the split record, and every
+       drop is counted.
+     - ``+test=reset_rx,reset_drop``
+   * - 47
+     - The fall of ``scan_en`` before the capture pulses was timed in no
+       mode, since every mode held it by case analysis.
+     - serious
+     - Capture leaves ``scan_en`` free and bounds its fall to every scan
+       flop and clock-gate test enable to 1,882 ps, two core periods
+       (specification, Constraints and exceptions).
+     - sign-off's capture timing

@@ -423,10 +423,14 @@ The main rules of each unit that the ports do not show:
   from being released while its line count is zero only because its lines
   do not exist yet.
 - The header space response is consumed by the realigner's header lane in
-  request order. Header beats wait for it in the 16-beat header queue, and
+  request order. Header beats wait for it in the 19-beat header queue, and
   ``hdr_credit`` holds the next packet's first read while the queue cannot
-  take that packet's header beats. About 12 header beats can still be in
-  flight when ``hdr_credit`` falls.
+  take that packet's header beats. The credit register loads the count that
+  the queue will hold in the next cycle, and from that cycle on at most 12
+  header beats can still arrive. They come from the 11 FIFO reads from nine
+  cycles before it up to the last first read that the credit admits, one
+  beat each, and from that packet's second header beat. The queue keeps 12
+  beats for them and 7 for headers that wait on their space responses.
 
 Policy lookahead
 ----------------
@@ -513,8 +517,34 @@ unit test measures:
    * - 12
      - 0.889
 
-Header space responses slow enough to fill the 16-beat header queue lower
-the rate through ``hdr_credit``.
+One packet per cycle also holds while header space responses return within
+four cycles. Their latency is counted from the edge at which the request
+transfers to the edge at which the response does, so 1 is the next cycle. A
+one-beat header waits in the header queue for three cycles more than that
+latency, and the 7 beats that the queue keeps beyond its reserve for beats in
+flight cover that wait at one packet per cycle. Later responses lower the
+rate through ``hdr_credit``. We measured in simulation, with 64-byte packets
+below the threshold, every ready high and a header ring that is not
+line-aligned (a line-aligned ring gives up to 0.017 more):
+
+.. list-table::
+   :header-rows: 1
+
+   * - header space response latency (cycles)
+     - packets per cycle
+   * - up to 4
+     - 1
+   * - 5
+     - 0.709
+   * - 6
+     - 0.662
+   * - 8
+     - 0.616
+   * - 12
+     - 0.536
+
+From 5 cycles on the rate is below the MAC's 0.735 one-beat packets per
+cycle, so ``s_axis_tready`` is held low at times.
 
 Latency
 -------
@@ -1225,7 +1255,9 @@ packet and that completions of one queue keep their order. The model's
 file as plain records, and ``--check`` reads a trace of port transfers and
 reports every rule it breaks. The bench generates its own cases. The case
 files in ``tests/cases`` feed the reference model and the latency harness.
-The bench has twelve runs, named after their plusargs:
+The bench has twelve runs, named after their plusargs. Sign-off allows
+twelve, so four directed tests run after another test in the same
+simulation (``+test=A,B``), with the seed of the first:
 
 .. list-table::
    :header-rows: 1
@@ -1279,6 +1311,27 @@ The bench has twelve runs, named after their plusargs:
        queue holding a header line while another streams, eviction with 8
        and 12 queues open, and headers waiting for header space responses of
        30 to 40 cycles
+   * - ``+test=packets,header_rate``
+     - after ``packets``, 64-byte packets below the threshold with the write
+       port held until the FIFO is full, then header space responses a fixed
+       L cycles late: completions per cycle over 180 completions, printed for
+       L = 1 to 5 and required to reach 0.995 up to ``+header_latency``
+       (4, as the Rate section states)
+   * - ``+test=backpressure,header_room``
+     - after ``backpressure``, 1,000 packets of 1 to 64 or 128 bytes whole to
+       the header buffer at the MAC's full rate with header space responses
+       1 to 20 cycles late and never a drop: every packet must complete with
+       status 1, and ``CNT_DROP_HEADER`` must not move
+   * - ``+test=reset_rx,reset_drop``
+     - after ``reset_rx``, buffer drops that an rx reset ends, with the
+       response held across the reset for a packet whole in the FIFO and for
+       one still arriving, and the reset swept over a long packet's first
+       reads: status 3, ``CNT_DROP_BUFFER`` one higher, and ``CNT_PACKETS``
+       only for a packet with a beat read
+   * - ``+test=combiner,shared_steer``
+     - after ``combiner``, a table write between two packets of one header
+       line: the line carries ``wr_req_tph`` 1 and the ``wr_req_st`` of the
+       earliest packet that asks for a hint
 
 The bench runs ``rx_clk`` at 1.28 ns and 0.8 ns only. FIFO traffic at other
 clock ratios is not covered yet.

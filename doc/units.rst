@@ -241,8 +241,10 @@ Credits (back end to policy, registered)
        produce from beats already read, plus one more packet of the worst
        case
    * - ``hdr_credit``
-     - the 16-beat header-beat queue has room for one more packet's header
-       beats, with about 12 header beats still in flight when it falls
+     - the 19-beat header-beat queue, at the count that it will hold in the
+       next cycle, has room for the 12 header beats that can still arrive,
+       and the 24-entry packet queue for the 12 records that can still
+       arrive after the registered count
    * - ``cpl_credit``
      - ``cpl_tracker`` has a free record for one more packet
 

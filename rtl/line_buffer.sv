@@ -560,11 +560,14 @@ module line_buffer
 
   // A single write lands in its bank a cycle late, so it avoids the bank
   // that the read of the next cycle is expected to want: the line after the
-  // oldest when a read is likely, else the oldest. The guess only steers
-  // the bank choice, so the line two after the oldest is taken from the
-  // array alone.
+  // oldest when a read is likely, else the oldest. The next read is not
+  // likely when this cycle's writes take its bank, because the write stage
+  // then blocks it. Guessing the line after the oldest in that case would
+  // steer every later single write into the blocked bank, and the read
+  // would wait for as long as writes come. The guess only steers the bank
+  // choice, so the line two after the oldest is taken from the array alone.
   logic                 second_bank;
-  logic                 expected_bank_next;
+  logic                 expected_ahead;
   logic                 read_likely_next;
   logic [1:0]           single_case;           // without and with a header write
 
@@ -572,7 +575,7 @@ module line_buffer
                                              : order_bank[{1'b0, order_second_half[0]}];
   assign read_likely_next = !(read_go ? order_count == 8'd1 : order_count == 8'd0)
                             && (!prefetch_valid_next || (!skid_next && draining_next));
-  assign expected_bank_next = read_likely_next ? (read_go ? second_bank : after_head_bank) : read_bank_next;
+  assign expected_ahead = read_go ? second_bank : after_head_bank;
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
@@ -581,13 +584,15 @@ module line_buffer
       logic [1:0] full_case;
       logic       empty_case;
       logic       preferred;
+      logic       expected;
       writes = payload_uses | ((h == 1) ? (header_bank ? 2'b10 : 2'b01) : 2'b00);
       change = 3'd2 + {2'd0, writes[1]} + {2'd0, bank_read[0]} - {2'd0, bank_read[1]} - {2'd0, writes[0]};
       for (int b = 0; b < 2; b++) begin
         full_case[b] = (full[b] && (writes[b] || !bank_read[b])) || (almost_full[b] && writes[b] && !bank_read[b]);
       end
       empty_case = (h == 0) && !write_main && !write_tail && (read_go ? order_count == 8'd1 : order_count == 8'd0);
-      preferred = empty_case ? fewer_by[change] : !expected_bank_next;
+      expected = (read_likely_next && !writes[read_bank_next]) ? expected_ahead : read_bank_next;
+      preferred = empty_case ? fewer_by[change] : !expected;
       single_case[h] = full_case[preferred] ? !preferred : preferred;
     end
   end

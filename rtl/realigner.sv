@@ -86,12 +86,22 @@ module realigner
 );
 
   localparam int PAY_TAPS = GATE_BEATS;        // payload may start in taps 8 down to 9 - PAY_TAPS
-  // About twelve packets and header beats are still on their way when the
-  // credit falls, so both queues keep that many entries spare. The header
-  // lane may then stall for any time without losing a beat.
-  localparam int BEAT_SLOTS = 16;
+  // The last packet that a credit sample admits reaches the split record
+  // eleven cycles after the sample. Twelve records can arrive from the
+  // sampled cycle on, and twelve header beats from the cycle whose count
+  // the beat term takes, the last packet's second beat included. Both
+  // queues keep that many entries spare, so the header lane may stall for
+  // any time without losing a beat. A second credit term counts the beats
+  // in the taps in place of part of that reserve (below). The beat queue
+  // holds seven beats more for headers that wait on their space responses,
+  // which keeps one packet per cycle with responses up to four cycles after
+  // their request.
+  localparam int BEAT_SLOTS = 19;
   localparam int PACKET_SLOTS = 24;
-  localparam int IN_FLIGHT = 12;
+  localparam int BEATS_IN_FLIGHT = 12;
+  localparam int PACKETS_IN_FLIGHT = 12;
+  localparam int BEATS_UNSEEN = 5;             // read stage, this read and the next three
+  localparam int PACKETS_UNSEEN = 4;           // read stage, this read and the next two
   localparam int GROUPS = 8;                   // select copies, one per 64 data bits
   localparam int SHIFT_GROUPS = 32;            // rotation copies, one per 16 data bits
   localparam int SHIFT_WIDTH = 512 / SHIFT_GROUPS;
@@ -640,7 +650,10 @@ module realigner
   logic [511:0]         beat_slot [BEAT_SLOTS];
   logic [4:0]           beat_write;
   logic [4:0]           beat_read;
-  logic [GROUPS-1:0][3:0] beat_read_copy;      // slot read select, one per 64 data bits
+  logic [4:0]           beat_write_slot;
+  logic [4:0]           beat_read_slot;
+  logic [WINDOW_BEATS:0][4:0] read_ahead;      // beat_read_slot plus each pop, wrapped
+  logic [GROUPS-1:0][4:0] beat_read_copy;      // slot read select, one per 64 data bits
   logic [4:0]           beat_written;          // pushed and not yet taken
   logic [4:0]           beat_count;            // taken up, including beats still to push
   logic [4:0]           beat_taken;            // beats taken up since reset, modulo 32
@@ -717,7 +730,7 @@ module realigner
 
     clock_gate u_gate (
       .clk     (clk),
-      .en      (beat_push && beat_write[3:0] == 4'(s)),
+      .en      (beat_push && beat_write_slot == 5'(s)),
       .test_en (scan_en),
       .gclk    (slot_clk)
     );
@@ -734,6 +747,8 @@ module realigner
       push_left <= '0;
       beat_write <= '0;
       beat_read <= '0;
+      beat_write_slot <= '0;
+      beat_read_slot <= '0;
       beat_taken <= '0;
     end else begin
       if (hdr_expected && hdr_keep) begin
@@ -743,8 +758,14 @@ module realigner
       end
       if (beat_push) begin
         beat_write <= beat_write + 5'd1;
+        beat_write_slot <= (beat_write_slot == 5'(BEAT_SLOTS - 1)) ? 5'd0 : beat_write_slot + 5'd1;
       end
       beat_read <= beat_read + beat_pop;
+      for (int p = 0; p <= WINDOW_BEATS; p++) begin
+        if (beat_pop == 5'(p)) begin
+          beat_read_slot <= read_ahead[p];
+        end
+      end
       if (hdr_expected && hdr_keep) begin
         beat_taken <= beat_taken + {2'd0, hdr_beats};
       end
@@ -922,6 +943,16 @@ module realigner
   logic [31:0]          drop_count;
   logic                 drop_low_full;         // drop_count[15:0] is all ones
   logic                 credit_q;
+  logic [2:0]           push_beats;
+  logic [2*WINDOW_BEATS:0] room_after;         // index WINDOW_BEATS + pop - push
+  logic [WINDOW_BEATS:0] room_by_pop;
+  logic [2*WINDOW_BEATS:0] room_seen;          // index WINDOW_BEATS + pop - push
+  logic [4:0]           seen_beat_limit;       // beat slots beside the beats of taps 2 to 7
+  logic [4:0]           seen_packet_limit;     // packet slots beside the first beats of taps 2 to 8
+  logic [2:0]           taps_early_beats;
+  logic [2:0]           taps_early_packets;
+  logic                 beat_credit;
+  logic                 packet_credit;
 
   assign head_valid = packet_count != 5'd0;
   assign head_discard = head.dropped || head.truncated || response_head.drop;
@@ -975,14 +1006,24 @@ module realigner
 
   // SLOT READ
   // Slots are read through a decoded AND-OR, which maps to far fewer cells
-  // than the indexed read.
+  // than the indexed read. The slot after each possible pop is wrapped
+  // ahead of the late pop, which then only picks one.
+  for (genvar p = 0; p <= WINDOW_BEATS; p++) begin : gen_read_ahead
+    assign read_ahead[p] = (32'(beat_read_slot) + p >= BEAT_SLOTS) ? 5'(32'(beat_read_slot) + p - BEAT_SLOTS)
+                                                                   : 5'(32'(beat_read_slot) + p);
+  end
+
   for (genvar g = 0; g < GROUPS; g++) begin : gen_read_copy
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
         beat_read_copy[g] <= '0;
       end else begin
-        beat_read_copy[g] <= beat_read[3:0] + beat_pop[3:0];
+        for (int p = 0; p <= WINDOW_BEATS; p++) begin
+          if (beat_pop == 5'(p)) begin
+            beat_read_copy[g] <= read_ahead[p];
+          end
+        end
       end
     end
   end
@@ -993,7 +1034,7 @@ module realigner
     always_comb begin
       group_data = '0;
       for (int k = 0; k < BEAT_SLOTS; k++) begin
-        if (beat_read_copy[g] == 4'(k)) begin
+        if (beat_read_copy[g] == 5'(k)) begin
           group_data = group_data | beat_slot[k][64*g +: 64];
         end
       end
@@ -1133,6 +1174,64 @@ module realigner
   // HEADER RESULT, COUNTER AND CREDIT
   // ==========================================================================
 
+  // CREDIT TERMS
+  // The beat term is taken from the count of the next cycle, which shortens
+  // the credit's lag by one cycle. The count is compared for every step that
+  // this cycle's push and pop can make, so the late pop only picks a result.
+  assign push_beats = (hdr_expected && hdr_keep) ? hdr_beats : 3'd0;
+
+  for (genvar j = 0; j <= 2 * WINDOW_BEATS; j++) begin : gen_room_after
+    assign room_after[j] = 32'(beat_count) + WINDOW_BEATS <= BEAT_SLOTS - BEATS_IN_FLIGHT + j;
+    assign room_seen[j] = 32'(beat_count) + WINDOW_BEATS + 32'(tap_valid[1]) <= 32'(seen_beat_limit) + j;
+  end
+
+  // TAPS IN FLIGHT
+  // The fixed reserve is also the worst case when the queue stalls while
+  // the taps are full. A second term counts every beat in taps 1 to 7 as
+  // a header beat of a record still to come and keeps a fixed reserve only
+  // for the beats that the taps do not show yet. Either term alone is safe.
+  // Without the second term the credit stays low after a burst of starts
+  // until the whole burst has been taken, and payload lines stop meanwhile.
+  // Taps 2 to 8 are counted from taps 1 to 7 a cycle ahead, which is exact
+  // because the taps move every cycle and clear in reset.
+  always_comb begin
+    taps_early_beats = '0;
+    for (int k = 1; k <= 6; k++) begin
+      taps_early_beats = taps_early_beats + 3'(tap_valid[k]);
+    end
+    taps_early_packets = taps_early_beats + 3'(tap_valid[7]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seen_beat_limit <= 5'(BEAT_SLOTS - BEATS_UNSEEN);
+      seen_packet_limit <= 5'(PACKET_SLOTS - PACKETS_UNSEEN);
+    end else begin
+      seen_beat_limit <= 5'(BEAT_SLOTS - BEATS_UNSEEN) - {2'd0, taps_early_beats};
+      seen_packet_limit <= 5'(PACKET_SLOTS - PACKETS_UNSEEN) - {2'd0, taps_early_packets};
+    end
+  end
+
+  always_comb begin
+    room_by_pop = '0;
+    for (int p = 0; p <= WINDOW_BEATS; p++) begin
+      for (int q = 0; q <= WINDOW_BEATS; q++) begin
+        if (push_beats == 3'(q)) begin
+          room_by_pop[p] = room_by_pop[p] | room_after[WINDOW_BEATS + p - q] | room_seen[WINDOW_BEATS + p - q];
+        end
+      end
+    end
+    beat_credit = 1'b0;
+    for (int p = 0; p <= WINDOW_BEATS; p++) begin
+      if (beat_pop == 5'(p)) begin
+        beat_credit = beat_credit | room_by_pop[p];
+      end
+    end
+  end
+
+  assign packet_credit = packet_count <= 5'(PACKET_SLOTS - PACKETS_IN_FLIGHT)
+                         || 6'(packet_count) + 6'(tap_valid[1]) <= {1'b0, seen_packet_limit};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       result_valid_q <= 1'b0;
@@ -1152,7 +1251,7 @@ module realigner
         end
       end
       drop_low_full <= (result_valid_q && result_drop_q) ? drop_count[15:0] == 16'hfffe : drop_count[15:0] == 16'hffff;
-      credit_q <= packet_count <= 5'(PACKET_SLOTS - IN_FLIGHT) && beat_count <= 5'(BEAT_SLOTS - IN_FLIGHT);
+      credit_q <= packet_credit && beat_credit;
     end
   end
 
@@ -1179,5 +1278,13 @@ module realigner
   assign hdr_result_truncated = result_truncated_q;
   assign hdr_credit = credit_q;
   assign cnt_drop_header = drop_count;
+
+  // HEADER ROOM CHECK
+  // The credit keeps room for every header beat in flight, so a header that
+  // is not truncated always finds its beats free.
+  always @(posedge clk) begin
+    assert (rst || !hdr_expected || hdr_truncated || hdr_room)
+      else $error("realigner: a header of %0d beats finds %0d of %0d beat slots in use", hdr_beats, beat_count, BEAT_SLOTS);
+  end
 
 endmodule

@@ -80,7 +80,7 @@ module desc_source (
     else begin
       // responses in request order
       if (!desc_rsp_valid || desc_rsp_ready) begin
-        if (buf_answers.size() > 0 && buf_due[0] <= cycle) begin
+        if (buf_answers.size() > 0 && buf_due[0] <= cycle && !board.knobs.buffer_responses_held) begin
           desc_rsp_valid <= #(HOLD) 1'b1;
           desc_rsp_addr <= #(HOLD) buf_answers[0].addr;
           desc_rsp_tag <= #(HOLD) 16'(buf_answers[0].tag);

@@ -289,6 +289,7 @@ module kithara_hse_tb;
   int seed = 1;
   packet_builder builder;
   int default_timeout = 32;
+  int header_latency = 4;      // longest header space response latency that keeps one packet per cycle
   int cfg_flush_timeout = TIMEOUT_DEFAULT;
 
   // SMALL HELPERS
@@ -1574,23 +1575,293 @@ module kithara_hse_tb;
     drain("late header space");
   endtask
 
+  // HEADER QUEUE
+  // Packets of 1 to 64 bytes or of 128 bytes go whole to the header buffer
+  // from a MAC at its full rate, and header space responses come 1 to 20
+  // cycles late. None is a drop, so every packet must complete with status 1.
+  task automatic test_header_room();
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    int lost_before;
+    board.knobs = new();
+    rx_period = 1.28;
+    table_write(90, make_entry(MODE_NONE, 0, 0, 129, 0, 0, 0));
+    set_timeout(256);
+    board.knobs.hdr_latency_high = 20;
+    reg_read(REG_CNT_DROP_HEADER, drops_before);
+    lost_before = board.seen_status[STATUS_DROP_HEADER];
+    for (int i = 0; i < 1000; i++)
+      send(builder.raw(90, board.random.chance(50) ? board.random.range(1, 64) : 128));
+    drain("header room", 6000);
+    reg_read(REG_CNT_DROP_HEADER, drops_after);
+    $display("header_room: %0d of 1000 packets completed with status 4, CNT_DROP_HEADER moved by %0d",
+             board.seen_status[STATUS_DROP_HEADER] - lost_before, drops_after - drops_before);
+    check(board.seen_status[STATUS_DROP_HEADER] == lost_before,
+          "header_room: a packet completed with status 4 although no header space response was a drop");
+    check(drops_after == drops_before, "header_room: CNT_DROP_HEADER moved although no header space response was a drop");
+    set_timeout(default_timeout);
+  endtask
+
+  // Completions per cycle over 180 completions from the 30th after the
+  // release, with every header space response a fixed number of cycles
+  // after its request and a header ring that is not line-aligned. One
+  // packet per cycle is required up to the latency that +header_latency
+  // gives, and the next latency is only printed.
+  task automatic test_header_rate();
+    real rate;
+    longint start;
+    longint limit;
+    int released;
+    int held;
+    for (int latency = 1; latency <= header_latency + 1; latency++) begin
+      board.knobs = new();
+      rx_period = 1.28;
+      table_write(91, make_entry(MODE_L4, 1, 0, 255, 64, 0, 91));
+      set_timeout(default_timeout);
+      board.ring[91] = ((board.ring[91] + 63) & ~64'd63) + 64'd20;
+      board.knobs.hdr_latency_low = latency;
+      board.knobs.hdr_latency_high = latency;
+
+      // The write port is held until the FIFO is full and the MAC has been
+      // held back for 150 rx cycles.
+      board.knobs.wr_ready_percent = 0;
+      for (int i = 0; i < 400; i++)
+        send(builder.raw(91, 64));
+      held = 0;
+      for (int waited = 0; waited < 4000 && held < 150; waited++) begin
+        @(posedge rx_clk);
+        if (held > 0 || (s_axis_tvalid && !s_axis_tready))
+          held++;
+      end
+      check(held == 150, "bench fault: header_rate: the held write port never filled the FIFO");
+
+      board.knobs.wr_ready_percent = 100;
+      released = board.count_completions;
+      limit = board.now + 3000;
+      while (board.count_completions < released + 30 && board.now < limit)
+        @(posedge core_clk);
+      start = board.completion_cycle[91];
+      while (board.count_completions < released + 210 && board.now < limit)
+        @(posedge core_clk);
+      if (board.count_completions < released + 210)
+        board.fail($sformatf("header_rate: only %0d completions in 3000 cycles after the release",
+                             board.count_completions - released));
+      if (board.mac_queue.size() == 0)
+        board.fail("header_rate: the MAC ran dry inside the window");
+      rate = ratio(180, board.completion_cycle[91] - start);
+      $display("header_rate: %0d-cycle header space responses, %0.3f packets per cycle", latency, rate);
+      if (latency <= header_latency)
+        check(rate >= RATE_GOAL, $sformatf("header_rate: %0.3f packets per cycle with %0d-cycle header space responses, below %0.3f",
+                                           rate, latency, RATE_GOAL));
+      drain("header rate");
+    end
+  endtask
+
+  // SHARED LINE STEERING TAG
+  // A packet opens a header line, a table write changes its queue's entry,
+  // and a packet with the new entry continues the line. Queue 77 opens the
+  // line without a hint, and in queue 78 the opening packet's bytes in the
+  // shared line lie past its stash length. Both lines wait for the timeout
+  // side by side.
+  task automatic test_shared_steer();
+    packet first[2];
+    packet second[2];
+    logic [57:0] line[2];
+    int done[2];
+    int want_st[2];
+    longint limit;
+    board.knobs = new();
+    rx_period = 1.28;
+    want_st = '{'h22, 'h66};
+    set_timeout(3000);
+    table_write(77, make_entry(MODE_NONE, 0, 0, 255, 64, 0, 'h11));
+    table_write(78, make_entry(MODE_NONE, 1, 0, 255, 5, 0, 'h55));
+    for (int i = 0; i < 2; i++) begin
+      board.ring[77 + i] = (board.ring[77 + i] + 63) & ~64'd63;
+      done[i] = board.completions_of[77 + i];
+    end
+    first[0] = builder.raw(77, 20);
+    first[1] = builder.raw(78, 70);
+    send(first[0]);
+    send(first[1]);
+
+    // the new entries are written after the first header requests
+    limit = board.now + 500;
+    while ((first[0].hdr_grant < 0 || first[1].hdr_grant < 0) && board.now < limit)
+      @(posedge core_clk);
+    check(first[0].hdr_grant >= 0 && first[1].hdr_grant >= 0, "bench fault: shared_steer: no header space request");
+    table_write(77, make_entry(MODE_NONE, 1, 0, 255, 64, 0, 'h22));
+    table_write(78, make_entry(MODE_NONE, 1, 0, 255, 64, 0, 'h66));
+    for (int i = 0; i < 2; i++) begin
+      line[i] = board.ring[77 + i][63:6];
+      second[i] = builder.raw(77 + i, 20);
+      send(second[i]);
+    end
+
+    limit = board.now + 3500;
+    while ((board.completions_of[77] < done[0] + 2 || board.completions_of[78] < done[1] + 2) && board.now < limit)
+      @(posedge core_clk);
+    for (int i = 0; i < 2; i++) begin
+      check(board.completions_of[77 + i] == done[i] + 2, $sformatf("shared_steer: queue %0d did not complete", 77 + i));
+      if (!board.hdr_line_count.exists(line[i])) begin
+        board.fail($sformatf("shared_steer: shared line %h of queue %0d was not written", line[i], 77 + i));
+        continue;
+      end
+      $display("shared_steer: queue %0d, shared line written %0d times, last with tph %0b st %02h", 77 + i,
+               board.hdr_line_count[line[i]], board.hdr_line_hint[line[i]][8], board.hdr_line_hint[line[i]][7:0]);
+      check(board.hdr_line_count[line[i]] == 1,
+            $sformatf("shared_steer: line %h of queue %0d written %0d times while open", line[i], 77 + i,
+                      board.hdr_line_count[line[i]]));
+      check(board.hdr_line_hint[line[i]] == {1'b1, 8'(want_st[i])},
+            $sformatf("shared_steer: line %h of queue %0d has tph %0b st %02h, expected tph 1 st %02h from the second packet",
+                      line[i], 77 + i, board.hdr_line_hint[line[i]][8], board.hdr_line_hint[line[i]][7:0], want_st[i]));
+    end
+    set_timeout(default_timeout);
+  endtask
+
+  // BUFFER DROP AT AN RX RESET
+  // Packets whose buffer response is a drop, each ended by an rx reset.
+  // The first is whole in the FIFO and the second still arriving from the
+  // MAC, each with its response held until 30 core cycles after the FIFO
+  // has left reset. Neither has a beat read, so neither counts in
+  // CNT_PACKETS. The sweep then answers at once and steps the reset over
+  // the first reads of a long packet, where a beat may or may not have been
+  // read. A packet whose buffer request was sent completes with status 3 and
+  // counts in CNT_DROP_BUFFER, and one never looked up leaves no trace.
+  task automatic test_reset_drop();
+    logic [31:0] initial_count[3];
+    logic [31:0] final_count[3];
+    string where;
+    packet p;
+    int done;
+    int requests;
+    int status_before;
+    int waited;
+    int completed;
+    longint limit;
+    board.knobs = new();
+    rx_period = 1.28;
+    table_write(95, make_entry(MODE_L4, 0, 0, 0, 0, 0, 0));
+    set_timeout(default_timeout);
+    board.strict = 0;
+    completed = 0;
+    for (int step = 0; step < 14; step++) begin
+      where = step == 0 ? "whole in the FIFO" : step == 1 ? "still arriving" : $sformatf("at sweep point %0d", step - 2);
+      reg_read(REG_CNT_PACKETS, initial_count[0]);
+      reg_read(REG_CNT_DROP_BUFFER, initial_count[1]);
+      reg_read(REG_CNT_COMPLETIONS, initial_count[2]);
+      done = board.completions_of[95];
+      status_before = board.seen_status[STATUS_DROP_BUFFER];
+      requests = board.next_grant_id;
+      board.knobs.buffer_drop_percent = 100;
+      board.knobs.buffer_responses_held = step < 2;
+      p = make_packet(95, plain_layout(4, 6, step == 0 ? board.random.range(0, 100) : step == 1 ? 900 : 1346));
+      send(p);
+
+      // the reset point
+      limit = board.now + 500;
+      if (step == 0) begin
+        while ((!p.whole || board.next_grant_id == requests) && board.now < limit)
+          @(posedge core_clk);
+        core_cycles(10);
+      end
+      else if (step == 1) begin
+        while (board.next_grant_id == requests && board.now < limit)
+          @(posedge core_clk);
+        check(!p.whole, "bench fault: reset_drop: the packet was whole before its buffer request");
+      end
+      else begin
+        while (board.mac_beat == 0 && board.now < limit)
+          @(posedge rx_clk);
+        #(1.1 * (step - 2));
+      end
+      if (step < 2)
+        check(board.next_grant_id == requests + 1, "bench fault: reset_drop: no buffer request before the reset");
+      pulse_rx_reset();
+
+      waited = 0;
+      while (!s_axis_tready && waited < 40) begin
+        @(posedge rx_clk);
+        waited++;
+      end
+      check(s_axis_tready, "reset_drop: s_axis_tready stayed low after the rx reset");
+      core_cycles(30);
+      board.knobs.buffer_responses_held = 0;
+      limit = board.now + 300;
+      while (board.completions_of[95] == done && board.now < limit)
+        @(posedge core_clk);
+
+      // Only buffer requests are granted here, since a drop sends no header
+      // request.
+      requests = board.next_grant_id - requests;
+      reg_read(REG_CNT_PACKETS, final_count[0]);
+      reg_read(REG_CNT_DROP_BUFFER, final_count[1]);
+      reg_read(REG_CNT_COMPLETIONS, final_count[2]);
+      $display("reset_drop: packet %s, %0d buffer requests, %0d completions with status 3, CNT_PACKETS +%0d, CNT_DROP_BUFFER +%0d, CNT_COMPLETIONS +%0d",
+               where, requests, board.seen_status[STATUS_DROP_BUFFER] - status_before, final_count[0] - initial_count[0],
+               final_count[1] - initial_count[1], final_count[2] - initial_count[2]);
+      check(board.completions_of[95] - done == requests,
+            $sformatf("reset_drop: packet %s had %0d completions after %0d buffer requests", where,
+                      board.completions_of[95] - done, requests));
+      check(board.seen_status[STATUS_DROP_BUFFER] - status_before == requests,
+            $sformatf("reset_drop: packet %s did not complete with status 3", where));
+      if (step < 2)
+        check(board.completion_last[95][50] == 1'b0,
+              $sformatf("reset_drop: packet %s, of which no beat was read, completed with bit 50 set", where));
+      check(final_count[1] - initial_count[1] == 32'(requests),
+            $sformatf("reset_drop: CNT_DROP_BUFFER moved by %0d for the packet %s", final_count[1] - initial_count[1], where));
+      check(final_count[2] - initial_count[2] == 32'(requests),
+            $sformatf("reset_drop: CNT_COMPLETIONS moved by %0d for the packet %s", final_count[2] - initial_count[2], where));
+      if (step < 2 || requests == 0)
+        check(final_count[0] == initial_count[0],
+              $sformatf("reset_drop: CNT_PACKETS moved by %0d for the packet %s, of which no beat was read",
+                        final_count[0] - initial_count[0], where));
+      else
+        check(final_count[0] - initial_count[0] <= 1,
+              $sformatf("reset_drop: CNT_PACKETS moved by %0d for the packet %s", final_count[0] - initial_count[0], where));
+      if (step >= 2)
+        completed += requests;
+      board.knobs.buffer_drop_percent = 0;
+      drain("buffer drop at an rx reset", 600);
+      board.resolve_uncertain();
+    end
+    $display("reset_drop: %0d of 12 sweep points completed", completed);
+    check(completed > 0, "bench fault: reset_drop: no sweep point reached a buffer request");
+  endtask
+
   // RUN
+  // +test names one test, or one of the first group followed after a comma
+  // by one of the second, which then runs in the same simulation. The first
+  // name sets the seed and the clocks.
   initial begin
     real period;
     longint unsigned value;
+    string first;
+    string second;
+    int comma;
     if ($value$plusargs("test=%s", test_name)) begin
     end
     if ($value$plusargs("seed=%d", seed)) begin
     end
+    if ($value$plusargs("header_latency=%d", header_latency)) begin
+    end
     if ($value$plusargs("period_ns=%f", period))
       core_period = period;
-    board = new(longint'(seed) * 1000003 + longint'(test_name.len()) * 7919 + longint'(test_name[0]));
+    comma = test_name.len();
+    for (int i = test_name.len() - 1; i >= 0; i--)
+      if (test_name[i] == ",")
+        comma = i;
+    first = test_name.substr(0, comma - 1);
+    second = comma < test_name.len() ? test_name.substr(comma + 1, test_name.len() - 1) : "";
+    if (second == "" && first inside {"header_room", "header_rate", "shared_steer", "reset_drop"})
+      second = first;
+    board = new(longint'(seed) * 1000003 + longint'(first.len()) * 7919 + longint'(first[0]));
     builder = new(board.random);
-    if (test_name inside {"beats", "packets", "lines"})
+    if (first inside {"beats", "packets", "lines"})
       rx_period = 0.8;
     rx_phase = 0.05 + 0.9 * real'(board.random.range(0, 1000)) / 1000.0 * rx_period;
-    scan_clock_on = test_name != "workload";
-    if (test_name inside {"reset_rx", "reset_all"})
+    scan_clock_on = first != "workload";
+    if (first inside {"reset_rx", "reset_all", "reset_drop"})
       board.strict = 0;
     fork
       run_core_clock();
@@ -1599,7 +1870,7 @@ module kithara_hse_tb;
     join_none
 
     first_reset();
-    case (test_name)
+    case (first)
       "workload": test_workload();
       "beats": test_beats();
       "packets": test_packets();
@@ -1612,12 +1883,28 @@ module kithara_hse_tb;
       "registers": test_registers();
       "parser": test_parser();
       "combiner": test_combiner();
-      default: board.fail($sformatf("unknown test %s", test_name));
+      default:
+        if (second != first)
+          board.fail($sformatf("unknown test %s", first));
     endcase
+
+    // The second group's tests are short directed cases. Every task is
+    // inlined into this block, so each test is named in one case only.
+    if (second != "") begin
+      if (second != first)
+        drain($sformatf("end of %s", first));
+      case (second)
+        "header_room": test_header_room();
+        "header_rate": test_header_rate();
+        "shared_steer": test_shared_steer();
+        "reset_drop": test_reset_drop();
+        default: board.fail($sformatf("unknown test %s", second));
+      endcase
+    end
 
     drain("end of run");
     board.final_check();
-    if (test_name == "reset_all")
+    if (first == "reset_all" && second == "")
       check_scan_reset();
     $display("%s: %0d packets sent, %0d completions since the last core reset, %0d core cycles", test_name,
              board.packets_accepted, board.count_completions, core_cycle);

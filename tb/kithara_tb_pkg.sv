@@ -496,6 +496,7 @@ package kithara_tb_pkg;
     bit dead;                  // lost in a core reset
     bit closed;                // its completion has been seen
     int owner;                 // packet id bound by request order, -1 none
+    packet owner_packet;
     longint request_cycle;
     longint last_write;
     int low_written;
@@ -512,6 +513,7 @@ package kithara_tb_pkg;
       dead = 0;
       closed = 0;
       owner = -1;
+      owner_packet = null;
       request_cycle = 0;
       last_write = -1;
       low_written = 1 << 30;
@@ -540,6 +542,7 @@ package kithara_tb_pkg;
     int bready_percent;
     int wr_hold_percent;       // chance of a stall when the write port runs dry
     int wr_hold_cycles;
+    bit buffer_responses_held;
 
     function new();
       mac_gap_percent = 0;
@@ -560,6 +563,7 @@ package kithara_tb_pkg;
       bready_percent = 100;
       wr_hold_percent = 0;
       wr_hold_cycles = 0;
+      buffer_responses_held = 0;
     endfunction
   endclass
 

@@ -57,13 +57,17 @@ package kithara_tb_board;
     int count_drop_header;
     int count_status[8];
     int count_beyond;
+    int seen_status[8];
 
     // STATISTICS
     longint completion_cycle[QUEUES];
+    logic [127:0] completion_last[QUEUES];
     int completions_of[QUEUES];
     int hdr_line_writes[QUEUES];
     bit hdr_lines_seen[logic [57:0]];
     int hdr_lines_distinct[QUEUES];
+    int hdr_line_count[logic [57:0]];
+    logic [8:0] hdr_line_hint[logic [57:0]];   // {tph, st} of the line's last write
     int uncertain_done_max;
     int vanished;
     int truncated;
@@ -97,6 +101,7 @@ package kithara_tb_board;
         table_changing[q] = 0;
         table_new_seen[q] = 0;
         completion_cycle[q] = 0;
+        completion_last[q] = '0;
         completions_of[q] = 0;
         hdr_line_writes[q] = 0;
         hdr_lines_distinct[q] = 0;
@@ -112,8 +117,10 @@ package kithara_tb_board;
       count_drop_buffer = 0;
       count_drop_header = 0;
       count_beyond = 0;
-      foreach (count_status[i])
+      foreach (count_status[i]) begin
         count_status[i] = 0;
+        seen_status[i] = 0;
+      end
     endfunction
 
     // Each core reset moves every header ring to fresh lines, so that no
@@ -308,6 +315,7 @@ package kithara_tb_board;
             fail($sformatf("buffer request for queue %0d, but the next packet that needs one (%0d) is of queue %0d",
                            queue, p.id, p.queue));
           g.owner = p.id;
+          g.owner_packet = p;
           p.buf_grant = g.id;
         end
       end
@@ -384,6 +392,7 @@ package kithara_tb_board;
         end
         check_choice(p);
         h.owner = p.id;
+        h.owner_packet = p;
         p.hdr_grant = h.id;
         return;
       end
@@ -421,6 +430,17 @@ package kithara_tb_board;
           return grants[id];
       end
       return null;
+    endfunction
+
+    // The entry that the grant's packet was looked up with. Where the packet
+    // is not known, or a table write left it either entry, the entry as it
+    // stands now is taken.
+    function logic [63:0] entry_of(grant g);
+      packet p;
+      p = g.owner_packet;
+      if (p == null || (p.has_alt && p.choice < 0))
+        return table_shadow[g.queue];
+      return p.used_entry();
     endfunction
 
     function void write_line(logic [57:0] line, logic [511:0] data, logic [63:0] be, logic tph, logic [7:0] st);
@@ -488,7 +508,7 @@ package kithara_tb_board;
           if (offset > g.high_written)
             g.high_written = offset;
         end
-        entry = table_shadow[g.queue];
+        entry = entry_of(g);
         stash = g.header ? int'(entry[27:20]) : int'(entry[41:28]);
         if (entry[3] && offset < stash && !want_tph) begin
           want_tph = 1;
@@ -500,6 +520,8 @@ package kithara_tb_board;
                        first.header ? "header" : "payload", line, first.queue, tph, st, want_tph, want_st));
       if (first.header) begin
         hdr_line_writes[first.queue]++;
+        hdr_line_count[line] = hdr_line_count.exists(line) ? hdr_line_count[line] + 1 : 1;
+        hdr_line_hint[line] = {tph, st};
         if (!hdr_lines_seen.exists(line)) begin
           hdr_lines_seen[line] = 1;
           hdr_lines_distinct[first.queue]++;
@@ -542,8 +564,10 @@ package kithara_tb_board;
       packet p;
       queue = int'(cpl[24:16]);
       count_completions++;
+      seen_status[cpl[49:47]]++;
       completions_of[queue]++;
       completion_cycle[queue] = now;
+      completion_last[queue] = cpl;
       if (cpl[63:51] != 0)
         fail($sformatf("completion of queue %0d has reserved bits %h", queue, cpl[63:51]));
       if (pending[queue].size() == 0) begin
@@ -631,6 +655,7 @@ package kithara_tb_board;
       int want_hlen;
       logic [63:0] want_haddr;
       int pay_len;
+      bit beyond_known;
       queue = p.queue;
 
       // table entry
@@ -686,6 +711,10 @@ package kithara_tb_board;
       want_hlen = (need_hdr && !hdr_drop) ? split : 0;
       want_haddr = (need_hdr && !hdr_drop) ? h.addr : '0;
       count_status[want_status]++;
+
+      // A buffer drop that an rx reset ended may have had its window cut, so
+      // its bit 50 is judged by the test that knows whether a beat was read.
+      beyond_known = !(p.state == PKT_UNCERTAIN && want_status == STATUS_DROP_BUFFER);
       if (want_status == STATUS_DROP_BUFFER)
         count_drop_buffer++;
       if (want_status == STATUS_DROP_HEADER)
@@ -693,7 +722,7 @@ package kithara_tb_board;
 
       if (int'(cpl[49:47]) != want_status || int'(cpl[15:0]) != want_tag || int'(cpl[38:25]) != p.length
           || int'(cpl[46:39]) != want_hlen || cpl[127:64] != want_haddr
-          || cpl[50] != p.beyond) begin
+          || (beyond_known && cpl[50] != p.beyond)) begin
         fail($sformatf("packet %0d (queue %0d, %0d bytes, mode %0d, threshold %0d): %s, expected %s", p.id, queue,
                        p.length, entry_mode(entry), entry_threshold(entry),
                        describe(int'(cpl[49:47]), int'(cpl[15:0]), int'(cpl[38:25]), int'(cpl[46:39]), cpl[127:64], cpl[50]),
