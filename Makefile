@@ -43,7 +43,7 @@ INPUTS_floorplan = flow/floorplan.mk flow/pins.tcl flow/scan_swap.tcl flow/macro
 	flow/pdn.tcl flow/supply_check.tcl
 INPUTS_place = flow/place.mk flow/global_place_post.tcl flow/controllers.tcl \
 	flow/scan_stitch.tcl flow/placed_check.tcl flow/scan_enable.tcl \
-	flow/fanout_trees.tcl flow/resize_pre.tcl flow/resize_post.tcl
+	flow/port_buffers.tcl flow/fanout_trees.tcl flow/resize_pre.tcl flow/resize_post.tcl
 INPUTS_cts = flow/cts.mk flow/cts_pre.tcl flow/scan_clock.tcl flow/cts_post.tcl flow/clock_pins.tcl \
 	flow/scan_restitch.tcl flow/enable_trees.tcl flow/cts_repair.tcl flow/shift_hold.tcl
 INPUTS_route = flow/route.mk flow/grt_repair.tcl flow/grt_area.tcl flow/final_pre.tcl
@@ -118,81 +118,43 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# ECO
-# The last timing and electrical misses of the routed layout are repaired on
-# its database, and only the nets that the repair touched are routed again.
-# SPEF_SS and SPEF_FF, when given, replace the first round's own extraction.
-# ECO_RESUME, a placed database that the stage wrote before its detailed
-# route, starts the first round there. ECO_FROM, a routed database that the
-# stage wrote after its detailed route, takes the routed layout's place as
-# the first round's start. ECO_ROUTED, a routed database that the stage
-# wrote right after its detailed route, is taken up at the fill.
-# ECO_ROUNDS (2), ECO_SETUP_PASSES (0 skips setup) and ECO_HOLD_BUFFER_PERCENT
-# limit a trial run.
-INPUTS_eco = flow/eco.tcl flow/route_edit.tcl
-ECO_SETTINGS = HOLD_SLACK_MARGIN TNS_END_PERCENT RCX_RULES FILL_CELLS FASTROUTE_TCL \
-	MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER DETAILED_ROUTE_END_ITERATION
-.PHONY: eco
-eco: $(RESULTS)/5_4_eco.odb
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
-	$(REPAIR_ENV) $(foreach setting,$(ECO_SETTINGS),$(setting)='$(call orfs_setting,$(setting))') \
-		SPEF_SS='$(SPEF_SS)' SPEF_FF='$(SPEF_FF)' ECO_RESUME='$(ECO_RESUME)' ECO_ROUTED='$(ECO_ROUTED)' \
-		ODB=$(if $(ECO_FROM),$(ECO_FROM),$<) SDC=$(RESULTS)/5_route.sdc OUT_ODB=$@ OUT_SDC=$(RESULTS)/5_4_eco.sdc \
-		ECO_DIR=$(BUILD_DIR)/objects/asap7/$(DESIGN)/base/eco \
-		$(TIME) openroad -exit -no_splash -threads $(NUM_CORES) flow/eco.tcl \
-		> $(BUILD_DIR)/logs/asap7/$(DESIGN)/base/5_4_eco.log 2>&1
-
-# MEND
-# Port buffers and slew on the nets behind the scan ports, which every mode
-# holds constant, and the nets that MEND_NETS lists (a file, one name a line)
-# for rule violations in their wires, on the ECO stage's database. Only
-# those nets get new guides, and the whole block is then routed again from
-# its guides. MEND_NETS is empty unless sign-off's routing
-# check names violations, and MEND_FROM names a routed database that takes
-# the ECO stage's place. MEND_MOVES lists pins on which the stage's route
-# stopped with DRT-1231; their cells move aside before the route.
-INPUTS_mend = flow/mend.tcl flow/route_edit.tcl constraints/func.sdc $(MEND_NETS) $(MEND_MOVES)
-MEND_SLEW_MARGIN ?= 15
-MEND_NETS ?=
-MEND_MOVES ?= flow/mend_moves.txt
+# EXTRACTION
+# Parasitics of the routed layout for the threshold swap, written in a
+# session that writes no database, since extract_parasitics drops the
+# router's patch wires from the one it reads.
+INPUTS_extract = flow/extract.tcl flow/route_edit.tcl
 ECO_DIR = $(BUILD_DIR)/objects/asap7/$(DESIGN)/base/eco
-MEND_DIR = $(ECO_DIR)/mend
-.PHONY: mend
-mend: $(RESULTS)/5_5_mend.odb
-$(RESULTS)/5_5_mend.odb: $(RESULTS)/5_4_eco.odb $(STAMPS)/mend.sha
-	test -f $(ECO_DIR)/final.spef || { echo "mend: the ECO stage left no extraction ($(ECO_DIR)/final.spef)"; exit 1; }
-	$(REPAIR_ENV) $(foreach setting,$(ECO_SETTINGS),$(setting)='$(call orfs_setting,$(setting))') \
-		SPEF_SS=$(ECO_DIR)/final.spef SPEF_FF=$(ECO_DIR)/final.spef MEND_DIR=$(MEND_DIR) \
-		MEND_SLEW_MARGIN=$(MEND_SLEW_MARGIN) MEND_NETS='$(MEND_NETS)' MEND_MOVES='$(MEND_MOVES)' \
-		ODB=$(if $(MEND_FROM),$(MEND_FROM),$<) OUT_ODB=$@ \
-		$(TIME) openroad -exit -no_splash -threads $(NUM_CORES) flow/mend.tcl \
-		> $(BUILD_DIR)/logs/asap7/$(DESIGN)/base/5_5_mend.log 2>&1
-	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_5_mend.sdc
+.PHONY: extract
+extract: $(ECO_DIR)/route.spef
+$(ECO_DIR)/route.spef: $(RESULTS)/5_route.odb $(STAMPS)/extract.sha
+	mkdir -p $(ECO_DIR)
+	$(REPAIR_ENV) RCX_RULES='$(call orfs_setting,RCX_RULES)' ODB=$< SPEF=$@ \
+		$(TIME) openroad -exit -no_splash -threads $(NUM_CORES) flow/extract.tcl \
+		> $(BUILD_DIR)/logs/asap7/$(DESIGN)/base/5_5_extract.log 2>&1
 
 # THRESHOLD-VOLTAGE SWAP
 # Setup, slew and hold misses that a cell's other threshold flavour mends are
-# mended on the mend stage's database, whose wires stay as routed: the
-# flavours share size and pin shapes. One session a mode, each on the
-# database of the one before, with the mend stage's extraction of these wires.
+# mended on the routed database, whose wires stay as routed: the flavours
+# share size and pin shapes. One session a mode, each on the database of the
+# one before, with the extraction of these wires.
 INPUTS_vt = flow/vt_swap.tcl $(CONSTRAINTS)
 VT_SETUP_MARGIN ?= 20
 VT_HOLD_MARGIN ?= 3
 .PHONY: vt
 vt: $(RESULTS)/5_6_vt.odb
-$(RESULTS)/5_6_vt.odb: $(RESULTS)/5_5_mend.odb $(STAMPS)/vt.sha
-	test -f $(MEND_DIR)/final.spef || { echo "vt: the mend stage left no extraction ($(MEND_DIR)/final.spef)"; exit 1; }
+$(RESULTS)/5_6_vt.odb: $(RESULTS)/5_route.odb $(ECO_DIR)/route.spef $(STAMPS)/vt.sha
 	rm -f $(ECO_DIR)/vt_swaps.txt
 	cp $< $(ECO_DIR)/vt_0.odb
 	n=0; for mode in func capture shift; do \
 		$(REPAIR_ENV) MODE=$$mode ODB=$(ECO_DIR)/vt_$$n.odb OUT_ODB=$(ECO_DIR)/vt_$$((n+1)).odb \
-			SPEF_SS=$(MEND_DIR)/final.spef SPEF_FF=$(MEND_DIR)/final.spef \
+			SPEF_SS=$(ECO_DIR)/route.spef SPEF_FF=$(ECO_DIR)/route.spef \
 			VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) VT_LOG=$(ECO_DIR)/vt_swaps.txt \
 			$(TIME) openroad -exit -no_splash -threads $(NUM_CORES) flow/vt_swap.tcl \
 			> $(BUILD_DIR)/logs/asap7/$(DESIGN)/base/5_6_vt_$$mode.log 2>&1 || exit 1; \
 		n=$$((n+1)); \
 	done
 	cp $(ECO_DIR)/vt_3.odb $@
-	cp $(RESULTS)/5_5_mend.sdc $(RESULTS)/5_6_vt.sdc
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_6_vt.sdc
 
 # FINISHING
 # The platform sets no USE_FILL, so the flow's own first finishing step

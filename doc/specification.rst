@@ -918,128 +918,48 @@ ceiling, which leaves no room for repair after routing.
 Repair after global routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Global-route parasitics put 227 endpoints back over setup (-62.6 ps) and 625
-under the 5 ps hold margin in run 24. The stage's post hook repairs slew and
-capacitance first (514 buffers on 273 nets), then setup on the worst 10% of
-the endpoints and hold, each bounded to 1,000 passes, since the unbounded
-hold repair of run 21 stalled. Run 24 ends the repair at -6.11 ps setup on
-one endpoint and +4.07 ps hold, with 291 hold cells, at 56.19%.
+The stage's post hook repairs slew and capacitance on global-route
+parasitics first, then setup on the worst 10% of the endpoints and hold to
+the 5 ps margin, each bounded to 1,000 passes, since an unbounded hold
+repair stalled in run 21. Detailed routing adds load that the estimates
+miss (run 24: 2,670 pins over the slew limit once routed, after a repair
+without margin), so slew is repaired to 15% inside its limit
+(``GRT_SLEW_MARGIN``). The case analysis on ``scan_mode``, ``scan_en`` and
+``scan_in`` is lifted for that repair, because the resizer passes over nets
+held constant and left the nets behind ``scan_mode`` over the limit in run
+28. Hold cells go back to their own size after it, since the repair takes
+them for weak drivers inside the margin (an HB4 sized up to BUFx2 in front
+of a line-buffer RAM broke hold by 44 ps at FF).
+
+The scan data and mode inputs get a ``BUFx4_ASAP7_75t_L`` at their pins in
+placement, before the first repair, because ``buffer_ports`` passes over
+inputs held by case analysis.
 
 We win the area back on the buffers that repair in placement inserted before
 any route existed. 8,215 of them are BUFx6f. Taken in order of setup slack,
 most first, each goes down to BUFx2, or to BUFx4f where its output then has
 less than 30 ps of setup slack or a slew over 150 ps, and back to BUFx6f if
-that too fails. The step stops at 55.8%, so that the ECO stage has 0.2
-points (about 140 um²). In run 24 it took 4,921 buffers down, 2,955 to
-BUFx2 and 1,966 to BUFx4f, and left setup at -6.11 ps (TNS -0.015 ns).
+that too fails. The step stops at 55.8%. A buffer judged within its batch
+can lose its slack to a later batch and to the new routes of the changed
+nets, so at the end every downsized buffer whose output misses either bound
+goes back to BUFx6f, until none does. In run 24 the step took 4,921 buffers
+down, 2,955 to BUFx2 and 1,966 to BUFx4f, and left setup at -6.11 ps (TNS
+-0.015 ns).
 
-ECO stage
-~~~~~~~~~
+Detailed routing and extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The last misses are repaired on the routed database (``make eco``), with
-sign-off's extracted parasitics for every net that the repair leaves alone
-and placement estimates for those it changes. Scan-enable nets that feed
-clock-gate test enables get the tree stage's buffer trees first, because a
-layout whose tree predates that step has such nets of up to 222 loads that
-the slew repair leaves alone (1,272 pins up to 2.12 ns in run 26); on a later
-layout no net is over the limit. Slew and capacitance are then
-repaired, then setup on the worst 10% of the endpoints, then hold to
-the 5 ps margin. New and resized cells are legalized with every other cell
-locked. The global router's incremental mode is opened only after the
-repair, since a buffer that the repair removes again would join a net with
-no global route yet. Each touched net is marked for the router by
-connecting one of its pins again. The router routes a marked net
-again only where one of its pins left its gcell, so a net that the repair
-made before the incremental mode opened would keep no route at all: every
-signal net of two pins or more that has neither wires nor guides when the
-mode closes is made again inside it, under its own name, and routed as a
-new net. A cell whose pin the detailed router finds without an access point
-moves at least 2 um along its row before the route is run again. Before
-the detailed route every signal net loses its wires and is routed again
-from its guides, and the stage stops if the router leaves a violation. The
-placed database is written before the detailed route and the routed one
-after it, so that the stage can start again at the detailed route
-(``ECO_RESUME``) or take a routed database of its own as the round's start
-(``ECO_FROM``), and a later check cannot lose the route.
+The block is routed once. A detailed route of the whole block takes about
+3 h 20 min on 14 threads and peaks near 48 GB resident with swap (runs 24
+and 27), so the flow has no repair stage after it that would route again:
+what routing adds to setup, slew and hold is left to the threshold swap,
+which changes no wire. Every route that kept some wires and rerouted others
+(runs 25, 26 and 29) stopped on DRT-1231, a pin without an access point,
+and neither full route did.
 
-The detailed route of a round is a full route. From a fresh session the
-router reads the guides of every net and assigns tracks and routes the
-whole block again: in run 25 its first iteration left 85,785 violations in
-43 minutes on 14 threads, against 82,817 in 54 minutes for run 24's route
-of the whole layout. A round therefore costs about three hours on this
-machine, and peaks near 48 GB.
-
-In run 25 the repair took run 24's -60.5 ps setup and 2,670 pins over the
-slew limit to +0.45 ps setup and +5.01 ps hold, with 309 slew, 25 setup and
-254 hold buffers (0.2% more cell area by the repair's own count), and
-touched 7,090 nets. 251 nets that the repair made had no guides, and 210 of
-them were still open after the route, so the stage stopped without a
-database. Run 26 took up run 25's placed database at the detailed route
-with those nets made again: every net was routed, but the route stalled at
-9,253 violations from its fifth iteration to its twentieth, most of them
-on nets that had kept their wires, and the stage's own extraction gave
-setup -18.9 ps at SS on 46 endpoints with hold met and 1,890 pins over the
-slew limit. Taking every wire off before the route is the answer to that
-stall. Run 27 starts a new round from run 26's routed database and its
-extraction, with that change and the test-enable trees.
-
-The stage's extraction drops the router's patch wires from the database
-(run 27's output had none, and sign-off's routing check found 25,074
-corner-spacing and end-of-line violations where the router had reported
-none), so each round writes its result after fill and before any
-extraction, with the kit's own cut resistances, and that result becomes
-the stage's output. A routed database that the stage wrote right after its
-detailed route can be taken up at the fill (``ECO_ROUTED``), with the
-router's violation report beside it; run 28 finishes run 27's route so.
-
-Mend
-~~~~
-
-The ECO stage's repair runs with the functional constraints, which hold
-the scan ports by case analysis, and it left the nets behind them over the
-slew limit: in run 28, 190 pins at SS, most of them behind ``scan_mode``
-(its synchronizers and a super-low inverter with 27 loads at 0.99 ns),
-with BUFx2 fanout-tree cells and a few weak drivers of long wires. The
-scan data inputs also met their first flops with no buffer between.
-
-The mend stage (``make mend``, ``flow/mend.tcl``) takes the ECO stage's
-routed database and extraction, lifts the case analysis on ``scan_mode``,
-``scan_en`` and ``scan_in``, puts a ``BUFx4_ASAP7_75t_L`` at each data
-input that meets logic, and repairs slew and capacitance with a 15% slew
-margin (``MEND_SLEW_MARGIN``), since the new wires are estimated from
-placement. New and resized cells are legalized with every other cell
-locked. Only the nets of changed cells, and the nets that ``MEND_NETS``
-lists, are routed again by the global router; every other net keeps its
-guides. Every signal wire is then taken off and the detailed router routes
-the whole block from the guides, as in the ECO stage, since each route that
-kept wires stopped on DRT-1231 (below). The result is written after fill
-and before the stage's own extraction, which the threshold swap then
-reads.
-
-Hold cells go back to their own size after the slew repair, which would
-otherwise size them up inside the margin (run 29: -44.3 ps of hold at FF).
-Hold is then repaired to the 5 ps margin in the functional mode, with its
-case analysis back. The stage does not repair setup; the threshold swap
-after it judges each mode.
-
-Cells whose pins the stage's router found without an access point
-(DRT-1231) are listed in ``flow/mend_moves.txt`` (``MEND_MOVES``) and move
-at least 2 um aside in their row before the route; a route that stops on
-that error is taken up again, twice at most, after the cells named have
-moved, as in the ECO stage.
-
-On run 28's layout the repair took the 190 pins under the limit on
-estimated wires with 17 port buffers, 998 buffers in 568 nets and 75
-resized cells, and 40 hold buffers met hold. Its route of the 1,886
-changed nets fell from 13,945 violations to 885 in two iterations and then
-stopped on DRT-1231 (run 29, fourth attempt); with that flop moved, the
-fifth route fell to 927 and stopped so on another flop at the same point.
-The router still held the whole design, 47.8 GB at peak with swap, and
-took 2 h 32 min on 12 threads for its first two iterations, so the stage
-needs the machine to itself, and a stop on DRT-1231 costs a whole route.
-The two full routes (runs 24 and 27) met no such stop, and the four routes
-with kept wires (runs 25, 26 and these two) each met one, so the stage now
-takes every signal wire off before its route (not yet routed).
+``make extract`` writes the routed layout's parasitics for the threshold
+swap in a session that writes no database, because ``extract_parasitics``
+drops the router's patch wires from the database that it reads.
 
 Threshold swap
 ~~~~~~~~~~~~~~
@@ -1048,10 +968,10 @@ The low and super-low threshold flavours of a cell have the same size and
 pin shapes; the kit's abstracts differ only in the threshold layers of the
 obstructions. Swapping one for the other keeps every wire, patch and via
 of the routed database, so the last setup, slew and hold misses that a
-flavour mends are mended after the mend stage without any routing
+flavour mends are mended after detailed routing without any routing
 (``make vt``, ``flow/vt_swap.tcl``). The stage runs one session a mode
 (func, capture, shift), each on the database of the one before, with both
-corners loaded and the mend stage's extraction of the same wires. The
+corners loaded and the extraction of the same wires. The
 constraints are read as sign-off reads them: clocks propagated, port delays
 from the mean clock arrival, on-chip variation with the derates, and
 clock-gating, recovery and removal checks. It never extracts, since the

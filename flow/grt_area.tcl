@@ -4,7 +4,7 @@
 # placement are BUFx6f (7,782 in run 24), chosen before there were routes to
 # time. They are taken down to smaller buffers where the output keeps 30 ps
 # of setup slack and a slew under 150 ps, the most slack first, until the
-# layout is back to 55.8%, which leaves room for the ECO stage.
+# layout is back to 55.8%.
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
   read_liberty -corner slow $lib
@@ -110,7 +110,34 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_area.rpt
 
+# BUFFERS BACK UP
+# A buffer judged within its batch can lose its slack to a later batch and
+# to the routes of the changed nets (run 30: three BUFx2 in a row on a
+# core-to-cfg path, -102.8 ps). Every downsized buffer whose output then
+# misses the bounds goes back to BUFx6f, until none does.
 estimate_parasitics -global_routing
+for {set round 1} {$round <= 4} {incr round} {
+  set failed {}
+  foreach entry [lrange $candidates 0 [expr {$next - 1}]] {
+    set name [lindex $entry 0]
+    if {![string match BUFx6f* [get_property [get_cells $name] ref_name]] && [output_fails $name]} {
+      lappend failed $entry
+    }
+  }
+  if {$failed eq ""} {
+    break
+  }
+  global_route -start_incremental
+  foreach entry $failed {
+    resize [lindex $entry 0] [lindex $entry 1] BUFx6f
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  set area [placed_area]
+  puts [format "grt area: round %d, %d buffers back to BUFx6f, %.2f%%" $round [llength $failed] [expr {100.0 * $area / $core_area}]]
+}
+
 report_tns
 report_wns
 report_worst_slack -max

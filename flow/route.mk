@@ -12,6 +12,8 @@ export SKIP_REPORT_METRICS = 1
 # stage.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
+# Slew is repaired to 15% inside its limit, for the wires that routing adds.
+export GRT_SLEW_MARGIN = 15
 
 # DETAILED ROUTE
 # Iteration 0 of the router takes most of two hours at this size, iteration 1

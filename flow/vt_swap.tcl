@@ -18,7 +18,7 @@ read_sdc constraints/$mode.sdc
 if { $mode eq "shift" } {
   unset_case_analysis [get_ports scan_en]
 }
-# The wires come from the ECO stage's extraction. This stage never extracts,
+# The wires come from the routed layout's extraction. This stage never extracts,
 # since extract_parasitics drops the router's patch wires and this database
 # is written.
 read_spef -corner slow $::env(SPEF_SS)
