@@ -173,9 +173,10 @@ testbench runs.
      - Header beats had nowhere to wait while their header space response
        was outstanding, and the pipeline after the FIFO cannot stall.
      - serious
-     - A 16-beat header queue in the realigner's header lane, with
-       ``hdr_credit`` holding the next first read (about 12 header beats can
-       still be in flight when it falls). Counted in the size.
+     - A header queue in the realigner's header lane, with ``hdr_credit``
+       holding the next first read while the beats still in flight could
+       not find room (19 beats and the credit's reserve as rows 43 and 44
+       give them). Counted in the size.
      - ``+test=combiner`` (header space responses of 30 to 40 cycles),
        ``+test=backpressure``, ``+test=packets``
    * - 18

@@ -287,7 +287,7 @@ Units
      - 1,393
    * - ``realigner``
      - core
-     - header and payload funnels with previous-beat registers, 16-beat
+     - header and payload funnels with previous-beat registers, 19-beat
        header queue
      - 13.7k
      - 13,432
@@ -390,6 +390,11 @@ the planned size of about 50,000 cells is replaced by the synthesized one:
      - 47,604
      - 11,815
      - 27,628, and 272 of taps
+   * - RTL of ``be562d3``, synthesis (run 31)
+     - 140,555
+     - 49,166
+     - 8,448
+     - 23,703
 
 The placed figures come from the same script on run 14's placement
 (``3_place.odb``). Storage that is loaded rarely sits behind 1,026 clock
@@ -429,8 +434,13 @@ The main rules of each unit that the ports do not show:
   the queue will hold in the next cycle, and from that cycle on at most 12
   header beats can still arrive. They come from the 11 FIFO reads from nine
   cycles before it up to the last first read that the credit admits, one
-  beat each, and from that packet's second header beat. The queue keeps 12
-  beats for them and 7 for headers that wait on their space responses.
+  beat each, and from that packet's second header beat. The credit is high
+  when that count leaves 12 beats free for them, or when it leaves one beat
+  free for every beat in taps 1 to 7 of ``beat_pipe`` and 5 more for the
+  reads that the taps do not show yet. The second term lets the credit rise
+  again once a burst of reads has passed the taps, without waiting for the
+  queue to take the burst's header beats. Beyond the 12 beats in flight the
+  queue holds 7 for headers that wait on their space responses.
 
 Policy lookahead
 ----------------
@@ -523,9 +533,11 @@ transfers to the edge at which the response does, so 1 is the next cycle. A
 one-beat header waits in the header queue for three cycles more than that
 latency, and the 7 beats that the queue keeps beyond its reserve for beats in
 flight cover that wait at one packet per cycle. Later responses lower the
-rate through ``hdr_credit``. We measured in simulation, with 64-byte packets
-below the threshold, every ready high and a header ring that is not
-line-aligned (a line-aligned ring gives up to 0.017 more):
+rate through ``hdr_credit``. The fall is gradual, because the credit's
+second term counts only the beats that are in the taps and a gap in the
+reads leaves room for one more. We measured in simulation, with 64-byte
+packets below the threshold, every ready high and a header ring that is not
+line-aligned (a line-aligned ring gives up to 0.031 more):
 
 .. list-table::
    :header-rows: 1
@@ -535,16 +547,17 @@ line-aligned (a line-aligned ring gives up to 0.017 more):
    * - up to 4
      - 1
    * - 5
-     - 0.709
+     - 0.918
    * - 6
-     - 0.662
+     - 0.865
    * - 8
-     - 0.616
+     - 0.796
    * - 12
-     - 0.536
+     - 0.682
 
-From 5 cycles on the rate is below the MAC's 0.735 one-beat packets per
-cycle, so ``s_axis_tready`` is held low at times.
+The rate stays above the MAC's 0.735 one-beat packets per cycle up to 9
+cycles (0.763) and is 0.732 at 10 cycles, from where ``s_axis_tready`` is
+held low at times.
 
 Latency
 -------

@@ -243,8 +243,9 @@ Credits (back end to policy, registered)
    * - ``hdr_credit``
      - the 19-beat header-beat queue, at the count that it will hold in the
        next cycle, has room for the 12 header beats that can still arrive,
-       and the 24-entry packet queue for the 12 records that can still
-       arrive after the registered count
+       or for every beat in taps 1 to 7 and 5 more, and the 24-entry packet
+       queue, at the registered count, has room for the 12 records that can
+       still arrive, or for one record per beat in taps 1 to 8 and 4 more
    * - ``cpl_credit``
      - ``cpl_tracker`` has a free record for one more packet
 

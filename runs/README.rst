@@ -328,6 +328,17 @@ those figures are estimates.
      - 998 buffers, 40 hold buffers and 17 port buffers added, 75 cells
        resized
      - :doc:`29_mend`
+   * - 30
+     - RTL of ``2fc1373``, 137,147 cells
+     - global route with the repairs moved ahead of the one route (flow of
+       ``e103277``)
+     - -1.14 after the area step (estimated)
+     - -0.002
+     - +3.39
+     - 0
+     - not run
+     - 55.90%
+     - :doc:`30_single_route`
 
 WNS, TNS and hold are those of the functional mode. At synthesis they come
 from the netlist with no wires, and hold there is before any repair. Area
