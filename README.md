@@ -2,74 +2,72 @@
 
 Kithara-HSE is the receive header-split and stash engine of one 400G NIC port. It takes 512-bit AXI4-Stream beats from the MAC through a dual-clock FIFO, parses the L2, L3, L4 and VXLAN inner headers within the first 128 bytes, splits each packet into a header part and a payload part by a per-queue policy table, packs the headers of one queue into shared 64-byte lines, places payload at its buffer's line offset, and releases a 128-bit completion once every line of the packet has left on the write-request port. It is written in SystemVerilog for ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C), with 14 SRAM macros, and built with OpenROAD-flow-scripts.
 
-The design is **not signed off**. The RTL is frozen at commit `65b5666` (specification, RTL freeze). The outline was derived again for 56% utilization within the 72,000 um² die goal: core 333.72 x 208.44 um, die 338.04 x 212.76 um (71,921 um²). Run 24 is the first routed layout of the frozen RTL on this outline: detailed routing left no violation, but it missed setup by 60.5 ps and the slew limit on 2,671 pins at SS. The ECO stage repairs the routed database and routes the whole block again, about four hours on 14 threads with the router over the machine's 48 GB. Run 27, a second round taken from run 26's routed database with every wire taken off before the route, routed to 0 router violations in 8 iterations, but its output lost the router's patch wires to the stage's own extraction. Run 28 finishes run 27's route from the database the router wrote, with its patch wires, and a threshold swap stage then mends setup, slew and hold by swapping 908 cells between their low and super-low flavours, which share size and pin shapes, so no wire changes (runs/28_vt.rst). On run 28's layout sign-off's full run finds setup and hold met in every mode and corner (setup +16.3 ps in capture and +18.6 ps in func at SS, hold at least +0.5 ps), and lvs, drc, equivalence, structure, crossings, gate-level simulation, power and IR drop pass. Sign-off's routing check passes it (0 rule violations, opens and shorts). It misses the core clock tree's insertion and skew targets (429.4 ps and 102.0 ps at SS), the slew limit on 190 pins of 16 nets that need buffers (the scan control ports, a super-low inverter with 27 loads and a few fanout trees), the mutant bar (24 of 30 since the back-pressure test's new phase) and the rtl check (synthesis regrouped two-dimensional arrays, fixed in synthesis but not yet in a layout). A mend stage between the ECO stage and the threshold swap puts buffers on those nets and routes the block again; its runs (run 29) are described under Open.
+The design is **not signed off**, and the RTL has no layout yet. The RTL of `be562d3` mends four faults that simulation of the frozen RTL reproduced (a header dropped for lack of room in the header-beat queue, the packet rate falling with header space responses later than the next cycle, a shared header line's steering tag, and the status of a buffer drop across an rx reset), each with a bench test, and the capture constraints now bound the fall of `scan_en` (`51f831a`). The flow routes the block once (`e103277`): the repairs that the ECO and mend stages made after routing now come before it, and the threshold swap takes up what routing adds. Run 31 takes that RTL through global routing: no overflow, setup -0.62 ps and hold -5.78 ps on estimated wires, and 57.17% utilization, over the 56% ceiling. The last layout is run 28, of the frozen RTL of `65b5666`: it met setup and hold in every mode and corner and passed lvs, drc and routing, and missed the slew limit on 190 pins and the core clock's insertion and skew targets. The hand-off views in `views/` are run 28's and do not describe the present RTL.
 
-![Layout of run 28, the final layout](doc/layout.png)
+![Layout of run 28](doc/layout.png)
 
-The picture is run 28's final database (`make picture STAGE=6_final`; the threshold swap moves no cell, so it equals run 27's): cells coloured by unit, macros outlined (FIFO columns on the west, policy table on the north, line-buffer pairs on the north and south of the east side), clock tree cells marked, routing not drawn.
+The picture is run 28's final database (`make picture STAGE=6_final`): cells coloured by unit, macros outlined (FIFO columns on the west, policy table on the north, line-buffer pairs on the north and south of the east side), clock tree cells marked, routing not drawn.
 
 ## Targets and results
 
-Figures come from these runs, each on the RTL of `65b5666` unless named: run 20 (placement on the new outline, flow of `e77a8cc`), run 21 (trees built by script, flow of `2aa6abb`, global routing from the same commit), run 22 (run 21's flow with the scan clock feed, `fed618b`), run 23 (run 22's flow with the scan chains reordered along the tree, `640a241`), run 24 (run 23's tree stage through global and detailed routing, flow of `6b4c8a2`; checks on its routed database with sign-off's extracted parasitics), run 27 (the second ECO round on run 26's routed layout, stage of `9b5b9e9`, finishing and checks of `10ec2c6`), run 28 (run 27's route finished with its patch wires and the threshold swap, flow of `fb7aedf`; sign-off's full run, hand-off views and the project's checks on its layout), run 12 (routed, RTL of `0a261e6`, flow of `9b332b1`, old outline), and `signoff run` on the RTL with the bench of `42cf1c1`. Estimated figures use wires estimated from placement with clock wires at M5. Runs are recorded in `runs/`.
+Runs are recorded in `runs/`. Figures marked "estimated" use wires estimated from placement or global routing with clock wires at M5. Run 28's figures are of the RTL of `65b5666` (flow of `fb7aedf`), run 30's of the RTL of `2fc1373`, run 31's of the present RTL (`be562d3`, flow of `e103277`).
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
-| core_clk setup, func and capture, SS, placed | -47 ps (5% of the period) | -44.9 ps (TNS -0.090 ns) | run 20, `make timing STAGE=3_place` | met at placement |
-| rx_clk and cfg_clk setup, placed | -64 ps, -94 ps | rx_clk +325.5 ps, cfg_clk +260.7 ps | run 20 | met at placement |
-| setup after the tree (estimated) | 0 ps | +1.01 ps | run 21, tree stage repair | met |
-| hold after the tree (estimated) | 0 ps | func +4.03 ps after 4,832 hold cells (492 um²) with the chains reordered along the tree (run 23); -0.77 ps after 15,617 (1,593 um²) without (run 21); shift +0.92 ps after 177 more | runs 21, 23 | met in run 23 |
-| setup after the tree's hold repair (estimated) | 0 ps | -7.82 ps at one cfg_clk to core_clk endpoint | run 23 | open by 8 ps |
-| setup and hold at global route | 0 ps | setup -6.11 ps at one endpoint (TNS -0.015 ns), hold +4.07 ps, after a bounded repair and the buffer area step (run 24); run 21's unbounded repair stalled in hold at -14.6 ps | run 24, global-route stage | open by 6 ps, left to the ECO stage |
-| setup and hold, routed, extracted | 0 ps | met in every mode and corner on run 28 (run 27's route finished with its patch wires, then the threshold swap): setup +18.6 ps at SS in func and +16.3 ps in capture, +138.8 ps at TT, +202.9 ps at FF, +391.8 ps in shift at SS; hold +15.6 ps at SS, +11.1 ps at TT and +2.1 ps at FF in func, +0.5 ps in capture at FF and +0.6 ps in shift at FF (the FIFO reset handshake end that missed by 0.6 ps in runs 26 and 27). Before the swap (run 27, sign-off's reports): setup -12.4 ps in capture and -10.0 ps in func at SS, hold -0.6 ps in shift at FF; before the ECO stage (run 24): setup -60.5 ps, hold -10.2 ps | run 28, sign-off's full run | met |
-| slew and capacitance | Liberty and SDC limits | 190 pins over the slew limit at SS in every mode (58 at TT, 54 at FF) on 16 nets that the driver's threshold swap cannot mend: the `scan_mode` and `scan_in[15]` ports, an inverter already super-low with 27 loads (0.99 ns), BUFx2 fanout-tree cells and weak drivers of long single-load wires; 18 scan ports meet logic with no buffer; none over capacitance. The swap took 124 of run 27's 314 pins under the limit | run 28, sign-off's electrical group | open |
-| clock insertion, core_clk | 350 ps | 429.4 ps func and 437.8 ps capture at SS (run 27); 430.9 and 439.2 ps in run 26, 431.4 and 439.7 ps in run 24; 386.4 ps estimated at the tree stage (run 21) | run 27, `make check-clock` on sign-off's SPEF | open by 79 ps |
-| clock insertion, rx_clk | 350 ps | 270.6 ps func at SS, extracted | run 27 | met |
-| clock insertion in shift, from the scan_clk pin | not limited by the project's clock check, which holds the rx_clk and core_clk pins to 350 ps | core 526.5 ps, rx 460.4 ps at SS with the scan clock feed (core 631.3 ps without it, run 21); skew 50.9 ps | run 22, `checks/clock/run.sh` | skew met; insertion not judged |
-| clock skew, core with cfg | 80 ps | 102.0 ps at SS and 83.8 ps at FF in func (run 27); 102.5 and 83.8 ps in run 26; 62.1 ps estimated at the tree stage | run 27 | open |
-| clock skew, rx | 80 ps | 40.0 ps at SS and 32.8 ps at FF, extracted | run 27 | met |
-| clock pin slew | sign-off's limit (60 ps at TT) | worst 76.8 ps at SS (estimated); 14 of 48,060 core pins over 60 ps at TT on an earlier attempt of run 21; 139.2 ps routed on run 12 | run 21 | open |
-| every clock pin driven | all | all | run 21, tree stage check | met |
-| global routing | no overflow | 0 overflow, 31.18% of resources, 2,040,617 um (run 24, as run 23) | run 24 | met |
-| detailed routing | no violation | run 27's route (0 router violations after 8 iterations, 1,698,528 um, 2,095,013 vias, 3 h 20 min on 14 threads), finished with its patch wires in run 28: sign-off's routing check finds 0 rule violations, 0 opens and 0 shorts (run 27's database without patches: 25,074 violations) | run 28, `signoff run --only routing` | met |
-| memory of the flow | 48 GB, the machine's | router 48.4 GB resident at peak and 63.7 GB with what it had in swap, on 13 threads (run 24); the ECO stage 47.6 GB resident with up to 31.5 GB in swap, on 14 threads (run 27); every other step under 6 GB | run 24, run 27, `make stage-times` and the router's own sampling | open: the router does not fit without swap |
-| sign-off | SIGNOFF PASS | run 28's layout, one full `signoff run --record` (`fb7aedf`): lock, size, structure, design, bench, placement, grid, coverage, equiv, lvs, crossings, gatesim, power, drc, ir, macros, parasitics, corners and slack pass (slack fails only on its pending row, which nothing under it failed and which is removed since); rebuilt passes with run 28's views (`--only rebuilt`); electrical (190 slew pins, 18 unbuffered scan ports), rtl (9,999 registers) and mutants (23 of 30) are open. The routing group had checked one strip and the timing audits (clocks, constrained, sdc, exceptions), goals and record had not ended when the run was stopped at landing, so the run gave no verdict line. A second full run was stopped after 2 h 1 min for lack of memory with the same results so far (slack 54 of 54). Alone, routing passes every item (`--only routing`), and mutants reach 24 of 30 with the bench of `db98bf7` (`--only bench,coverage,mutants --record`, which wrote `runs/signoff.csv`) | run 28 | open |
-| hand-off views | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC | all written by `make handoff` from run 28's layout with sign-off's SPEF (the LEF is unchanged since run 27); the six committed models are run 28's, of a layout that meets timing and misses the slew limit and the clock targets | run 28 | written; the layout is not signed off |
-| timing-model check | within 2 ps or 2% of flat timing | every model of run 28's views against flat timing of its layout in its mode and corner: func, shift and capture at SS and FF all within 0.01 ps (3,090 to 3,356 figures each) | run 28, `make check-model` | met |
-| throughput, beats, packets and lines per cycle | 0.995 each | 1.000, 1.000, 1.000 (the bench now fails below 0.995) | `signoff --only bench` | met |
+| throughput, beats, packets and lines per cycle | 0.995 each | 1.000, 1.000, 1.000; lines on other seeds of the bench's traffic down to 0.993 (seed 12 of 1 to 12) | `signoff --only bench` at `be562d3` | met on the bench's seed |
+| packets per cycle with header space responses up to 4 cycles late | 1 | 1.000 at 1 to 4 cycles (0.63 at 2 cycles on the frozen RTL) | `+test=packets,header_rate` | met |
+| no header dropped for lack of room | none | 0 of 1,000 packets with status 4 (6 on the frozen RTL); an RTL assertion checks every header | `+test=backpressure,header_room` | met |
 | latency, first read to first payload request | 15 cycles | 13 (split at 54), 13 (104), 12 (128) | `checks/latency/run.sh` | met |
-| testbench | 12 runs pass | 12 pass (18 of 18 items) | `signoff --only bench` | met |
-| coverage | 90% of lines and branches | 99.29% of lines, 98.89% of branches | `signoff --only coverage` | met, in CI |
-| mutants | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 with the bench of `db98bf7`, whose back-pressure test now gives record 33 one packet at a time with the write port stalled and catches the completion tracker's `added == 0` stuck at 1 (23 of 30 with the bench of `10ec2c6`); the request-queue survivor is proved unreachable (`tests/cases/formal/run.sh`), five others are argued in the design review | `signoff run --only bench,coverage,mutants` | open, listed in `signoff/pending` |
-| scan chains | 16, within 5% | 16 of 2,974 to 2,975 flops, 2 lockup latches; shift simulation of the final netlist passes (3,231 cycles); the floorplan and scan check's 12 rules pass | run 28, `make check-final` and `make check-scan` on `6_final` | met |
-| cells | about 50,000 after scan | 137,787 at synthesis with 47,608 flops; 151,191 placed with taps (run 20) | `make unit-sizes` | planned size corrected; listed in `signoff/pending` |
-| utilization | 56%, at most one point below on the final layout | 55.98% after the second ECO round and the threshold swap, which keeps every cell's size (29,436 um² of cells and taps, runs 27 and 28); 55.90% after the first (run 26); 55.8% on the routed database before the ECO stage (run 24) | run 27, `make check-cells` on `6_final` | met |
-| die area | at most 72,000 um² | 71,921 um² | `flow/floorplan.mk` | met |
-| outline | 1.6:1 | 1.601:1 | `make check-floorplan` | met |
-| SLVT share | at most 28% | 9.61% (14,723 cells) after the threshold swap; 9.01% before it (run 27) | run 28, `make check-cells` | met |
-| static IR drop | 3% per rail | VDD 15.8 mV (2.26%), VSS 16.3 mV (2.33%) worst at TT with the workload's activity on the final netlist and the 120 bump points of `power.sources` | run 28, sign-off's power and ir groups | met |
+| testbench | every run passes | 12 runs, 18 of 18 items | `signoff --only bench` at `be562d3` | met |
+| coverage | 90% of lines and branches | 99.70% of lines, 99.39% of branches | `signoff --only coverage` at `be562d3` | met, in CI |
+| mutants | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 in control; the six survivors of the frozen RTL's bench remain | `signoff --only mutants` at `be562d3` | open, in `signoff/pending` |
+| setup and hold at global route | 0 ps | setup -0.62 ps (TNS -0.97 ps), hold -5.78 ps after the area step, estimated; setup +0.29 ps and hold +5.01 ps before the legalization of the hold buffers | run 31 | open by 6 ps of hold, left to the threshold swap |
+| setup and hold, routed, extracted | 0 ps | met in every mode and corner on run 28: setup +18.6 ps in func and +16.3 ps in capture at SS, hold +0.5 ps at FF at worst | run 28, sign-off | not yet on the present RTL |
+| `scan_en` fall to every SE pin and clock-gate test enable, capture, SS | 1,882 ps (two core periods, specification, Constraints and exceptions) | 628.5 ps arrival, +1,207.1 ps slack (tree stage, estimated) | run 30 | met at the tree stage; not yet routed |
+| slew and capacitance | Liberty and SDC limits | run 28: 190 pins over the slew limit at SS on 16 nets, 18 scan inputs with no buffer; the flow now buffers those inputs and repairs slew to 15% inside the limit before routing (run 31: 1,583 buffers in 813 nets at global routing) | run 28; run 31 | open |
+| clock insertion, core_clk | 350 ps | 429.4 ps func and 437.8 ps capture at SS | run 27 (run 28's tree), `make check-clock` | open |
+| clock insertion, rx_clk | 350 ps | 270.6 ps at SS | run 27 | met |
+| clock skew, core with cfg | 80 ps | 102.0 ps at SS, 83.8 ps at FF | run 27 | open |
+| clock skew, rx | 80 ps | 40.0 ps at SS, 32.8 ps at FF | run 27 | met |
+| port-register skew (registers on port paths against the mean arrival) | 5% of the period, 47.1 ps on core_clk (sign-off's clocks check) | 61.2 ps for 13 of 1,429 core port registers (run 12); not judged on run 28, whose clocks audit did not end | run 12 | not judged on a present layout |
+| clock pin slew | 60 ps at TT (sign-off's clocks check) | 139.2 ps routed (run 12); worst 76.8 ps at SS estimated (run 21); not judged on run 28 | runs 12, 21 | not judged on a present layout |
+| global routing | no overflow | 0 overflow, 32.08% of resources, 2,093,116 um | run 31 | met |
+| detailed routing | no violation | run 28: sign-off's routing check finds 0 violations, opens and shorts | run 28 | not yet on the present RTL |
+| memory of the flow | 48 GB, the machine's | detailed routing 47 to 48 GB resident with 20 to 30 GB more in swap (runs 24, 27, 29); every other step under 6 GB | runs 24 to 29 | open |
+| one run of `make signoff` from synthesis | every result rebuilt by one command | synthesis to the router's input 110 minutes on 12 threads (run 31), detailed routing about 3 h 20 min on 14 threads (run 27), sign-off over three hours (run 28); no run has ended | runs 27, 28, 31 | open |
+| utilization | 56%, at most one point below | 57.17% after the buffer area step (58.04% before it), 55.90% for the RTL of `2fc1373` with the same flow (run 30); run 28: 55.98% | runs 30, 31 | open by 1.17 points |
+| die area and outline | at most 72,000 um², 1.6:1 | 71,921 um², 1.601:1 | `flow/floorplan.mk`, `make check-floorplan` | met |
+| cells | about 50,000 after scan | 140,555 at synthesis | run 31, `make unit-sizes` | planned size corrected; in `signoff/pending` |
+| SLVT share | at most 28% | 9.61% | run 28, `make check-cells` | met on run 28 |
+| static IR drop | 3% per rail | VDD 2.26%, VSS 2.33% at TT with the workload's activity | run 28, sign-off | met on run 28 |
+| scan chains | 16, within 5% | 16 of 2,974 to 2,975 flops, 2 lockup latches; shift simulation of the final netlist passes | run 28, `make check-scan` | met on run 28 |
+| hand-off views | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC | run 28's, within 0.01 ps of flat timing (`make check-model`) | run 28 | of the frozen RTL, not the present one |
+| sign-off | SIGNOFF PASS | no full run has ended on any layout; on run 28 every group that ended passed but electrical, rtl and mutants | run 28 | open |
 
 ## What is closed and what is open
 
-Figures in this README come from commit `6b4c8a2` for run 24 (flow), `9b5b9e9` for run 27's ECO stage, `fb7aedf` for run 28's finishing, threshold swap, hand-off views, full sign-off run and checks, `cecda37` for run 26, `ab9d49f` and `0428f84` for run 29's mend stage (fourth and fifth attempts), `db98bf7` for the bench and mutants, and from the commits named in the runs table for the others. Synthesis keeps the RTL's array shapes since `235682c`, which no layout has yet.
+Figures come from the commits named in the table: `be562d3` for the RTL, bench, coverage and mutants, `51f831a` for the capture constraints, `e103277` for the flow of runs 30 and 31, `2fc1373` for the RTL of run 30, and `fb7aedf` for run 28's layout, views and sign-off figures (runs 27 and 28 on the frozen RTL of `65b5666`).
 
-Closed: the full RTL at size with a passing 12-run testbench, frozen at `65b5666`; the specification, interface note, integration notes and design review table; the Python reference model, the latency harness, the clock-controller and four-state checks; constraints for the three modes with a written reason for every exception; the outline for 56% with the floorplan, pins, grid and bump sources written by the same scripts; the flow from RTL to a routed layout with stitched scan chains, clock trees built by script, repair at placement, after the tree and after global routing, and a buffer area step that keeps the layout under the 56% ceiling; detailed routing of the frozen RTL with no violation reported by the router, before the ECO stage (run 24) and after it (run 27); setup and hold on the routed, extracted layout in every mode and corner, and a GDS that passes lvs and drc (run 28); the hand-off views with their model check (run 28); placed timing within the 5% target.
+Closed: the RTL at size with a passing 12-run testbench; the specification, interface note, integration notes and design review table; the reference model, the latency harness, the clock-controller and four-state checks; constraints for the three modes with a written reason for every exception; the outline, floorplan, pins, grid and bump sources written by script; the flow from RTL to GDS with stitched scan chains, clock trees built by script and repair at each stage; a routed layout of the frozen RTL that met setup and hold and passed lvs, drc and routing (run 28), with its hand-off views and model check.
 
 Open:
 
-- 190 pins stay over the slew limit at SS (run 28) on 16 nets that a threshold swap of the driver cannot mend: the `scan_mode` and `scan_in[15]` ports, an inverter already super-low with 27 loads over 146 by 93 um (0.99 ns), BUFx2 fanout-tree cells and weak drivers of long single-load wires; 18 scan ports meet logic with no buffer between. The ECO stage's repair left them because the functional constraints hold the scan ports by case analysis (likely the resizer passes over nets held constant; not shown). The mend stage lifts that case analysis for its repair, buffers the 17 scan data and mode inputs, repairs every pin within a 15% slew margin (998 buffers in 568 nets and 75 cells resized, no pin over on estimated wires) and routed only the nets it changed with every other wire kept in its first five attempts (run 29, runs/29_mend.rst). The repair also broke hold at FF (54 ends, -44.3 ps): it sized up two HB4 hold cells for their slew inside the margin, so the stage now puts hold cells back and repairs hold in the functional mode before its route (40 hold buffers; no setup, hold or slew miss on estimated wires for the changed nets). Its fourth route (1,886 nets, 12 threads, the machine to itself) fell from 13,945 violations after the first iteration to 885 after the second, and then stopped in the third on DRT-1231, a flop's D pin without an access point, after 3 h 40 min of the stage and before it wrote a database; the router held the whole design (47.8 GB resident at peak, up to 28 GB in swap). The ECO stage had met that error twice and gone through after moving the flop, so the mend stage now moves the listed cells first and takes up a route that stops so (`987d493`). The fifth route (`0428f84`), with that flop moved, went through the same two iterations (14,025 and then 927 violations, 1 h 14 min and 1 h 19 min) and stopped at the same point on another scan flop's D pin after 3 h 17 min of the stage; the stage moved that flop and began the route again, which was stopped because it could not have ended within the working session. That flop is now listed too. Each such stop costs a whole route, and no log names the pin before the stop. Every route that kept wires (runs 25, 26 and these two) met such a stop and neither full route (runs 24 and 27) did, so the stage now takes every signal wire off and routes the whole block from its guides (`85ae843`, checked up to pin access, not routed). No layout has these repairs yet.
-- Hold at FF is thin after the swap: +0.5 ps in capture, +0.6 ps in shift and +2.1 ps in func (run 28; +11.8 ps in func before it). The swap stage guards hold on its two-corner reading, which is more pessimistic than sign-off's (3.2 ps against 11.8 ps in func before the swap).
-- Core clock insertion is 429.4 ps against 350 and core-with-cfg skew 102.0 ps against 80 on extracted wires at SS (runs 27 and 28, one tree; 431.4 and 102.9 ps in run 24); the tree was balanced on an M5 estimate that gave 386.4 and 62.1 ps. Four attempts have missed the insertion target: balancing single registers (run 10), one balancing pass (run 11), a strong buffer at each controller with larger clusters (trial before run 12), and the trees built by script (run 21). Balancing on routed wires is the next step.
-- The router's footprint peaked at 63.7 GB (48.4 GB resident, the rest in the swap file) on 13 threads, above the machine's 48 GB (run 24), and the ECO stage's at 47.6 GB resident with 31.5 GB in swap (run 27); the mend stage's route of 1,886 nets took the same, 47.8 GB resident with up to 28 GB in swap (run 29). Three attempts missed: two allocator settings, and 8 threads instead of 13, which held 38.4 GB at 20% of the first iteration against 40.5 GB.
-- `make signoff` cannot finish within six hours on this machine: by the stage times the flow takes 5 h 21 min through detailed routing alone (synthesis to placement 29 minutes in run 20, the tree stage 34, global routing with its repair and area step 55, detailed routing 202 in run 24), and the ECO stage about four hours more (run 27), the mend stage over 3 h 17 min with its route (run 29, fourth and fifth attempts, neither finished), then the threshold swap (30 minutes in three sessions, run 28) and finishing (21 minutes) before the sign-off run (over 3 h 25 min on 8 jobs without ending). Its timing audits alone take about 2 h 40 min on run 28's layout (`--only bench,goals,clocks,constrained,sdc,exceptions -j 8` at `0428f84`: extraction and the nine timing sessions, two at a time, 42 minutes, then the audits at SS, two at a time, 55 minutes for shift and 63 for func; capture's began after shift's and the run was stopped at landing, so it gave no line for the audited checks). Run 28's layout was made by the committed flow in pieces (runs 24 to 28), not by one `make signoff`.
-- The timing models are written for the specification's port driver (BUFx4, 5 fF); with a weaker driver they are no longer exact (up to 8 ps in func and 15 ps in shift at SS with BUFx2 and 10 fF on run 24), which the integration notes state.
-- Clock pins over 60 ps of slew at TT remain behind clock-gate copies; in shift, the clocks come from a scan clock feed that adds about 143 ps before the controllers (run 22).
-- The rtl check finds 9,999 registers whose next states differ from the RTL in random cycles (runs 26 to 28, one netlist). Synthesis regrouped two-dimensional arrays, so registers of one name are other bits in the RTL and the netlist; synthesis keeps the arrays' shapes since `235682c` (a full synthesis of the frozen RTL keeps `lines[0..63][0..8]`, 137,133 cells against 137,787), but no layout has that netlist yet.
-- The gate-level bench's scan reset check now judges the rx reset after the capture pulses and holds the port checks off in test mode (`10ec2c6`), since in shift the final netlist's chains move every flop. On a scan netlist the check is weaker than on the RTL: the value that tready holds before capture comes from the chain.
-- Mutants miss the 26-of-30 bar: 24 caught with the bench of `db98bf7` (`signoff run --only bench,coverage,mutants`). Its back-pressure test now holds records 0 to 32 behind an open header line and sends one packet at a time on record 33, from a MAC at half the core rate with the write port stalled whenever it runs dry, which catches the completion tracker's `added == 0` stuck at 1 in record 33 (mutant 26); sign-off's seed 1 had left it alive with the bench of `10ec2c6`. The six survivors are those left after three rounds of tests. The request-queue survivor is proved unreachable by induction (`tests/cases/formal/run.sh`); that script fails because the proof for the completion tracker's survivor is still undecided after 40 minutes (a property-directed run of the same check, `abc pdr`, was undecided after two hours). The other survivors are argued in the design review (row 28), and two of them act only on a line-buffer bank that the line credit keeps from filling. Which packet lengths of the new phase catch mutant 26 (8 and 15 beats in seeds 1 to 8) follows the write port's stall pattern, so every length from 4 to 18 beats is sent.
-- The bench judges each domain only from its first entry into reset (design review, row 29). It toggles `scan_clk` in functional mode, which the integration rules forbid; harmless on the RTL.
-- The planned size of about 50,000 cells does not hold (specification, Units). The locked planned size of 100,000 cells also differs from the requirements' 50,000; `signoff/pending` lists it.
-- The CI misses its 20-minute aim: its run on `0428f84` took 2,005 s. Run apart on this machine at `865267f`, each of its two parts fits: the function step (lock, design, bench, coverage and mutants under sign-off on six jobs) took 810 s, and the flow part 1,074 s (synthesis and global placement 677 s, of which Yosys took 5 min 46 s and global placement 2 min 26 s; the floorplan and scan check 11 s; the early sign-off run 386 s). Where the rest of the 2,005 s goes, side by side or in the CI's own setup, was not measured, and no change has been tried.
-- Release 1.0 has not been made, since no layout has been built end to end by one run of the committed flow: run 28's layout comes from runs 24 to 28 in pieces. No full `signoff run --record` has ended: the first on run 28 was stopped after about 3 h 25 min and the second after 2 h 1 min, neither with a verdict line. `runs/signoff.csv` holds only the bench figures, written by the `--only bench,coverage,mutants --record` run, so the record check has compared no layout figure yet.
+- No layout of the present RTL. A run from synthesis takes about 110 minutes to the end of global routing and 3 h 20 min more for the detailed route, then the extraction, threshold swap and finishing (about 50 minutes), so a layout takes about six hours of the machine to itself. The single-route flow is untried past global routing: whether the threshold swap alone closes what routing adds (run 24: setup -60.5 ps and 2,670 slew pins after a route of a layout repaired without margin) is not known.
+- Utilization: 57.17% after global routing in run 31, over the 56% ceiling, against 55.90% for the RTL of `2fc1373` with the same flow (run 30). The header-beat queue grew from 16 to 19 beats for one packet per cycle with header responses up to 4 cycles late (+1,558 flops, +644 um² at synthesis), and the buffer area step ran out of buffers with 60 ps of setup slack to give. A smaller queue trades the rate (18 beats: 4-cycle responses no longer at one packet per cycle), and the outline is fixed; no remedy has been tried.
+- Hold after global routing: the hold repair reaches +5.0 ps and the legalization of its buffers leaves -5.8 ps (run 31; -30.6 ps the same way after the tree), which is left to the threshold swap after routing.
+- Lines per cycle in the bench's saturating traffic depend on the seed: 0.993 on seed 12 of 1 to 12 with the present RTL (the frozen RTL gave 0.994 on seed 10). The goal is judged on seed 1 only.
+- Core clock insertion is 429.4 ps against 350 and core-with-cfg skew 102.0 ps against 80 on extracted wires (run 27); the tree was balanced on an M5 estimate. Four attempts have missed the insertion target; balancing on routed wires is the next step.
+- Slew: 190 pins at SS on run 28 and 18 unbuffered scan inputs. The flow now buffers the inputs in placement and repairs with a margin before routing; no routed layout has it.
+- The router peaks near 48 GB resident with 20 to 30 GB in swap, above the machine's memory; fewer threads and two allocator settings did not bring it down (runs/24_route.rst).
+- Sign-off's clocks, constrained, sdc, exceptions and goals audits have not ended on any layout since run 12 (the run on run 28 was stopped before they ended). `signoff/pending` has no rows for them, so a failure there shows as a failure until it is named there with its figure.
+- Mutants miss the bar: 24 of 30, 17 of 20 in control. Six survivors sit in logic that no port shows; the request-queue survivor is proved unreachable (`tests/cases/formal/run.sh`), the completion tracker's one-hot proof is undecided (induction and `abc pdr`), and the others are argued in the design review (row 28).
+- The rtl check found 9,999 registers whose next states differ from the RTL in random cycles on run 28, whose synthesis regrouped two-dimensional arrays; synthesis keeps the arrays' shapes since `235682c`.
+- The timing models are written for the specification's port driver (BUFx4, 5 fF); with a weaker driver they are no longer exact, which the integration notes state.
+- The bench judges each domain only from its first entry into reset (design review, row 29), and toggles `scan_clk` in functional mode, which the integration rules forbid; harmless on the RTL.
+- The planned size of about 50,000 cells does not hold (specification, Units), and the locked planned size of 100,000 cells differs from the requirements' 50,000; `signoff/pending` lists it.
+- The CI's 20-minute aim: the CI run on `2fc1373` took 1,090 s; the function step alone took 1,545 s at `be562d3` on 4 jobs beside other runs (bench 211 s, coverage 217 s, mutants 1,114 s), against 6 jobs in the CI, so the aim is not shown for the present bench.
+- Release 1.0 has not been made, and `runs/signoff.csv` holds only bench figures.
+- `flow/eco.tcl`, `flow/mend.tcl` and `flow/mend_moves.txt` are kept for reference; their make targets ran at `2fc1373` (runs 25 to 29).
 
 ## Building
 
@@ -78,16 +76,14 @@ Tools needed on the machine: OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yos
 | command | does |
 |---|---|
 | `bash .ci/run` | the CI: testbench, coverage and mutants under sign-off (beside the flow), flow through global placement, floorplan and scan check, early sign-off run |
-| `make synth`, `make floorplan`, `make global_place`, `make place`, `make cts`, `make route`, `make finish` | flow stages, each saving its database under `build/kithara_hse`; a stage is redone when the content of its inputs changes |
-| `make signoff` | the whole flow to GDS with the ECO, mend and threshold swap stages, the hand-off views, then `signoff run` and the project's own checks of the final layout |
+| `make synth`, `make floorplan`, `make global_place`, `make place`, `make cts`, `make route` | flow stages, each saving its database under `build/kithara_hse`; a stage is redone when the content of its inputs changes |
+| `make extract`, `make vt`, `make finish` | the routed layout's SPEF, the threshold swap on the routed database (one session a mode, no routing), and the final report and GDS |
+| `make signoff` | the whole flow to GDS, the hand-off views, then `signoff run` and the project's own checks of the final layout |
 | `make timing STAGE=3_place` | timing in every mode on a stage's database |
-| `make check-clock-pins STAGE=4_cts` | every clock gate and register has a driven clock input (also run at the end of the tree stage) |
+| `make check-clock-pins STAGE=4_cts` | every clock gate and register has a driven clock input |
 | `make handoff` | the hand-off views of the final layout: GDS, LEF, netlist, SPEF, and Liberty and SDC for each mode and corner |
 | `make check-model` | each timing model of the hand-off against flat timing of the layout in its mode and corner |
-| `make eco` | the ECO stage on the routed database (`make finish` runs it) |
-| `make mend` | port buffers and slew repair with the scan ports free on the ECO stage's database, and a new route of only the nets it changes (`make finish` runs it) |
-| `make vt` | the threshold swap on the mend stage's database, one session a mode, no routing (`make finish` runs it) |
-| `make stage-times` | elapsed time and peak memory of every flow step that has run (also printed at the end of `make signoff`) |
+| `make stage-times` | elapsed time and peak memory of every flow step that has run |
 | `make unit-sizes` | cells, flops, buffers and area of each unit, on the synthesized netlist or `UNITS_STAGE` |
 | `make picture STAGE=5_route` | the layout picture of one stage's database |
 | `make early` | `signoff run --early` on the placed database |
