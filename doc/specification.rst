@@ -1303,6 +1303,11 @@ its commit message and run record name that reason. Placed core timing still
 misses its target (see the README), so such changes are expected on the
 paths that the run records list.
 
+The RTL of ``be562d3`` changes the frozen RTL for four faults that
+simulation reproduced (design review, rows 43 to 46), each with a bench
+test that fails on the frozen RTL. Its header-beat queue adds 667 um² at
+synthesis on the same outline (run 31).
+
 Decisions
 ---------
 

@@ -2,7 +2,7 @@
 
 Kithara-HSE is the receive header-split and stash engine of one 400G NIC port. It takes 512-bit AXI4-Stream beats from the MAC through a dual-clock FIFO, parses the L2, L3, L4 and VXLAN inner headers within the first 128 bytes, splits each packet into a header part and a payload part by a per-queue policy table, packs the headers of one queue into shared 64-byte lines, places payload at its buffer's line offset, and releases a 128-bit completion once every line of the packet has left on the write-request port. It is written in SystemVerilog for ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C), with 14 SRAM macros, and built with OpenROAD-flow-scripts.
 
-The design is **not signed off**, and the RTL has no layout yet. The RTL of `be562d3` mends four faults that simulation of the frozen RTL reproduced (a header dropped for lack of room in the header-beat queue, the packet rate falling with header space responses later than the next cycle, a shared header line's steering tag, and the status of a buffer drop across an rx reset), each with a bench test, and the capture constraints now bound the fall of `scan_en` (`51f831a`). The flow routes the block once (`e103277`): the repairs that the ECO and mend stages made after routing now come before it, and the threshold swap takes up what routing adds. Run 31 takes that RTL through global routing: no overflow, setup -0.62 ps and hold -5.78 ps on estimated wires, and 57.17% utilization, over the 56% ceiling. The last layout is run 28, of the frozen RTL of `65b5666`: it met setup and hold in every mode and corner and passed lvs, drc and routing, and missed the slew limit on 190 pins and the core clock's insertion and skew targets. The hand-off views in `views/` are run 28's and do not describe the present RTL.
+The design is **not signed off**, and the RTL has no layout yet. The RTL of `be562d3` mends four faults that simulation of the frozen RTL reproduced (a header dropped for lack of room in the header-beat queue, the packet rate falling with header space responses later than the next cycle, a shared header line's steering tag, and the status of a buffer drop across an rx reset), each with a bench test, and the capture constraints now bound the fall of `scan_en` (`51f831a`). The flow routes the block once (`e103277`): every repair comes before the detailed route, and the threshold swap takes up what routing adds. Run 31 takes that RTL through global routing: no overflow, setup -0.62 ps and hold -5.78 ps on estimated wires, and 57.17% utilization, over the 56% ceiling. The last layout is run 28, of the frozen RTL of `65b5666`: it met setup and hold in every mode and corner and passed lvs, drc and routing, and missed the slew limit on 190 pins and the core clock's insertion and skew targets. The hand-off views in `views/` are run 28's and do not describe the present RTL.
 
 ![Layout of run 28](doc/layout.png)
 
