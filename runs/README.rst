@@ -339,6 +339,17 @@ those figures are estimates.
      - not run
      - 55.90%
      - :doc:`30_single_route`
+   * - 31
+     - RTL of ``be562d3``, 140,555 cells
+     - global route (flow of ``e103277``); detailed route stopped in its
+       second iteration
+     - -0.62 after the area step (estimated)
+     - -0.001
+     - -5.78
+     - 0
+     - 84,616 after iteration 0 (stopped)
+     - 57.17%
+     - :doc:`31_mended_rtl`
 
 WNS, TNS and hold are those of the functional mode. At synthesis they come
 from the netlist with no wires, and hold there is before any repair. Area
