@@ -34,7 +34,7 @@ Runs are recorded in `runs/`. Figures marked "estimated" use wires estimated fro
 | global routing | no overflow | 0 overflow, 32.08% of resources, 2,093,116 um | run 31 | met |
 | detailed routing | no violation | run 28: sign-off's routing check finds 0 violations, opens and shorts | run 28 | not yet on the present RTL |
 | memory of the flow | 48 GB, the machine's | detailed routing 47 to 48 GB resident with 20 to 30 GB more in swap (runs 24, 27, 29); every other step under 6 GB | runs 24 to 29 | open |
-| one run of `make signoff` from synthesis | every result rebuilt by one command | synthesis to the router's input 110 minutes on 12 threads (run 31), detailed routing about 3 h 20 min on 14 threads (run 27), sign-off over three hours (run 28); no run has ended | runs 27, 28, 31 | open |
+| one run of `make signoff` from synthesis | every result rebuilt by one command | synthesis to the router's input 110 minutes on 12 threads (run 31), detailed routing 3 h 20 min on 14 threads (run 27; run 31's first iteration took 43 minutes against run 24's 54.5, with 84,616 violations against 82,817), sign-off over three hours (run 28); no run has ended | runs 27, 28, 31 | open |
 | utilization | 56%, at most one point below | 57.17% after the buffer area step (58.04% before it), 55.90% for the RTL of `2fc1373` with the same flow (run 30); run 28: 55.98% | runs 30, 31 | open by 1.17 points |
 | die area and outline | at most 72,000 um², 1.6:1 | 71,921 um², 1.601:1 | `flow/floorplan.mk`, `make check-floorplan` | met |
 | cells | about 50,000 after scan | 140,555 at synthesis | run 31, `make unit-sizes` | planned size corrected; in `signoff/pending` |
@@ -52,7 +52,7 @@ Closed: the RTL at size with a passing 12-run testbench; the specification, inte
 
 Open:
 
-- No layout of the present RTL. A run from synthesis takes about 110 minutes to the end of global routing and 3 h 20 min more for the detailed route, then the extraction, threshold swap and finishing (about 50 minutes), so a layout takes about six hours of the machine to itself. The single-route flow is untried past global routing: whether the threshold swap alone closes what routing adds (run 24: setup -60.5 ps and 2,670 slew pins after a route of a layout repaired without margin) is not known.
+- No layout of the present RTL. A run from synthesis takes about 110 minutes to the end of global routing and 3 h 20 min more for the detailed route, then the extraction, threshold swap and finishing (about 50 minutes), so a layout takes about five to six hours of the machine to itself (run 31's route was stopped in its second iteration). The single-route flow is untried past global routing: whether the threshold swap alone closes what routing adds (run 24: setup -60.5 ps and 2,670 slew pins after a route of a layout repaired without margin) is not known.
 - Utilization: 57.17% after global routing in run 31, over the 56% ceiling, against 55.90% for the RTL of `2fc1373` with the same flow (run 30). The header-beat queue grew from 16 to 19 beats for one packet per cycle with header responses up to 4 cycles late (+1,558 flops, +644 um² at synthesis), and the buffer area step ran out of buffers with 60 ps of setup slack to give. A smaller queue trades the rate (18 beats: 4-cycle responses no longer at one packet per cycle), and the outline is fixed; no remedy has been tried.
 - Hold after global routing: the hold repair reaches +5.0 ps and the legalization of its buffers leaves -5.8 ps (run 31; -30.6 ps the same way after the tree), which is left to the threshold swap after routing.
 - Lines per cycle in the bench's saturating traffic depend on the seed: 0.993 on seed 12 of 1 to 12 with the present RTL (the frozen RTL gave 0.994 on seed 10). The goal is judged on seed 1 only.
