@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	VERILOG_FILES='$(VERILOG_FILES)' \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: FORCE picture stage-times unit-sizes all synth floorplan global_place place cts route finish \
+.PHONY: FORCE picture stage-times unit-sizes area-kinds all synth floorplan global_place place cts route finish \
 	early timing check-floorplan ci signoff clean
 
 all: finish
@@ -189,6 +189,12 @@ timing: $(RESULTS)/$(STAGE).odb
 UNITS_STAGE ?= 1_synth
 unit-sizes:
 	ODB=$(RESULTS)/$(UNITS_STAGE).odb openroad -exit -no_splash flow/unit_sizes.tcl
+
+# Placed area by kind of cell (flops, logic, macros, taps, repair buffers,
+# hold cells, clock cells) on the database of one stage, global placement
+# unless STAGE names another (make area-kinds STAGE=5_1_grt).
+area-kinds:
+	ODB=$(RESULTS)/$(STAGE).odb openroad -exit -no_splash flow/area_kinds.tcl
 
 # Elapsed time and peak memory of each step that has run.
 stage-times:
