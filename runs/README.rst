@@ -350,6 +350,16 @@ those figures are estimates.
      - 84,616 after iteration 0 (stopped)
      - 57.17%
      - :doc:`31_mended_rtl`
+   * - 32
+     - RTL of ``be562d3``, 140,555 cells
+     - GDS (run 31's global route, flow of ``e103277``); sign-off groups
+     - -24.8 (sign-off, SS)
+     - -0.254
+     - -8.4 (SS), -5.5 (FF)
+     - 0
+     - 0
+     - 57.17%
+     - :doc:`32_first_full_layout`
 
 WNS, TNS and hold are those of the functional mode. At synthesis they come
 from the netlist with no wires, and hold there is before any repair. Area

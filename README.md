@@ -2,15 +2,15 @@
 
 Kithara-HSE is the receive header-split and stash engine of one 400G NIC port. It takes 512-bit AXI4-Stream beats from the MAC through a dual-clock FIFO, parses the L2, L3, L4 and VXLAN inner headers within the first 128 bytes, splits each packet into a header part and a payload part by a per-queue policy table, packs the headers of one queue into shared 64-byte lines, places payload at its buffer's line offset, and releases a 128-bit completion once every line of the packet has left on the write-request port. It is written in SystemVerilog for ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C), with 14 SRAM macros, and built with OpenROAD-flow-scripts.
 
-The design is **not signed off**, and the RTL has no layout yet. The RTL of `be562d3` mends four faults that simulation of the frozen RTL reproduced (a header dropped for lack of room in the header-beat queue, the packet rate falling with header space responses later than the next cycle, a shared header line's steering tag, and the status of a buffer drop across an rx reset), each with a bench test, and the capture constraints now bound the fall of `scan_en` (`51f831a`). The flow routes the block once (`e103277`): every repair comes before the detailed route, and the threshold swap takes up what routing adds. Run 31 takes that RTL through global routing: no overflow, setup -0.62 ps and hold -5.78 ps on estimated wires, and 57.17% utilization, over the 56% ceiling. The last layout is run 28, of the frozen RTL of `65b5666`: it met setup and hold in every mode and corner and passed lvs, drc and routing, and missed the slew limit on 190 pins and the core clock's insertion and skew targets. The hand-off views in `views/` are run 28's and do not describe the present RTL.
+The design is **not signed off**. The RTL of `be562d3` mends four faults that simulation of the frozen RTL reproduced (a header dropped for lack of room in the header-beat queue, the packet rate falling with header space responses later than the next cycle, a shared header line's steering tag, and the status of a buffer drop across an rx reset), each with a bench test, and the capture constraints bound the fall of `scan_en` (`51f831a`). Run 32 takes that RTL to GDS with the flow of `e103277`, which routes once: the detailed route ends with no violation, and sign-off's routing, drc, lvs, equiv, gatesim, crossings, placement, macros, grid, power and ir groups pass on it. It misses setup by 24.8 ps at SS (23 endpoints) and hold by up to 8.4 ps, 46 pins break the slew limit and one the capacitance limit, 10 scan ports meet logic unbuffered, 4 registers differ from the RTL in sign-off's random cycles, and utilization is 57.17% against 56%. The hand-off views in `views/` are run 32's.
 
-![Layout of run 28](doc/layout.png)
+![Layout of run 32](doc/layout.png)
 
-The picture is run 28's final database (`make picture STAGE=6_final`): cells coloured by unit, macros outlined (FIFO columns on the west, policy table on the north, line-buffer pairs on the north and south of the east side), clock tree cells marked, routing not drawn.
+The picture is run 32's final database (`make picture STAGE=6_final`): cells coloured by unit, macros outlined (FIFO columns on the west, policy table on the north, line-buffer pairs on the north and south of the east side), clock tree cells marked, routing not drawn.
 
 ## Targets and results
 
-Runs are recorded in `runs/`. Figures marked "estimated" use wires estimated from placement or global routing with clock wires at M5. Run 28's figures are of the RTL of `65b5666` (flow of `fb7aedf`), run 30's of the RTL of `2fc1373`, run 31's of the present RTL (`be562d3`, flow of `e103277`).
+Runs are recorded in `runs/`. Figures marked "estimated" use wires estimated from placement or global routing with clock wires at M5. Run 28's figures are of the RTL of `65b5666` (flow of `fb7aedf`), run 30's of the RTL of `2fc1373`, runs 31 and 32 of the present RTL (`be562d3`, flow of `e103277`).
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
@@ -22,46 +22,46 @@ Runs are recorded in `runs/`. Figures marked "estimated" use wires estimated fro
 | coverage | 90% of lines and branches | 99.70% of lines, 99.39% of branches | `signoff --only coverage` at `be562d3` | met, in CI |
 | mutants | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 in control; the six survivors of the frozen RTL's bench remain | `signoff --only mutants` at `be562d3` | open, in `signoff/pending` |
 | setup and hold at global route | 0 ps | setup -0.62 ps (TNS -0.97 ps), hold -5.78 ps after the area step, estimated; setup +0.29 ps and hold +5.01 ps before the legalization of the hold buffers | run 31 | open by 6 ps of hold, left to the threshold swap |
-| setup and hold, routed, extracted | 0 ps | met in every mode and corner on run 28: setup +18.6 ps in func and +16.3 ps in capture at SS, hold +0.5 ps at FF at worst | run 28, sign-off | not yet on the present RTL |
+| setup and hold, routed, extracted | 0 ps | setup -24.8 ps at SS in func and capture (23 endpoints, TNS -0.254 ns); hold -8.4 ps at SS in func, -5.5 ps at FF in every mode (23 endpoints into line-buffer SRAM inputs); run 28 (frozen RTL) met both | run 32, sign-off slack group | open, in `signoff/pending` |
 | `scan_en` fall to every SE pin and clock-gate test enable, capture, SS | 1,882 ps (two core periods, specification, Constraints and exceptions) | 628.5 ps arrival, +1,207.1 ps slack (tree stage, estimated) | run 30 | met at the tree stage; not yet routed |
-| slew and capacitance | Liberty and SDC limits | run 28: 190 pins over the slew limit at SS on 16 nets, 18 scan inputs with no buffer; the flow now buffers those inputs and repairs slew to 15% inside the limit before routing (run 31: 1,583 buffers in 813 nets at global routing) | run 28; run 31 | open |
-| clock insertion, core_clk | 350 ps | 429.4 ps func and 437.8 ps capture at SS | run 27 (run 28's tree), `make check-clock` | open |
-| clock insertion, rx_clk | 350 ps | 270.6 ps at SS | run 27 | met |
-| clock skew, core with cfg | 80 ps | 102.0 ps at SS, 83.8 ps at FF | run 27 | open |
-| clock skew, rx | 80 ps | 40.0 ps at SS, 32.8 ps at FF | run 27 | met |
-| port-register skew (registers on port paths against the mean arrival) | 5% of the period, 47.1 ps on core_clk (sign-off's clocks check) | 61.2 ps for 13 of 1,429 core port registers (run 12); not judged on run 28, whose clocks audit did not end | run 12 | not judged on a present layout |
+| slew and capacitance | Liberty and SDC limits | 46 pins over the slew limit at SS (2 at TT), worst 0.424 ns against 0.32 ns; one pin over the capacitance limit (25.3 fF against 23.04); 10 scan ports with no buffer (run 28: 190 pins, 18 ports) | run 32, sign-off electrical group | open, in `signoff/pending` |
+| clock insertion, core_clk | 350 ps | 481.7 ps func and 490.5 ps capture at SS (run 27: 429.4 ps) | run 32, `make check-clock` | open |
+| clock insertion, rx_clk | 350 ps | 303.2 ps at SS | run 32 | met |
+| clock skew, core with cfg | 80 ps | 88.8 ps at SS; met at FF | run 32 | open |
+| clock skew, rx | 80 ps | 64.6 ps at SS | run 32 | met |
+| port-register skew (registers on port paths against the mean arrival) | 5% of the period, 47.1 ps on core_clk (sign-off's clocks check) | 61.2 ps for 13 of 1,429 core port registers (run 12); not judged on run 32 either: sign-off's clocks group had not ended after 2 h 30 min | run 12 | not judged on a present layout |
 | clock pin slew | 60 ps at TT (sign-off's clocks check) | 139.2 ps routed (run 12); worst 76.8 ps at SS estimated (run 21); not judged on run 28 | runs 12, 21 | not judged on a present layout |
 | global routing | no overflow | 0 overflow, 32.08% of resources, 2,093,116 um | run 31 | met |
-| detailed routing | no violation | run 28: sign-off's routing check finds 0 violations, opens and shorts | run 28 | not yet on the present RTL |
+| detailed routing | no violation | 0 violations after the router's fifth iteration; sign-off's routing group passes (0 violations, opens and shorts) | run 32 | met |
 | memory of the flow | 48 GB, the machine's | detailed routing 47 to 48 GB resident with 20 to 30 GB more in swap (runs 24, 27, 29); every other step under 6 GB | runs 24 to 29 | open |
 | one run of `make signoff` from synthesis | every result rebuilt by one command | synthesis to the router's input 110 minutes on 12 threads (run 31), detailed routing 3 h 20 min on 14 threads (run 27; run 31's first iteration took 43 minutes against run 24's 54.5, with 84,616 violations against 82,817), sign-off over three hours (run 28); no run has ended | runs 27, 28, 31 | open |
-| utilization | 56%, at most one point below | 57.17% after the buffer area step (58.04% before it), 55.90% for the RTL of `2fc1373` with the same flow (run 30); run 28: 55.98% | runs 30, 31 | open by 1.17 points |
+| utilization | 56%, at most one point below | 57.17% on the final layout (`make check-cells`); 58.04% before the buffer area step; 55.90% for the RTL of `2fc1373` with the same flow (run 30) | run 32 | open by 1.17 points, in `signoff/pending` |
 | die area and outline | at most 72,000 um², 1.6:1 | 71,921 um², 1.601:1 | `flow/floorplan.mk`, `make check-floorplan` | met |
 | cells | about 50,000 after scan | 140,555 at synthesis | run 31, `make unit-sizes` | planned size corrected; in `signoff/pending` |
-| SLVT share | at most 28% | 9.61% | run 28, `make check-cells` | met on run 28 |
-| static IR drop | 3% per rail | VDD 2.26%, VSS 2.33% at TT with the workload's activity | run 28, sign-off | met on run 28 |
-| scan chains | 16, within 5% | 16 of 2,974 to 2,975 flops, 2 lockup latches; shift simulation of the final netlist passes | run 28, `make check-scan` | met on run 28 |
-| hand-off views | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC | run 28's, within 0.01 ps of flat timing (`make check-model`) | run 28 | of the frozen RTL, not the present one |
-| sign-off | SIGNOFF PASS | no full run has ended on any layout; on run 28 every group that ended passed but electrical, rtl and mutants | run 28 | open |
+| SLVT share | at most 28% | 10.18% | run 32, `make check-cells` | met |
+| static IR drop | 3% per rail | sign-off's ir group passes | run 32, sign-off | met |
+| scan chains | 16, within 5% | 16 chains; shift simulation of the final netlist passes in 3,328 cycles | run 32, `make check-scan` | met |
+| hand-off views | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC | run 32's, within 0.01 ps of flat timing (`make check-model`) | run 32 | written; the layout they describe misses the targets above |
+| sign-off | SIGNOFF PASS | no full run has ended on any layout; on run 32 slack and electrical fail, rtl is open, clocks, constrained, sdc, exceptions and goals did not end, and every other group run passed | run 32 | open |
 
 ## What is closed and what is open
 
-Figures come from the commits named in the table: `be562d3` for the RTL, bench, coverage and mutants, `51f831a` for the capture constraints, `e103277` for the flow of runs 30 and 31, `2fc1373` for the RTL of run 30, and `fb7aedf` for run 28's layout, views and sign-off figures (runs 27 and 28 on the frozen RTL of `65b5666`).
+Figures come from the commits named in the table: `be562d3` for the RTL, bench, coverage and mutants, `51f831a` for the capture constraints, `e103277` for the flow of runs 30 to 32 (run 32's layout, views and sign-off figures; `make area-kinds` came after), `2fc1373` for the RTL of run 30, and `fb7aedf` for run 28 (runs 27 and 28 on the frozen RTL of `65b5666`).
 
 Closed: the RTL at size with a passing 12-run testbench; the specification, interface note, integration notes and design review table; the reference model, the latency harness, the clock-controller and four-state checks; constraints for the three modes with a written reason for every exception; the outline, floorplan, pins, grid and bump sources written by script; the flow from RTL to GDS with stitched scan chains, clock trees built by script and repair at each stage; a routed layout of the frozen RTL that met setup and hold and passed lvs, drc and routing (run 28), with its hand-off views and model check.
 
 Open:
 
-- No layout of the present RTL. A run from synthesis takes about 110 minutes to the end of global routing and 3 h 20 min more for the detailed route, then the extraction, threshold swap and finishing (about 50 minutes), so a layout takes about five to six hours of the machine to itself (run 31's route was stopped in its second iteration). The single-route flow is untried past global routing: whether the threshold swap alone closes what routing adds (run 24: setup -60.5 ps and 2,670 slew pins after a route of a layout repaired without margin) is not known.
-- Utilization: 57.17% after global routing in run 31, over the 56% ceiling, against 55.90% for the RTL of `2fc1373` with the same flow (run 30). The header-beat queue grew from 16 to 19 beats for one packet per cycle with header responses up to 4 cycles late (+1,558 flops, +644 um² at synthesis), and the buffer area step ran out of buffers with 60 ps of setup slack to give. A smaller queue trades the rate (18 beats: 4-cycle responses no longer at one packet per cycle), and the outline is fixed; no remedy has been tried.
-- Hold after global routing: the hold repair reaches +5.0 ps and the legalization of its buffers leaves -5.8 ps (run 31; -30.6 ps the same way after the tree), which is left to the threshold swap after routing.
+- Timing after routing: the flow routes once, and the threshold swap alone does not take up what routing adds. Run 32 read -59.3 ps of setup and -14.6 ps of hold after routing against -0.62 ps and -5.78 ps estimated at global routing; the swap took them to -28.1 ps and -8.4 ps, and sign-off reads -24.8 ps of setup at SS and -8.4 ps (SS) and -5.5 ps (FF) of hold. An ECO stage on the routed database after the swap is the next step.
+- Utilization: 57.17% on run 32's final layout, over the 56% ceiling (run 30, the RTL of `2fc1373` with the same flow: 55.90%). The header-beat queue grew from 16 to 19 beats (+644 um² at synthesis). By `make area-kinds` on run 31, the tree stage's split clock-gate copies add 734 um² and its hold cells 542 um², more together than the miss, and the buffer area step (the one attempt so far) takes back 609 um² and runs out of buffers with 60 ps of setup slack. The outline is fixed.
+- Hold after global routing: the hold repair reaches +5.0 ps and the legalization of its buffers leaves -5.8 ps (run 31), and the layout keeps about that miss after routing (run 32).
 - Lines per cycle in the bench's saturating traffic depend on the seed: 0.993 on seed 12 of 1 to 12 with the present RTL (the frozen RTL gave 0.994 on seed 10). The goal is judged on seed 1 only.
-- Core clock insertion is 429.4 ps against 350 and core-with-cfg skew 102.0 ps against 80 on extracted wires (run 27); the tree was balanced on an M5 estimate. Four attempts have missed the insertion target; balancing on routed wires is the next step.
-- Slew: 190 pins at SS on run 28 and 18 unbuffered scan inputs. The flow now buffers the inputs in placement and repairs with a margin before routing; no routed layout has it.
+- Core clock insertion is 481.7 ps (func) and 490.5 ps (capture) against 350 and core-with-cfg skew 88.8 ps against 80 on sign-off's SPEF (run 32; run 27: 429.4 ps and 102.0 ps); the tree is balanced on an M5 estimate. Balancing on routed wires is the next step.
+- Slew: 46 pins at SS and one capacitance pin on run 32 (run 28: 190), and 10 scan ports still meet logic beside their placement buffers (run 28: 18), not yet traced.
 - The router peaks near 48 GB resident with 20 to 30 GB in swap, above the machine's memory; fewer threads and two allocator settings did not bring it down (runs/24_route.rst).
-- Sign-off's clocks, constrained, sdc, exceptions and goals audits have not ended on any layout since run 12 (the run on run 28 was stopped before they ended). `signoff/pending` has no rows for them, so a failure there shows as a failure until it is named there with its figure.
+- Sign-off's clocks, constrained, sdc, exceptions and goals groups have not ended on any layout since run 12: on run 32 they had not ended after 2 h 30 min and were stopped at landing. `signoff/pending` has no rows for them, so a failure there shows as a failure until it is named there with its figure.
 - Mutants miss the bar: 24 of 30, 17 of 20 in control. Six survivors sit in logic that no port shows; the request-queue survivor is proved unreachable (`tests/cases/formal/run.sh`), the completion tracker's one-hot proof is undecided (induction and `abc pdr`), and the others are argued in the design review (row 28).
-- The rtl check found 9,999 registers whose next states differ from the RTL in random cycles on run 28, whose synthesis regrouped two-dimensional arrays; synthesis keeps the arrays' shapes since `235682c`.
+- The rtl check finds 4 of 49,868 registers whose next states differ from the RTL in random cycles on run 32 (`u_cfg_regs.s_axil_awready`, `s_axil_bvalid`, `s_axil_wready`, `tbl_req`; run 28: 9,999), not yet diagnosed.
 - The timing models are written for the specification's port driver (BUFx4, 5 fF); with a weaker driver they are no longer exact, which the integration notes state.
 - The bench judges each domain only from its first entry into reset (design review, row 29), and toggles `scan_clk` in functional mode, which the integration rules forbid; harmless on the RTL.
 - The planned size of about 50,000 cells does not hold (specification, Units), and the locked planned size of 100,000 cells differs from the requirements' 50,000; `signoff/pending` lists it.
